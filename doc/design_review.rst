@@ -1,0 +1,139 @@
+Design review
+=============
+
+The architecture plan was reviewed against the requirements before any
+design work, by reviewers who had no part in it.
+Each finding below was shown with a failing case, and the plan was
+corrected for all of them.
+The last column names the bench run (``+test=NAME`` of the top-level
+testbench) or the flow run that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The FMA64 loop held exponent compare, 161-bit alignment, add with
+       leading-zero anticipation, normalization, rounding and the result
+       mux: about 43 gate levels at SS, 1.3 ns in SLVT against about
+       0.9 ns usable.
+     - serious
+     - The loop is stage 5 alone. Round increment, pack and flags move
+       to stage 6, L6 forwards the truncated significand with a round-up
+       bit and class bits, every exponent difference is ready before the
+       loop, and the loop splits into near and far paths within 28 levels.
+     - ``make loop-timing`` (the loop synthesized alone at SS); placed
+       lane timing; ``chains`` and ``workload``
+   * - DR-2
+     - With the window taken against the largest of all nine exponents,
+       the loop needed eight shifters and a 9:2 compressor. Summing the
+       products first was not equal to that rule (DOT8 E4M3, a = 0x60
+       0x60 0x02 0x01, b = 0x60 0x60 0x01 0x02, addend 0xC5000000).
+     - serious
+     - The rule is restated in two steps: products against ``Ep``, then
+       their sum and the addend against ``E``. A product's exponent is the
+       sum of its operands' exponents.
+     - the model's rational check (worked case and ``Ec`` above, equal to
+       and below ``Ep``); ``random``
+   * - DR-3
+     - P (all lanes) writes {T0,5}, Q (lanes 0 to 3) writes {T0,3}, R (all
+       lanes) reads {T0,3}: lanes 4 to 7 forwarded P's result.
+     - serious
+     - Each in-flight write keeps its enable per lane and per half, and
+       the spine computes every lane's select.
+     - ``chains``
+   * - DR-4
+     - ``ctl_wdata`` may settle 4 ns after ``ctl_req``, after the core has
+       acted on the request, and ``ctl_rdata`` came from core registers.
+     - serious
+     - The port is registered on ``ctrl_clk`` at the pins, only the
+       request crosses, the held fields are qualified crossings with a
+       ``set_max_delay``, and read data returns through a ``ctrl_clk``
+       register.
+     - ``control``; sign-off crossings and constrained checks
+   * - DR-5
+     - A core reset just after the core raised its acknowledge left a
+       2 ns pulse, and a request reached the core while the control side
+       was in reset.
+     - serious
+     - Request and acknowledge registers on the control side, a
+       synchronized core-in-reset level that holds ``ctl_ack`` low, one
+       access per request edge, and a stated outcome for an access that a
+       control reset cuts short.
+     - ``core_reset``, ``ctrl_reset``
+   * - DR-6
+     - T0, T1, T0 back to back with the third taking the previous result
+       received T1's value.
+     - minor
+     - The previous result is defined as the lane's last result, whatever
+       its thread.
+     - ``chains``
+   * - DR-7
+     - A DOT8 half write followed by an FMA64 whole-word read received a
+       stale half or lost the SRAM's valid half.
+     - minor
+     - Matching and bypass per 32-bit half, merged with the SRAM word. At
+       distances 1 and 2 a write of another shape is passed over, as the
+       interface document states, since its packed value does not exist
+       yet.
+     - ``chains`` (distances 1 to 8)
+   * - DR-8
+     - With valid bits behind stage gates, one operation followed by an
+       idle cycle ran twice.
+     - minor
+     - Valid bits sit behind the lane gate alone.
+     - ``stalls`` (single operations between idle cycles)
+   * - DR-9
+     - ``op_ready`` taken from a stall register fell a cycle late, so two
+       operations arrived for one queue entry.
+     - minor
+     - ``op_ready`` is loaded from the ``res_stall`` pin at the stall
+       registers' edge, and writeback takes a result when ``res_valid`` is
+       high and ``res_stall`` was low in the cycle before.
+     - ``stalls`` (with ``op_ready`` checked every cycle)
+   * - DR-10
+     - A control read of a running counter could be torn.
+     - minor
+     - The value is captured in a holding register when the request is
+       taken.
+     - ``control`` (counter reads during sustained traffic)
+   * - DR-11
+     - A forwarded or stored addend that was infinite, NaN, zero,
+       subnormal or overflowed was treated as finite.
+     - minor
+     - Class bits travel with L6 and L7, and stage 4 classifies operand C
+       and the accumulator word.
+     - ``specials``
+   * - DR-12
+     - A synchronous reset did not pass a closed clock gate, and an idle
+       lane's gate enable was unknown at power-up.
+     - minor
+     - The synchronized reset is ORed into every gate enable and takes
+       priority over the stall.
+     - the four-state simulation after reset; ``idle``; ``core_reset``
+   * - DR-13
+     - The lane gate's enable budget assumed 150 ps of insertion delay,
+       and the arriving term came from the pins.
+     - minor
+     - 300 ps planned, and the arriving term comes from the spine's feeder
+       register.
+     - gating checks of the stall and arriving paths at SS after the
+       clock tree
+   * - DR-14
+     - The SRAM's pins are on its long edge, and its only timing view is
+       typical.
+     - minor
+     - The pin edge faces the logic it serves, and its SS figures are
+       estimates under sign-off's 10% derate.
+     - the top floorplan picture; sign-off timing of the SRAM paths
+   * - DR-15
+     - A count of clocked flops put two-lane FP8 load at about 33% of full
+       load, against 35%.
+     - minor
+     - The spine's slices are gated by their lane's enable.
+     - the power-ratio run on ``partial``

@@ -1,0 +1,296 @@
+Gaff-VFMA interface
+===================
+
+The cluster ``vfma_cluster`` takes at most one vector operation a cycle on
+its operand port and returns one result a cycle on its result port, in
+issue order.
+All ``op_``, ``res_``, ``scan_`` and ``test_mode`` signals are on
+``core_clk``, and the ``ctl_`` port is on ``ctrl_clk``.
+Lane ``i`` owns bits ``64i+63:64i`` of every data bus and bits
+``4i+3:4i`` of ``res_flags``.
+
+Top ports
+---------
+
+=================  =====  ========  ==========  ==================================================
+Port               Dir    Width     Clock       Function
+=================  =====  ========  ==========  ==================================================
+``core_clk``       in     1         --          core clock, 933 MHz in ``func``
+``core_rst_n``     in     1         async       core reset, active low
+``ctrl_clk``       in     1         --          control port clock, 100 MHz
+``ctrl_rst_n``     in     1         async       control reset, active low
+``op_valid``       in     1         core_clk    an operation is sent in this cycle
+``op_lane_en``     in     8         core_clk    lane enable, one bit a lane
+``op_opcode``      in     19        core_clk    operation, see below
+``op_a``           in     512       core_clk    operand A
+``op_b``           in     512       core_clk    operand B
+``op_c``           in     512       core_clk    operand C
+``op_ready``       out    1         core_clk    the sender may send, see `Operand port`_
+``res_valid``      out    1         core_clk    a result is shown
+``res_data``       out    512       core_clk    result word, 64 bits a lane
+``res_flags``      out    32        core_clk    exception flags, 4 bits a lane
+``res_stall``      in     1         core_clk    writeback can't take results
+``ctl_req``        in     1         ctrl_clk    request
+``ctl_write``      in     1         ctrl_clk    1 for a write
+``ctl_addr``       in     8         ctrl_clk    register address
+``ctl_wdata``      in     32        ctrl_clk    write data
+``ctl_ack``        out    1         ctrl_clk    acknowledge
+``ctl_rdata``      out    32        ctrl_clk    read data, valid while ``ctl_ack`` is high
+``scan_en``        in     1         core_clk    scan shift enable
+``test_mode``      in     1         --          held high in every test mode
+``scan_in``        in     5         both        chains 0 to 3 on ``core_clk``, chain 4 on ``ctrl_clk``
+``scan_out``       out    5         both        chain outputs, as ``scan_in``
+=================  =====  ========  ==========  ==================================================
+
+``scan_out`` is tied low in the RTL and connected when the chains are
+stitched after placement.
+``test_mode`` selects the raw reset pins in place of the synchronized
+resets, so that a tester controls them.
+
+Operation code
+--------------
+
+===========  ==============  ====================================================================
+Bits         Field           Meaning
+===========  ==============  ====================================================================
+0            ``dot``         0 FMA64, 1 dot product
+1            ``fp8``         dot product only: 0 DOT16 (four FP16 terms), 1 DOT8 (eight FP8 terms)
+2            ``fmt_a``       DOT8 only: format of operand A, 0 E4M3, 1 E5M2
+3            ``fmt_b``       DOT8 only: format of operand B, 0 E4M3, 1 E5M2
+6:4          ``rm``          FMA64 rounding: 0 RNE, 1 RTZ, 2 RDN, 3 RUP, 4 RMM; 5 to 7 act as RNE
+7            ``neg_prod``    negate the product (or every product in a dot product)
+8            ``neg_add``     negate the addend
+10:9         ``src``         addend source: 0 operand C, 1 accumulator, 2 previous result; 3 acts as 0
+11           ``half``        dot product only: the 32-bit half that holds the addend and the result
+12           ``acc_wb``      write the result to the accumulator
+13           ``thread``      hardware thread
+18:14        ``index``       accumulator index within the thread
+===========  ==============  ====================================================================
+
+An FMA64 lane computes ``(-1)^neg_prod * a * b + (-1)^neg_add * c``
+on FP64 words and rounds once in mode ``rm``.
+A DOT16 lane computes the four products of the FP16 values in bits
+``16k+15:16k`` of A and B, and a DOT8 lane the eight products of the FP8
+values in bits ``8k+7:8k``.
+Their sum with the FP32 addend is formed by the window rule of the
+specification and rounded once to FP32 with round-to-nearest-even,
+whatever ``rm`` says.
+The FP32 addend is the half ``half`` of the addend source (bits 31:0 for
+0, bits 63:32 for 1), and the FP32 result is placed in that half of the
+lane's result word, with the other half zero.
+
+The accumulator address is ``{thread, index}``, one of 64 words.
+Accumulator word ``w`` is 512 bits wide, and lane ``i`` reads and writes
+its bits ``64i+63:64i``.
+An FMA64 result with ``acc_wb`` writes the lane's whole 64-bit slice,
+and a dot-product result writes only the half ``half``.
+
+Lane enables
+------------
+
+The effective enable of lane ``i`` for an operation is
+``op_lane_en[i]`` and not bit ``i`` of the lane disable register, as it
+stands in the cycle in which the operation enters the feeder stage.
+A lane that is not enabled returns zero data and zero flags for that
+operation, writes no accumulator and keeps its previous result.
+An operation with no lane enabled still returns exactly one result
+(``res_valid`` high, all data and flags zero).
+
+Previous result
+---------------
+
+The addend source 2 (previous result) names the 64-bit result word of
+the newest operation, issued before this one, in which the lane was
+enabled, whatever its thread.
+After a reset of the core, and until a lane has returned a result, it is
+zero.
+A dot-product operation takes the half ``half`` of that word, so that a
+DOT result in the other half gives a zero addend.
+The distance rule below applies to it as to accumulators.
+
+Operand port
+------------
+
+An operation is sent by holding ``op_valid`` high for one cycle with its
+lane enables, code and operands.
+The sender may send in cycle ``t`` only if ``op_ready`` was high in cycle
+``t - QUEUE_DEPTH``.
+``QUEUE_DEPTH`` is a parameter of ``vfma_cluster``, 1 or 2, and the
+delivered design uses 1.
+Every operation that is sent under this rule is accepted, also while the
+cluster is stalled, and operations are never dropped or reordered.
+``op_ready`` is a register.
+It is high in cycle ``t + 1`` exactly when ``res_stall`` was low in
+cycle ``t`` and the operand queue will be empty in cycle ``t + 1``.
+After a stall the queue drains one entry a cycle, and ``op_ready``
+rises in the cycle after it is empty.
+While the queue is empty and the cluster is not stalled, operations pass
+it by, so a sender that sends in every cycle in which the rule allows it
+gets one operation a cycle.
+``op_ready`` is low while the core is in reset and in the first cycle
+after the reset ends.
+
+Result port
+-----------
+
+The result of an operation is shown ten cycles after the operation is
+sent, if no stall intervenes: an operation sent in cycle ``t`` shows its
+result with ``res_valid`` in cycle ``t + 10``.
+Writeback takes the result in every cycle in which ``res_valid`` is high
+and ``res_stall`` was low in the cycle before.
+A high ``res_stall`` in cycle ``t`` freezes every pipeline stage of the
+cluster in cycle ``t + 1``: the result bus, the lanes, the feeders and
+the accumulator reads and writes all hold their state.
+Each stalled cycle adds one cycle to the latency of every operation in
+flight.
+
+``res_flags`` holds four bits a lane, ``{invalid, overflow, underflow,
+inexact}`` in bits ``4i+3`` down to ``4i``.
+
+Accumulators and the distance rule
+----------------------------------
+
+Operations issue to the lanes in the order sent, at most one a cycle.
+The distance ``d`` from an operation W to a later operation R is the
+number of cycles between their entries to the feeder stage, stalled
+cycles not counted, so that an operation issued in the next unstalled
+cycle is at distance 1 and an empty issue slot counts as a cycle.
+
+R reads an accumulator half (FMA64 reads both halves of the lane's
+slice, a dot product the half ``half``) and receives, in each lane and
+for each half, the value written by the newest earlier operation W that
+wrote that half in that lane, or the SRAM's word where there is none.
+Lanes and halves are matched apart: a write that was not enabled in a
+lane, or that wrote the other half, does not count there.
+
+One exception holds at distances 1 and 2.
+A write W at distance 1 or 2 counts only where W and R have the same
+shape: both FMA64, or both dot products with the same ``half``.
+Where they differ (a DOT result followed at distance 1 by an FMA64 that
+reads the whole word, say), R receives the half as it stood before W,
+from the next older write or the SRAM.
+The same rule picks the previous result: a newest result at distance 1
+or 2 of another shape is passed over for the one before it.
+The reason is that the lane forwards a result at distances 1 and 2
+before it is rounded and packed, in the form that only an operation of
+the same shape can use, and the packed word exists from distance 3 on.
+
+Where two operations of one issue write the same half, there is no such
+case: each operation writes at most one word.
+An accumulator read and write of the same word in the same cycle is
+resolved by this rule, and never by the SRAM's own behaviour.
+
+Control port
+------------
+
+The control port is a four-phase handshake on ``ctrl_clk``.
+The requester raises ``ctl_req`` with ``ctl_write``, ``ctl_addr`` and
+``ctl_wdata`` set up, holds them until ``ctl_ack`` is high, then lowers
+``ctl_req`` and waits for ``ctl_ack`` to fall before the next request.
+It may change ``ctl_write``, ``ctl_addr`` and ``ctl_wdata`` from the
+cycle in which it lowers ``ctl_req``, and the next request may use new
+values from its first cycle.
+All four inputs are sampled by ``ctrl_clk`` registers at the pins, and
+``ctl_ack`` and ``ctl_rdata`` come from ``ctrl_clk`` registers.
+The core performs each access exactly once, some 4 to 6 core cycles
+after it sees the registered request rise, and ``ctl_ack`` rises 2 or 3
+``ctrl_clk`` cycles after the request.
+A read returns the register's value at the cycle in which the core
+performs the access.
+
+=======  ================  ======  ========================================================
+Address  Register          Access  Function
+=======  ================  ======  ========================================================
+0x00     ``ID``            RO      0x56464D41
+0x01     ``LANE_DISABLE``  RW      bits 7:0: a set bit disables that lane; bits 31:8 read 0
+0x02     ``FLAGS``         W1C     sticky ``res_flags``: each taken result ORs its flags in
+0x03     ``OP_COUNT``      RO      operations accepted, modulo 2^32
+0x04     ``STALL_COUNT``   RO      cycles in which the stall register was set, modulo 2^32
+other    --                --      read as 0, writes ignored
+=======  ================  ======  ========================================================
+
+``FLAGS`` collects the flags of each result in the cycle in which
+writeback takes it.
+Where a write that clears a bit and a result that sets it fall in the
+same cycle, the bit is set.
+``LANE_DISABLE`` applies to the operations that enter the feeder stage
+from the cycle after the core performs the write.
+``OP_COUNT`` counts an operation in the cycle in which it is accepted at
+the pins, and ``STALL_COUNT`` counts every cycle in which the stall
+register is set.
+A read of a counter during traffic returns a value that the counter held
+at one cycle of the access, never a mix of two.
+
+Resets
+------
+
+``core_rst_n`` and ``ctrl_rst_n`` are asserted asynchronously and
+released through two-flop synchronizers in their own domains.
+The core reset clears every pipeline valid bit, the queue, the stall
+register, the control registers and the previous results.
+It does not clear the accumulator SRAMs, which hold their words.
+Operations in flight are lost, and no result is shown for them.
+
+====================================  ============================================================
+Case                                  Outcome
+====================================  ============================================================
+core reset alone                      ``op_ready`` and ``res_valid`` are low from the first core
+                                      cycle of the reset until the first cycle after it ends.
+                                      ``ctl_ack`` is held low and a pending control access waits.
+                                      It is performed exactly once after the reset ends, on the
+                                      registers' reset values.
+control reset alone                   the request and acknowledge registers clear, and ``ctl_ack``
+                                      is low. An access cut short by the reset has been
+                                      performed once or not at all, depending on whether the
+                                      core had taken the request. Core traffic goes on.
+first cycle after the core reset      an operation may be sent in any cycle in which ``op_ready``
+                                      was high ``QUEUE_DEPTH`` cycles before
+first cycle after the control reset   a request raised in that cycle is taken
+====================================  ============================================================
+
+Lane ports
+----------
+
+``vfma_lane`` is hardened once and placed eight times.
+Every signal pin lies on the long edge that faces the spine.
+All inputs but ``acc_word`` are registered at the pins (rank L1), and all
+outputs come from rank L7.
+``acc_word`` enters stage 4 without a register, because the spine
+resolves the accumulator's bypass in the cycle before the loop.
+
+==================  =====  =====  ==============================================================
+Port                Dir    Width  Function
+==================  =====  =====  ==============================================================
+``core_clk``        in     1      lane clock, the root of the lane gate
+``rst_n``           in     1      synchronized core reset, active low, sampled on ``core_clk``
+``stall``           in     1      the column's stall register
+``scan_en``         in     1      scan shift enable, also the test enable of every clock gate
+``scan_in``         in     4      lane scan chains
+``scan_out``        out    4      lane scan chains
+``in_valid``        in     1      an operation enabled in this lane is in the feeder register
+``in_dot``          in     1      opcode field ``dot``
+``in_fp8``          in     1      opcode field ``fp8``
+``in_fmt_a``        in     1      opcode field ``fmt_a``
+``in_fmt_b``        in     1      opcode field ``fmt_b``
+``in_rm``           in     3      opcode field ``rm``
+``in_neg_prod``     in     1      opcode field ``neg_prod``
+``in_neg_add``      in     1      opcode field ``neg_add``
+``in_half``         in     1      opcode field ``half``
+``in_loop_sel``     in     2      addend of the loop: 0 from stage 4, 1 forward from L6, 2 forward from L7
+``in_add_sel_lo``   in     2      stage 4 source of addend bits 31:0: 0 operand C, 1 ``acc_word``,
+                                  2 packed L7, 3 held result H7
+``in_add_sel_hi``   in     2      the same for bits 63:32
+``in_a``            in     64     operand A
+``in_b``            in     64     operand B
+``in_c``            in     64     operand C
+``acc_word``        in     64     accumulator word, valid in the cycle in which the operation is in
+                                  rank L4
+``out_valid``       out    1      rank L7 holds a result of an enabled operation
+``out_result``      out    64     result word (zero while ``out_valid`` is low)
+``out_flags``       out    4      ``{invalid, overflow, underflow, inexact}`` (zero while
+                                  ``out_valid`` is low)
+==================  =====  =====  ==============================================================
+
+``in_loop_sel`` value 3 acts as 0.
+The selects are computed by the spine, per lane and per half, from the
+distance rule, and travel with the operation.

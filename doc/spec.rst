@@ -1,0 +1,359 @@
+Gaff-VFMA specification
+=======================
+
+Gaff-VFMA is the floating-point multiply-add cluster of one vector unit.
+It takes one vector operation a cycle, three 512-bit operands wide, and
+returns one 512-bit result a cycle.
+Each of eight 64-bit lanes computes an FP64 fused multiply-add (FMA64), a
+four-term FP16 dot product (DOT16) or an eight-term FP8 dot product
+(DOT8), with an FP64 or FP32 addend.
+The cluster is hardened in ASAP7 at 933 MHz as two levels: the lane tile
+``vfma_lane``, placed eight times, and the top ``vfma_cluster``, which
+holds the tiles, a spine of shared logic and eight accumulator SRAMs.
+Ports, registers and the outcome of colliding requests are given in the
+interface document.
+
+Numerics
+--------
+
+FMA64
+~~~~~
+
+The lane computes ``x = (-1)^np * a * b + (-1)^na * c`` exactly, where
+``np`` and ``na`` are ``neg_prod`` and ``neg_add``, and rounds ``x`` once
+to FP64 in the mode ``rm``, as IEEE 754 defines fused multiply-add.
+Subnormal inputs and outputs are supported in full.
+
+* A NaN result is the canonical quiet NaN ``0x7FF8000000000000``.
+  The result is NaN when any input is NaN, when the product is an
+  infinity times a zero, and when an infinite product meets an infinite
+  addend of the other sign.
+* ``invalid`` is raised for a signaling NaN input, for an infinity
+  times a zero (whatever the addend, a quiet NaN included), and for an
+  infinite product and an infinite addend of opposite signs.
+* An exact zero sum of terms that are not both zero is +0, or -0 in RDN.
+  A zero product plus a zero addend is -0 when both are -0, and in RDN
+  when either is -0; otherwise +0.
+* ``overflow`` and ``inexact`` are raised when the result, rounded as if
+  the exponent range were unbounded, has a magnitude of 2^1024 or more.
+  The result is then infinity in RNE and RMM, the largest finite number
+  in RTZ, and infinity or the largest finite number by sign in RUP and
+  RDN.
+* Tininess is detected after rounding: ``underflow`` is raised when the
+  result, rounded as if the exponent range were unbounded, is below
+  2^-1022 in magnitude and the delivered result is inexact.
+* ``inexact`` is raised when the delivered result differs from ``x``.
+
+Dot products
+~~~~~~~~~~~~
+
+Element formats:
+
+=======  ====  =========  ====  ===========================================================
+Format   Bias  Exponent   Frac  Special codes
+=======  ====  =========  ====  ===========================================================
+FP16     15    5 bits     10    IEEE: exponent 31 is infinity or NaN, signaling when frac
+                                bit 9 is 0
+E4M3     7     4 bits     3     only ``S.1111.111`` is NaN (quiet); no infinity; max 448
+E5M2     15    5 bits     2     IEEE: exponent 31 is infinity or NaN, signaling when frac
+                                bit 1 is 0
+FP32     127   8 bits     23    IEEE (the addend)
+=======  ====  =========  ====  ===========================================================
+
+A finite nonzero element is ``(-1)^s * m * 2^e``, with ``m = 1.f`` and
+``e = exp - bias`` when it is normal, and ``m = 0.f`` and
+``e = 1 - bias`` when it is subnormal.
+Product ``k`` of two finite nonzero elements has the exponent
+``ep_k = ea_k + eb_k`` and the significand ``ma_k * mb_k``, which lies in
+[1, 4) for normal elements.
+A product with a zero element is a zero of sign ``sa ^ sb ^ np``.
+
+The window of an exponent ``E`` holds the weights ``2^(E+4)`` down to
+``2^(E-27)``: 4 carry bits above the exponent's weight and 27 bits below
+it, 32 bits in all.
+The sum is formed in two steps, each of which drops the magnitude bits
+of a term below a window (truncation toward zero):
+
+1. ``Ep`` is the largest ``ep_k`` of the nonzero products.
+   Each nonzero product is truncated to the window of ``Ep``, and the
+   signed truncated products are summed exactly to ``S``.
+   ``|S| < 2^(Ep+5)``, so it fits the window.
+2. ``Ec`` is the exponent of the FP32 addend ``c`` when it is finite and
+   nonzero, with the sign ``sc ^ na``.
+   ``E`` is the larger of ``Ep`` and ``Ec``, of those that exist.
+   ``S`` and ``c`` are each truncated to the window of ``E`` and added
+   exactly to ``T``.
+
+``T`` is rounded once to FP32 with round-to-nearest-even, subnormals
+included, and overflows to infinity at 2^128.
+Where the addend is not the largest term this equals dropping each
+term's bits below the window of the largest exponent, and where it is,
+the products' sum is truncated as one term.
+The loop then adds two terms, as for FMA64.
+
+Special cases, in this order:
+
+* Any NaN element or a NaN addend gives the canonical quiet NaN
+  ``0x7FC00000``.
+  An infinity times a zero, two infinite products of opposite signs, or
+  an infinite product and an infinite addend of opposite signs also
+  give it.
+* Otherwise an infinite product or addend gives the infinity of its
+  sign.
+* When no product is nonzero and the addend is zero, the result is -0
+  if every product and the addend are -0, and +0 otherwise.
+* When ``T`` is zero the result is +0.
+
+``invalid`` is raised for a signaling NaN among the FP16 and E5M2
+elements and the addend, and for each NaN case of the second line above.
+``overflow``, ``underflow`` (tiny after rounding, and inexact) and
+``inexact`` refer to the rounding of ``T`` alone: bits that the windows
+drop raise no flag.
+
+Worked case (DOT8, E4M3 on both sides, addend ``0xC5000000``, which is
+-2048): with ``a = (0x60, 0x60, 0x02, 0x01)`` and
+``b = (0x60, 0x60, 0x01, 0x02)`` in elements 3 to 0 and the other
+elements zero, the products are 2^10, 2^10, 2^-17 and 2^-17.
+``Ep = 10``, whose window ends at 2^-17, so ``S = 2048 + 2^-16``.
+``E = Ec = 11``, whose window ends at 2^-16, so ``S`` is kept whole, and
+``T = 2^-16``, which is ``0x37800000``.
+Dropping each product's bits against ``E`` would have given +0.
+
+Pipeline
+--------
+
+An operation passes these ranks, one a cycle when the cluster is not
+stalled.
+The operation's issue cycle ``t`` is the cycle in which it is in the
+feeder register ``F``.
+
+=====  =====================  ===========================================================
+Rank   Cycle                  Work before the rank loads
+=====  =====================  ===========================================================
+IR     t - 1                  the spine's input register at the pins, or the queue's head
+F      t                      lane enables, the distance rule's selects, per column feeder
+L1     t + 1                  the lane's input register at its pins
+L2     t + 2                  unpack and classify, Booth recoding, product exponents
+L3     t + 3                  partial-product selection, first compressor levels
+L4     t + 4                  compressor tree to carry-save, exponent max tree
+L5     t + 5                  product add; in dot mode the products' alignment and sum S;
+                              addend select from stage 4 sources, classification, exponent
+                              differences
+L6     t + 6                  the loop: addend select, alignment, add, normalization,
+                              round decision
+L7     t + 7                  round increment, special values, pack, flags, result mux
+RR     t + 8                  the spine's result register at the result pins
+=====  =====================  ===========================================================
+
+An operation sent at the pins in cycle ``t - 2`` is in IR in ``t - 1``
+and shows its result in ``t + 8``, ten cycles after it was sent.
+The lane's latency from its input pins (L1 loads at the end of ``t``)
+to its output pins (L7) is seven cycles.
+
+Rank L6 holds a result in the loop's form: sign, exponent, significand
+truncated to the result's precision, a round-up bit and class bits
+(zero, subnormal, infinity, NaN, overflowed), with its flags and the
+exponent difference against the operation then in rank L4.
+Rank L7 holds the same form with a new exponent difference, and also the
+packed, rounded result word.
+The held result H7 is loaded from L7 whenever L7 holds a result, and
+keeps the lane's newest packed result.
+
+Addend sources
+--------------
+
+An operation R at distance ``d`` after an operation W that it depends on
+(see the interface document) takes W's result from these places, by
+distance.
+The spine computes the selects at IR, per lane and per half, and they
+travel with R.
+
+=========  ========================  ===================================================
+Distance   Where W is when R needs   R's source
+=========  ========================  ===================================================
+1          L6 while R is in L5       loop forward from L6 (``in_loop_sel = 1``), same shape only
+2          L7 while R is in L5       loop forward from L7 (``in_loop_sel = 2``), same shape only
+3          L7 while R is in L4       packed L7 in stage 4 (``in_add_sel = 2``)
+4          RR while R is in L4       ``acc_word`` from the spine's result register
+5          WR while R is in L4       ``acc_word`` from the spine's held write register
+6 or more  SRAM                      ``acc_word`` from the SRAM, read while R is in L3
+=========  ========================  ===================================================
+
+W's write reaches the SRAM at the end of cycle ``tW + 8``, from RR.
+R's read address is at the SRAM in cycle ``tR + 3``, and its data is
+used in ``tR + 4``, so a read at distance 5 meets the write in the same
+cycle and must not use the SRAM's word.
+The previous result comes from L6, L7 and packed L7 at distances 1 to 3
+as above, and from H7 (``in_add_sel = 3``) at distance 4 or more.
+Operand C takes ``in_add_sel = 0`` for both halves.
+
+Stall
+-----
+
+The global stall register is set from ``res_stall`` at every edge, and
+one copy stands beside each tile column.
+While it is set, every rank from IR to RR holds, the SRAMs' clocks stop,
+and an operation that the sender may still send goes into the queue.
+Reset takes priority over the stall.
+
+Clock gating
+------------
+
+Each lane has two gating levels, both built from the project's clock
+gate wrapper around the kit's integrated clock gate, with its test
+enable on ``scan_en``.
+The lane gate at the lane's clock root is enabled while ``in_valid`` or
+any rank's valid bit is set and the stall is clear.
+Stage gates drive the flops of one rank, enabled by the valid bit of the
+rank before it and the clear stall; after placement each stage gate is
+split into copies that each drive a group of up to 64 flops.
+The valid bits are behind the lane gate alone, so that an empty stage
+clears its successor's valid bit.
+The synchronized reset is ORed into every gate enable.
+The spine's feeder and result slices are gated by the operation's valid
+bit and their lane's enable.
+
+The lane gate sees the clock earliest, some 300 ps (the lane's planned
+insertion delay) before the flops, so its enable path has
+1071.8 - 300 - 32 - 50 = 690 ps from the stall register's clock pin.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through two-flop
+synchronizers in their own domains, whose flops have asynchronous
+resets and take no part in scan.
+Every other flop has a synchronous reset or none.
+The lane takes the synchronized core reset on ``rst_n``.
+In ``test_mode`` the synchronizers are bypassed.
+
+Scan
+----
+
+Every flop but the reset synchronizers' is a scan flop.
+Each lane has four chains on ``core_clk``.
+Top chains 0 to 3 run through the spine's core flops and then through
+chain ``k`` of each lane in turn, and chain 4 holds the ``ctrl_clk``
+flops.
+No chain ends on a synchronizer's first stage.
+The flops are swapped for scan flops after the floorplan, and the
+chains are stitched by location after a first global placement.
+
+Clocks and modes
+----------------
+
+==========  ==========  =======================================  ==========================
+Clock       Port        Period                                   Domain
+==========  ==========  =======================================  ==========================
+core_clk    core_clk    1071.8 ps (933 MHz) in ``func``,         lanes, spine, SRAMs
+                        10 ns in ``shift``
+ctrl_clk    ctrl_clk    10 ns in both modes                      control port
+==========  ==========  =======================================  ==========================
+
+933 MHz is one third of the 2.8 GHz clock of DDR5-5600, to which the
+fabric locks.
+``ctrl_clk`` is asynchronous to ``core_clk``.
+In ``shift`` the flops shift their chains at 100 MHz with ``scan_en``
+high.
+Timing is signed off at SS (0.63 V, 100 C) for setup and at SS and FF
+for hold, with 5% on-chip variation, 32 ps of setup uncertainty and
+10 ps of hold uncertainty.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the registers.
+
+==============================  ============  ===============================================
+Ports                           Budget        Source
+==============================  ============  ===============================================
+``op_valid``, ``op_lane_en``,   480 ps in     register file partition
+``op_opcode``, ``op_a/b/c``
+``res_stall``                   480 ps in     writeback's registered stall, as for the
+                                              operand bus
+``res_valid``, ``res_data``,    430 ps out    writeback
+``res_flags``
+``op_ready``                    430 ps out    the register file samples it as it samples
+                                              ``res_data``
+``ctl_*``                       5 ns each     on ``ctrl_clk``
+                                way
+==============================  ============  ===============================================
+
+``res_stall`` has the operand bus's budget because writeback drives it
+from a flop at the same distance as the register file's.
+It leaves 1071.8 - 480 - 32 = 560 ps, less the 5% derate, to reach the
+four column stall registers, the ``op_ready`` register and the queue's
+write enable across the spine, which is about 200 um of buffered wire.
+``op_ready`` is a register beside the operand pins, so 430 ps of output
+budget leaves more than 500 ps for its clock-to-output and the pin's
+buffer.
+
+The lane's own port budgets follow from the top: its inputs come from
+the spine's feeder flops beside the column, its outputs go to the
+result register in the spine, ``stall`` to the lane gate's enable, and
+``acc_word`` from the SRAM or a bypass register through the per-half
+multiplexer.
+The constraints give each of them with its derivation.
+
+Floorplan
+---------
+
+The cluster is two mirrored rows of four lanes facing a central spine
+that runs east to west.
+The south row is placed in R0 with its pin edge on the north side, and
+the north row in MX with its pin edge on the south side.
+Tile column ``j`` holds lanes ``2j`` (south) and ``2j+1`` (north), so
+each column's slice of every bus, bits ``128j+127:128j``, enters and
+leaves the die below that column.
+The channels between tiles of a row are at most 10 um.
+
+==================  =============================================================================
+Item                Plan
+==================  =============================================================================
+lane outline        about 3:2, long edge facing the spine, 54% starting utilization
+lane pins           all signal pins on the long edge facing the spine, on M5, in bit order
+lane layers         M1 to M6, with a horizontal band over the middle third of the lane kept free
+                    on M6 and unobstructed in its abstract, for the top's routing
+lane power          M1 and M2 rails, M5 and M6 straps, M6 straps kept out of the free band,
+                    supply pins on M6
+lane data flow      input and output pins, unpack and the loop along the pin edge, the Booth
+                    array and compressor tree in the far part of the outline
+spine               about 36 um high, sized by the SRAMs (8.36 x 28 um, standing upright with
+                    the pin edge turned toward the logic they serve) and its own logic
+spine contents      per column: queue slice, feeders, two SRAMs and the result slice; in the
+                    middle: queue control, stall and accumulator hazard logic; at the west end:
+                    the control port
+die                 about 395 x 170 um; operand and result buses on the south edge, control
+                    port, clocks and resets on the west edge
+top layers          signals on M1 to M7, M7 crossing the south row for the buses, one third of
+                    the M6 tracks over every tile left to the top; M8 and M9 carry power, with
+                    bumps on M9 as the supply sources
+==================  =============================================================================
+
+The clock enters on the west edge, runs along the spine to its middle
+and spreads as a balanced tree to the eight lane clock pins and the
+spine's leaf groups.
+The top's tree delays its own leaves by about the lanes' insertion
+delay, so that both sides of every lane boundary see nearly the same
+clock.
+
+The static IR-drop budget of 3% per rail is shared as 1.0% inside the
+lane and 2.0% in the top's grid, since the drops of the two levels add.
+The top's analysis counts 3 mW for each SRAM.
+
+Power targets
+-------------
+
+==============================================  ============================
+Figure                                          Limit
+==============================================  ============================
+idle standard-cell power                        at most 15% of full load
+partial load (two lanes, DOT8 every cycle)      at most 35% of full load
+flops behind clock gates                        at least 90%
+SLVT cells                                      at most 32% of all cells
+==============================================  ============================
+
+Full load is the bench's sustained FP64 FMA run on all lanes
+(``+test=workload``), idle is ``+test=idle`` and partial load is
+``+test=partial``, each measured on the final netlists with extracted
+parasitics.

@@ -1,0 +1,26 @@
+# vfma_lane: one 64-bit lane, hardened and placed eight times
+kind = "block"
+kit = "asap7"
+
+# ceiling: twice the lane's estimate of 27,000 cells
+cells = 54000
+
+# 3% per rail, shared: 1.0% inside the lane, 2.0% in the top's grid
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 1.0718
+uncertainty_ns = [0.010, 0.032]
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.032]
