@@ -78,6 +78,7 @@ whatever ``rm`` says.
 The FP32 addend is the half ``half`` of the addend source (bits 31:0 for
 0, bits 63:32 for 1), and the FP32 result is placed in that half of the
 lane's result word, with the other half zero.
+FMA64 ignores ``half``.
 
 The accumulator address is ``{thread, index}``, one of 64 words.
 Accumulator word ``w`` is 512 bits wide, and lane ``i`` reads and writes
@@ -122,8 +123,9 @@ cluster is stalled, and operations are never dropped or reordered.
 ``op_ready`` is a register.
 It is high in cycle ``t + 1`` exactly when ``res_stall`` was low in
 cycle ``t`` and the operand queue will be empty in cycle ``t + 1``.
-After a stall the queue drains one entry a cycle, and ``op_ready``
-rises in the cycle after it is empty.
+The queue does not count the operation in IR.
+After a stall the queue drains one entry a cycle, and ``op_ready`` is
+high again in the first cycle in which the queue is empty.
 While the queue is empty and the cluster is not stalled, operations pass
 it by, so a sender that sends in every cycle in which the rule allows it
 gets one operation a cycle.

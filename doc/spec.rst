@@ -109,6 +109,11 @@ elements and the addend, and for each NaN case of the second line above.
 ``overflow``, ``underflow`` (tiny after rounding, and inexact) and
 ``inexact`` refer to the rounding of ``T`` alone: bits that the windows
 drop raise no flag.
+Note that a dot product can neither overflow nor underflow.
+The products sum to less than 2^35, so an addend large enough to
+overflow drops them below its window and the result is the addend
+itself, and a nonzero ``T`` with any nonzero product is at least 2^-55.
+The two flags are therefore always zero in dot mode.
 
 Worked case (DOT8, E4M3 on both sides, addend ``0xC5000000``, which is
 -2048): with ``a = (0x60, 0x60, 0x02, 0x01)`` and
