@@ -1,0 +1,35 @@
+module vfma_acc_sram (
+  input  logic        clk,
+  input  logic        stall,
+  input  logic        scan_en,
+  input  logic        read_enable,
+  input  logic [5:0]  read_address,
+  output logic [63:0] read_data,
+  input  logic [1:0]  write_enable,
+  input  logic [5:0]  write_address,
+  input  logic [63:0] write_data
+);
+
+  logic sram_clk;
+
+  // the clock stops while stalled, so a read taken before the stall keeps its word
+  vfma_clock_gate u_sram_gate (
+    .clk         (clk),
+    .enable      (!stall & (read_enable | |write_enable)),
+    .test_enable (scan_en),
+    .gated_clk   (sram_clk)
+  );
+
+  fakeregfile_64x64 u_macro (
+    .rclk      (sram_clk),
+    .ren_in    (read_enable),
+    .raddr_in  (read_address),
+    .rdata_out (read_data),
+    .wclk      (sram_clk),
+    .wen_in    (|write_enable),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  ({{32{write_enable[1]}}, {32{write_enable[0]}}})
+  );
+
+endmodule
