@@ -194,11 +194,17 @@ cycle in which it lowers ``ctl_req``, and the next request may use new
 values from its first cycle.
 All four inputs are sampled by ``ctrl_clk`` registers at the pins, and
 ``ctl_ack`` and ``ctl_rdata`` come from ``ctrl_clk`` registers.
-The core performs each access exactly once, some 4 to 6 core cycles
-after it sees the registered request rise, and ``ctl_ack`` rises 2 or 3
-``ctrl_clk`` cycles after the request.
+The core performs each access exactly once, a few core cycles after the
+registered request has passed its synchronizer, and ``ctl_ack`` rises 4
+``ctrl_clk`` cycles after the first cycle in which ``ctl_req`` is high
+(the pin register, two synchronizer stages and the ``ctl_ack``
+register).
 A read returns the register's value at the cycle in which the core
 performs the access.
+Every access loads the holding register, so ``ctl_rdata`` after a write
+shows the register's value before the write.
+A new request is taken only once the core's acknowledge of the previous
+one has fallen.
 
 =======  ================  ======  ========================================================
 Address  Register          Access  Function
@@ -215,8 +221,8 @@ other    --                --      read as 0, writes ignored
 writeback takes it.
 Where a write that clears a bit and a result that sets it fall in the
 same cycle, the bit is set.
-``LANE_DISABLE`` applies to the operations that enter the feeder stage
-from the cycle after the core performs the write.
+``LANE_DISABLE`` applies to every operation that leaves IR from the
+cycle after the core performs the write.
 ``OP_COUNT`` counts an operation in the cycle in which it is accepted at
 the pins, and ``STALL_COUNT`` counts every cycle in which the stall
 register is set.
@@ -232,6 +238,9 @@ The core reset clears every pipeline valid bit, the queue, the stall
 register, the control registers and the previous results.
 It does not clear the accumulator SRAMs, which hold their words.
 Operations in flight are lost, and no result is shown for them.
+A result that is in the result register when the reset is asserted may
+still write its accumulator at the first reset edge, because the SRAM
+clocks are not gated by the reset.
 
 ====================================  ============================================================
 Case                                  Outcome
@@ -239,8 +248,12 @@ Case                                  Outcome
 core reset alone                      ``op_ready`` and ``res_valid`` are low from the first core
                                       cycle of the reset until the first cycle after it ends.
                                       ``ctl_ack`` is held low and a pending control access waits.
-                                      It is performed exactly once after the reset ends, on the
-                                      registers' reset values.
+                                      The control side holds its request for 32 core cycles after
+                                      the reset ends, so that it sees a reset shorter than its
+                                      own clock, and the access is then performed exactly once,
+                                      on the registers' reset values. An access whose
+                                      acknowledge was already high keeps the value read before
+                                      the reset and is not repeated.
 control reset alone                   the request and acknowledge registers clear, and ``ctl_ack``
                                       is low. An access cut short by the reset has been
                                       performed once or not at all, depending on whether the
