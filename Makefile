@@ -1,0 +1,159 @@
+include tools/tools.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+THREADS ?= 2
+SIGNOFF ?= signoff
+
+LANE := build/vfma_lane
+CLUSTER := build/vfma_cluster
+LOOP := build/vfma_lane_loop
+
+json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+LANE_RTL := $(call json_files,designs/vfma_lane.json)
+CLUSTER_RTL := $(call json_files,designs/vfma_cluster.json)
+
+# A stamp changes only when the content of its inputs or the tools' versions change, so that a stage reruns
+# only then, also in a fresh checkout.
+# $(call stamp,STAMP,INPUTS)
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ echo "$(TOOL_VERSIONS)"; sha256sum $(2); } > $(1).new
+	@cmp -s $(1).new $(1) && rm -f $(1).new || mv $(1).new $(1)
+endef
+
+.PHONY: all synth synth-lane synth-cluster synth-loop equiv-lane test signoff signoff-lane signoff-cluster handoff \
+	clean FORCE
+
+all: synth
+
+# synthesis
+
+synth: synth-lane synth-cluster
+
+synth-lane: $(LANE)/synth/vfma_lane.v
+synth-cluster: $(CLUSTER)/synth/vfma_cluster.v
+synth-loop: $(LOOP)/synth/vfma_lane_loop.v
+	@head -40 $(LOOP)/synth/paths.txt
+
+$(LANE)/synth/inputs.sha256: FORCE
+	$(call stamp,$@,$(LANE_RTL) constraints/vfma_lane.sdc tools/synth.tcl)
+
+$(LANE)/synth/vfma_lane.v: $(LANE)/synth/inputs.sha256
+	$(SYNTH_RUN) -top vfma_lane -sdc constraints/vfma_lane.sdc -out $(@D) -threads $(THREADS) \
+		-- $(LANE_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@$(call synth_summary,$(@D))
+
+# The top reads the lane as a black box, with the lane's slow Liberty once the lane has been laid out.
+CLUSTER_SYNTH_LIBS ?=
+
+$(CLUSTER)/synth/inputs.sha256: FORCE
+	$(call stamp,$@,$(CLUSTER_RTL) constraints/vfma_cluster.sdc tools/synth.tcl $(CLUSTER_SYNTH_LIBS))
+
+$(CLUSTER)/synth/vfma_cluster.v: $(CLUSTER)/synth/inputs.sha256
+	$(SYNTH_RUN) -top vfma_cluster -sdc constraints/vfma_cluster.sdc -out $(@D) -threads $(THREADS) \
+		-blackbox vfma_lane $(addprefix -lib ,$(CLUSTER_SYNTH_LIBS)) \
+		-- $(CLUSTER_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@$(call synth_summary,$(@D))
+
+$(LOOP)/synth/inputs.sha256: FORCE
+	$(call stamp,$@,$(LANE_RTL) constraints/vfma_lane_loop.sdc tools/synth.tcl)
+
+$(LOOP)/synth/vfma_lane_loop.v: $(LOOP)/synth/inputs.sha256
+	$(SYNTH_RUN) -top vfma_lane_loop -sdc constraints/vfma_lane_loop.sdc -out $(@D) -threads $(THREADS) \
+		-- $(LANE_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@$(call synth_summary,$(@D))
+
+# layout stages, by the flow's own rules
+
+-include flow/flow.mk
+
+LANE_PLACED_DEF ?= $(LANE)/place/vfma_lane.def
+LANE_PLACED_ODB ?= $(LANE)/place/vfma_lane.odb
+LANE_PLACED_NETLIST ?= $(LANE)/place/vfma_lane.v
+STAGE_LOAD ?= flow/common/load.tcl
+LANE_FINAL_DEF ?= $(LANE)/final/vfma_lane.def
+LANE_GDS ?= $(LANE)/final/vfma_lane.gds
+LANE_VIEWS ?= $(LANE)/views/vfma_lane.lef $(LANE)/views/vfma_lane_SS.lib $(LANE)/views/vfma_lane_TT.lib \
+	$(LANE)/views/vfma_lane_FF.lib
+CLUSTER_PLACED_DEF ?= $(CLUSTER)/place/vfma_cluster.def
+CLUSTER_FINAL_DEF ?= $(CLUSTER)/final/vfma_cluster.def
+CLUSTER_GDS ?= $(CLUSTER)/final/vfma_cluster.gds
+FLOORPLAN_CHECK ?= check-floorplan
+OWN_CHECKS ?=
+
+# equivalence of the lane's placed netlist against the RTL
+
+equiv-lane: $(LANE)/equiv/pass
+
+$(LANE)/equiv/pass: $(LANE_PLACED_NETLIST) $(LANE)/synth/vfma_lane.v
+	$(call equivalence,vfma_lane,$(LANE_PLACED_NETLIST),$(LANE)/equiv,'core_clk',$(LANE_RTL))
+	@touch $@
+
+# continuous integration
+
+TEST_STEPS := bench-lane bench-cluster place-lane equiv-lane early-lane floorplan early-cluster
+
+test:
+	@rm -rf build/test && mkdir -p build/test
+	@for step in $(TEST_STEPS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory test-$$step > build/test/$$step.log 2>&1; then \
+			echo "$$step" >> build/test/passed; tail -3 build/test/$$step.log; echo "PASS $$step"; \
+		else \
+			echo "$$step" >> build/test/failed; tail -30 build/test/$$step.log; echo "FAIL $$step"; \
+		fi; \
+	done; \
+	passed=$$(cat build/test/passed 2>/dev/null | wc -l); failed=$$(cat build/test/failed 2>/dev/null | wc -l); \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+.PHONY: $(addprefix test-,$(TEST_STEPS))
+
+test-bench-lane:
+	$(SIGNOFF) run signoff/vfma_lane.toml --only lock,design,bench
+
+test-bench-cluster:
+	$(SIGNOFF) run signoff/vfma_cluster.toml --only lock,design,bench
+
+test-place-lane: $(LANE_PLACED_DEF)
+	mkdir -p $(LANE)/gate
+	IN=$(LANE_PLACED_ODB) SDC=constraints/vfma_lane.sdc FLOW_DIR=flow PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		$(call pnr_gate,$(STAGE_LOAD),$(LANE)/gate)
+
+test-equiv-lane: equiv-lane
+
+test-early-lane: $(LANE_PLACED_DEF)
+	$(SIGNOFF) run signoff/vfma_lane.toml --early $(LANE_PLACED_DEF)
+
+test-early-cluster: $(CLUSTER_PLACED_DEF)
+	$(SIGNOFF) run signoff/vfma_cluster.toml --early $(CLUSTER_PLACED_DEF)
+
+test-floorplan:
+	$(MAKE) --no-print-directory $(FLOORPLAN_CHECK)
+
+# sign-off of every level, lane first
+
+signoff: signoff-lane signoff-cluster $(OWN_CHECKS)
+
+signoff-lane: $(LANE_FINAL_DEF) $(LANE_GDS) $(LANE)/synth/vfma_lane.v
+	$(SIGNOFF) run signoff/vfma_lane.toml
+
+signoff-cluster: CLUSTER_SYNTH_LIBS = $(LANE)/views/vfma_lane_SS.lib
+signoff-cluster: signoff-lane $(LANE_VIEWS) $(CLUSTER_FINAL_DEF) $(CLUSTER_GDS) $(CLUSTER)/synth/vfma_cluster.v
+	$(SIGNOFF) run signoff/vfma_cluster.toml
+
+# hand-off views: layouts, abstracts, timing views, netlists and parasitics from the sign-off runs, constraints
+
+handoff: signoff
+	@mkdir -p build/handoff
+	cp $(LANE_GDS) $(CLUSTER_GDS) $(LANE_VIEWS) build/handoff/
+	cp build/signoff/vfma_lane/layout/final.v build/handoff/vfma_lane.v
+	cp build/signoff/vfma_cluster/layout/final.v build/handoff/vfma_cluster.v
+	for spef in build/signoff/vfma_lane/parasitics/*.spef; do cp $$spef build/handoff/vfma_lane_$$(basename $$spef); done
+	for spef in build/signoff/vfma_cluster/parasitics/*.spef; do cp $$spef build/handoff/vfma_cluster_$$(basename $$spef); done
+	cp constraints/*.sdc build/handoff/
+
+clean:
+	rm -rf $(LANE) $(CLUSTER) $(LOOP) build/test build/handoff
+
+FORCE:

@@ -1,0 +1,45 @@
+create_clock -name core_clk -period 1071.8 [get_ports core_clk]
+set_clock_uncertainty -setup 32 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# scan shift is off in the functional mode
+set_case_analysis 0 [get_ports scan_en]
+
+# boundary cells
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set spine [at_mean_arrival core_clk]
+
+# operation from the column's feeder registers
+set_input_delay {*}$spine -max 250 [get_ports in_*]
+set_input_delay {*}$spine -min 0 [get_ports in_*]
+
+# accumulator word through the spine's bypass
+set_input_delay {*}$spine -max 400 [get_ports acc_word]
+set_input_delay {*}$spine -min 0 [get_ports acc_word]
+
+# column stall register
+set_input_delay {*}$spine -max 200 [get_ports stall]
+set_input_delay {*}$spine -min 0 [get_ports stall]
+
+# synchronized core reset
+set_input_delay {*}$spine -max 500 [get_ports rst_n]
+set_input_delay {*}$spine -min 0 [get_ports rst_n]
+
+# scan ports
+set_input_delay {*}$spine -max 500 [get_ports {scan_en scan_in}]
+set_input_delay {*}$spine -min 0 [get_ports {scan_en scan_in}]
+set_output_delay {*}$spine -max 500 [get_ports scan_out]
+set_output_delay {*}$spine -min 0 [get_ports scan_out]
+
+# spine's result register
+set_output_delay {*}$spine -max 300 [get_ports out_*]
+set_output_delay {*}$spine -min 0 [get_ports out_*]

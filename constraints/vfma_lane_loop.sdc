@@ -1,0 +1,17 @@
+create_clock -name clk_l6 -period 1071.8 [get_ports clk_l6]
+set_clock_uncertainty -setup 32 [get_clocks clk_l6]
+set_clock_uncertainty -hold 10 [get_clocks clk_l6]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# registers of ranks L4, L5 and L7, at a flop's clock-to-output with 50 um of wire
+set_input_delay -clock clk_l6 -max 90 [all_inputs -no_clocks]
+set_input_delay -clock clk_l6 -min 0 [all_inputs -no_clocks]
+
+# rank L6, read by the round stage
+set_output_delay -clock clk_l6 -max 0 [all_outputs]
+set_output_delay -clock clk_l6 -min 0 [all_outputs]
