@@ -1,0 +1,141 @@
+CHECKS := build/checks
+CHECK_CASES := tests/cases/checks
+ASAP7 = $(FLOW_HOME)/platforms/asap7
+
+# targets
+GATED_FLOPS_MIN_PCT := 90
+SLVT_CELLS_MAX_PCT := 32
+IDLE_POWER_MAX_PCT := 15
+PARTIAL_POWER_MAX_PCT := 35
+
+# A workload must give the activity of this share of pins, as for the sign-off's own power figure.
+POWER_MIN_ANNOTATED_PCT := 95
+
+# inputs
+LANE_FINAL_NETLIST ?= build/signoff/vfma_lane/layout/final.v
+CLUSTER_FINAL_NETLIST ?= build/signoff/vfma_cluster/layout/final.v
+FINAL_NETLISTS = $(CLUSTER_FINAL_NETLIST) $(LANE_FINAL_NETLIST)
+CHECK_LANE_NETLIST ?= $(LANE_PLACED_NETLIST)
+XPROP_RTL ?= $(CLUSTER_RTL) tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeregfile_64x64.sv
+MACRO_MODELS ?= tb/models/fakeregfile_64x64.sv
+OPAQUE_MACROS ?= fakeregfile_*
+
+LANE_SPEF ?= build/signoff/vfma_lane/parasitics/typical.spef
+CLUSTER_SPEF ?= build/signoff/vfma_cluster/parasitics/typical.spef
+POWER_SDC ?= constraints/vfma_cluster.sdc
+POWER_SCOPE ?= vfma_cluster_tb/dut
+POWER_IDLE ?= $(CHECKS)/activity/idle.vcd
+POWER_PARTIAL ?= $(CHECKS)/activity/partial.vcd
+POWER_FULL ?= $(CHECKS)/activity/workload.vcd
+POWER_SPEFS = $(CLUSTER_SPEF) $(foreach lane,0 1 2 3 4 5 6 7,$(LANE_SPEF)@u_lane$(lane))
+
+CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
+
+.PHONY: checks checks-lane checks-fail-cases check-reset-xprop check-reset-xprop-netlist check-gating-share \
+	check-gating-share-lane check-vt-mix check-vt-mix-lane check-scan-shift check-scan-shift-lane \
+	check-power-ratios
+
+checks: check-reset-xprop check-reset-xprop-netlist check-gating-share check-vt-mix check-scan-shift \
+	check-power-ratios
+
+checks-lane: check-gating-share-lane check-vt-mix-lane check-scan-shift-lane
+
+# A router check passes only on its own PASS line and a clean exit.
+# $(call router_check,SCRIPT,FOLDER,SETTINGS)
+router_check = mkdir -p $(2) && $(3) $(PNR_RUN) $(1) > $(2)/check.log 2>&1; status=$$?; \
+	grep -E '^(FIGURE|PASS|FAIL|ungated) ' $(2)/check.log || tail -20 $(2)/check.log; \
+	[ $$status -eq 0 ] && grep -q '^PASS ' $(2)/check.log
+
+# A check on a bad input must fail on its figures, not for want of a file or a tool.
+# $(call expect_fail,COMMAND,LOG)
+expect_fail = mkdir -p $(dir $(2)) && if $(1) > $(2) 2>&1; then \
+	cat $(2); echo "FAIL $(2): a bad input passed"; exit 1; fi; \
+	grep -E '^(FIGURE|FAIL) ' $(2); grep -q '^FIGURE ' $(2) && grep -q '^FAIL ' $(2) && echo "PASS $(2): failed as it must"
+
+# kit cell models for netlist simulation, made from the platform's RVT models at run time
+# Each model is repeated under its LVT and SLVT names. Flop and latch outputs get 10 ps so that zero-delay clock
+# buffers cannot let new data race through to the next flop.
+$(CELL_MODELS): $(wildcard $(ASAP7)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+	@test -n "$^" || { echo "FAIL cell models: none under $(ASAP7)/verilog/stdcell"; exit 1; }
+	@mkdir -p $(@D)
+	for vt in R L SL; do \
+		sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" \
+			-e 's/^\(\s*buf\) (\(QN\?, int_fwire_IQN\?);\)/\1 #(0.01) (\2/' $^; \
+	done > $@.new
+	grep -h '^MACRO \(TAPCELL\|FILLER\|DECAP\)' $(ASAP7)/lef/asap7sc7p5t_28_*_1x_*.lef \
+		| awk '{ print "module " $$2 ";\nendmodule" }' >> $@.new
+	mv $@.new $@
+
+# four-state simulation after reset
+
+check-reset-xprop:
+	SIM_RUN="$(SIM_RUN)" SIM_FLAGS="$(SIM_FLAGS)" scripts/reset_xprop.sh $(CHECKS)/reset_xprop/rtl $(XPROP_RTL)
+
+check-reset-xprop-netlist: $(CELL_MODELS)
+	SIM_RUN="$(SIM_RUN)" SIM_FLAGS="$(SIM_FLAGS) $(SIM_NETLIST_FLAGS)" scripts/reset_xprop.sh \
+		$(CHECKS)/reset_xprop/netlist $(CELL_MODELS) $(MACRO_MODELS) $(FINAL_NETLISTS)
+
+# clock-gating share
+
+check-gating-share:
+	$(call router_check,scripts/gating_share.tcl,$(CHECKS)/gating_share/cluster, \
+		CHECK_TOP=vfma_cluster CHECK_NETLISTS="$(FINAL_NETLISTS)" \
+		CHECK_LEFS=$(ASAP7)/lef/fakeregfile_64x64.lef CHECK_OPAQUE="$(OPAQUE_MACROS)" \
+		CHECK_MIN_PCT=$(GATED_FLOPS_MIN_PCT))
+
+check-gating-share-lane:
+	$(call router_check,scripts/gating_share.tcl,$(CHECKS)/gating_share/lane, \
+		CHECK_TOP=vfma_lane CHECK_NETLISTS="$(CHECK_LANE_NETLIST)" CHECK_MIN_PCT=$(GATED_FLOPS_MIN_PCT))
+
+# threshold-voltage mix
+
+check-vt-mix:
+	$(call router_check,scripts/vt_mix.tcl,$(CHECKS)/vt_mix/cluster, \
+		CHECK_TOP=vfma_cluster CHECK_NETLISTS="$(FINAL_NETLISTS)" \
+		CHECK_LEFS=$(ASAP7)/lef/fakeregfile_64x64.lef CHECK_OPAQUE="$(OPAQUE_MACROS)" \
+		CHECK_MAX_PCT=$(SLVT_CELLS_MAX_PCT))
+
+check-vt-mix-lane:
+	$(call router_check,scripts/vt_mix.tcl,$(CHECKS)/vt_mix/lane, \
+		CHECK_TOP=vfma_lane CHECK_NETLISTS="$(CHECK_LANE_NETLIST)" CHECK_MAX_PCT=$(SLVT_CELLS_MAX_PCT))
+
+# scan shift through every chain
+
+check-scan-shift: $(CELL_MODELS)
+	SIM_RUN="$(SIM_RUN)" SIM_FLAGS="$(SIM_FLAGS) $(SIM_NETLIST_FLAGS)" scripts/scan_shift.py \
+		--top vfma_cluster --clock core_clk --clock ctrl_clk --hold core_rst_n=1 --hold ctrl_rst_n=1 \
+		--models $(CELL_MODELS) $(addprefix --models ,$(MACRO_MODELS)) --out $(CHECKS)/scan_shift/cluster \
+		$(FINAL_NETLISTS)
+
+check-scan-shift-lane: $(CELL_MODELS)
+	SIM_RUN="$(SIM_RUN)" SIM_FLAGS="$(SIM_FLAGS) $(SIM_NETLIST_FLAGS)" scripts/scan_shift.py \
+		--top vfma_lane --clock core_clk --hold rst_n=1 --models $(CELL_MODELS) --out $(CHECKS)/scan_shift/lane \
+		$(CHECK_LANE_NETLIST)
+
+# standard-cell power of the idle and partial-load runs against full load
+
+check-power-ratios:
+	PNR_RUN="$(PNR_RUN)" scripts/power_ratios.sh --out $(CHECKS)/power_ratios --top vfma_cluster \
+		$(addprefix --netlist ,$(FINAL_NETLISTS)) $(addprefix --spef ,$(POWER_SPEFS)) --sdc $(POWER_SDC) \
+		--scope $(POWER_SCOPE) --idle $(POWER_IDLE) --partial $(POWER_PARTIAL) --full $(POWER_FULL) \
+		--idle-max $(IDLE_POWER_MAX_PCT) --partial-max $(PARTIAL_POWER_MAX_PCT) \
+		--min-annotated $(POWER_MIN_ANNOTATED_PCT)
+
+# each check once on a bad input
+
+checks-fail-cases: $(CELL_MODELS)
+	@$(call expect_fail,SIM_RUN="$(SIM_RUN)" SIM_FLAGS="$(SIM_FLAGS)" scripts/reset_xprop.sh \
+		$(CHECKS)/cases/reset_xprop $(CHECK_CASES)/unreset_ready.sv,$(CHECKS)/cases/reset_xprop.log)
+	@$(call expect_fail,CHECK_TOP=ungated_flops CHECK_NETLISTS=$(CHECK_CASES)/ungated_flops.v \
+		CHECK_MIN_PCT=$(GATED_FLOPS_MIN_PCT) $(PNR_RUN) scripts/gating_share.tcl,$(CHECKS)/cases/gating_share.log)
+	@$(call expect_fail,CHECK_TOP=slvt_heavy CHECK_NETLISTS=$(CHECK_CASES)/slvt_heavy.v \
+		CHECK_MAX_PCT=$(SLVT_CELLS_MAX_PCT) $(PNR_RUN) scripts/vt_mix.tcl,$(CHECKS)/cases/vt_mix.log)
+	@$(call expect_fail,SIM_RUN="$(SIM_RUN)" SIM_FLAGS="$(SIM_FLAGS) $(SIM_NETLIST_FLAGS)" scripts/scan_shift.py \
+		--top broken_chain --clock core_clk --clock ctrl_clk --models $(CELL_MODELS) \
+		--out $(CHECKS)/cases/scan_shift $(CHECK_CASES)/broken_chain.v,$(CHECKS)/cases/scan_shift.log)
+	@$(call expect_fail,PNR_RUN="$(PNR_RUN)" scripts/power_ratios.sh --out $(CHECKS)/cases/power_ratios \
+		--top ungated_flops --netlist $(CHECK_CASES)/ungated_flops.v --spef $(CHECK_CASES)/ungated_flops.spef \
+		--sdc $(CHECK_CASES)/ungated_flops.sdc --scope bench/dut --idle $(CHECK_CASES)/power_idle_busy.vcd \
+		--partial $(CHECK_CASES)/power_partial.vcd --full $(CHECK_CASES)/power_full.vcd \
+		--idle-max $(IDLE_POWER_MAX_PCT) --partial-max $(PARTIAL_POWER_MAX_PCT) \
+		--min-annotated $(POWER_MIN_ANNOTATED_PCT),$(CHECKS)/cases/power_ratios.log)

@@ -1,0 +1,80 @@
+#!/usr/bin/env bash
+# usage: power_ratios.sh --out DIR --top TOP --netlist FILE... --spef FILE[@INSTANCE]... --sdc FILE --scope SCOPE
+#   --idle ACTIVITY --partial ACTIVITY --full ACTIVITY --idle-max PCT --partial-max PCT --min-annotated PCT
+#   [--corner TT]
+# ACTIVITY is a VCD or SAIF file, or FILE:BEGIN:END for a window of a VCD. PNR_RUN names the router.
+set -u
+
+fail() {
+  echo "FAIL power_ratios: $*"
+  exit 1
+}
+
+netlists=()
+spefs=()
+corner=TT
+while [ $# -gt 0 ]; do
+  [ $# -ge 2 ] || fail "$1 needs a value"
+  case $1 in
+    --out) out=$2 ;;
+    --top) top=$2 ;;
+    --netlist) netlists+=("$2") ;;
+    --spef) spefs+=("$2") ;;
+    --sdc) sdc=$2 ;;
+    --scope) scope=$2 ;;
+    --idle) idle=$2 ;;
+    --partial) partial=$2 ;;
+    --full) full=$2 ;;
+    --idle-max) idle_max=$2 ;;
+    --partial-max) partial_max=$2 ;;
+    --min-annotated) min_annotated=$2 ;;
+    --corner) corner=$2 ;;
+    *) fail "unknown argument $1" ;;
+  esac
+  shift 2
+done
+for name in out top sdc scope idle partial full idle_max partial_max min_annotated; do
+  [ -n "${!name:-}" ] || fail "--${name//_/-} is missing"
+done
+[ ${#netlists[@]} -gt 0 ] || fail "no --netlist given"
+[ ${#spefs[@]} -gt 0 ] || fail "no --spef given"
+[ -n "${PNR_RUN:-}" ] || fail "PNR_RUN is not set"
+script=$(cd "$(dirname "$0")" && pwd)/power_ratios.tcl
+
+# one router session a workload, so that no activity carries over
+declare -A power
+for workload in idle partial full; do
+  folder=$out/$workload
+  mkdir -p "$folder" || fail "cannot write $folder"
+  POWER_OUT=$folder POWER_TOP=$top POWER_NETLISTS="${netlists[*]}" POWER_SPEF="${spefs[*]}" POWER_SDC=$sdc \
+    POWER_SCOPE=$scope POWER_ACTIVITY=${!workload} POWER_CORNER=$corner POWER_MIN_ANNOTATED_PCT=$min_annotated \
+    timeout "${TIMEOUT_S:-1800}" $PNR_RUN "$script" > "$folder/power.log" 2>&1
+  status=$?
+  [ $status -eq 124 ] && fail "the $workload power run ran past ${TIMEOUT_S:-1800} s, see $folder/power.log"
+  grep -E '^(FIGURE|FAIL)' "$folder/power.log" | sed "s/^FIGURE /FIGURE ${workload}_/"
+  if [ $status -ne 0 ]; then
+    grep -q '^FAIL ' "$folder/power.log" || tail -3 "$folder/power.log"
+    fail "the $workload power run exited with $status"
+  fi
+  power[$workload]=$(awk '$1 == "FIGURE" && $2 == "cell_power_mw" { print $3 }' "$folder/power.log")
+  [[ ${power[$workload]} =~ ^[0-9.]+$ ]] || fail "no standard-cell power in $folder/power.log"
+done
+
+awk -v idle="${power[idle]}" -v partial="${power[partial]}" -v full="${power[full]}" \
+  -v idle_max="$idle_max" -v partial_max="$partial_max" '
+BEGIN {
+  if (full <= 0) {
+    print "FAIL power_ratios: the full-load power is zero"
+    exit 1
+  }
+  idle_pct = 100 * idle / full
+  partial_pct = 100 * partial / full
+  printf "FIGURE idle_power_pct %.2f\n", idle_pct
+  printf "FIGURE partial_power_pct %.2f\n", partial_pct
+  if (idle_pct > idle_max || partial_pct > partial_max) {
+    printf "FAIL power_ratios: idle %.2f%% (at most %s%%) and partial load %.2f%% (at most %s%%) of full load\n", \
+      idle_pct, idle_max, partial_pct, partial_max
+    exit 1
+  }
+  printf "PASS power_ratios: idle %.2f%% and partial load %.2f%% of full load (%.4f mW)\n", idle_pct, partial_pct, full
+}'

@@ -1,0 +1,131 @@
+proc fail {message} {
+    puts "FAIL power_ratios: $message"
+    exit 1
+}
+
+proc setting {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        fail "$name is not set"
+    }
+    return $::env($name)
+}
+
+proc need {path} {
+    if {![file exists $path]} {
+        fail "missing $path"
+    }
+    return $path
+}
+
+# kit views at the power corner
+set platform [setting FLOW_HOME]/platforms/asap7
+set corner [setting POWER_CORNER]
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+    }
+}
+read_lef $platform/lef/fakeregfile_64x64.lef
+read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
+
+# final netlists with constraints and parasitics
+foreach netlist [setting POWER_NETLISTS] {
+    read_verilog [need $netlist]
+}
+# kept hierarchical, so that a lane's parasitics can be read onto each of its instances
+link_design -hier [setting POWER_TOP]
+read_sdc [need [setting POWER_SDC]]
+foreach spef [setting POWER_SPEF] {
+    set parts [split $spef @]
+    if {[llength $parts] == 2} {
+        read_spef -path [lindex $parts 1] [need [lindex $parts 0]]
+    } else {
+        read_spef [need $spef]
+    }
+}
+
+# every driver with parasitics
+set parasitics_file [file join [setting POWER_OUT] parasitics.txt]
+report_parasitic_annotation > $parasitics_file
+set handle [open $parasitics_file]
+set parasitics [read $handle]
+close $handle
+if {![regexp {Found ([0-9]+) unannotated drivers} $parasitics -> unannotated_drivers] ||
+        ![regexp {Found ([0-9]+) partially unannotated drivers} $parasitics -> partial_drivers]} {
+    fail "cannot read $parasitics_file"
+}
+puts "FIGURE unannotated_drivers [expr {$unannotated_drivers + $partial_drivers}]"
+if {$unannotated_drivers + $partial_drivers > 0} {
+    fail "$unannotated_drivers drivers have no parasitics and $partial_drivers have only some"
+}
+
+# activity of one bench run
+# An activity given as FILE:BEGIN:END is read over that window only, in the dump's time steps.
+set parts [split [setting POWER_ACTIVITY] :]
+set activity [need [lindex $parts 0]]
+set scope [setting POWER_SCOPE]
+if {[string match *.saif $activity]} {
+    if {[llength $parts] != 1} {
+        fail "a window needs a VCD, not $activity"
+    }
+    read_saif -scope $scope $activity
+} elseif {[llength $parts] == 3} {
+    read_vcd -nets -scope $scope -begin_time [lindex $parts 1] -end_time [lindex $parts 2] $activity
+} else {
+    read_vcd -nets -scope $scope $activity
+}
+
+# share of pins that the run annotated
+set annotation_file [file join [setting POWER_OUT] annotation.txt]
+report_activity_annotation > $annotation_file
+set handle [open $annotation_file]
+set annotation [read $handle]
+close $handle
+set pins 0
+set unannotated 0
+foreach line [split $annotation \n] {
+    if {[regexp {^\s*(\S+)\s+([0-9]+)\s*$} $line -> source count]} {
+        incr pins $count
+        if {$source eq "unannotated"} {
+            incr unannotated $count
+        }
+    } elseif {[string trim $line] ne ""} {
+        fail "cannot read the annotation line '$line'"
+    }
+}
+if {$pins == 0} {
+    fail "the activity annotation counted no pin"
+}
+set annotated_pct [expr {100.0 * ($pins - $unannotated) / $pins}]
+puts [format "FIGURE annotated_pins_pct %.2f" $annotated_pct]
+if {$annotated_pct < [setting POWER_MIN_ANNOTATED_PCT]} {
+    fail [format "the activity of %s annotates only %.2f%% of the pins (scope %s)" $activity $annotated_pct $scope]
+}
+
+# standard-cell power, macros and pads left out
+set report [file join [setting POWER_OUT] power.txt]
+report_power -digits 4 > $report
+set handle [open $report]
+set lines [split [read $handle] \n]
+close $handle
+foreach line $lines {
+    if {[regexp {^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line \
+            -> group internal switching leakage total]} {
+        if {![string is double -strict $total]} {
+            fail "cannot read the power report line '$line'"
+        }
+        set power($group) $total
+    }
+}
+foreach group {Total Macro Pad} {
+    if {![info exists power($group)]} {
+        fail "the power report $report has no $group line"
+    }
+}
+set cell_mw [expr {1000.0 * ($power(Total) - $power(Macro) - $power(Pad))}]
+puts [format "FIGURE macro_power_mw %.4f" [expr {1000.0 * $power(Macro)}]]
+puts [format "FIGURE cell_power_mw %.4f" $cell_mw]

@@ -1,0 +1,55 @@
+module broken_block (core_clk, scan_en, scan_in, scan_out, d, q);
+  input core_clk;
+  input scan_en;
+  input [0:0] scan_in;
+  output [0:0] scan_out;
+  input [2:0] d;
+  output [2:0] q;
+  wire n1;
+  wire n2;
+  BUFx2_ASAP7_75t_R ub0 (.A(scan_in[0]), .Y(n1));
+  SDFHx1_ASAP7_75t_L f0 (.CLK(core_clk), .D(d[0]), .SE(scan_en), .SI(n1), .QN(q[0]));
+  // scan_en does not reach this flop, so it loads D while the chain shifts
+  SDFHx1_ASAP7_75t_L f1 (.CLK(core_clk), .D(d[1]), .SE(1'b0), .SI(q[0]), .QN(q[1]));
+  INVx1_ASAP7_75t_SL ui0 (.A(q[1]), .Y(n2));
+  SDFHx2_ASAP7_75t_SL f2 (.CLK(core_clk), .D(d[2]), .SE(scan_en), .SI(n2), .QN(q[2]));
+  assign scan_out[0] = q[2];
+endmodule
+
+module broken_chain (core_clk, ctrl_clk, core_rst_n, scan_en, test_mode, scan_in, scan_out, a, y);
+  input core_clk;
+  input ctrl_clk;
+  input core_rst_n;
+  input scan_en;
+  input test_mode;
+  input [1:0] scan_in;
+  output [1:0] scan_out;
+  input [3:0] a;
+  output [3:0] y;
+  wire gclk;
+  wire en;
+  wire s0;
+  wire s1;
+  wire s2;
+  wire s3;
+  wire s4;
+  wire s5;
+  wire l0;
+  wire [2:0] q0;
+  wire [2:0] q1;
+  wire m0;
+  AND2x2_ASAP7_75t_R ua (.A(a[0]), .B(core_rst_n), .Y(en));
+  ICGx2_ASAP7_75t_L ug (.CLK(core_clk), .ENA(en), .SE(scan_en), .GCLK(gclk));
+  BUFx2_ASAP7_75t_L ub1 (.A(scan_in[0]), .Y(s0));
+  SDFHx1_ASAP7_75t_L t0 (.CLK(gclk), .D(a[1]), .SE(scan_en), .SI(s0), .QN(s1));
+  INVx1_ASAP7_75t_L ui1 (.A(s1), .Y(s2));
+  NAND2xp5_ASAP7_75t_R un (.A(s1), .B(a[2]), .Y(y[0]));
+  SDFHx2_ASAP7_75t_SL t1 (.CLK(gclk), .D(y[0]), .SE(scan_en), .SI(s2), .QN(s3));
+  broken_block u0 (.core_clk(gclk), .scan_en(scan_en), .scan_in(s3), .scan_out(s4), .d({a[3], a[2], a[1]}), .q(q0));
+  SDFHx1_ASAP7_75t_R t2 (.CLK(core_clk), .D(q0[2]), .SE(scan_en), .SI(s4), .QN(s5));
+  BUFx2_ASAP7_75t_R ub2 (.A(s5), .Y(scan_out[0]));
+  SDFHx1_ASAP7_75t_L t3 (.CLK(ctrl_clk), .D(a[3]), .SE(scan_en), .SI(scan_in[1]), .QN(m0));
+  DLLx1_ASAP7_75t_L lock (.CLK(ctrl_clk), .D(m0), .Q(l0));
+  broken_block u1 (.core_clk(core_clk), .scan_en(scan_en), .scan_in(l0), .scan_out(scan_out[1]), .d(q0), .q(q1));
+  assign y[3:1] = q1;
+endmodule
