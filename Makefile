@@ -67,6 +67,7 @@ $(LOOP)/synth/vfma_lane_loop.v: $(LOOP)/synth/inputs.sha256
 # layout stages, by the flow's own rules
 
 -include flow/flow.mk
+-include scripts/checks.mk
 
 LANE_PLACED_DEF ?= $(LANE)/place/vfma_lane.def
 LANE_PLACED_ODB ?= $(LANE)/place/vfma_lane.odb
@@ -80,7 +81,7 @@ CLUSTER_PLACED_DEF ?= $(CLUSTER)/place/vfma_cluster.def
 CLUSTER_FINAL_DEF ?= $(CLUSTER)/final/vfma_cluster.def
 CLUSTER_GDS ?= $(CLUSTER)/final/vfma_cluster.gds
 FLOORPLAN_CHECK ?= check-floorplan
-OWN_CHECKS ?=
+OWN_CHECKS ?= checks
 
 # equivalence of the lane's placed netlist against the RTL
 

@@ -79,7 +79,8 @@
       "+test=core_reset",
       "+test=ctrl_reset",
       "+test=control"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/vfma_model.py",

@@ -68,7 +68,8 @@
       "+test=ctrl_reset",
       "+test=control"
     ],
-    "instance": "dut.u_lane0"
+    "instance": "dut.u_lane0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/vfma_model.py",
