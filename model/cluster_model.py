@@ -57,6 +57,7 @@ class ClusterModel:
         self.stalled = False
         self.op_ready = True
         self.ready_history = []
+        self.input_register = None
         self.waiting = deque()
         self.ranks = [None] * RANKS
         self.slot = 0
@@ -71,7 +72,8 @@ class ClusterModel:
         return past >= 0 and self.ready_history[past]
 
     def busy(self):
-        return bool(self.waiting) or any(rank is not None for rank in self.ranks)
+        return (bool(self.waiting) or self.input_register is not None
+                or any(rank is not None for rank in self.ranks))
 
     def step(self, res_stall, operation=None):
         ready = self.op_ready
@@ -93,13 +95,20 @@ class ClusterModel:
         if not self.stalled:
             self.slot += 1
             self.ranks = [None] + self.ranks[:-1]
+            if self.input_register is not None:
+                self.ranks[0] = self.issue(*self.input_register)
+            self.input_register = None
             if self.waiting:
-                self.ranks[0] = self.issue(*self.waiting.popleft())
+                self.input_register = self.waiting.popleft()
+            elif operation is not None:
+                self.input_register = (operation, self.cycle)
+                operation = None
+        # IR holds while stalled, so an operation sent then waits in the queue even if IR is empty
         if operation is not None:
             self.waiting.append((operation, self.cycle))
-        if len(self.waiting) > 1 + self.queue_depth:
+        if len(self.waiting) > self.queue_depth:
             raise QueueOverflow(f"operand queue overflow in cycle {self.cycle}")
-        self.op_ready = not res_stall and len(self.waiting) <= 1
+        self.op_ready = not res_stall and not self.waiting
         self.stalled = bool(res_stall)
         self.cycle += 1
         return ready, taken
