@@ -1,0 +1,100 @@
+source $::env(FLOW_DIR)/common/load.tcl
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# spine rails and straps, and the mesh on M8 and M9
+# M5 straps stop at the lanes, which block M5, and M6 and M7 carry no straps over the spine, which leaves them to the
+# operand broadcast and the buses. Vias through V6 use a cut pitch of 0.078 um and those to M9 0.114 um, to meet the
+# kit's via spacing.
+define_pdn_grid -name cluster -voltage_domains CORE
+add_pdn_stripe -grid cluster -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid cluster -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid cluster -layer M5 -width 0.216 -spacing 0.24 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid cluster -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid cluster -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid cluster -layers {M1 M2}
+add_pdn_connect -grid cluster -layers {M2 M5}
+add_pdn_connect -grid cluster -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid cluster -layers {M8 M9} -cut_pitch 0.114
+
+# lanes: M7 straps from their M6 supply pins up to M8
+define_pdn_grid -name lanes -macro -cells vfma_lane -halo 0 -voltage_domains CORE
+add_pdn_stripe -grid lanes -layer M7 -width 0.544 -spacing 0.5 -pitch 10.8 -offset 3.0
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid lanes -layers {M7 M8} -cut_pitch 0.078
+
+# SRAMs: M5 straps across their M4 supply pins
+define_pdn_grid -name memories -macro -cells fakeregfile_64x64 -halo 1.0 -voltage_domains CORE
+add_pdn_stripe -grid memories -layer M5 -width 0.216 -spacing 0.24 -pitch 2.16 -offset 0.6
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.078
+pdngen
+
+# bumps as supply sources
+# Bumps sit on a 25 um checkerboard, so each supply has a bump every 50 um along both axes. Each bump joins its net's
+# M9 straps under a 16 um pad: those pieces of strap become the net's pins, and three points on each are written out
+# as feed points for the drop analysis.
+set die [$block getDieArea]
+set bump_pitch 25.0
+set pad 16.0
+set m9 [[ord::get_db_tech] findLayer M9]
+set straps {VDD {} VSS {}}
+foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box getTechLayer] eq $m9 && ![$box isVia]} {
+                dict lappend straps $name [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+            }
+        }
+    }
+}
+set terms {}
+foreach name {VDD VSS} {
+    set term [odb::dbBTerm_create [$block findNet $name] $name]
+    $term setIoType INOUT
+    $term setSigType [expr {$name eq "VDD" ? "POWER" : "GROUND"}]
+    dict set terms $name $term
+}
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+set columns [expr {int(floor(($die_width - $pad) / $bump_pitch)) + 1}]
+set rows [expr {int(floor(($die_height - $pad) / $bump_pitch)) + 1}]
+set origin_x [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
+set origin_y [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
+set sources {VDD {} VSS {}}
+for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+        set name [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
+        set x [expr {$origin_x + $column * $bump_pitch}]
+        set y [expr {$origin_y + $row * $bump_pitch}]
+        foreach strap [dict get $straps $name] {
+            lassign $strap low_x high_x low_y high_y
+            set strap_x [expr {($low_x + $high_x) / 2.0 / $dbu}]
+            if {abs($strap_x - $x) > $pad / 2} {
+                continue
+            }
+            set bottom [expr {max($low_y, round(($y - $pad / 2) * $dbu))}]
+            set top [expr {min($high_y, round(($y + $pad / 2) * $dbu))}]
+            set pin [odb::dbBPin_create [dict get $terms $name]]
+            odb::dbBox_create $pin $m9 $low_x $bottom $high_x $top
+            $pin setPlacementStatus FIRM
+            foreach point_y [list $bottom [expr {($bottom + $top) / 2}] $top] {
+                dict lappend sources $name [format {["M9", %.3f, %.3f]} $strap_x [expr {$point_y / double($dbu)}]]
+            }
+        }
+    }
+}
+file mkdir $::env(OUT)
+set target [open $::env(OUT)/power_sources.toml w]
+puts $target {[power]}
+foreach name {VDD VSS} {
+    puts $target "sources.$name = \[[join [dict get $sources $name] {, }]\]"
+}
+close $target
+puts "bumps: $rows rows of $columns, [llength [dict get $sources VDD]] VDD and [llength [dict get $sources VSS]] VSS feed points"
+
+source $::env(FLOW_DIR)/common/save.tcl
