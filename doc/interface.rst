@@ -268,10 +268,10 @@ Lane ports
 
 ``vfma_lane`` is hardened once and placed eight times.
 Every signal pin lies on the long edge that faces the spine.
-All inputs but ``acc_word`` are registered at the pins (rank L1), and all
-outputs come from rank L7.
-``acc_word`` enters stage 4 without a register, because the spine
-resolves the accumulator's bypass in the cycle before the loop.
+Every input is registered at the pins and every output comes from rank
+L7.
+The operation's inputs load rank L1, and ``acc_word`` loads rank L4
+with the operation two cycles later.
 
 ==================  =====  =====  ==============================================================
 Port                Dir    Width  Function
@@ -299,7 +299,7 @@ Port                Dir    Width  Function
 ``in_b``            in     64     operand B
 ``in_c``            in     64     operand C
 ``acc_word``        in     64     accumulator word, valid in the cycle in which the operation is in
-                                  rank L4
+                                  rank L3
 ``out_valid``       out    1      rank L7 holds a result of an enabled operation
 ``out_result``      out    64     result word (zero while ``out_valid`` is low)
 ``out_flags``       out    4      ``{invalid, overflow, underflow, inexact}`` (zero while

@@ -179,17 +179,23 @@ Distance   Where W is when R needs   R's source
 1          L6 while R is in L5       loop forward from L6 (``in_loop_sel = 1``), same shape only
 2          L7 while R is in L5       loop forward from L7 (``in_loop_sel = 2``), same shape only
 3          L7 while R is in L4       packed L7 in stage 4 (``in_add_sel = 2``)
-4          RR while R is in L4       ``acc_word`` from the spine's result register
-5          WR while R is in L4       ``acc_word`` from the spine's held write register
-6 or more  SRAM                      ``acc_word`` from the SRAM, read while R is in L3
+4          H7 while R is in L4       held result H7 in stage 4 (``in_add_sel = 3``)
+5          RR while R is in L3       ``acc_word`` from the spine's result register
+6          WR while R is in L3       ``acc_word`` from the spine's held write register
+7 or more  SRAM                      ``acc_word`` from the SRAM, read while R is in L2
 =========  ========================  ===================================================
 
+``acc_word`` is driven while R is in L3 and is registered at the lane's
+pins into rank L4 with R, so that the SRAM's clock-to-output and the
+spine's bypass multiplexer stay outside the lane's stage 4.
 W's write reaches the SRAM at the end of cycle ``tW + 8``, from RR.
-R's read address is at the SRAM in cycle ``tR + 3``, and its data is
-used in ``tR + 4``, so a read at distance 5 meets the write in the same
-cycle and must not use the SRAM's word.
+R's read address is at the SRAM in cycle ``tR + 2``, and its data is
+driven in ``tR + 3``, so a read at distance 6 meets the write in the
+same cycle and must not use the SRAM's word.
+H7 holds the lane's newest result that has left L7, which at distance 4
+is W whenever W was enabled in the lane.
 The previous result comes from L6, L7 and packed L7 at distances 1 to 3
-as above, and from H7 (``in_add_sel = 3``) at distance 4 or more.
+as above, and from H7 at distance 4 or more.
 Operand C takes ``in_add_sel = 0`` for both halves.
 
 Stall
