@@ -299,12 +299,28 @@ write enable across the spine, which is about 200 um of buffered wire.
 budget leaves more than 500 ps for its clock-to-output and the pin's
 buffer.
 
-The lane's own port budgets follow from the top: its inputs come from
-the spine's feeder flops beside the column, its outputs go to the
-result register in the spine, ``stall`` to the lane gate's enable, and
-``acc_word`` from the SRAM or a bypass register through the per-half
-multiplexer.
-The constraints give each of them with its derivation.
+The lane's own port budgets follow from the top.
+A flop's clock-to-output at SS is about 89 ps, and 50 um of buffered
+wire costs 45 to 55 ps.
+
+===========================  ========  ==========================================================
+Lane ports                   Budget    Derivation
+===========================  ========  ==========================================================
+``in_*``                     250 ps    feeder flop beside the column and about 100 um of wire
+``acc_word``                 400 ps    SRAM clock-to-output (218 ps, 240 ps with the 10% derate),
+                                       the per-half bypass multiplexer (45 ps) and 110 ps of wire
+``stall``                    200 ps    column stall register beside the lane, which leaves 490 ps
+                                       of the lane gate's 690 ps inside the lane
+``rst_n``                    500 ps    synchronized reset across up to 400 um of buffered wire,
+                                       registered at the pin
+``out_*``                    300 ps    out, leaving the wire, the enable gate and the setup of
+                                       the spine's result register
+``scan_en``, ``scan_in``,    500 ps    scan paths, timed in ``func`` only for hold
+``scan_out``
+===========================  ========  ==========================================================
+
+In ``shift`` every port of both levels has 2 ns each way, and minimum
+delays are zero throughout.
 
 Floorplan
 ---------
