@@ -9,6 +9,7 @@
     "rtl/lane/vfma_lane_round.sv",
     "rtl/lane/vfma_loop_addend_below.sv",
     "rtl/lane/vfma_loop_leading_zeros.sv",
+    "rtl/lane/vfma_loop_product_below.sv",
     "rtl/lane/vfma_loop_product_zeros.sv",
     "rtl/lane/vfma_loop_setup.sv",
     "rtl/lane/vfma_prod_align.sv",

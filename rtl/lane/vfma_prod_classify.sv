@@ -53,7 +53,9 @@ module vfma_prod_classify (
   assign zero_neg = &(~used | (product_zero & sign));
   assign nan = |(used & (a_nan | b_nan)) | |inf_times_zero | inf_both;
   assign invalid = |(used & (a_snan | b_snan)) | |inf_times_zero | inf_both;
-  assign inf = (inf_pos | inf_neg) & ~nan;
+  // a dot product keeps its infinite products beside a NaN element, since an infinite addend of
+  // the other sign still raises invalid
+  assign inf = inf_pos | inf_neg;
 
   // a finite dot sum has its sign only after stage 4
   assign sign_fixed = mode_f64 ? sign[0] : inf_neg;

@@ -73,12 +73,17 @@ def from_model(a, b, dot, fp8, fmt_a, fmt_b, neg_prod):
         none = ep is None
         nan = classes.nan or classes.invalid or both
         invalid = classes.signaling or classes.invalid or both
-        inf = (classes.positive_infinity or classes.negative_infinity) and not nan
+        inf = classes.positive_infinity or classes.negative_infinity
         zero_neg = classes.all_negative_zero
         exp = 0 if none else ep
         sig = abs(total)
         care_sign = not nan
-        sign = int(classes.negative_infinity) if inf else int(total < 0 and care_sign)
+        if nan:
+            sign = 0
+        elif inf:
+            sign = int(classes.negative_infinity)
+        else:
+            sign = int(total < 0)
     if none:
         exp, sig = 0, 0
     flags = (int(none) << 4) | (int(zero_neg) << 3) | (int(inf) << 2) | (int(nan) << 1) | int(invalid)
@@ -119,7 +124,7 @@ def independent(a, b, dot, fp8, fmt_a, fmt_b, neg_prod):
     if len(inf_signs) == 2:
         nan = True
         invalid = True
-    inf = bool(inf_signs) and not nan
+    inf = bool(inf_signs) and (dot or not nan)
     none = not products
 
     care_value = not none
@@ -139,11 +144,11 @@ def independent(a, b, dot, fp8, fmt_a, fmt_b, neg_prod):
             total += -kept if p_sign else kept
         sig = abs(total)
         assert sig < (1 << 32)
-        if inf:
-            sign = inf_signs.pop()
-        elif nan:
+        if nan:
             sign = 0
             care_sign = False
+        elif inf:
+            sign = inf_signs.pop()
         else:
             sign = int(total < 0)
     if none:

@@ -1,0 +1,22 @@
+../../../rtl/common/vfma_clock_gate.sv
+../../../rtl/lane/vfma_prod_csa32.sv
+../../../rtl/lane/vfma_prod_csa42.sv
+../../../rtl/lane/vfma_prod_unpack.sv
+../../../rtl/lane/vfma_prod_classify.sv
+../../../rtl/lane/vfma_prod_booth.sv
+../../../rtl/lane/vfma_prod_group.sv
+../../../rtl/lane/vfma_prod_expmax.sv
+../../../rtl/lane/vfma_prod_align.sv
+../../../rtl/lane/vfma_prod_dotsum.sv
+../../../rtl/lane/vfma_lane_product.sv
+../../../rtl/lane/vfma_loop_leading_zeros.sv
+../../../rtl/lane/vfma_loop_setup.sv
+../../../rtl/lane/vfma_loop_addend_below.sv
+../../../rtl/lane/vfma_loop_product_below.sv
+../../../rtl/lane/vfma_loop_product_zeros.sv
+../../../rtl/lane/vfma_lane_addend.sv
+../../../rtl/lane/vfma_lane_loop.sv
+../../../rtl/lane/vfma_lane_round.sv
+../../../rtl/lane/vfma_lane.sv
+../../../tb/models/ICGx2_ASAP7_75t_L.sv
+vfma_lane_tb.sv
