@@ -5,7 +5,8 @@ module vfma_acc_sram (
   input  logic        read_enable,
   input  logic [5:0]  read_address,
   output logic [63:0] read_data,
-  input  logic [1:0]  write_enable,
+  input  logic        write_enable,
+  input  logic [1:0]  write_halves,
   input  logic [5:0]  write_address,
   input  logic [63:0] write_data
 );
@@ -15,7 +16,7 @@ module vfma_acc_sram (
   // the clock stops while stalled, so a read taken before the stall keeps its word
   vfma_clock_gate u_sram_gate (
     .clk         (clk),
-    .enable      (!stall & (read_enable | |write_enable)),
+    .enable      (!stall & (read_enable | write_enable)),
     .test_enable (scan_en),
     .gated_clk   (sram_clk)
   );
@@ -26,10 +27,10 @@ module vfma_acc_sram (
     .raddr_in  (read_address),
     .rdata_out (read_data),
     .wclk      (sram_clk),
-    .wen_in    (|write_enable),
+    .wen_in    (write_enable),
     .waddr_in  (write_address),
     .wdata_in  (write_data),
-    .wmask_in  ({{32{write_enable[1]}}, {32{write_enable[0]}}})
+    .wmask_in  ({{32{write_halves[1]}}, {32{write_halves[0]}}})
   );
 
 endmodule

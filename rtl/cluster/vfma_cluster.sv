@@ -43,11 +43,10 @@ module vfma_cluster #(
   logic [7:0][1:0]  issue_loop_sel;
   logic [7:0][1:0]  issue_add_sel_lo;
   logic [7:0][1:0]  issue_add_sel_hi;
-  logic [7:0]       read_enable;
+  logic [7:0][1:0]  bypass_result;
+  logic [7:0][1:0]  bypass_held;
   logic [5:0]       read_address;
-  logic [7:0][1:0]  acc_select_lo;
-  logic [7:0][1:0]  acc_select_hi;
-  logic [7:0][1:0]  write_enable;
+  logic [7:0][1:0]  write_next;
   logic [5:0]       write_address;
   logic             request;
   logic             request_write;
@@ -143,11 +142,10 @@ module vfma_cluster #(
     .loop_sel      (issue_loop_sel),
     .add_sel_lo    (issue_add_sel_lo),
     .add_sel_hi    (issue_add_sel_hi),
-    .read_enable   (read_enable),
+    .bypass_result (bypass_result),
+    .bypass_held   (bypass_held),
     .read_address  (read_address),
-    .acc_select_lo (acc_select_lo),
-    .acc_select_hi (acc_select_hi),
-    .write_enable  (write_enable),
+    .write_next    (write_next),
     .write_address (write_address),
     .result_valid  (res_valid)
   );
@@ -183,11 +181,10 @@ module vfma_cluster #(
       .in_a             (in_a[2*column+1:2*column]),
       .in_b             (in_b[2*column+1:2*column]),
       .in_c             (in_c[2*column+1:2*column]),
-      .read_enable      (read_enable[2*column+1:2*column]),
+      .bypass_result    (bypass_result[2*column+1:2*column]),
+      .bypass_held      (bypass_held[2*column+1:2*column]),
       .read_address     (read_address),
-      .acc_select_lo    (acc_select_lo[2*column+1:2*column]),
-      .acc_select_hi    (acc_select_hi[2*column+1:2*column]),
-      .write_enable     (write_enable[2*column+1:2*column]),
+      .write_next       (write_next[2*column+1:2*column]),
       .write_address    (write_address),
       .acc_word         (acc_word[2*column+1:2*column]),
       .out_valid        (out_valid[2*column+1:2*column]),

@@ -27,11 +27,10 @@ module vfma_column (
   output logic [1:0][63:0]   in_a,
   output logic [1:0][63:0]   in_b,
   output logic [1:0][63:0]   in_c,
-  input  logic [1:0]         read_enable,
+  input  logic [1:0][1:0]    bypass_result,
+  input  logic [1:0][1:0]    bypass_held,
   input  logic [5:0]         read_address,
-  input  logic [1:0][1:0]    acc_select_lo,
-  input  logic [1:0][1:0]    acc_select_hi,
-  input  logic [1:0][1:0]    write_enable,
+  input  logic [1:0][1:0]    write_next,
   input  logic [5:0]         write_address,
   output logic [1:0][63:0]   acc_word,
   input  logic [1:0]         out_valid,
@@ -41,8 +40,12 @@ module vfma_column (
   output logic [1:0][3:0]    res_flags
 );
 
+  localparam logic [1:0] ACC_NONE = 2'd0;
+  localparam logic [1:0] ACC_SRAM = 2'd1;
   localparam logic [1:0] ACC_RESULT = 2'd2;
   localparam logic [1:0] ACC_HELD = 2'd3;
+
+  logic select_clk;
 
   // column copy of the stall register
   always_ff @(posedge clk) begin
@@ -53,24 +56,40 @@ module vfma_column (
     end
   end
 
+  // accumulator selects and write enables, moving with the pipeline
+  vfma_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (!stall | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    logic        feeder_clk;
-    logic        result_clk;
-    logic        held_clk;
-    logic [15:0] feeder_code;
-    logic [63:0] feeder_a;
-    logic [63:0] feeder_b;
-    logic [63:0] feeder_c;
-    logic        result_live;
-    logic [63:0] result_data;
-    logic [3:0]  result_flags;
-    logic [63:0] held_data;
-    logic [63:0] sram_word;
+    logic                feeder_clk;
+    logic                result_clk;
+    logic                held_clk;
+    logic [15:0]         feeder_code;
+    logic [63:0]         feeder_a;
+    logic [63:0]         feeder_b;
+    logic [63:0]         feeder_c;
+    logic [1:0]          acc_read;
+    logic [1:0][1:0]     select_next;
+    logic [1:0][1:0]     select_l1;
+    logic [1:0][1:0]     select_l2;
+    logic [1:0][1:0]     select_l3;
+    logic                read_enable;
+    logic [1:0]          write_halves;
+    logic                write_enable;
+    logic                result_live;
+    logic [63:0]         result_data;
+    logic [3:0]          result_flags;
+    logic [63:0]         held_data;
+    logic [63:0]         sram_word;
 
     // feeder rank F
     vfma_clock_gate u_feeder_gate (
       .clk         (clk),
-      .enable      (!stall & issue_enable[lane]),
+      .enable      ((!stall & issue_enable[lane]) | !rst_n),
       .test_enable (scan_en),
       .gated_clk   (feeder_clk)
     );
@@ -105,24 +124,56 @@ module vfma_column (
     assign in_b[lane] = feeder_b;
     assign in_c[lane] = feeder_c;
 
+    // accumulator source of each half, decided in F and used in L2 and L3
+    assign acc_read[0] = in_valid[lane] & (feeder_code[3:2] == 2'd1);
+    assign acc_read[1] = in_valid[lane] & (feeder_code[1:0] == 2'd1);
+
+    for (genvar part = 0; part < 2; part++) begin : g_part
+      assign select_next[part] = !acc_read[part] ? ACC_NONE
+                               : bypass_result[lane][part] ? ACC_RESULT
+                               : bypass_held[lane][part] ? ACC_HELD
+                               : ACC_SRAM;
+    end
+
+    // The write enable has a flop of its own beside the half enables, which drive 64 mask pins, so that the gate
+    // enables stay off that load.
+    always_ff @(posedge select_clk) begin
+      if (!rst_n) begin
+        select_l1 <= {ACC_NONE, ACC_NONE};
+        select_l2 <= {ACC_NONE, ACC_NONE};
+        select_l3 <= {ACC_NONE, ACC_NONE};
+        write_halves <= 2'b00;
+        write_enable <= 1'b0;
+      end else begin
+        select_l1 <= select_next;
+        select_l2 <= select_l1;
+        select_l3 <= select_l2;
+        write_halves <= write_next[lane];
+        write_enable <= |write_next[lane];
+      end
+    end
+
+    assign read_enable = (select_l2[0] == ACC_SRAM) | (select_l2[1] == ACC_SRAM);
+
     // accumulator
     vfma_acc_sram u_acc_sram (
       .clk           (clk),
       .stall         (stall),
       .scan_en       (scan_en),
-      .read_enable   (read_enable[lane]),
+      .read_enable   (read_enable),
       .read_address  (read_address),
       .read_data     (sram_word),
-      .write_enable  (write_enable[lane]),
+      .write_enable  (write_enable),
+      .write_halves  (write_halves),
       .write_address (write_address),
       .write_data    (result_data)
     );
 
-    assign acc_word[lane][31:0] = (acc_select_lo[lane] == ACC_RESULT) ? result_data[31:0]
-                                : (acc_select_lo[lane] == ACC_HELD) ? held_data[31:0]
+    assign acc_word[lane][31:0] = (select_l3[0] == ACC_RESULT) ? result_data[31:0]
+                                : (select_l3[0] == ACC_HELD) ? held_data[31:0]
                                 : sram_word[31:0];
-    assign acc_word[lane][63:32] = (acc_select_hi[lane] == ACC_RESULT) ? result_data[63:32]
-                                 : (acc_select_hi[lane] == ACC_HELD) ? held_data[63:32]
+    assign acc_word[lane][63:32] = (select_l3[1] == ACC_RESULT) ? result_data[63:32]
+                                 : (select_l3[1] == ACC_HELD) ? held_data[63:32]
                                  : sram_word[63:32];
 
     // result rank RR, cleared when its lane goes idle
@@ -154,10 +205,10 @@ module vfma_column (
     assign res_data[lane] = result_data;
     assign res_flags[lane] = result_flags;
 
-    // held write WR, for the bypass at distance 5
+    // held write WR, for the bypass at distance 6
     vfma_clock_gate u_held_gate (
       .clk         (clk),
-      .enable      (!stall & |write_enable[lane]),
+      .enable      ((!stall & write_enable) | !rst_n),
       .test_enable (scan_en),
       .gated_clk   (held_clk)
     );

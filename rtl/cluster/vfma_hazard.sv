@@ -11,47 +11,41 @@ module vfma_hazard (
   output logic [7:0][1:0] loop_sel,
   output logic [7:0][1:0] add_sel_lo,
   output logic [7:0][1:0] add_sel_hi,
-  output logic [7:0]      read_enable,
+  output logic [7:0][1:0] bypass_result,
+  output logic [7:0][1:0] bypass_held,
   output logic [5:0]      read_address,
-  output logic [7:0][1:0] acc_select_lo,
-  output logic [7:0][1:0] acc_select_hi,
-  output logic [7:0][1:0] write_enable,
+  output logic [7:0][1:0] write_next,
   output logic [5:0]      write_address,
   output logic            result_valid
 );
 
   // ranks F, L1 to L7 and RR are stages 1 to 9
   localparam int STAGES = 9;
-  localparam int SELECT_STAGES = 5;
-
-  localparam logic [1:0] ACC_NONE = 2'd0;
-  localparam logic [1:0] ACC_SRAM = 2'd1;
-  localparam logic [1:0] ACC_RESULT = 2'd2;
-  localparam logic [1:0] ACC_HELD = 2'd3;
+  localparam int FIELD_STAGES = 8;
+  localparam int LOOP_STAGES = 2;
+  localparam int ISSUE_STAGES = 4;
 
   localparam logic [1:0] SOURCE_ACC = 2'd1;
   localparam logic [1:0] SOURCE_PREVIOUS = 2'd2;
 
-  logic                                       dot;
-  logic                                       half;
-  logic                                       acc_wb;
-  logic [1:0]                                 source;
-  logic [5:0]                                 address;
-  logic [7:0]                                 lane_enable;
-  logic [1:0]                                 reads;
-  logic [SELECT_STAGES:1]                     same_shape;
-  logic [SELECT_STAGES:1]                     address_match;
-  logic [SELECT_STAGES:1][7:0]                live;
-  logic [SELECT_STAGES:1][7:0][1:0]           writes;
-  logic [7:0][1:0][1:0]                       acc_select;
-  logic [STAGES:1]                            valid_q;
-  logic [STAGES:1]                            dot_q;
-  logic [STAGES:1]                            half_q;
-  logic [STAGES:1]                            acc_wb_q;
-  logic [STAGES:1][5:0]                       address_q;
-  logic [STAGES:1][7:0]                       lane_enable_q;
-  logic [SELECT_STAGES:1][7:0][1:0][1:0]      acc_select_q;
-  logic                                       history_clk;
+  logic                                dot;
+  logic                                half;
+  logic                                acc_wb;
+  logic [1:0]                          source;
+  logic [5:0]                          address;
+  logic [7:0]                          lane_enable;
+  logic [1:0]                          reads;
+  logic [LOOP_STAGES:1]                same_shape;
+  logic [ISSUE_STAGES:1]               address_match;
+  logic [FIELD_STAGES:1][7:0]          live;
+  logic [FIELD_STAGES:1][7:0][1:0]     writes;
+  logic [STAGES:1]                     valid_q;
+  logic [FIELD_STAGES:1]               dot_q;
+  logic [FIELD_STAGES:1]               half_q;
+  logic [FIELD_STAGES:1]               acc_wb_q;
+  logic [FIELD_STAGES:1][5:0]          address_q;
+  logic [FIELD_STAGES:1][7:0]          lane_enable_q;
+  logic                                history_clk;
 
   // operation in IR
   assign dot = ir_opcode[0];
@@ -65,9 +59,7 @@ module vfma_hazard (
 
   // earlier operations, one stage per distance
   always_comb begin
-    for (int stage = 1; stage <= SELECT_STAGES; stage++) begin
-      same_shape[stage] = (dot_q[stage] == dot) & (!dot | (half_q[stage] == half));
-      address_match[stage] = address_q[stage] == address;
+    for (int stage = 1; stage <= FIELD_STAGES; stage++) begin
       for (int lane = 0; lane < 8; lane++) begin
         live[stage][lane] = valid_q[stage] & lane_enable_q[stage][lane];
         for (int part = 0; part < 2; part++) begin
@@ -75,43 +67,35 @@ module vfma_hazard (
         end
       end
     end
+    for (int stage = 1; stage <= LOOP_STAGES; stage++) begin
+      same_shape[stage] = (dot_q[stage] == dot) & (!dot | (half_q[stage] == half));
+    end
+    for (int stage = 1; stage <= ISSUE_STAGES; stage++) begin
+      address_match[stage] = address_q[stage] == address;
+    end
   end
 
-  // distance rule, per lane and half
+  // distance rule for the lane's own sources, per lane and half
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
       loop_sel[lane] = 2'd0;
       add_sel_lo[lane] = 2'd0;
       add_sel_hi[lane] = 2'd0;
-      acc_select[lane] = {ACC_NONE, ACC_NONE};
       if (source == SOURCE_ACC) begin
         if (same_shape[1] & address_match[1] & |(writes[1][lane] & reads)) begin
           loop_sel[lane] = 2'd1;
         end else if (same_shape[2] & address_match[2] & |(writes[2][lane] & reads)) begin
           loop_sel[lane] = 2'd2;
         end else begin
-          for (int part = 0; part < 2; part++) begin
-            if (!reads[part]) begin
-              acc_select[lane][part] = ACC_NONE;
-            end else if (writes[4][lane][part] & address_match[4]) begin
-              acc_select[lane][part] = ACC_RESULT;
-            end else if (writes[5][lane][part] & address_match[5]) begin
-              acc_select[lane][part] = ACC_HELD;
-            end else begin
-              acc_select[lane][part] = ACC_SRAM;
-            end
-          end
           if (reads[0]) begin
-            add_sel_lo[lane] = writes[3][lane][0] & address_match[3] ? 2'd2 : 2'd1;
+            add_sel_lo[lane] = writes[3][lane][0] & address_match[3] ? 2'd2
+                             : writes[4][lane][0] & address_match[4] ? 2'd3
+                             : 2'd1;
           end
           if (reads[1]) begin
-            add_sel_hi[lane] = writes[3][lane][1] & address_match[3] ? 2'd2 : 2'd1;
-          end
-          if (add_sel_lo[lane] == 2'd2) begin
-            acc_select[lane][0] = ACC_NONE;
-          end
-          if (add_sel_hi[lane] == 2'd2) begin
-            acc_select[lane][1] = ACC_NONE;
+            add_sel_hi[lane] = writes[3][lane][1] & address_match[3] ? 2'd2
+                             : writes[4][lane][1] & address_match[4] ? 2'd3
+                             : 2'd1;
           end
         end
       end else if (source == SOURCE_PREVIOUS) begin
@@ -128,8 +112,17 @@ module vfma_hazard (
           end
         end
       end
-      if (!issue_enable[lane]) begin
-        acc_select[lane] = {ACC_NONE, ACC_NONE};
+    end
+  end
+
+  // spine bypass for the operation in F, against its writers at distances 5 and 6
+  // The columns register these hits with the feeder's selects, so the rule at IR stays short.
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int part = 0; part < 2; part++) begin
+        bypass_result[lane][part] = writes[6][lane][part] & (address_q[6] == address_q[1]);
+        bypass_held[lane][part] = writes[7][lane][part] & (address_q[7] == address_q[1]);
+        write_next[lane][part] = writes[8][lane][part];
       end
     end
   end
@@ -151,28 +144,21 @@ module vfma_hazard (
   end
 
   always_ff @(posedge history_clk) begin
-    dot_q <= {dot_q[STAGES-1:1], dot};
-    half_q <= {half_q[STAGES-1:1], half};
-    acc_wb_q <= {acc_wb_q[STAGES-1:1], acc_wb};
-    address_q <= {address_q[STAGES-1:1], address};
-    lane_enable_q <= {lane_enable_q[STAGES-1:1], lane_enable};
-    acc_select_q <= {acc_select_q[SELECT_STAGES-1:1], acc_select};
+    dot_q <= {dot_q[FIELD_STAGES-1:1], dot};
+    half_q <= {half_q[FIELD_STAGES-1:1], half};
+    acc_wb_q <= {acc_wb_q[FIELD_STAGES-1:1], acc_wb};
+    address_q <= {address_q[FIELD_STAGES-1:1], address};
+    lane_enable_q <= {lane_enable_q[FIELD_STAGES-1:1], lane_enable};
   end
 
-  // accumulator read in L3, its bypass in L4, the write from RR
-  always_comb begin
-    for (int lane = 0; lane < 8; lane++) begin
-      read_enable[lane] = (acc_select_q[4][lane][0] == ACC_SRAM) | (acc_select_q[4][lane][1] == ACC_SRAM);
-      acc_select_lo[lane] = acc_select_q[5][lane][0];
-      acc_select_hi[lane] = acc_select_q[5][lane][1];
-      for (int part = 0; part < 2; part++) begin
-        write_enable[lane][part] = valid_q[STAGES] & lane_enable_q[STAGES][lane] & acc_wb_q[STAGES] & (!dot_q[STAGES] | (half_q[STAGES] == part[0]));
-      end
-    end
+  // SRAM addresses, read in L2 and written from RR
+  // The addresses have flops of their own, so that the load of eight macro pins stays off the distance rule's
+  // compares.
+  always_ff @(posedge history_clk) begin
+    read_address <= address_q[2];
+    write_address <= address_q[FIELD_STAGES];
   end
 
-  assign read_address = address_q[4];
-  assign write_address = address_q[STAGES];
   assign result_valid = valid_q[STAGES];
 
 endmodule

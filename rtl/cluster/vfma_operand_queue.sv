@@ -109,6 +109,7 @@ module vfma_operand_queue #(
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
     logic        ir_load;
     logic        ir_clk;
+    logic        head_select;
     logic [63:0] lane_a;
     logic [63:0] lane_b;
     logic [63:0] lane_c;
@@ -117,13 +118,23 @@ module vfma_operand_queue #(
 
     vfma_clock_gate u_ir_gate (
       .clk         (clk),
-      .enable      (ir_load),
+      .enable      (ir_load | !rst_n),
       .test_enable (scan_en),
       .gated_clk   (ir_clk)
     );
 
+    // The head's valid bit is repeated in each slice for its 192 operand multiplexers, so that the gate enables
+    // stay off that load.
+    always_ff @(posedge control_clk) begin
+      if (!rst_n) begin
+        head_select <= 1'b0;
+      end else begin
+        head_select <= queue_valid_next[0];
+      end
+    end
+
     always_ff @(posedge ir_clk) begin
-      if (queue_valid[0]) begin
+      if (head_select) begin
         lane_a <= queue_a[0][lane];
         lane_b <= queue_b[0][lane];
         lane_c <= queue_c[0][lane];
@@ -149,7 +160,7 @@ module vfma_operand_queue #(
 
       vfma_clock_gate u_entry_gate (
         .clk         (clk),
-        .enable      (entry_load),
+        .enable      (entry_load | !rst_n),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );

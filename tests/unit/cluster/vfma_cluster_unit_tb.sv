@@ -211,6 +211,8 @@ module vfma_cluster_unit_tb #(
             loop = 2'(distance);
           end else if (distance == 3) begin
             add[part] = 2'd2;
+          end else if (distance == 4) begin
+            add[part] = 2'd3;
           end else begin
             add[part] = 2'd1;
           end
@@ -307,7 +309,7 @@ module vfma_cluster_unit_tb #(
       end
     end
 
-    r = pipe[5];
+    r = pipe[4];
     if (r >= 0 && ops[r].opcode[10:9] == 2'd1) begin
       for (int lane = 0; lane < 8; lane++) begin
         for (int part = 0; part < 2; part++) begin
