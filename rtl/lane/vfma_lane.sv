@@ -120,16 +120,6 @@ module vfma_lane (
     l1_c <= in_c;
   end
 
-  // product leading zeros for the loop's alignment
-  logic [6:0] l1_shift;
-
-  vfma_loop_product_zeros u_product_zeros (
-    .a     (l1_a),
-    .b     (l1_b),
-    .dot   (l1_dot),
-    .count (l1_shift)
-  );
-
   // ranks L2 to L4
   logic        l2_dot;
   logic [2:0]  l2_rm;
@@ -139,7 +129,6 @@ module vfma_lane (
   logic [1:0]  l2_add_sel_lo;
   logic [1:0]  l2_add_sel_hi;
   logic [63:0] l2_c;
-  logic [6:0]  l2_shift;
   logic        l3_dot;
   logic [2:0]  l3_rm;
   logic        l3_neg_add;
@@ -148,7 +137,6 @@ module vfma_lane (
   logic [1:0]  l3_add_sel_lo;
   logic [1:0]  l3_add_sel_hi;
   logic [63:0] l3_c;
-  logic [6:0]  l3_shift;
   logic        l4_dot;
   logic [2:0]  l4_rm;
   logic        l4_neg_add;
@@ -157,7 +145,6 @@ module vfma_lane (
   logic [1:0]  l4_add_sel_lo;
   logic [1:0]  l4_add_sel_hi;
   logic [63:0] l4_c;
-  logic [6:0]  l4_shift;
   logic [63:0] l4_acc_word;
 
   always_ff @(posedge stage_clk[2]) begin
@@ -169,7 +156,6 @@ module vfma_lane (
     l2_add_sel_lo <= l1_add_sel_lo;
     l2_add_sel_hi <= l1_add_sel_hi;
     l2_c <= l1_c;
-    l2_shift <= l1_shift;
   end
 
   always_ff @(posedge stage_clk[3]) begin
@@ -181,7 +167,6 @@ module vfma_lane (
     l3_add_sel_lo <= l2_add_sel_lo;
     l3_add_sel_hi <= l2_add_sel_hi;
     l3_c <= l2_c;
-    l3_shift <= l2_shift;
   end
 
   always_ff @(posedge stage_clk[4]) begin
@@ -193,7 +178,6 @@ module vfma_lane (
     l4_add_sel_lo <= l3_add_sel_lo;
     l4_add_sel_hi <= l3_add_sel_hi;
     l4_c <= l3_c;
-    l4_shift <= l3_shift;
     l4_acc_word <= acc_word;
   end
 
@@ -259,7 +243,7 @@ module vfma_lane (
     .l4_half           (l4_half),
     .l4_neg_add        (l4_neg_add),
     .l4_exp            (l4_exp),
-    .l4_shift          (l4_shift),
+    .l4_shift          (7'd0),
     .l4_none           (l4_none),
     .l5_addend_sign    (l5_addend_sign),
     .l5_addend_sig     (l5_addend_sig),
@@ -362,7 +346,7 @@ module vfma_lane (
     .l7_frame_exp      (l7_frame_exp),
     .l4_dot            (l4_dot),
     .l4_exp            (l4_exp),
-    .l4_shift          (l4_shift),
+    .l4_shift          (7'd0),
     .l4_none           (l4_none),
     .l6_sign           (l6_sign),
     .l6_sig            (l6_sig),
@@ -400,7 +384,7 @@ module vfma_lane (
     .l6_invalid        (l6_invalid),
     .l4_dot            (l4_dot),
     .l4_exp            (l4_exp),
-    .l4_shift          (l4_shift),
+    .l4_shift          (7'd0),
     .l4_none           (l4_none),
     .l7_result         (l7_result),
     .l7_flags          (l7_flags),

@@ -34,6 +34,7 @@ module vfma_lane_product (
 
   logic [52:0]     a_significand;
   logic [10:0]     a_wide_exp;
+  logic [5:0]      a_wide_shift;
   logic [7:0][4:0] a_exp;
   logic [7:0]      a_sign;
   logic [7:0]      a_zero;
@@ -42,6 +43,7 @@ module vfma_lane_product (
   logic [7:0]      a_snan;
   logic [52:0]     b_significand;
   logic [10:0]     b_wide_exp;
+  logic [5:0]      b_wide_shift;
   logic [7:0][4:0] b_exp;
   logic [7:0]      b_sign;
   logic [7:0]      b_zero;
@@ -57,6 +59,7 @@ module vfma_lane_product (
     .e5m2        (l1_fmt_a),
     .significand (a_significand),
     .wide_exp    (a_wide_exp),
+    .wide_shift  (a_wide_shift),
     .slot_exp    (a_exp),
     .slot_sign   (a_sign),
     .slot_zero   (a_zero),
@@ -73,6 +76,7 @@ module vfma_lane_product (
     .e5m2        (l1_fmt_b),
     .significand (b_significand),
     .wide_exp    (b_wide_exp),
+    .wide_shift  (b_wide_shift),
     .slot_exp    (b_exp),
     .slot_sign   (b_sign),
     .slot_zero   (b_zero),
@@ -131,6 +135,7 @@ module vfma_lane_product (
   // product exponents, biased in dot mode so that the max tree compares unsigned sums
   logic [7:0]      dot_present;
   logic [7:0][5:0] exp_sum;
+  logic [12:0]     wide_exp_sum;
   logic [4:0]      dot_bias;
   logic [12:0]     exp_base;
 
@@ -140,8 +145,9 @@ module vfma_lane_product (
     assign exp_sum[k] = dot_present[k] ? ({1'b0, a_exp[k]} + {1'b0, b_exp[k]}) : 6'd0;
   end
 
+  assign wide_exp_sum = {2'b00, a_wide_exp} + {2'b00, b_wide_exp} - {7'd0, a_wide_shift} - {7'd0, b_wide_shift} - 13'd2046;
   assign dot_bias = mode_f16 ? 5'd30 : ((l1_fmt_a ? 5'd15 : 5'd7) + (l1_fmt_b ? 5'd15 : 5'd7));
-  assign exp_base = mode_f64 ? ({2'b00, a_wide_exp} + {2'b00, b_wide_exp} - 13'd2046) : -{8'd0, dot_bias};
+  assign exp_base = mode_f64 ? wide_exp_sum : -{8'd0, dot_bias};
 
   logic [52:0]     l2_multiplicand;
   logic [26:0]     l2_digit_one;

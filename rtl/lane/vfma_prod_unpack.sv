@@ -6,6 +6,7 @@ module vfma_prod_unpack (
   input  logic                   e5m2,
   output logic            [52:0] significand,
   output logic            [10:0] wide_exp,
+  output logic            [5:0]  wide_shift,
   output logic [7:0]      [4:0]  slot_exp,
   output logic            [7:0]  slot_sign,
   output logic            [7:0]  slot_zero,
@@ -27,6 +28,24 @@ module vfma_prod_unpack (
   assign exp64_ones = (exp64 == 11'h7ff);
   assign frac64_zero = (frac64 == 52'd0);
   assign wide_exp = exp64_zero ? 11'd1 : exp64;
+
+  // normalize a subnormal fp64 significand before recoding, because the loop takes every finite
+  // product with its leading one at bit 105 or 104
+  logic [52:0] sig64;
+  logic [52:0] normal64;
+
+  assign sig64 = {~exp64_zero, frac64};
+
+  always_comb begin
+    wide_shift = 6'd0;
+    for (int i = 0; i < 53; i++) begin
+      if (sig64[i]) begin
+        wide_shift = 6'(52 - i);
+      end
+    end
+  end
+
+  assign normal64 = sig64 << wide_shift;
 
   // fp16 halves
   logic [3:0][4:0]  exp16;
@@ -79,7 +98,7 @@ module vfma_prod_unpack (
     end
   end
 
-  assign significand = ({53{mode_f64}} & {~exp64_zero, frac64})
+  assign significand = ({53{mode_f64}} & normal64)
                      | ({53{mode_f16}} & placed16)
                      | ({53{mode_f8}} & placed8);
 

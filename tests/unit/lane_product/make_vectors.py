@@ -49,6 +49,11 @@ class Element:
         else:
             self.significand = (1 << frac_bits) | fraction
             self.exponent = exponent - bias
+        # FP64 significands as the lane holds them, with the leading one at the top
+        if fmt == FMT_FP64 and fraction and exponent == 0:
+            while not self.significand >> frac_bits:
+                self.significand <<= 1
+                self.exponent -= 1
 
 
 def split(word, fmt, count):
@@ -56,8 +61,17 @@ def split(word, fmt, count):
     return [Element(fmt, (word >> (width * k)) & ((1 << width) - 1)) for k in range(count)]
 
 
+def leading_zeros(significand, width):
+    return width - significand.bit_length()
+
+
 def from_model(a, b, dot, fp8, fmt_a, fmt_b, neg_prod):
-    """Port values from the reference model's product step."""
+    """Port values from the reference model's product step.
+
+    The model gives a subnormal FP64 operand the exponent -1022 and its significand as it stands.
+    The lane normalizes each operand first, so the exact product is shifted up by both operands'
+    leading zeros and its exponent lowered by as much (down to -2148).
+    """
     if not dot:
         product = model.fma64_product(a, b, neg_prod)
         signaling = model.SIGNALING_NAN in (model.decode(a, model.FP64).kind, model.decode(b, model.FP64).kind)
@@ -67,6 +81,10 @@ def from_model(a, b, dot, fp8, fmt_a, fmt_b, neg_prod):
         inf = product.kind == model.INFINITY
         zero_neg = product.kind == model.ZERO and product.sign == 1
         exp, sign, sig, care_sign = product.exponent, product.sign, product.significand, True
+        if product.kind == model.FINITE:
+            shift = sum(leading_zeros(model.decode(x, model.FP64).significand, 53) for x in (a, b))
+            exp -= shift
+            sig <<= shift
     else:
         ep, total, classes = model.product_terms(a, b, fp8, fmt_a, fmt_b, neg_prod)
         both = classes.positive_infinity and classes.negative_infinity
@@ -153,6 +171,8 @@ def independent(a, b, dot, fp8, fmt_a, fmt_b, neg_prod):
             sign = int(total < 0)
     if none:
         exp, sig = 0, 0
+    elif not dot:
+        assert sig >> 104 and exp >= -2148
     flags = (int(none) << 4) | (int(zero_neg) << 3) | (int(inf) << 2) | (int(nan) << 1) | int(invalid)
     care = (int(care_sign) << 1) | int(care_value)
     return exp & 0x1FFF, sign, sig, flags, care
@@ -270,6 +290,14 @@ def directed():
     cases.append((0x7FEFFFFFFFFFFFFF, 0x7FEFFFFFFFFFFFFF, 0, 0, 0, 0, 1))
     cases.append((0x0000000000000001, 0x0000000000000001, 0, 0, 0, 0, 0))
     cases.append((0x000FFFFFFFFFFFFF, 0x7FEFFFFFFFFFFFFF, 0, 0, 0, 0, 0))
+    # fp64 subnormals normalized: product below 2 and above 2, one or both subnormal, every shift
+    cases.append((0x0000000000000003, 0x3FF0000000000000, 0, 0, 0, 0, 0))
+    cases.append((0x0000000000000003, 0x3FF8000000000000, 0, 0, 0, 0, 1))
+    cases.append((0x0008000000000000, 0x0008000000000000, 0, 0, 0, 0, 0))
+    cases.append((0x000FFFFFFFFFFFFF, 0x000FFFFFFFFFFFFF, 0, 0, 0, 0, 0))
+    cases.append((0x0000000000000001, 0x7FEFFFFFFFFFFFFF, 0, 0, 0, 0, 0))
+    for shift in range(52):
+        cases.append((0x000FFFFFFFFFFFFF >> shift, 0x0000000000000001 << shift, 0, 0, 0, 0, shift & 1))
     cases.append((0x3FF0000000000000, 0x8000000000000000, 0, 0, 0, 0, 0))
     cases.append((0x7FF0000000000000, 0x0000000000000000, 0, 0, 0, 0, 0))
     cases.append((0x7FF0000000000001, 0x3FF0000000000000, 0, 0, 0, 0, 0))

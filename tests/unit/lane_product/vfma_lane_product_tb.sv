@@ -212,6 +212,9 @@ module vfma_lane_product_tb;
       checked <= checked + 1;
       check("flags", v, 128'({l5_none, l5_zero_neg, l5_inf, l5_nan, l5_invalid}), 128'(vec_flags[v]));
       check("l5_sig", v, 128'(l5_sig), 128'(vec_sig[v]));
+      if (!vec_control[v][0] && !vec_flags[v][4]) begin
+        check("l5_sig leading one", v, 128'(l5_sig[105:104] != 2'b00), 128'(1'b1));
+      end
       if (vec_care[v][0]) begin
         check("l5_exp", v, 128'($unsigned(l5_exp)), 128'(vec_exp[v]));
       end
