@@ -67,6 +67,7 @@ $(LOOP)/synth/vfma_lane_loop.v: $(LOOP)/synth/inputs.sha256
 # layout stages, by the flow's own rules
 
 -include flow/flow.mk
+-include flow/route.mk
 -include scripts/checks.mk
 
 LANE_PLACED_DEF ?= $(LANE)/place/vfma_lane.def
@@ -126,7 +127,7 @@ test-equiv-lane: equiv-lane
 test-early-lane: $(LANE_PLACED_DEF)
 	$(SIGNOFF) run signoff/vfma_lane.toml --early $(LANE_PLACED_DEF)
 
-test-early-cluster: $(CLUSTER_PLACED_DEF)
+test-early-cluster: $(CLUSTER_PLACED_DEF) $(LANE_VIEWS)
 	$(SIGNOFF) run signoff/vfma_cluster.toml --early $(CLUSTER_PLACED_DEF)
 
 test-floorplan:

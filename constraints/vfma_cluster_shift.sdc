@@ -46,10 +46,10 @@ set_output_delay {*}$ctrl -max 2000 $ctrl_outputs
 set_output_delay {*}$ctrl -min 0 $ctrl_outputs
 
 # control request into the core
-# The registered request enters a two-flop synchronizer, so its path is bounded to one core period and has no hold
-# check.
-set_max_delay 1071.8 -ignore_clock_latency -to [get_cells {u_control_registers.u_request_sync.stage1*}]
-set_false_path -hold -to [get_cells {u_control_registers.u_request_sync.stage1*}]
+# The registered request enters a two-flop synchronizer, so its path from the control clock is bounded to one core
+# period and has no hold check. The stage's scan input stays timed on its own clock.
+set_max_delay 1071.8 -ignore_clock_latency -from [get_clocks ctrl_clk] -to [get_cells {u_control_registers.u_request_sync.stage1*}]
+set_false_path -hold -from [get_clocks ctrl_clk] -to [get_cells {u_control_registers.u_request_sync.stage1*}]
 
 # held command into the core
 # Write flag, address and data stay still from the request until the acknowledge, and the core reads them at least
@@ -60,9 +60,10 @@ set_max_delay 1071.8 -ignore_clock_latency -from $held_command -to [get_clocks c
 set_false_path -hold -from $held_command -to [get_clocks core_clk]
 
 # acknowledge and busy level into the control port
-# Both enter two-flop synchronizers, so their paths are bounded to one core period and have no hold check.
-set_max_delay 1071.8 -ignore_clock_latency -to [get_cells {u_control_port.u_ack_sync.stage1* u_control_port.u_busy_sync.stage1*}]
-set_false_path -hold -to [get_cells {u_control_port.u_ack_sync.stage1* u_control_port.u_busy_sync.stage1*}]
+# Both enter two-flop synchronizers, so their paths from the core clock are bounded to one core period and have no
+# hold check. The stages' scan inputs stay timed on their own clock.
+set_max_delay 1071.8 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells {u_control_port.u_ack_sync.stage1* u_control_port.u_busy_sync.stage1*}]
+set_false_path -hold -from [get_clocks core_clk] -to [get_cells {u_control_port.u_ack_sync.stage1* u_control_port.u_busy_sync.stage1*}]
 
 # held read data into the control port
 # The core holds the value until the synchronized acknowledge loads the port's read register, so the path is
