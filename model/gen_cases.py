@@ -6,7 +6,7 @@ import random
 import sys
 import tempfile
 import zlib
-from collections import deque
+from collections import deque, namedtuple
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from cluster_model import ClusterModel, Operation, pack_lanes
@@ -36,11 +36,18 @@ BYTE_SPECIALS = [0x00, 0x80, 0x01, 0x81, 0x08, 0x38, 0xB8, 0x7E, 0xFE, 0x7F, 0xF
                  0x7C, 0xFC, 0x7D, 0x7A]
 
 
+StallMark = namedtuple("StallMark", "delay length")
+
+
 class Stream:
     def __init__(self, name, seed_name=None):
         self.rng = random.Random(zlib.crc32((seed_name or name).encode()))
         self.items = []
         self.stalls = set()
+
+    def stall(self, delay, length):
+        # res_stall rises delay + 1 cycles after the item before the mark is sent
+        self.items.append(StallMark(delay, length))
 
     def send(self, lane_en, opcode, a, b, c):
         self.items.append(Operation(lane_en, encode_opcode(opcode),
@@ -303,7 +310,43 @@ def chains():
         for _ in range(distance - 1):
             send_fma(stream, acc_wb=1, **split_address(other))
         send_fma(stream, src=1, **split_address(address))
+
+    # forwarded results that rounded up, far below an exact product
+    for distance in (1, 2):
+        for rm in range(5):
+            for _ in range(3):
+                send_fma(stream, operands=rounded_up_operands(rng), rm=3, neg_prod=0, neg_add=0)
+                stream.idle(distance - 1)
+                send_fma(stream, operands=far_above_operands(rng), rm=rm, src=2)
+                stream.idle(2)
     return stream
+
+
+def rounded_up_operands(rng):
+    # RUP of a positive inexact sum, so the forwarded result carries its round-up bit
+    a = []
+    b = []
+    for _ in range(8):
+        if rng.random() < 0.25:
+            a.append((rng.randint(1019, 1027) << 52) | ((1 << 52) - 1))
+            b.append(0x3FF0000000000000)
+        else:
+            a.append(double(rng, -4, 4, 0))
+            b.append(double(rng, -4, 4, 0))
+    c = [double(rng, -90, -70, 0) for _ in range(8)]
+    return a, b, c
+
+
+def far_above_operands(rng):
+    # short significands keep the product exact, so only the addend's bits can make it inexact
+    a = []
+    b = []
+    for _ in range(8):
+        gap = rng.choice([54, 55, 56, 58, 60, 64, 80, 104, 106, 107, 108, 110, 116, 130, 160, 250])
+        split = rng.randint(0, gap)
+        a.append((rng.getrandbits(1) << 63) | ((1023 + split) << 52) | (rng.getrandbits(6) << 46))
+        b.append((rng.getrandbits(1) << 63) | ((1023 + gap - split) << 52) | (rng.getrandbits(3) << 49))
+    return a, b, [0] * 8
 
 
 def special_fma_operands(rng):
@@ -441,6 +484,22 @@ def stall_traffic(name, queue_depth):
             if rng.random() < rate:
                 stream.stalls.add(cycle)
     stream.stalls.update({3, 4})
+
+    # back-to-back reads served by the SRAMs, with stalls that start at every phase of a read
+    addresses = list(range(32, 48))
+    initialize(stream, addresses)
+    stream.idle(8)
+    previous = None
+    for turn, length in enumerate([1, 2, 1, 3, 1, 5, 2, 1, 4, 1, 2, 9]):
+        for _ in range(5):
+            address = rng.choice([a for a in addresses if a != previous])
+            previous = address
+            shape = rng.choice(["fma", "fma", "dot16", "dot8"])
+            if shape == "fma":
+                send_fma(stream, operands=fma_operands(rng, -4, 1), src=1, **split_address(address))
+            else:
+                send_shape(stream, shape, src=1, **split_address(address))
+        stream.stall(turn % 4, length)
     return stream
 
 
@@ -559,18 +618,22 @@ def stim_line(stall, operation):
 def simulate(stream, queue_depth):
     model = ClusterModel(queue_depth)
     pending = deque(stream.items)
-    last_stall = max(stream.stalls, default=-1)
+    stalls = set(stream.stalls)
     stim = []
     ready = []
     expect = []
     tail = TAIL
     while tail:
-        if not (pending or model.busy() or model.cycle <= last_stall):
+        while pending and isinstance(pending[0], StallMark):
+            mark = pending.popleft()
+            start = model.cycle + mark.delay
+            stalls.update(range(start, start + mark.length))
+        if not (pending or model.busy() or model.cycle <= max(stalls, default=-1)):
             tail -= 1
         operation = None
         if pending and model.may_send():
             operation = pending.popleft()
-        stall = model.cycle in stream.stalls
+        stall = model.cycle in stalls
         stim.append(stim_line(stall, operation))
         was_ready, taken = model.step(stall, operation)
         ready.append(f"{int(was_ready):x}")

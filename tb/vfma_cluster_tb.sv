@@ -160,6 +160,8 @@ module vfma_cluster_tb;
   bit   pending_done = 1'b0;
   int   ack_latency_min = 1000;
   int   ack_latency_max = 0;
+  int   ctl_hold = 0;
+  int   ctl_quiet_tick = 0;
   int   ops_at_raise = 0;
   int   ops_at_ack = 0;
   int   stalls_at_raise = 0;
@@ -564,6 +566,7 @@ module vfma_cluster_tb;
         if (ctl_ack !== 1'b0)
           fail($sformatf("ctl_ack %b during the control reset", ctl_ack));
         ctrl_rst_n = 1'b1;
+        ctl_quiet_tick = ctl_tick;
       end
       begin
         repeat (3) core_cycle();
@@ -572,6 +575,7 @@ module vfma_cluster_tb;
         repeat (41) core_cycle();
         core_rst_n = 1'b1;
         in_core_reset = 1'b0;
+        ctl_quiet_tick = ctl_tick;
         core_cycle();
         reset_window = 1'b0;
       end
@@ -599,6 +603,7 @@ module vfma_cluster_tb;
     res_stall = 1'b0;
     core_rst_n = 1'b1;
     in_core_reset = 1'b0;
+    ctl_quiet_tick = ctl_tick;
     core_cycle();
     reset_window = 1'b0;
   endtask
@@ -614,6 +619,7 @@ module vfma_cluster_tb;
     ctl_outstanding = 1'b0;
     lane_disable_moving = 1'b0;
     ctrl_rst_n = 1'b1;
+    ctl_quiet_tick = ctl_tick;
   endtask
 
   // cases played with checks
@@ -737,6 +743,7 @@ module vfma_cluster_tb;
   always begin : requester
     int since_raise;
     int waited;
+    bit at_rest;
     logic write;
     logic [7:0] address;
     logic [31:0] data;
@@ -747,6 +754,10 @@ module vfma_cluster_tb;
     data = job_data;
     if (now_ns() != ctl_edge_ns)
       ctl_cycle();
+
+    // the exact latency holds once the core's acknowledge of the last access has fallen and the core's part of an
+    // access fits in one ctrl_clk cycle.
+    at_rest = ctl_tick - ctl_quiet_tick >= 8 && core_rst_n === 1'b1 && 5.0 * core_period_ns < ctrl_period_ns;
     ctl_req = 1'b1;
     ctl_write = write;
     ctl_addr = address;
@@ -785,6 +796,8 @@ module vfma_cluster_tb;
         ack_latency_min = since_raise;
       if (since_raise > ack_latency_max)
         ack_latency_max = since_raise;
+      if (at_rest && since_raise != 4)
+        fail($sformatf("control cycle %0d: ctl_ack %0d cycles after a request at rest", ctl_tick, since_raise));
     end
     read_data = ctl_rdata;
     ops_at_ack = ops_accepted;
@@ -797,6 +810,15 @@ module vfma_cluster_tb;
       lane_disable_model = data[7:0];
       lane_disable_moving = 1'b0;
     end
+
+    // a slow requester holds ctl_req after ctl_ack, which must neither repeat the access nor drop ctl_ack
+    for (int i = 0; i < ctl_hold; i++) begin
+      ctl_cycle();
+      if (ctl_ack !== 1'b1 || ctl_rdata !== read_data)
+        fail($sformatf("control cycle %0d: ctl_ack %b ctl_rdata %h while ctl_req is held, expected 1 and %h", ctl_tick,
+                       ctl_ack, ctl_rdata, read_data));
+    end
+
     // address and data change in the cycle that lowers ctl_req, to a write that must not happen
     ctl_req = 1'b0;
     ctl_write = 1'b1;
@@ -812,6 +834,7 @@ module vfma_cluster_tb;
         fail($sformatf("control cycle %0d: ctl_ack stays high", ctl_tick));
     end while (ctl_ack !== 1'b0);
     ctl_outstanding = 1'b0;
+    ctl_quiet_tick = ctl_tick;
     job_read_data = read_data;
     -> ctl_finish;
   end
@@ -1365,6 +1388,57 @@ module vfma_cluster_tb;
     core_idle(1);
     stall_request = 1'b0;
     core_idle(3);
+    ctl_final_checks();
+
+    // a result that a stall holds in the result register is not taken yet, so FLAGS lacks its bits until the stall ends
+    ctl_busy = 1'b1;
+    fork
+      begin
+        ctl_write_register(ADDR_FLAGS, 32'hFFFF_FFFF);
+        ctl_expect(ADDR_FLAGS, 32'h0, "FLAGS after a clear at rest");
+        ctl_busy = 1'b0;
+      end
+      core_idle_while_busy();
+    join
+    send_fma(8'hFF, 1, 0);
+    slot_tick[(slot_tail - 1) % SLOTS] = -1;
+    while (tick < pending_sent_tick + LATENCY - 2)
+      core_cycle();
+    stall_request = 1'b1;
+    core_idle(3);
+    if (res_valid !== 1'b1 || slot_head == slot_tail)
+      fail("no result held by the stall");
+    ctl_busy = 1'b1;
+    fork
+      begin
+        ctl_check_flags();
+        ctl_write_register(ADDR_FLAGS, 32'hFFFF_FFFF);
+        ctl_check_flags();
+        ctl_busy = 1'b0;
+      end
+      core_idle_while_busy();
+    join
+    stall_request = 1'b0;
+    core_idle(2);
+    if (slot_head != slot_tail)
+      fail("the held result was not taken in the first cycle after the stall");
+    drain();
+    ctl_final_checks();
+
+    // a slow requester, then an access at rest
+    ctl_busy = 1'b1;
+    fork
+      begin
+        ctl_hold = 16;
+        ctl_write_expect(ADDR_LANE_DISABLE, 32'h0000_0024, 32'h0, "LANE_DISABLE with ctl_req held");
+        ctl_write_expect(ADDR_LANE_DISABLE, 32'h0, 32'h0000_0024, "LANE_DISABLE with ctl_req held");
+        ctl_hold = 0;
+        repeat (10) ctl_cycle();
+        ctl_expect(ADDR_ID, ID_VALUE, "ID at rest");
+        ctl_busy = 1'b0;
+      end
+      core_idle_while_busy();
+    join
     ctl_final_checks();
   endtask
 

@@ -3,6 +3,7 @@ import sys
 import unittest
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, os.pardir, "model"))
+import gen_cases
 import vfma_model
 from cluster_model import ClusterModel, Operation, SendRuleViolation, UnknownAccumulator, pack_lanes
 from vfma_model import Opcode, encode_opcode
@@ -139,6 +140,23 @@ class ClusterHazards(unittest.TestCase):
     def test_no_lane_still_returns(self):
         _, taken = run([copy_op([ONE] * 8, lane_en=0)])
         self.assertEqual((taken[0].data, taken[0].flags), (0, 0))
+
+
+
+class CaseStalls(unittest.TestCase):
+    def test_stall_after_send(self):
+        stream = gen_cases.Stream("stall after send")
+        for _ in range(2):
+            stream.send(0xFF, Opcode(), [0] * 8, [ONE] * 8, [ONE] * 8)
+            stream.stall(2, 3)
+            stream.idle(10)
+        stim, expect, _, model = gen_cases.simulate(stream, 1)
+        sent = [cycle for cycle, line in enumerate(stim) if int(line, 16) >> 1563 & 1]
+        stalled = [cycle for cycle, line in enumerate(stim) if int(line, 16) >> 1564 & 1]
+        self.assertEqual(len(sent), 2)
+        self.assertEqual(stalled, [cycle + offset for cycle in sent for offset in (3, 4, 5)])
+        self.assertEqual(model.stall_count, 6)
+        self.assertEqual(len(expect), 2)
 
 
 if __name__ == "__main__":
