@@ -195,10 +195,15 @@ values from its first cycle.
 All four inputs are sampled by ``ctrl_clk`` registers at the pins, and
 ``ctl_ack`` and ``ctl_rdata`` come from ``ctrl_clk`` registers.
 The core performs each access exactly once, a few core cycles after the
-registered request has passed its synchronizer, and ``ctl_ack`` rises 4
-``ctrl_clk`` cycles after the first cycle in which ``ctl_req`` is high
-(the pin register, two synchronizer stages and the ``ctl_ack``
-register).
+registered request has passed its synchronizer.
+At rest (at least 8 ``ctrl_clk`` cycles after the last access ended and
+after each reset was released) ``ctl_ack`` rises exactly 4 ``ctrl_clk``
+cycles after the first cycle in which ``ctl_req`` is high: the pin
+register, two synchronizer stages and the ``ctl_ack`` register.
+Back-to-back accesses see 5 or 6 cycles.
+A requester may hold ``ctl_req`` high after ``ctl_ack`` for any time;
+``ctl_ack`` then stays high, ``ctl_rdata`` holds, and the access is not
+repeated.
 A read returns the register's value at the cycle in which the core
 performs the access.
 Every access loads the holding register, so ``ctl_rdata`` after a write
@@ -218,7 +223,8 @@ other    --                --      read as 0, writes ignored
 =======  ================  ======  ========================================================
 
 ``FLAGS`` collects the flags of each result in the cycle in which
-writeback takes it.
+writeback takes it, so a result that a stall holds on the bus enters
+``FLAGS`` only when the stall ends.
 Where a write that clears a bit and a result that sets it fall in the
 same cycle, the bit is set.
 ``LANE_DISABLE`` applies to every operation that leaves IR from the
