@@ -39,8 +39,14 @@ $(LANE)/place/vfma_lane.odb: $(LANE)/global_place/vfma_lane.odb flow/common/plac
 
 $(LANE)/views/vfma_lane.lef: $(LANE)/views/vfma_lane_SS.lib
 
+# The views come from the routed lane once it exists, or when a goal needs the routed top, and else from the placed
+# lane, so that the top can start early.
+ROUTED_VIEW_GOALS := cts-cluster route-cluster final-cluster signoff signoff-cluster handoff
+LANE_VIEW_SOURCE := $(if $(or $(wildcard $(LANE)/final/vfma_lane.odb),$(filter $(ROUTED_VIEW_GOALS),$(MAKECMDGOALS))),\
+	$(LANE)/final/vfma_lane.odb,$(LANE)/place/vfma_lane.odb)
+
 # Each corner is written in a session of its own, so that no view takes another corner's delays.
-$(LANE)/views/vfma_lane_%.lib: $(LANE)/place/vfma_lane.odb flow/lane/views.tcl
+$(LANE)/views/vfma_lane_%.lib: $(LANE_VIEW_SOURCE) flow/lane/views.tcl
 	$(call layout_stage,flow/lane/views.tcl,$(@D),IN=$< SDC=$(LANE_SDC) CORNER=$*,$*)
 
 # top, with the lanes as blocks

@@ -1,5 +1,25 @@
 source $::env(FLOW_DIR)/common/load.tcl
 
+# a buffer at every port
+# buffer_ports passes by clocks and inputs under case analysis (scan_en), so those get theirs by insert_buffer.
+buffer_ports
+foreach port [get_ports -quiet [all_inputs -no_clocks]] {
+    set net [[$block findBTerm [get_property $port full_name]] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} {
+        continue
+    }
+    set load_master [[[lindex $loads 0] getInst] getMaster]
+    if {[llength $loads] == 1 && [string match BUF* [$load_master getName]]} {
+        continue
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] \
+        -buffer_name port_buffer -net_name port_buffered
+}
+
 # repair and legalization
 estimate_parasitics -placement
 repair_design

@@ -11,19 +11,32 @@ foreach lef [split [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) :
     read_lef $lef
 }
 
-# timing libraries of one corner
+# timing libraries of one corner, or of each corner in CORNERS
 # Where the kit holds two releases of a library, the older one is read, as the platform does.
-foreach vt {LVT SLVT RVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
-    }
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+set corner [lindex $corners 0]
+set corner_option {}
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
 }
-read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_LVT_${corner}_nldm_*.lib]
+foreach library_corner $corners {
+    if {[llength $corners] > 1} {
+        set corner_option [list -corner $library_corner]
+    }
+    foreach vt {LVT SLVT RVT} {
+        foreach group {AO INVBUF OA SIMPLE} {
+            set file [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${library_corner}_nldm_*.lib*]] 0]
+            read_liberty {*}$corner_option $file
+        }
+    }
+    read_liberty {*}$corner_option [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_LVT_${library_corner}_nldm_*.lib]
 
-# The accumulator SRAM has a typical view only, which serves every corner.
-read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
-foreach lib [split [expr {[info exists ::env(BLOCK_LIBS_$corner)] ? $::env(BLOCK_LIBS_$corner) : ""}]] {
-    read_liberty $lib
+    # The accumulator SRAM has a typical view only, which serves every corner.
+    read_liberty {*}$corner_option $platform/lib/NLDM/fakeregfile_64x64.lib
+    set block_libs BLOCK_LIBS_$library_corner
+    foreach lib [split [expr {[info exists ::env($block_libs)] ? $::env($block_libs) : ""}]] {
+        read_liberty {*}$corner_option $lib
+    }
 }
 
 # cells that repair must not pick

@@ -5,19 +5,43 @@ set design [[ord::get_db_block] getName]
 file mkdir $::env(OUT)
 
 # constraints without the boundary's driving cells
-# write_timing_model counts a port's driving cell into every arc, which would hide hold at the top.
+# write_timing_model counts a port's driving cell into every arc, which would hide hold at the top. scan_en is left
+# free, so that the views keep the chains' arcs for the top's shift mode.
 set source [open $::env(SDC)]
 set lines [split [read $source] \n]
 close $source
+set lines [lsearch -all -inline -not $lines {set_driving_cell*}]
+set lines [lsearch -all -inline -not $lines {set_case_analysis*scan_en*}]
 set views_sdc $::env(OUT)/$design.views.sdc
 set target [open $views_sdc w]
-puts $target [join [lsearch -all -inline -not $lines {set_driving_cell*}] \n]
+puts $target [join $lines \n]
 close $target
-read_sdc $views_sdc
+
+# parasitics: extracted from a routed lane, estimated from a placed one
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $::env(OUT)/${design}_$corner.spef
+    read_spef $::env(OUT)/${design}_$corner.spef
+    set ::clock_tree_built 1
+    read_sdc $views_sdc
+    set_propagated_clock [all_clocks]
+} else {
+    read_sdc $views_sdc
+    estimate_parasitics -placement
+}
 
 # one corner a session
-estimate_parasitics -placement
 write_timing_model -library_name ${design}_$corner $::env(OUT)/${design}_$corner.lib
+if {$corner eq "SS"} {
+    write_verilog $::env(OUT)/$design.v
+}
 
 # abstract, once
 # The bloated abstract blocks all of M6, so its M6 obstruction is cut into the parts below and above the free band,

@@ -1,0 +1,131 @@
+source $::env(FLOW_DIR)/common/load.tcl
+
+# SRAM clock pins off the tree
+# The pins are held off while the tree is built, so that no macro tree of their own clocks the SRAMs apart from the
+# registers, and join their clock gates' outputs again once the register tree stands.
+set memory_clocks {}
+set memory_gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+            continue
+        }
+        set gate [[$net getFirstOutput] getInst]
+        if {[string match ICG* [[$gate getMaster] getName]]} {
+            lappend memory_clocks $iterm $net
+            dict set memory_gates $gate $iterm
+            $iterm disconnect
+        }
+    }
+}
+puts "cts: [expr {[llength $memory_clocks] / 2}] SRAM clock pins held off the tree"
+
+# each SRAM's clock gate beside its clock pins, just outside the halo, so that its output wire stays short
+set gap [expr {round(1.5 * $dbu)}]
+dict for {gate iterm} $memory_gates {
+    set pin [$iterm getBBox]
+    set macro [[$iterm getInst] getBBox]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    if {[$pin xMin] - [$macro xMin] < [$macro xMax] - [$pin xMax]} {
+        set x [expr {[$macro xMin] - $gap - [[$gate getMaster] getWidth]}]
+    } else {
+        set x [expr {[$macro xMax] + $gap}]
+    }
+    $gate setLocation $x $y
+}
+detailed_placement
+
+# tree from the west edge, balanced to the lanes' clock pins by their own insertion delay, and to the spine's registers
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -max_skew 30
+
+foreach {iterm net} $memory_clocks {
+    $iterm connect $net
+}
+
+# a clock buffer behind each SRAM gate and beside it, since the gate drives the SRAM's 50 fF of clock pins slowly
+dict for {gate iterm} $memory_gates {
+    set gated_clock [get_nets [string map {[ \\[ ] \\]} [[[$gate findITerm GCLK] getNet] getName]]]
+    lassign [$gate getLocation] x y
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $gated_clock -buffer_name sram_clock -net_name sram_clock \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/common/clocked_sdc.tcl
+
+# SRAMs balanced against the registers at SS
+# A gate at register level clocks its SRAM a gate and a buffer late, which costs hold buffers on every write pin. Each
+# gate moves up its branch of the register tree to the net that brings its SRAM's clock pins nearest the registers'
+# mean arrival.
+proc clock_arrival {pin} {
+    with_output_to_variable text {report_arrival -scene SS -digits 3 $pin}
+    if {![regexp {\(core_clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+        error "cts: no rising core_clk arrival at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2}]
+}
+proc timing_pin {iterm} {
+    return [get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+}
+set mean [mean_clock_arrival core_clk SS]
+dict for {gate iterm} $memory_gates {
+    set clock_pin [$gate findITerm CLK]
+    set late [expr {[clock_arrival [timing_pin $iterm]] - $mean}]
+    set target [expr {[clock_arrival [timing_pin $clock_pin]] - $late}]
+    set net [$clock_pin getNet]
+    set chosen $net
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set input [[$driver getInst] findITerm A]
+        set input_arrival [clock_arrival [timing_pin $input]]
+        if {$input_arrival < $target} {
+            if {$target - $input_arrival < [clock_arrival [timing_pin $driver]] - $target} {
+                set chosen [$input getNet]
+            }
+            break
+        }
+        set net [$input getNet]
+        set chosen $net
+    }
+    if {$chosen ne [$clock_pin getNet]} {
+        $clock_pin disconnect
+        $clock_pin connect $chosen
+    }
+    puts [format "cts: %s %.1f ps late, hung on %s" [$gate getName] $late [$chosen getName]]
+}
+estimate_parasitics -placement
+
+# repair against the tree: slew and load with scan_en free, setup at SS, hold at SS and FF
+repair_design
+repair_timing -setup
+set hold_margin 10
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50
+source $::env(FLOW_DIR)/common/hold_ends.tcl
+detailed_placement
+check_placement -verbose
+global_connect
+
+# reports
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/common/timing_report.tcl
+
+# stall and arriving operation into the lanes, whose views carry the path on to the lane gate, at SS
+set lane_pins [get_pins -of_objects [get_cells -filter "ref_name == vfma_lane" *] -filter "name == stall"]
+report_checks -path_delay max -corner SS -to $lane_pins -group_path_count 8 -endpoint_path_count 1 \
+    -format full_clock_expanded > $::env(OUT)/enable.rpt
+set lane_pins [get_pins -of_objects [get_cells -filter "ref_name == vfma_lane" *] -filter "name == in_valid"]
+report_checks -path_delay max -corner SS -to $lane_pins -group_path_count 8 -endpoint_path_count 1 \
+    -format full_clock_expanded >> $::env(OUT)/enable.rpt
+report_checks -path_delay max -corner SS -through [get_ports res_stall] -format end
+
+source $::env(FLOW_DIR)/common/save.tcl

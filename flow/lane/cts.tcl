@@ -1,0 +1,48 @@
+source $::env(FLOW_DIR)/common/load.tcl
+
+# lane gate, the clock gate on the clock port's own net
+set lane_gate ""
+foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set lane_gate [[$iterm getInst] getName]
+    }
+}
+if {$lane_gate eq ""} {
+    error "cts: no clock gate on core_clk"
+}
+
+# tree under the lane gate and the stage gate copies
+# The platform's clock wire estimate is nearly three times M5's resistance, which the tree's upper levels use. The
+# skew bound keeps the builder from trading skew for slack, since port registers must stay near the mean arrival.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -max_skew 30
+
+# repair against the tree: slew and load with scan_en free, setup at SS, hold at SS and FF
+# The hold margin covers the few picoseconds that the lane loses in flat timing at the top.
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/common/clocked_sdc.tcl
+repair_design
+repair_timing -setup
+set hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
+source $::env(FLOW_DIR)/common/hold_ends.tcl
+detailed_placement
+check_placement -verbose
+global_connect
+
+# reports
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/common/timing_report.tcl
+
+# lane gate enable from the stall pin and from the arriving operation, at SS
+set enable_pin [get_pins $lane_gate/ENA]
+report_checks -path_delay max -corner SS -through [get_ports stall] -to $enable_pin -format full_clock_expanded \
+    > $::env(OUT)/enable.rpt
+report_checks -path_delay max -corner SS -through [get_ports in_valid] -to $enable_pin -format full_clock_expanded \
+    >> $::env(OUT)/enable.rpt
+report_checks -path_delay max -corner SS -to $enable_pin -format end
+
+source $::env(FLOW_DIR)/common/save.tcl

@@ -1,0 +1,65 @@
+.PHONY: cts-lane route-lane final-lane cts-cluster route-cluster final-cluster
+
+# Setup is repaired at SS and hold at SS and FF in one session.
+TREE_CORNERS := CORNERS="SS FF"
+TREE_COMMON := flow/common/clocked_sdc.tcl flow/common/hold_ends.tcl flow/common/timing_report.tcl
+ROUTE_COMMON := flow/common/load_clocked.tcl flow/common/route_checks.tcl flow/common/routed_hold.tcl \
+	$(TREE_COMMON)
+
+# GDS from the final DEF and the cells' own layouts
+# The SRAM has no layout and stays an empty cell.
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+CELL_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# $(call gds_merge,DEF,GDS,LEFS,LAYOUTS)
+define gds_merge
+	klayout -zz -r scripts/gds_merge.py -rd def_file=$(1) -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(3)" \
+		-rd gds_files="$(4)" -rd allow_empty="fakeregfile_*" -rd out=$(2) > $(dir $(2))gds.log 2>&1 \
+		|| { tail -20 $(dir $(2))gds.log; exit 1; }
+endef
+
+# lane
+
+cts-lane: $(LANE)/cts/vfma_lane.odb
+route-lane: $(LANE)/route/vfma_lane.odb
+final-lane: $(LANE)/final/vfma_lane.def $(LANE)/final/vfma_lane.gds
+
+$(LANE)/cts/vfma_lane.odb: $(LANE)/place/vfma_lane.odb flow/lane/cts.tcl $(TREE_COMMON)
+	$(call layout_stage,flow/lane/cts.tcl,$(@D),IN=$< SDC=$(LANE_SDC) $(TREE_CORNERS))
+
+$(LANE)/route/vfma_lane.odb: $(LANE)/cts/vfma_lane.odb flow/lane/route.tcl $(ROUTE_COMMON)
+	$(call layout_stage,flow/lane/route.tcl,$(@D),IN=$< SDC=$(LANE_SDC) $(TREE_CORNERS))
+
+$(LANE)/final/vfma_lane.odb: $(LANE)/route/vfma_lane.odb flow/common/finish.tcl $(ROUTE_COMMON)
+	$(call layout_stage,flow/common/finish.tcl,$(@D),IN=$< SDC=$(LANE_SDC) $(TREE_CORNERS))
+
+$(LANE)/final/vfma_lane.gds: $(LANE)/final/vfma_lane.odb scripts/gds_merge.py
+	$(call gds_merge,$(LANE)/final/vfma_lane.def,$@,$(CELL_LEFS),$(CELL_GDS))
+
+# top, with the routed lanes
+
+cts-cluster: $(CLUSTER)/cts/vfma_cluster.odb
+route-cluster: $(CLUSTER)/route/vfma_cluster.odb
+final-cluster: $(CLUSTER)/final/vfma_cluster.def $(CLUSTER)/final/vfma_cluster.gds
+
+$(CLUSTER)/cts/vfma_cluster.odb: $(CLUSTER)/place/vfma_cluster.odb $(LANE)/views/vfma_lane_FF.lib flow/cluster/cts.tcl \
+		$(TREE_COMMON)
+	$(call layout_stage,flow/cluster/cts.tcl,$(@D),IN=$< SDC=$(CLUSTER_SDC) $(CLUSTER_BLOCKS) $(TREE_CORNERS))
+
+$(CLUSTER)/route/vfma_cluster.odb: $(CLUSTER)/cts/vfma_cluster.odb flow/cluster/route.tcl $(ROUTE_COMMON)
+	$(call layout_stage,flow/cluster/route.tcl,$(@D),IN=$< SDC=$(CLUSTER_SDC) $(CLUSTER_BLOCKS) $(TREE_CORNERS))
+
+$(CLUSTER)/final/vfma_cluster.odb: $(CLUSTER)/route/vfma_cluster.odb flow/common/finish.tcl $(ROUTE_COMMON)
+	$(call layout_stage,flow/common/finish.tcl,$(@D),IN=$< SDC=$(CLUSTER_SDC) $(CLUSTER_BLOCKS) $(TREE_CORNERS))
+
+$(CLUSTER)/final/vfma_cluster.gds: $(CLUSTER)/final/vfma_cluster.odb $(LANE)/final/vfma_lane.gds scripts/gds_merge.py
+	$(call gds_merge,$(CLUSTER)/final/vfma_cluster.def,$@,$(CELL_LEFS) $(LANE)/views/vfma_lane.lef,$(CELL_GDS) \
+		$(LANE)/final/vfma_lane.gds)
+
+# every stage writes its DEF and netlist beside its database
+ROUTE_STAGE_FILES := $(foreach stage,cts route final,$(LANE)/$(stage)/vfma_lane $(CLUSTER)/$(stage)/vfma_cluster)
+$(addsuffix .def,$(ROUTE_STAGE_FILES)): %.def: %.odb
+	@test -f $@
+$(addsuffix .v,$(ROUTE_STAGE_FILES)): %.v: %.odb
+	@test -f $@
