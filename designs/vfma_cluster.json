@@ -9,11 +9,16 @@
     "rtl/lane/vfma_lane_loop.sv",
     "rtl/lane/vfma_lane_product.sv",
     "rtl/lane/vfma_lane_round.sv",
+    "rtl/lane/vfma_loop_add.sv",
     "rtl/lane/vfma_loop_addend_below.sv",
+    "rtl/lane/vfma_loop_dot.sv",
+    "rtl/lane/vfma_loop_far.sv",
+    "rtl/lane/vfma_loop_late_setup.sv",
     "rtl/lane/vfma_loop_leading_zeros.sv",
+    "rtl/lane/vfma_loop_near.sv",
     "rtl/lane/vfma_loop_product_below.sv",
-    "rtl/lane/vfma_loop_product_zeros.sv",
     "rtl/lane/vfma_loop_setup.sv",
+    "rtl/lane/vfma_loop_sum_nonzero.sv",
     "rtl/lane/vfma_prod_align.sv",
     "rtl/lane/vfma_prod_booth.sv",
     "rtl/lane/vfma_prod_classify.sv",

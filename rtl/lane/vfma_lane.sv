@@ -222,6 +222,7 @@ module vfma_lane (
   logic               l5_addend_sign;
   logic        [52:0] l5_addend_sig;
   logic               l5_addend_zero;
+  logic               l5_addend_subnormal;
   logic               l5_addend_inf;
   logic               l5_addend_nan;
   logic               l5_addend_snan;
@@ -232,48 +233,52 @@ module vfma_lane (
   logic signed [12:0] l5_frame_exp;
 
   vfma_lane_addend u_addend (
-    .clk_l5            (stage_clk[5]),
-    .l4_c              (l4_c),
-    .acc_word          (l4_acc_word),
-    .l7_word           (l7_result),
-    .h7_word           (held),
-    .l4_add_sel_lo     (l4_add_sel_lo),
-    .l4_add_sel_hi     (l4_add_sel_hi),
-    .l4_dot            (l4_dot),
-    .l4_half           (l4_half),
-    .l4_neg_add        (l4_neg_add),
-    .l4_exp            (l4_exp),
-    .l4_shift          (7'd0),
-    .l4_none           (l4_none),
-    .l5_addend_sign    (l5_addend_sign),
-    .l5_addend_sig     (l5_addend_sig),
-    .l5_addend_zero    (l5_addend_zero),
-    .l5_addend_inf     (l5_addend_inf),
-    .l5_addend_nan     (l5_addend_nan),
-    .l5_addend_snan    (l5_addend_snan),
-    .l5_addend_big     (l5_addend_big),
-    .l5_near           (l5_near),
-    .l5_product_amount (l5_product_amount),
-    .l5_addend_amount  (l5_addend_amount),
-    .l5_frame_exp      (l5_frame_exp)
+    .clk_l5              (stage_clk[5]),
+    .l4_c                (l4_c),
+    .acc_word            (l4_acc_word),
+    .l7_word             (l7_result),
+    .h7_word             (held),
+    .l4_add_sel_lo       (l4_add_sel_lo),
+    .l4_add_sel_hi       (l4_add_sel_hi),
+    .l4_dot              (l4_dot),
+    .l4_half             (l4_half),
+    .l4_neg_add          (l4_neg_add),
+    .l4_exp              (l4_exp),
+    .l4_none             (l4_none),
+    .l5_addend_sign      (l5_addend_sign),
+    .l5_addend_sig       (l5_addend_sig),
+    .l5_addend_zero      (l5_addend_zero),
+    .l5_addend_subnormal (l5_addend_subnormal),
+    .l5_addend_inf       (l5_addend_inf),
+    .l5_addend_nan       (l5_addend_nan),
+    .l5_addend_snan      (l5_addend_snan),
+    .l5_addend_big       (l5_addend_big),
+    .l5_near             (l5_near),
+    .l5_product_amount   (l5_product_amount),
+    .l5_addend_amount    (l5_addend_amount),
+    .l5_frame_exp        (l5_frame_exp)
   );
 
   // rank L5 and L6 control
-  logic       l5_dot;
-  logic [2:0] l5_rm;
-  logic       l5_neg_add;
-  logic       l5_half;
-  logic [2:0] l5_loop_sel;
-  logic       l6_dot;
-  logic [2:0] l6_rm;
-  logic       l6_half;
+  // the loop's select is registered eight times over, to keep its fan-out short, and a product
+  // below the minimum exponent is flagged for the loop.
+  logic            l5_dot;
+  logic [2:0]      l5_rm;
+  logic            l5_neg_add;
+  logic            l5_half;
+  logic [7:0][2:0] l5_loop_sel;
+  logic            l5_tiny;
+  logic            l6_dot;
+  logic [2:0]      l6_rm;
+  logic            l6_half;
 
   always_ff @(posedge stage_clk[5]) begin
     l5_dot <= l4_dot;
     l5_rm <= l4_rm;
     l5_neg_add <= l4_neg_add;
     l5_half <= l4_half;
-    l5_loop_sel <= {l4_loop_sel == 2'd2, l4_loop_sel == 2'd1, l4_loop_sel == 2'd0 || l4_loop_sel == 2'd3};
+    l5_loop_sel <= {8{l4_loop_sel == 2'd2, l4_loop_sel == 2'd1, l4_loop_sel == 2'd0 || l4_loop_sel == 2'd3}};
+    l5_tiny <= !l4_dot && l4_exp < -13'sd1022;
   end
 
   always_ff @(posedge stage_clk[6]) begin
@@ -299,6 +304,7 @@ module vfma_lane (
   logic               l7_sign;
   logic        [52:0] l7_sig;
   logic               l7_up;
+  logic               l7_subnormal;
   logic               l7_zero;
   logic               l7_inf;
   logic               l7_nan;
@@ -310,57 +316,58 @@ module vfma_lane (
   logic [3:0]         l7_flags;
 
   vfma_lane_loop u_loop (
-    .clk_l6            (stage_clk[6]),
-    .l5_dot            (l5_dot),
-    .l5_rm             (l5_rm),
-    .l5_neg_add        (l5_neg_add),
-    .l5_loop_sel       (l5_loop_sel),
-    .l5_sign           (l5_sign),
-    .l5_sig            (l5_sig),
-    .l5_none           (l5_none),
-    .l5_zero_neg       (l5_zero_neg),
-    .l5_inf            (l5_inf),
-    .l5_nan            (l5_nan),
-    .l5_invalid        (l5_invalid),
-    .l5_addend_sign    (l5_addend_sign),
-    .l5_addend_sig     (l5_addend_sig),
-    .l5_addend_zero    (l5_addend_zero),
-    .l5_addend_inf     (l5_addend_inf),
-    .l5_addend_nan     (l5_addend_nan),
-    .l5_addend_snan    (l5_addend_snan),
-    .l5_addend_big     (l5_addend_big),
-    .l5_near           (l5_near),
-    .l5_product_amount (l5_product_amount),
-    .l5_addend_amount  (l5_addend_amount),
-    .l5_frame_exp      (l5_frame_exp),
-    .l7_sign           (l7_sign),
-    .l7_sig            (l7_sig),
-    .l7_up             (l7_up),
-    .l7_zero           (l7_zero),
-    .l7_inf            (l7_inf),
-    .l7_nan            (l7_nan),
-    .l7_addend_big     (l7_addend_big),
-    .l7_near           (l7_near),
-    .l7_product_amount (l7_product_amount),
-    .l7_addend_amount  (l7_addend_amount),
-    .l7_frame_exp      (l7_frame_exp),
-    .l4_dot            (l4_dot),
-    .l4_exp            (l4_exp),
-    .l4_shift          (7'd0),
-    .l4_none           (l4_none),
-    .l6_sign           (l6_sign),
-    .l6_sig            (l6_sig),
-    .l6_up             (l6_up),
-    .l6_exp            (l6_exp),
-    .l6_subnormal      (l6_subnormal),
-    .l6_zero           (l6_zero),
-    .l6_inf            (l6_inf),
-    .l6_nan            (l6_nan),
-    .l6_guard          (l6_guard),
-    .l6_round          (l6_round),
-    .l6_sticky         (l6_sticky),
-    .l6_overflow       (l6_overflow),
-    .l6_invalid        (l6_invalid)
+    .clk_l6              (stage_clk[6]),
+    .l5_dot              (l5_dot),
+    .l5_rm               (l5_rm),
+    .l5_neg_add          (l5_neg_add),
+    .l5_loop_sel         (l5_loop_sel),
+    .l5_sign             (l5_sign),
+    .l5_sig              (l5_sig),
+    .l5_tiny             (l5_tiny),
+    .l5_none             (l5_none),
+    .l5_zero_neg         (l5_zero_neg),
+    .l5_inf              (l5_inf),
+    .l5_nan              (l5_nan),
+    .l5_invalid          (l5_invalid),
+    .l5_addend_sign      (l5_addend_sign),
+    .l5_addend_sig       (l5_addend_sig),
+    .l5_addend_zero      (l5_addend_zero),
+    .l5_addend_subnormal (l5_addend_subnormal),
+    .l5_addend_inf       (l5_addend_inf),
+    .l5_addend_nan       (l5_addend_nan),
+    .l5_addend_snan      (l5_addend_snan),
+    .l5_addend_big       (l5_addend_big),
+    .l5_near             (l5_near),
+    .l5_product_amount   (l5_product_amount),
+    .l5_addend_amount    (l5_addend_amount),
+    .l5_frame_exp        (l5_frame_exp),
+    .l7_sign             (l7_sign),
+    .l7_sig              (l7_sig),
+    .l7_up               (l7_up),
+    .l7_subnormal        (l7_subnormal),
+    .l7_zero             (l7_zero),
+    .l7_inf              (l7_inf),
+    .l7_nan              (l7_nan),
+    .l7_addend_big       (l7_addend_big),
+    .l7_near             (l7_near),
+    .l7_product_amount   (l7_product_amount),
+    .l7_addend_amount    (l7_addend_amount),
+    .l7_frame_exp        (l7_frame_exp),
+    .l4_exp              (l4_exp),
+    .l4_none             (l4_none),
+    .l6_sign             (l6_sign),
+    .l6_sig              (l6_sig),
+    .l6_up               (l6_up),
+    .l6_exp              (l6_exp),
+    .l6_subnormal        (l6_subnormal),
+    .l6_zero             (l6_zero),
+    .l6_inf              (l6_inf),
+    .l6_nan              (l6_nan),
+    .l6_guard            (l6_guard),
+    .l6_round            (l6_round),
+    .l6_sticky           (l6_sticky),
+    .l6_overflow         (l6_overflow),
+    .l6_invalid          (l6_invalid)
   );
 
   // stage 6, round and pack
@@ -384,13 +391,13 @@ module vfma_lane (
     .l6_invalid        (l6_invalid),
     .l4_dot            (l4_dot),
     .l4_exp            (l4_exp),
-    .l4_shift          (7'd0),
     .l4_none           (l4_none),
     .l7_result         (l7_result),
     .l7_flags          (l7_flags),
     .l7_sign           (l7_sign),
     .l7_sig            (l7_sig),
     .l7_up             (l7_up),
+    .l7_subnormal      (l7_subnormal),
     .l7_zero           (l7_zero),
     .l7_inf            (l7_inf),
     .l7_nan            (l7_nan),

@@ -10,11 +10,11 @@ module vfma_lane_addend (
   input  logic               l4_half,
   input  logic               l4_neg_add,
   input  logic signed [12:0] l4_exp,
-  input  logic        [6:0]  l4_shift,
   input  logic               l4_none,
   output logic               l5_addend_sign,
   output logic        [52:0] l5_addend_sig,
   output logic               l5_addend_zero,
+  output logic               l5_addend_subnormal,
   output logic               l5_addend_inf,
   output logic               l5_addend_nan,
   output logic               l5_addend_snan,
@@ -97,7 +97,6 @@ module vfma_lane_addend (
   vfma_loop_setup u_setup (
     .dot              (l4_dot),
     .product_exp      (l4_exp),
-    .product_shift    (l4_shift),
     .product_none     (l4_none),
     .addend_exp       (exponent),
     .addend_subnormal (subnormal),
@@ -115,6 +114,7 @@ module vfma_lane_addend (
     l5_addend_sign <= sign ^ l4_neg_add;
     l5_addend_sig <= exp_ones ? 53'd0 : significand;
     l5_addend_zero <= zero;
+    l5_addend_subnormal <= subnormal;
     l5_addend_inf <= infinite;
     l5_addend_nan <= nan;
     l5_addend_snan <= nan & !quiet;

@@ -3,9 +3,10 @@ module vfma_lane_loop (
   input  logic               l5_dot,
   input  logic        [2:0]  l5_rm,
   input  logic               l5_neg_add,
-  input  logic        [2:0]  l5_loop_sel,
+  input  logic   [7:0][2:0]  l5_loop_sel,
   input  logic               l5_sign,
   input  logic       [105:0] l5_sig,
+  input  logic               l5_tiny,
   input  logic               l5_none,
   input  logic               l5_zero_neg,
   input  logic               l5_inf,
@@ -14,6 +15,7 @@ module vfma_lane_loop (
   input  logic               l5_addend_sign,
   input  logic        [52:0] l5_addend_sig,
   input  logic               l5_addend_zero,
+  input  logic               l5_addend_subnormal,
   input  logic               l5_addend_inf,
   input  logic               l5_addend_nan,
   input  logic               l5_addend_snan,
@@ -25,6 +27,7 @@ module vfma_lane_loop (
   input  logic               l7_sign,
   input  logic        [52:0] l7_sig,
   input  logic               l7_up,
+  input  logic               l7_subnormal,
   input  logic               l7_zero,
   input  logic               l7_inf,
   input  logic               l7_nan,
@@ -33,9 +36,7 @@ module vfma_lane_loop (
   input  logic        [7:0]  l7_product_amount,
   input  logic        [6:0]  l7_addend_amount,
   input  logic signed [12:0] l7_frame_exp,
-  input  logic               l4_dot,
   input  logic signed [12:0] l4_exp,
-  input  logic        [6:0]  l4_shift,
   input  logic               l4_none,
   output logic               l6_sign,
   output logic        [52:0] l6_sig,
@@ -58,6 +59,16 @@ module vfma_lane_loop (
   localparam logic [2:0] RUP = 3'd3;
   localparam logic [2:0] RMM = 3'd4;
 
+  function automatic logic round_up(logic [2:0] mode, logic sign, logic lsb, logic guard, logic round, logic sticky);
+    case (mode)
+      RTZ:     return 1'b0;
+      RDN:     return sign & (guard | round | sticky);
+      RUP:     return !sign & (guard | round | sticky);
+      RMM:     return guard;
+      default: return guard & (round | sticky | lsb);
+    endcase
+  endfunction
+
   // L6 alignment, for the operation then in L5
   logic               l6_addend_big;
   logic               l6_near;
@@ -70,6 +81,7 @@ module vfma_lane_loop (
   logic        [52:0] addend_sig;
   logic               addend_up;
   logic               addend_zero;
+  logic               addend_subnormal;
   logic               addend_inf;
   logic               addend_nan;
   logic               addend_snan;
@@ -79,79 +91,120 @@ module vfma_lane_loop (
   logic        [6:0]  addend_amount;
   logic signed [12:0] frame_exp;
 
-  assign addend_sign = (l5_loop_sel[0] & l5_addend_sign) | (l5_loop_sel[1] & (l6_sign ^ l5_neg_add))
-                     | (l5_loop_sel[2] & (l7_sign ^ l5_neg_add));
-  assign addend_sig = ({53{l5_loop_sel[0]}} & l5_addend_sig) | ({53{l5_loop_sel[1]}} & l6_sig)
-                    | ({53{l5_loop_sel[2]}} & l7_sig);
-  assign addend_up = (l5_loop_sel[1] & l6_up) | (l5_loop_sel[2] & l7_up);
-  assign addend_zero = (l5_loop_sel[0] & l5_addend_zero) | (l5_loop_sel[1] & l6_zero) | (l5_loop_sel[2] & l7_zero);
-  assign addend_inf = (l5_loop_sel[0] & l5_addend_inf) | (l5_loop_sel[1] & l6_inf) | (l5_loop_sel[2] & l7_inf);
-  assign addend_nan = (l5_loop_sel[0] & l5_addend_nan) | (l5_loop_sel[1] & l6_nan) | (l5_loop_sel[2] & l7_nan);
-  assign addend_snan = l5_loop_sel[0] & l5_addend_snan;
-  assign addend_big = (l5_loop_sel[0] & l5_addend_big) | (l5_loop_sel[1] & l6_addend_big)
-                    | (l5_loop_sel[2] & l7_addend_big);
-  assign near = (l5_loop_sel[0] & l5_near) | (l5_loop_sel[1] & l6_near) | (l5_loop_sel[2] & l7_near);
-  assign product_amount = ({8{l5_loop_sel[0]}} & l5_product_amount) | ({8{l5_loop_sel[1]}} & l6_product_amount)
-                        | ({8{l5_loop_sel[2]}} & l7_product_amount);
-  assign addend_amount = ({7{l5_loop_sel[0]}} & l5_addend_amount) | ({7{l5_loop_sel[1]}} & l6_addend_amount)
-                       | ({7{l5_loop_sel[2]}} & l7_addend_amount);
-  assign frame_exp = ({13{l5_loop_sel[0]}} & l5_frame_exp) | ({13{l5_loop_sel[1]}} & l6_frame_exp)
-                   | ({13{l5_loop_sel[2]}} & l7_frame_exp);
+  // the select is registered eight times over, to keep its fan-out short: for each quarter of
+  // the significand, for the product and addend amounts, for the frame and for the rest
+  logic [2:0] select_sig [4];
+  logic [2:0] select_product;
+  logic [2:0] select_addend;
+  logic [2:0] select_align;
+  logic [2:0] select;
 
-  logic subtract;
-
-  assign subtract = l5_sign ^ addend_sign;
-
-  // product alignment
-  // bit 0 of a frame is a sticky slot for bits shifted below it. Only one term can fill it,
-  // because the product is shifted down to the minimum exponent only when the addend is not.
-  logic         stage4_product_sticky;
-  logic         l6_product_sticky;
-  logic         l7_product_sticky;
-  logic [215:0] product_wide;
-  logic [215:0] product_shifted;
-  logic         product_sticky;
-  logic [107:0] product_frame;
-
-  vfma_loop_product_below u_stage4_product_below (
-    .sig    (l5_sig),
-    .amount (l5_product_amount),
-    .sticky (stage4_product_sticky)
-  );
-
-  vfma_loop_product_below u_l6_product_below (
-    .sig    (l5_sig),
-    .amount (l6_product_amount),
-    .sticky (l6_product_sticky)
-  );
-
-  vfma_loop_product_below u_l7_product_below (
-    .sig    (l5_sig),
-    .amount (l7_product_amount),
-    .sticky (l7_product_sticky)
-  );
-
-  assign product_wide = {l5_sig, 110'd0};
-  assign product_shifted = product_wide >> product_amount;
-  assign product_sticky = !l5_dot & !l5_none & ((l5_loop_sel[0] & stage4_product_sticky)
-                        | (l5_loop_sel[1] & l6_product_sticky) | (l5_loop_sel[2] & l7_product_sticky));
-
-  always_comb begin
-    product_frame = {product_shifted[107:1], product_sticky};
-    if (l5_dot) begin
-      product_frame[75:0] = '0;
-    end
+  for (genvar q = 0; q < 4; q++) begin : g_select_sig
+    assign select_sig[q] = l5_loop_sel[q];
   end
 
-  // addend alignment
-  // the round-up bit of a forwarded addend is added at the addend's last place. What falls below
-  // the frame is worked out for each source from its registers, ahead of the select.
-  logic stage4_sticky;
-  logic stage4_carry;
-  logic l6_below_sticky;
-  logic l6_below_carry;
-  logic l7_below_sticky;
-  logic l7_below_carry;
+  assign select_product = l5_loop_sel[4];
+  assign select_addend = l5_loop_sel[5];
+  assign select_align = l5_loop_sel[6];
+  assign select = l5_loop_sel[7];
+
+  assign addend_sig[52:40] = ({13{select_sig[0][0]}} & l5_addend_sig[52:40])
+                           | ({13{select_sig[0][1]}} & l6_sig[52:40]) | ({13{select_sig[0][2]}} & l7_sig[52:40]);
+  assign addend_sig[39:27] = ({13{select_sig[1][0]}} & l5_addend_sig[39:27])
+                           | ({13{select_sig[1][1]}} & l6_sig[39:27]) | ({13{select_sig[1][2]}} & l7_sig[39:27]);
+  assign addend_sig[26:14] = ({13{select_sig[2][0]}} & l5_addend_sig[26:14])
+                           | ({13{select_sig[2][1]}} & l6_sig[26:14]) | ({13{select_sig[2][2]}} & l7_sig[26:14]);
+  assign addend_sig[13:0] = ({14{select_sig[3][0]}} & l5_addend_sig[13:0])
+                          | ({14{select_sig[3][1]}} & l6_sig[13:0]) | ({14{select_sig[3][2]}} & l7_sig[13:0]);
+  assign addend_up = (select_sig[3][1] & l6_up) | (select_sig[3][2] & l7_up);
+  assign addend_sign = (select[0] & l5_addend_sign) | (select[1] & (l6_sign ^ l5_neg_add))
+                     | (select[2] & (l7_sign ^ l5_neg_add));
+  assign addend_zero = (select[0] & l5_addend_zero) | (select[1] & l6_zero) | (select[2] & l7_zero);
+  assign addend_subnormal = (select[0] & l5_addend_subnormal) | (select[1] & l6_subnormal)
+                          | (select[2] & l7_subnormal);
+  assign addend_inf = (select[0] & l5_addend_inf) | (select[1] & l6_inf) | (select[2] & l7_inf);
+  assign addend_nan = (select[0] & l5_addend_nan) | (select[1] & l6_nan) | (select[2] & l7_nan);
+  assign addend_snan = select[0] & l5_addend_snan;
+  assign addend_big = (select_align[0] & l5_addend_big) | (select_align[1] & l6_addend_big)
+                    | (select_align[2] & l7_addend_big);
+  assign near = (select_align[0] & l5_near) | (select_align[1] & l6_near) | (select_align[2] & l7_near);
+  assign product_amount = ({8{select_product[0]}} & l5_product_amount)
+                        | ({8{select_product[1]}} & l6_product_amount) | ({8{select_product[2]}} & l7_product_amount);
+  assign addend_amount = ({7{select_addend[0]}} & l5_addend_amount) | ({7{select_addend[1]}} & l6_addend_amount)
+                       | ({7{select_addend[2]}} & l7_addend_amount);
+  assign frame_exp = ({13{select_align[0]}} & l5_frame_exp) | ({13{select_align[1]}} & l6_frame_exp)
+                   | ({13{select_align[2]}} & l7_frame_exp);
+
+  // normalization limits, from each source's frame ahead of the select
+  logic signed [13:0] frame_source [3];
+  logic signed [13:0] near_limit_source [3];
+  logic signed [13:0] dot_limit_source [3];
+  logic        [2:0]  frame_least_source;
+  logic signed [13:0] near_limit;
+  logic signed [13:0] dot_limit;
+  logic               frame_least;
+
+  assign frame_source[0] = 14'(l5_frame_exp);
+  assign frame_source[1] = 14'(l6_frame_exp);
+  assign frame_source[2] = 14'(l7_frame_exp);
+
+  for (genvar i = 0; i < 3; i++) begin : g_limit
+    vfma_loop_add u_near_limit (
+      .a        (frame_source[i]),
+      .b        (14'sd1025),
+      .c        ('0),
+      .carry_in (1'b0),
+      .sum      (near_limit_source[i])
+    );
+
+    vfma_loop_add u_dot_limit (
+      .a        (frame_source[i]),
+      .b        (14'sd129),
+      .c        ('0),
+      .carry_in (1'b0),
+      .sum      (dot_limit_source[i])
+    );
+
+    assign frame_least_source[i] = frame_source[i] == -14'sd1022;
+  end
+
+  assign near_limit = ({14{select_align[0]}} & near_limit_source[0])
+                    | ({14{select_align[1]}} & near_limit_source[1]) | ({14{select_align[2]}} & near_limit_source[2]);
+  assign dot_limit = ({14{select_align[0]}} & dot_limit_source[0]) | ({14{select_align[1]}} & dot_limit_source[1])
+                   | ({14{select_align[2]}} & dot_limit_source[2]);
+  assign frame_least = |(select_align & frame_least_source);
+
+  // path, one-hot
+  logic subtract;
+  logic take_dot;
+  logic take_near;
+  logic take_far;
+
+  assign subtract = l5_sign ^ addend_sign;
+  assign take_dot = l5_dot;
+  assign take_near = !l5_dot & subtract & near;
+  assign take_far = !l5_dot & !(subtract & near);
+
+  // what falls below the frame, for each source from its registers, ahead of the select
+  // the round-up bit of a forwarded addend is added at the addend's last place.
+  logic [7:0] product_amount_source [3];
+  logic [2:0] product_sticky_source;
+  logic       stage4_sticky;
+  logic       stage4_carry;
+  logic       l6_below_sticky;
+  logic       l6_below_carry;
+  logic       l7_below_sticky;
+  logic       l7_below_carry;
+
+  assign product_amount_source[0] = l5_product_amount;
+  assign product_amount_source[1] = l6_product_amount;
+  assign product_amount_source[2] = l7_product_amount;
+
+  vfma_loop_product_below u_product_below (
+    .sig    (l5_sig),
+    .amount (product_amount_source),
+    .sticky (product_sticky_source)
+  );
 
   vfma_loop_addend_below u_stage4_below (
     .dot    (l5_dot),
@@ -180,273 +233,277 @@ module vfma_lane_loop (
     .carry  (l7_below_carry)
   );
 
-  logic                addend_sticky;
-  logic                addend_carry;
-  logic        [105:0] addend_wide;
-  logic        [105:0] addend_shifted;
-  logic        [6:0]   cut;
-  logic signed [8:0]   up_position;
-  logic                up_inside;
-  logic        [109:0] up_frame;
-  logic        [107:0] addend_frame;
+  logic product_sticky;
+  logic addend_sticky;
+  logic addend_carry;
+  logic order_unknown;
 
-  assign addend_sticky = (l5_loop_sel[0] & stage4_sticky) | (l5_loop_sel[1] & l6_below_sticky)
-                       | (l5_loop_sel[2] & l7_below_sticky);
-  assign addend_carry = (l5_loop_sel[0] & stage4_carry) | (l5_loop_sel[1] & l6_below_carry)
-                      | (l5_loop_sel[2] & l7_below_carry);
-  assign addend_wide = {addend_sig, 53'd0};
-  assign addend_shifted = addend_wide >> addend_amount;
-  assign cut = l5_dot ? 7'd76 : 7'd1;
-  assign up_position = (l5_dot ? 9'sd82 : 9'sd53) - signed'({2'd0, addend_amount});
-  assign up_inside = up_position >= signed'({2'd0, cut});
+  assign product_sticky = !l5_none & |(select & product_sticky_source);
+  assign addend_sticky = (select[0] & stage4_sticky) | (select[1] & l6_below_sticky) | (select[2] & l7_below_sticky);
+  assign addend_carry = (select[0] & stage4_carry) | (select[1] & l6_below_carry) | (select[2] & l7_below_carry);
+  assign order_unknown = l5_tiny & addend_subnormal;
 
-  always_comb begin
-    up_frame = '0;
-    if (up_inside) begin
-      up_frame[up_position[6:0]] = addend_up;
-    end
-    up_frame[cut] = up_frame[cut] | addend_carry;
-  end
-
-  always_comb begin
-    addend_frame = {2'd0, addend_shifted[105:1], addend_sticky};
-    if (l5_dot) begin
-      addend_frame[75:0] = '0;
-    end
-  end
-
-  // add
-  // the round-up bit makes three terms, so a carry-save row comes first. The product is the
-  // term that is inverted, and sum0 + 1 = sum1 gives both signs of the difference. The sticky
-  // slots arrive late, so they leave the adder and choose between its sums with and without a
-  // carry into bit 1. At most one slot is set.
-  logic [109:0] addend_term;
-  logic [109:0] product_term;
-  logic [109:0] half_sum;
-  logic [109:0] carry_bits;
-  logic [109:0] carries;
-  logic [109:0] plain;
-  logic [109:0] plus;
-  logic [109:0] sum0;
-  logic [109:0] sum1;
-  logic         product_larger;
-  logic [107:0] magnitude;
-  logic         result_sign;
-
-  assign addend_term = {2'd0, addend_frame[107:1], 1'b0};
-  assign product_term = {subtract ? ~{2'd0, product_frame[107:1]} : {2'd0, product_frame[107:1]}, 1'b0};
-  assign half_sum = addend_term ^ up_frame ^ product_term;
-  assign carry_bits = (addend_term & up_frame) | (addend_term & product_term) | (up_frame & product_term);
-  assign carries = {carry_bits[108:0], 1'b0};
-  assign plain = half_sum + carries;
-  assign plus = half_sum + carries + 110'd2;
-
-  always_comb begin
-    if (!subtract) begin
-      sum0 = {plain[109:1], addend_sticky | product_sticky};
-      sum1 = sum0;
-    end else begin
-      sum0 = addend_sticky ? plus : {plain[109:1], !product_sticky};
-      sum1 = product_sticky ? {plain[109:1], 1'b1} : {plus[109:1], addend_sticky};
-    end
-  end
-
-  // the far path knows from the exponents which term is larger, the near path from the sign.
-  logic [107:0] far_magnitude;
-
-  always_comb begin
-    if (!subtract) begin
-      magnitude = sum0[107:0];
-      far_magnitude = sum0[107:0];
-    end else begin
-      magnitude = sum1[109] ? ~sum0[107:0] : sum1[107:0];
-      far_magnitude = addend_big ? sum1[107:0] : ~sum0[107:0];
-    end
-  end
-
-  logic signed [12:0] emin;
-
-  assign emin = l5_dot ? -13'sd126 : -13'sd1022;
-
-  // far path: the top lies within four places, known from the frame
+  // far path: full alignment, one-place normalization
   logic        [52:0] far_sig;
   logic               far_guard;
   logic               far_round;
   logic               far_sticky;
-  logic signed [12:0] far_exp;
-  logic               far_low;
+  logic        [3:0]  far_place;
+  logic               far_sig_zero;
+  logic               far_zero;
+  logic               far_product_larger;
 
-  assign far_low = |far_magnitude[49:0];
-
-  always_comb begin
-    if (far_magnitude[107]) begin
-      far_sig = far_magnitude[107:55];
-      far_guard = far_magnitude[54];
-      far_round = far_magnitude[53];
-      far_sticky = far_low | (|far_magnitude[52:50]);
-      far_exp = frame_exp + 13'sd2;
-    end else if (far_magnitude[106]) begin
-      far_sig = far_magnitude[106:54];
-      far_guard = far_magnitude[53];
-      far_round = far_magnitude[52];
-      far_sticky = far_low | (|far_magnitude[51:50]);
-      far_exp = frame_exp + 13'sd1;
-    end else if (far_magnitude[105] || frame_exp == emin) begin
-      far_sig = far_magnitude[105:53];
-      far_guard = far_magnitude[52];
-      far_round = far_magnitude[51];
-      far_sticky = far_low | far_magnitude[50];
-      far_exp = frame_exp;
-    end else begin
-      far_sig = far_magnitude[104:52];
-      far_guard = far_magnitude[51];
-      far_round = far_magnitude[50];
-      far_sticky = far_low;
-      far_exp = frame_exp - 13'sd1;
-    end
-  end
-
-  // near path: full normalization, its amount anticipated from the carry-save terms
-  // the anticipated top is exact or one place high for sum0, and sum1 can carry one place
-  // higher, so the shift leaves a place on each side and a three-way choice follows.
-  logic [109:0] term_t;
-  logic [109:0] term_g;
-  logic [109:0] term_z;
-  logic [108:0] indicator;
-
-  assign term_t = half_sum ^ carries;
-  assign term_g = half_sum & carries;
-  assign term_z = ~(half_sum | carries);
-
-  always_comb begin
-    indicator[0] = (term_t[1] & term_z[0]) | (!term_t[1] & term_g[0]);
-    for (int i = 1; i <= 108; i++) begin
-      indicator[i] = (term_t[i+1] & ((term_g[i] & !term_z[i-1]) | (term_z[i] & !term_g[i-1])))
-                   | (!term_t[i+1] & ((term_z[i] & !term_z[i-1]) | (term_g[i] & !term_g[i-1])));
-    end
-  end
-
-  // a marker stops the shift at the minimum exponent
-  logic signed [13:0]  limit;
-  logic        [108:0] marker;
-  logic        [108:0] above_marker;
-  logic                limited;
-  logic        [6:0]   near_shift;
-  logic        [109:0] normalized;
-  logic        [52:0]  near_sig;
-  logic                near_guard;
-  logic                near_round;
-  logic                near_sticky;
-  logic signed [12:0]  near_exp;
-  logic        [55:0]  near_window;
-  logic                near_rest;
-  logic                magnitude_zero;
-
-  assign limit = 14'(frame_exp) - 14'(emin) + 14'sd3;
-
-  always_comb begin
-    marker = '0;
-    above_marker = '1;
-    if (limit <= 14'sd108) begin
-      marker[7'd108 - limit[6:0]] = 1'b1;
-      above_marker = ~({109{1'b1}} >> limit[6:0]);
-    end
-  end
-
-  assign limited = (indicator & above_marker) == '0;
-
-  vfma_loop_leading_zeros #(
-    .WIDTH (109)
-  ) u_near_zeros (
-    .value (indicator | marker),
-    .count (near_shift)
+  vfma_loop_far u_far (
+    .subtract       (subtract),
+    .addend_big     (addend_big),
+    .order_unknown  (order_unknown),
+    .frame_least    (frame_least),
+    .addend_sig     (addend_sig),
+    .addend_up      (addend_up),
+    .addend_amount  (addend_amount),
+    .addend_sticky  (addend_sticky),
+    .addend_carry   (addend_carry),
+    .product_sig    (l5_sig),
+    .product_amount (product_amount),
+    .product_sticky (product_sticky),
+    .sig            (far_sig),
+    .guard          (far_guard),
+    .round          (far_round),
+    .sticky         (far_sticky),
+    .place          (far_place),
+    .sig_zero       (far_sig_zero),
+    .magnitude_zero (far_zero),
+    .product_larger (far_product_larger)
   );
 
-  assign normalized = {2'd0, magnitude} << near_shift;
-  assign magnitude_zero = magnitude == '0;
+  // near path: alignment by at most two places, full normalization
+  logic        [52:0] near_sig;
+  logic               near_guard;
+  logic               near_round;
+  logic               near_sticky;
+  logic        [2:0]  near_place;
+  logic        [6:0]  near_shift;
+  logic               near_sig_zero;
+  logic               near_zero;
+  logic               near_product_larger;
 
-  always_comb begin
-    if (normalized[109]) begin
-      near_window = normalized[109:54];
-      near_rest = |normalized[53:0];
-      near_exp = frame_exp + 13'sd4 - signed'({6'd0, near_shift});
-    end else if (normalized[108] || limited) begin
-      near_window = normalized[108:53];
-      near_rest = |normalized[52:0];
-      near_exp = frame_exp + 13'sd3 - signed'({6'd0, near_shift});
-    end else begin
-      near_window = normalized[107:52];
-      near_rest = |normalized[51:0];
-      near_exp = frame_exp + 13'sd2 - signed'({6'd0, near_shift});
-    end
+  vfma_loop_near u_near (
+    .limit          (near_limit),
+    .addend_sig     (addend_sig),
+    .addend_up      (addend_up),
+    .addend_amount  (addend_amount[0]),
+    .product_sig    (l5_sig),
+    .product_amount (product_amount[1:0]),
+    .sig            (near_sig),
+    .guard          (near_guard),
+    .round          (near_round),
+    .sticky         (near_sticky),
+    .place          (near_place),
+    .shift          (near_shift),
+    .sig_zero       (near_sig_zero),
+    .magnitude_zero (near_zero),
+    .product_larger (near_product_larger)
+  );
+
+  // dot path: the window of the larger exponent, full normalization
+  logic        [23:0] dot_sig;
+  logic               dot_guard;
+  logic               dot_round;
+  logic               dot_sticky;
+  logic        [2:0]  dot_place;
+  logic        [5:0]  dot_shift;
+  logic               dot_zero;
+  logic               dot_product_larger;
+
+  vfma_loop_dot u_dot (
+    .subtract       (subtract),
+    .limit          (dot_limit),
+    .addend_sig     (addend_sig[52:29]),
+    .addend_up      (addend_up),
+    .addend_amount  (addend_amount),
+    .addend_carry   (addend_carry),
+    .product_sum    (l5_sig[31:0]),
+    .product_amount (product_amount),
+    .sig            (dot_sig),
+    .guard          (dot_guard),
+    .round          (dot_round),
+    .sticky         (dot_sticky),
+    .place          (dot_place),
+    .shift          (dot_shift),
+    .magnitude_zero (dot_zero),
+    .product_larger (dot_product_larger)
+  );
+
+  // exponents and set-ups for the next operation
+  // the alignment against the operation now in L4 is worked out for every exponent that each
+  // path can give, beside the normalization, and chosen last. The forward serves only an
+  // operation of the same shape, so each path sets up for its own.
+  logic signed [12:0] far_exp [4];
+  logic               far_big [4];
+  logic               far_near [4];
+  logic        [7:0]  far_product_amount [4];
+  logic        [6:0]  far_addend_amount [4];
+  logic signed [12:0] far_frame_exp [4];
+  logic signed [12:0] near_exp [3];
+  logic               near_big [3];
+  logic               near_near [3];
+  logic        [7:0]  near_product_amount [3];
+  logic        [6:0]  near_addend_amount [3];
+  logic signed [12:0] near_frame_exp [3];
+  logic signed [12:0] dot_exp [3];
+  logic        [7:0]  dot_product_amount [2][3];
+  logic        [6:0]  dot_addend_amount [2][3];
+  logic signed [12:0] dot_frame_exp [2][3];
+
+  vfma_loop_late_setup #(
+    .DOT     (1'b0),
+    .FIRST   (-1),
+    .PLACES  (4),
+    .CARRIED (1'b0)
+  ) u_far_setup (
+    .frame_exp      (frame_exp),
+    .count          (7'd0),
+    .product_exp    (l4_exp),
+    .product_none   (l4_none),
+    .addend_big     (far_big),
+    .near           (far_near),
+    .product_amount (far_product_amount),
+    .addend_amount  (far_addend_amount),
+    .result_exp     (far_exp),
+    .frame_out      (far_frame_exp)
+  );
+
+  vfma_loop_late_setup #(
+    .DOT     (1'b0),
+    .FIRST   (2),
+    .PLACES  (3),
+    .CARRIED (1'b0)
+  ) u_near_setup (
+    .frame_exp      (frame_exp),
+    .count          (near_shift),
+    .product_exp    (l4_exp),
+    .product_none   (l4_none),
+    .addend_big     (near_big),
+    .near           (near_near),
+    .product_amount (near_product_amount),
+    .addend_amount  (near_addend_amount),
+    .result_exp     (near_exp),
+    .frame_out      (near_frame_exp)
+  );
+
+  for (genvar c = 0; c < 2; c++) begin : g_dot_setup
+    logic               big [3];
+    logic               close [3];
+    logic signed [12:0] result_exp [3];
+
+    vfma_loop_late_setup #(
+      .DOT     (1'b1),
+      .FIRST   (2),
+      .PLACES  (3),
+      .CARRIED (1'(c))
+    ) u_setup (
+      .frame_exp      (frame_exp),
+      .count          ({1'b0, dot_shift}),
+      .product_exp    (l4_exp),
+      .product_none   (l4_none),
+      .addend_big     (big),
+      .near           (close),
+      .product_amount (dot_product_amount[c]),
+      .addend_amount  (dot_addend_amount[c]),
+      .result_exp     (result_exp),
+      .frame_out      (dot_frame_exp[c])
+    );
   end
 
-  always_comb begin
-    if (l5_dot) begin
-      near_sig = {near_window[55:32], 29'd0};
-      near_guard = near_window[31];
-      near_round = near_window[30];
-      near_sticky = |near_window[29:0] | near_rest;
-    end else begin
-      near_sig = near_window[55:3];
-      near_guard = near_window[2];
-      near_round = near_window[1];
-      near_sticky = near_window[0] | near_rest;
-    end
-  end
+  assign dot_exp = g_dot_setup[0].result_exp;
+
+  // round decision of each path
+  logic [2:0] mode;
+  logic       far_up;
+  logic       near_up;
+  logic       dot_up;
+
+  assign mode = (l5_dot || l5_rm > RMM) ? RNE : l5_rm;
+  assign far_up = round_up(mode, far_product_larger ? l5_sign : addend_sign, far_sig[0], far_guard, far_round,
+                           far_sticky);
+  assign near_up = round_up(mode, near_product_larger ? l5_sign : addend_sign, near_sig[0], near_guard, near_round,
+                            near_sticky);
+  assign dot_up = round_up(RNE, 1'b0, dot_sig[0], dot_guard, dot_round, dot_sticky);
 
   // path select
-  logic               take_near;
   logic        [52:0] sig;
   logic               guard;
   logic               round;
   logic               sticky;
+  logic               up;
+  logic               all_ones;
   logic signed [12:0] exponent;
-
-  assign take_near = l5_dot | (subtract & near);
-  assign product_larger = subtract & (take_near ? sum1[109] : !addend_big);
-  assign result_sign = product_larger ? l5_sign : addend_sign;
-  assign sig = take_near ? near_sig : far_sig;
-  assign guard = take_near ? near_guard : far_guard;
-  assign round = take_near ? near_round : far_round;
-  assign sticky = take_near ? near_sticky : far_sticky;
-  assign exponent = take_near ? near_exp : far_exp;
-
-  // round decision
-  logic [2:0] mode;
-  logic       lsb;
-  logic       lost;
-  logic       up;
-
-  assign mode = (l5_dot || l5_rm > RMM) ? RNE : l5_rm;
-  assign lsb = l5_dot ? sig[29] : sig[0];
-  assign lost = guard | round | sticky;
+  logic               magnitude_zero;
+  logic               product_larger;
+  logic               result_sign;
 
   always_comb begin
-    case (mode)
-      RTZ:     up = 1'b0;
-      RDN:     up = result_sign & lost;
-      RUP:     up = !result_sign & lost;
-      RMM:     up = guard;
-      default: up = guard & (round | sticky | lsb);
-    endcase
+    sig = ({53{take_far}} & far_sig) | ({53{take_near}} & near_sig) | ({53{take_dot}} & {dot_sig, 29'd0});
+    guard = (take_far & far_guard) | (take_near & near_guard) | (take_dot & dot_guard);
+    round = (take_far & far_round) | (take_near & near_round) | (take_dot & dot_round);
+    sticky = (take_far & far_sticky) | (take_near & near_sticky) | (take_dot & dot_sticky);
+    up = (take_far & far_up) | (take_near & near_up) | (take_dot & dot_up);
+    all_ones = (take_far & (&far_sig)) | (take_near & (&near_sig)) | (take_dot & (&dot_sig));
+    magnitude_zero = (take_far & far_zero) | (take_near & near_zero) | (take_dot & dot_zero);
+    product_larger = (take_far & far_product_larger) | (take_near & near_product_larger)
+                   | (take_dot & dot_product_larger);
+    exponent = '0;
+    for (int j = 0; j < 4; j++) begin
+      exponent = exponent | ({13{take_far & far_place[j]}} & far_exp[j]);
+    end
+    for (int k = 0; k < 3; k++) begin
+      exponent = exponent | ({13{take_near & near_place[k]}} & near_exp[k])
+               | ({13{take_dot & dot_place[k]}} & dot_exp[k]);
+    end
   end
+
+  assign result_sign = product_larger ? l5_sign : addend_sign;
 
   // carry out of the rounding, and overflow
   // a result that carries out keeps its exponent, with an all-ones significand and the round-up
-  // bit, which is its exact value. For a dot result the window moves one place up.
-  logic all_ones;
+  // bit, which is its exact value. For a dot result the window moves one place up. Each
+  // exponent that a path can give is compared with the range ahead of the choice.
+  logic [3:0]         far_over;
+  logic [3:0]         far_top;
+  logic [3:0]         far_least;
+  logic [2:0]         near_over;
+  logic [2:0]         near_top;
+  logic [2:0]         near_least;
+  logic [2:0]         dot_least;
+
+  for (genvar j = 0; j < 4; j++) begin : g_far_range
+    assign far_over[j] = far_exp[j] > 13'sd1023;
+    assign far_top[j] = far_exp[j] == 13'sd1023;
+    assign far_least[j] = far_exp[j] == -13'sd1022;
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_near_range
+    assign near_over[k] = near_exp[k] > 13'sd1023;
+    assign near_top[k] = near_exp[k] == 13'sd1023;
+    assign near_least[k] = near_exp[k] == -13'sd1022;
+    assign dot_least[k] = dot_exp[k] == -13'sd126;
+  end
+
   logic carry_out;
   logic dot_carry;
   logic exp_over;
+  logic exp_top;
+  logic exp_least;
   logic overflow;
   logic to_infinity;
 
-  assign all_ones = l5_dot ? &sig[52:29] : &sig;
   assign carry_out = all_ones & up;
   assign dot_carry = l5_dot & carry_out;
-  assign exp_over = !l5_dot & exponent > 13'sd1023;
-  assign overflow = exp_over | (!l5_dot & exponent == 13'sd1023 & carry_out);
+  assign exp_over = (take_far & |(far_place & far_over)) | (take_near & |(near_place & near_over));
+  assign exp_top = (take_far & |(far_place & far_top)) | (take_near & |(near_place & near_top));
+  assign exp_least = (take_far & |(far_place & far_least)) | (take_near & |(near_place & near_least))
+                   | (take_dot & |(dot_place & dot_least));
+  assign overflow = exp_over | (exp_top & carry_out);
 
   always_comb begin
     case (mode)
@@ -490,7 +547,6 @@ module vfma_lane_loop (
   // loop form of the result, as the next operation takes it
   // a result that rounds to zero is forwarded as a zero, for the sign rules of zero sums.
   logic               rounds_to_zero;
-  logic               largest;
   logic               next_sign;
   logic        [52:0] next_sig;
   logic               next_up;
@@ -500,8 +556,7 @@ module vfma_lane_loop (
   logic               next_inf;
   logic               next_none;
 
-  assign rounds_to_zero = sig == '0 && !up;
-  assign largest = finite & overflow & !to_infinity;
+  assign rounds_to_zero = (take_far & far_sig_zero & !far_up) | (take_near & near_sig_zero & !near_up);
 
   always_comb begin
     next_sign = finite ? result_sign : special_sign;
@@ -516,79 +571,33 @@ module vfma_lane_loop (
       next_exp = 13'sd1023;
     end else if (finite) begin
       next_sig = sig;
-      next_up = up & !overflow;
-      next_subnormal = exponent == emin && !sig[52];
+      next_up = up & !(exp_top & all_ones);
+      next_subnormal = exp_least && !sig[52];
     end
   end
 
   assign next_none = nan | next_zero | next_inf;
 
-  // alignment of this result against the operation now in L4
-  // the alignment is worked out for each exponent that the result can have, from the normalized
-  // exponent, and chosen last.
-  logic               direct_addend_big;
-  logic               direct_near;
-  logic        [7:0]  direct_product_amount;
-  logic        [6:0]  direct_addend_amount;
-  logic signed [12:0] direct_frame_exp;
-  logic               carried_addend_big;
-  logic               carried_near;
-  logic        [7:0]  carried_product_amount;
-  logic        [6:0]  carried_addend_amount;
-  logic signed [12:0] carried_frame_exp;
-  logic               largest_addend_big;
+  logic               largest_big;
   logic               largest_near;
   logic        [7:0]  largest_product_amount;
   logic        [6:0]  largest_addend_amount;
   logic signed [12:0] largest_frame_exp;
-  logic               none_addend_big;
+  logic               none_big;
   logic               none_near;
   logic        [7:0]  none_product_amount;
   logic        [6:0]  none_addend_amount;
   logic signed [12:0] none_frame_exp;
 
-  vfma_loop_setup u_setup_direct (
-    .dot              (l4_dot),
-    .product_exp      (l4_exp),
-    .product_shift    (l4_shift),
-    .product_none     (l4_none),
-    .addend_exp       (exponent),
-    .addend_subnormal (exponent == emin && !sig[52]),
-    .addend_none      (1'b0),
-    .addend_carried   (1'b0),
-    .addend_big       (direct_addend_big),
-    .near             (direct_near),
-    .product_amount   (direct_product_amount),
-    .addend_amount    (direct_addend_amount),
-    .frame_exp        (direct_frame_exp)
-  );
-
-  vfma_loop_setup u_setup_carried (
-    .dot              (l4_dot),
-    .product_exp      (l4_exp),
-    .product_shift    (l4_shift),
-    .product_none     (l4_none),
-    .addend_exp       (exponent),
-    .addend_subnormal (1'b0),
-    .addend_none      (1'b0),
-    .addend_carried   (1'b1),
-    .addend_big       (carried_addend_big),
-    .near             (carried_near),
-    .product_amount   (carried_product_amount),
-    .addend_amount    (carried_addend_amount),
-    .frame_exp        (carried_frame_exp)
-  );
-
   vfma_loop_setup u_setup_largest (
-    .dot              (l4_dot),
+    .dot              (1'b0),
     .product_exp      (l4_exp),
-    .product_shift    (l4_shift),
     .product_none     (l4_none),
     .addend_exp       (13'sd1023),
     .addend_subnormal (1'b0),
     .addend_none      (1'b0),
     .addend_carried   (1'b0),
-    .addend_big       (largest_addend_big),
+    .addend_big       (largest_big),
     .near             (largest_near),
     .product_amount   (largest_product_amount),
     .addend_amount    (largest_addend_amount),
@@ -596,52 +605,134 @@ module vfma_lane_loop (
   );
 
   vfma_loop_setup u_setup_none (
-    .dot              (l4_dot),
+    .dot              (l5_dot),
     .product_exp      (l4_exp),
-    .product_shift    (l4_shift),
     .product_none     (l4_none),
     .addend_exp       (13'sd0),
     .addend_subnormal (1'b0),
     .addend_none      (1'b1),
     .addend_carried   (1'b0),
-    .addend_big       (none_addend_big),
+    .addend_big       (none_big),
     .near             (none_near),
     .product_amount   (none_product_amount),
     .addend_amount    (none_addend_amount),
     .frame_exp        (none_frame_exp)
   );
 
+  // choice among the set-ups
+  // each path first takes the candidate of the place that its normalization found, since that
+  // and the carry out of a dot result come last. At the minimum exponent the larger-term and
+  // near bits wait for the top bit of the significand, and a subnormal result is the larger
+  // term only against a zero product.
   logic               next_addend_big;
   logic               next_near;
   logic        [7:0]  next_product_amount;
   logic        [6:0]  next_addend_amount;
   logic signed [12:0] next_frame_exp;
+  logic               pick_none;
+  logic               far_pick_big;
+  logic               far_pick_near;
+  logic        [7:0]  far_pick_product_amount;
+  logic        [6:0]  far_pick_addend_amount;
+  logic signed [12:0] far_pick_frame_exp;
+  logic               near_pick_big;
+  logic               near_pick_near;
+  logic        [7:0]  near_pick_product_amount;
+  logic        [6:0]  near_pick_addend_amount;
+  logic signed [12:0] near_pick_frame_exp;
+  logic        [7:0]  dot_pick_product_amount [2];
+  logic        [6:0]  dot_pick_addend_amount [2];
+  logic signed [12:0] dot_pick_frame_exp [2];
+
+  // a result that rounds to zero or overflows to infinity sets up as a subnormal or as the
+  // largest number, which is the same for a zero significand and for an infinite addend, and
+  // keeps the late round-up bit out of this choice.
+  assign pick_none = nan | infinite | both_zero | magnitude_zero;
 
   always_comb begin
-    if (next_none) begin
-      next_addend_big = none_addend_big;
+    far_pick_big = 1'b0;
+    far_pick_near = 1'b0;
+    far_pick_product_amount = '0;
+    far_pick_addend_amount = '0;
+    far_pick_frame_exp = '0;
+    for (int j = 0; j < 4; j++) begin
+      if (far_over[j]) begin
+        far_pick_big = far_pick_big | (far_place[j] & largest_big);
+        far_pick_near = far_pick_near | (far_place[j] & largest_near);
+        far_pick_product_amount = far_pick_product_amount | ({8{far_place[j]}} & largest_product_amount);
+        far_pick_addend_amount = far_pick_addend_amount | ({7{far_place[j]}} & largest_addend_amount);
+        far_pick_frame_exp = far_pick_frame_exp | ({13{far_place[j]}} & largest_frame_exp);
+      end else begin
+        far_pick_big = far_pick_big | (far_place[j] & far_big[j] & !(far_least[j] & !far_sig[52] & !l4_none));
+        far_pick_near = far_pick_near | (far_place[j] & far_near[j] & !(far_least[j] & !far_sig[52]));
+        far_pick_product_amount = far_pick_product_amount | ({8{far_place[j]}} & far_product_amount[j]);
+        far_pick_addend_amount = far_pick_addend_amount | ({7{far_place[j]}} & far_addend_amount[j]);
+        far_pick_frame_exp = far_pick_frame_exp | ({13{far_place[j]}} & far_frame_exp[j]);
+      end
+    end
+  end
+
+  always_comb begin
+    near_pick_big = 1'b0;
+    near_pick_near = 1'b0;
+    near_pick_product_amount = '0;
+    near_pick_addend_amount = '0;
+    near_pick_frame_exp = '0;
+    for (int k = 0; k < 3; k++) begin
+      if (near_over[k]) begin
+        near_pick_big = near_pick_big | (near_place[k] & largest_big);
+        near_pick_near = near_pick_near | (near_place[k] & largest_near);
+        near_pick_product_amount = near_pick_product_amount | ({8{near_place[k]}} & largest_product_amount);
+        near_pick_addend_amount = near_pick_addend_amount | ({7{near_place[k]}} & largest_addend_amount);
+        near_pick_frame_exp = near_pick_frame_exp | ({13{near_place[k]}} & largest_frame_exp);
+      end else begin
+        near_pick_big = near_pick_big | (near_place[k] & near_big[k] & !(near_least[k] & !near_sig[52] & !l4_none));
+        near_pick_near = near_pick_near | (near_place[k] & near_near[k] & !(near_least[k] & !near_sig[52]));
+        near_pick_product_amount = near_pick_product_amount | ({8{near_place[k]}} & near_product_amount[k]);
+        near_pick_addend_amount = near_pick_addend_amount | ({7{near_place[k]}} & near_addend_amount[k]);
+        near_pick_frame_exp = near_pick_frame_exp | ({13{near_place[k]}} & near_frame_exp[k]);
+      end
+    end
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : g_dot_pick
+    always_comb begin
+      dot_pick_product_amount[c] = '0;
+      dot_pick_addend_amount[c] = '0;
+      dot_pick_frame_exp[c] = '0;
+      for (int k = 0; k < 3; k++) begin
+        dot_pick_product_amount[c] = dot_pick_product_amount[c] | ({8{dot_place[k]}} & dot_product_amount[c][k]);
+        dot_pick_addend_amount[c] = dot_pick_addend_amount[c] | ({7{dot_place[k]}} & dot_addend_amount[c][k]);
+        dot_pick_frame_exp[c] = dot_pick_frame_exp[c] | ({13{dot_place[k]}} & dot_frame_exp[c][k]);
+      end
+    end
+  end
+
+  always_comb begin
+    if (pick_none) begin
+      next_addend_big = none_big;
       next_near = none_near;
       next_product_amount = none_product_amount;
       next_addend_amount = none_addend_amount;
       next_frame_exp = none_frame_exp;
-    end else if (largest) begin
-      next_addend_big = largest_addend_big;
-      next_near = largest_near;
-      next_product_amount = largest_product_amount;
-      next_addend_amount = largest_addend_amount;
-      next_frame_exp = largest_frame_exp;
-    end else if (dot_carry) begin
-      next_addend_big = carried_addend_big;
-      next_near = carried_near;
-      next_product_amount = carried_product_amount;
-      next_addend_amount = carried_addend_amount;
-      next_frame_exp = carried_frame_exp;
+    end else if (take_far) begin
+      next_addend_big = far_pick_big;
+      next_near = far_pick_near;
+      next_product_amount = far_pick_product_amount;
+      next_addend_amount = far_pick_addend_amount;
+      next_frame_exp = far_pick_frame_exp;
+    end else if (take_near) begin
+      next_addend_big = near_pick_big;
+      next_near = near_pick_near;
+      next_product_amount = near_pick_product_amount;
+      next_addend_amount = near_pick_addend_amount;
+      next_frame_exp = near_pick_frame_exp;
     end else begin
-      next_addend_big = direct_addend_big;
-      next_near = direct_near;
-      next_product_amount = direct_product_amount;
-      next_addend_amount = direct_addend_amount;
-      next_frame_exp = direct_frame_exp;
+      next_addend_big = 1'b0;
+      next_near = 1'b1;
+      next_product_amount = dot_carry ? dot_pick_product_amount[1] : dot_pick_product_amount[0];
+      next_addend_amount = dot_carry ? dot_pick_addend_amount[1] : dot_pick_addend_amount[0];
+      next_frame_exp = dot_carry ? dot_pick_frame_exp[1] : dot_pick_frame_exp[0];
     end
   end
 

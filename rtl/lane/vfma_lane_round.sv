@@ -18,13 +18,13 @@ module vfma_lane_round (
   input  logic               l6_invalid,
   input  logic               l4_dot,
   input  logic signed [12:0] l4_exp,
-  input  logic        [6:0]  l4_shift,
   input  logic               l4_none,
   output logic        [63:0] l7_result,
   output logic        [3:0]  l7_flags,
   output logic               l7_sign,
   output logic        [52:0] l7_sig,
   output logic               l7_up,
+  output logic               l7_subnormal,
   output logic               l7_zero,
   output logic               l7_inf,
   output logic               l7_nan,
@@ -135,7 +135,6 @@ module vfma_lane_round (
   vfma_loop_setup u_setup (
     .dot              (l4_dot),
     .product_exp      (l4_exp),
-    .product_shift    (l4_shift),
     .product_none     (l4_none),
     .addend_exp       (l6_exp),
     .addend_subnormal (l6_subnormal),
@@ -155,6 +154,7 @@ module vfma_lane_round (
     l7_sign <= l6_sign;
     l7_sig <= l6_sig;
     l7_up <= l6_up;
+    l7_subnormal <= l6_subnormal;
     l7_zero <= l6_zero;
     l7_inf <= l6_inf;
     l7_nan <= l6_nan;

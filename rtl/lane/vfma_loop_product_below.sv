@@ -1,20 +1,29 @@
 module vfma_loop_product_below (
   input  logic [105:0] sig,
-  input  logic [7:0]   amount,
-  output logic         sticky
+  input  logic [7:0]   amount [3],
+  output logic [2:0]   sticky
 );
 
-  // product bits that the alignment moves to or below the sticky slot
-  logic [105:0] below;
+  // product bits that each source's alignment moves below the frame's lowest kept place, from
+  // one count of the product's trailing zeros
+  logic [105:0] reversed;
+  logic [6:0]   trailing;
 
   always_comb begin
-    if (amount > 8'd109) begin
-      below = ~({106{1'b1}} << (amount - 8'd109));
-    end else begin
-      below = '0;
+    for (int i = 0; i < 106; i++) begin
+      reversed[i] = sig[105 - i];
     end
   end
 
-  assign sticky = |(sig & below);
+  vfma_loop_leading_zeros #(
+    .WIDTH (106)
+  ) u_trailing (
+    .value (reversed),
+    .count (trailing)
+  );
+
+  for (genvar i = 0; i < 3; i++) begin : g_source
+    assign sticky[i] = (|sig) & (amount[i] > {1'b0, trailing});
+  end
 
 endmodule

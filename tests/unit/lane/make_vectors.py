@@ -313,6 +313,14 @@ def special_chains(lane, rng):
         lane.op(fp64(1.5), fp64(1.0 - 2.0 ** -53), 0, rm=3)
         lane.idle(distance - 1)
         lane.op(fp64(-(2.0 ** 104)), fp64(1.0 + 2.0 ** -52), 0, rm=1, src=2)
+    for distance in (1, 2, 3, 4):
+        for rm in (0, 2, 4):
+            # a subnormal result, taken by a zero product and by products below the minimum exponent
+            for a, b in ((fp64(1.0), 0), (fp64(2.0 ** -600), fp64(2.0 ** -500)),
+                         (fp64(2.0 ** -540), fp64(-(2.0 ** -534)))):
+                lane.op(0x0000000000000001, fp64(2.0), 0x800FFFFFFFFFFFFF, rm=rm, neg_prod=1, neg_add=1)
+                lane.idle(distance - 1)
+                lane.op(a, b, 0, rm=rm, neg_add=rng.getrandbits(1), src=2)
     for _ in range(40):
         previous = lane.op(special_double(rng), special_double(rng), special_double(rng),
                            rm=rng.randrange(8))

@@ -269,8 +269,18 @@ module vfma_lane_tb;
 
   // end of run
   initial begin
+    int drained;
+    int waited;
+
+    // the lane holds while stalled, so the drain counts the cycles without a stall
     wait (done);
-    repeat (40) @(posedge clk);
+    drained = 0;
+    waited = 0;
+    while (drained < 40 && waited < 100000) begin
+      @(posedge clk);
+      drained += !stall;
+      waited++;
+    end
     if (checked != expect_count) begin
       failed++;
       $error("%0d results seen, %0d expected", checked, expect_count);
