@@ -40,7 +40,7 @@ foreach module [dict get $options -blackbox] {
 }
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -stages $out/stages
+synthesize -effort high -stages $out/stages
 write_netlist $out/$top.v
 write_reference -findings $out/$top.ref.found $out/$top.ref.v
 write_register_record $out/$top.registers.tsv
