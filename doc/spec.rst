@@ -138,17 +138,36 @@ Rank   Cycle                  Work before the rank loads
 IR     t - 1                  the spine's input register at the pins, or the queue's head
 F      t                      lane enables, the distance rule's selects, per column feeder
 L1     t + 1                  the lane's input register at its pins
-L2     t + 2                  unpack and classify, Booth recoding, product exponents
-L3     t + 3                  partial-product selection, first compressor levels
-L4     t + 4                  compressor tree to carry-save, exponent max tree
-L5     t + 5                  product add; in dot mode the products' alignment and sum S;
-                              addend select from stage 4 sources, classification, exponent
-                              differences
-L6     t + 6                  the loop: addend select, alignment, add, normalization,
-                              round decision
+L2     t + 2                  unpack and classify, normalization of subnormal FP64
+                              significands, Booth recoding, product exponents
+L3     t + 3                  partial-product selection, the first three compressor
+                              levels, the exponent max tree (``Ep``)
+L4     t + 4                  the last FP64 compressor levels; in dot mode each
+                              sub-product's own add, its alignment to ``Ep`` and the
+                              first level of the dot sum; ``acc_word`` at the pins
+L5     t + 5                  the 106-bit product add or the exact dot sum ``S``; addend
+                              select from stage 4 sources, classification and alignment
+                              set-up
+L6     t + 6                  the loop: addend select, then the far, near and dot paths
+                              side by side, each with its add, normalization and round
+                              decision, chosen at the end
 L7     t + 7                  round increment, special values, pack, flags, result mux
 RR     t + 8                  the spine's result register at the result pins
 =====  =====================  ===========================================================
+
+The FMA64 product reaches L5 normalized: its leading one is at bit 105
+or 104 of the 106-bit significand product, with an exponent that may lie
+below -2044 when an operand was subnormal, so the loop never shifts the
+product.
+The far path aligns the addend fully and normalizes by one place.
+The near path serves an effective subtraction whose exponents lie within
+two places, aligns by 0 to 2 places and normalizes fully from
+leading zeros anticipated beside the add.
+A subnormal addend never takes the near path.
+The alignment that L6 and L7 carry for the next operation is formed for
+every exponent that each path can give and chosen last, and it is valid
+only for an operation of the same shape, which is all that the distance
+rule lets use it.
 
 An operation sent at the pins in cycle ``t - 2`` is in IR in ``t - 1``
 and shows its result in ``t + 8``, ten cycles after it was sent.
@@ -227,6 +246,8 @@ bit and their lane's enable.
 The lane gate sees the clock earliest, some 300 ps (the lane's planned
 insertion delay) before the flops, so its enable path has
 1071.8 - 300 - 32 - 50 = 690 ps from the stall register's clock pin.
+The built lane tree has about 200 ps of insertion at SS, which leaves
+the enable more time than planned.
 
 Resets
 ------
