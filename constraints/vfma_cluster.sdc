@@ -48,9 +48,11 @@ set_output_delay {*}$ctrl -max 5000 [get_ports {ctl_ack ctl_rdata}]
 set_output_delay {*}$ctrl -min 0 [get_ports {ctl_ack ctl_rdata}]
 
 # scan chains 0 to 3 on the core clock
-set_input_delay {*}$core -max 480 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+# The chains carry data only in shift mode, whose constraints time them at 100 MHz. Here they keep a small
+# budget so that their ends stay timed, since a chain's last flop can sit in the far lane.
+set_input_delay {*}$core -max 100 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_output_delay {*}$core -max 430 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$core -max 100 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 
 # scan chain 4 on the control clock

@@ -309,6 +309,8 @@ Ports                           Budget        Source
                                               ``res_data``
 ``ctl_*``                       5 ns each     on ``ctrl_clk``
                                 way
+``scan_*`` in ``func``          100 ps each   the chains carry data only in ``shift``, where
+                                way           every port has 2 ns
 ==============================  ============  ===============================================
 
 ``res_stall`` has the operand bus's budget because writeback drives it

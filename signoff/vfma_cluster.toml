@@ -39,8 +39,8 @@ input_ns = [0.0, 0.480]
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.480]
-output_ns = [0.0, 0.430]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
 
 [[timing.port]]
 name = ["*"]
