@@ -21,8 +21,11 @@ foreach port [get_ports -quiet [all_inputs -no_clocks]] {
 }
 
 # repair and legalization
+# Setup is repaired here on ideal clocks so that the tree starts from a placement that meets the period; the
+# clock stage repairs again once latencies are real.
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
 detailed_placement
 check_placement -verbose
 global_connect
