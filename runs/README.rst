@@ -2,30 +2,109 @@ Layout runs
 ===========
 
 Each row is one run of the layout flow on the netlist that synthesis made
-from the RTL of that time.
-Timing is the placement stage's report at SS with the functional
-constraints and ideal clocks, so hold is read before the clock tree and
-says little yet.
-Neither level has been routed, so overflow comes from a trial global
-route of the placed database, run outside the flow, and there is no DRC
-count.
+from the RTL of that time, at the last stage it reached.
+Setup and hold are the flow's own reports at SS (hold at FF once the
+tree is built) with the functional constraints; placed rows use ideal
+clocks.
+Overflow is the global router's, and DRC the detailed router's count.
+None of these is a sign-off figure.
 
-==========================  ============  =============  ========  ========  =========  ========  ==========  =============================================
-Run                         Level         Stage reached  WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC         Area
-==========================  ============  =============  ========  ========  =========  ========  ==========  =============================================
-`lane_first_placement`_     vfma_lane     placed         -471.8    -86,156   -12.4      0, trial  not routed  3,674 um2, 59.3% of the core
-`cluster_first_placement`_  vfma_cluster  placed         -217.4    -26,857   -4.1       0, trial  not routed  3,818 um2 of cells, 40.2% of the spine's rows
-==========================  ============  =============  ========  ========  =========  ========  ==========  =============================================
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - `lane_first_placement`_
+     - vfma_lane
+     - placed
+     - -471.8
+     - -86,156
+     - -12.4
+     - 0, trial
+     - not routed
+     - 3,674 um2, 59.3%
+   * - `cluster_first_placement`_
+     - vfma_cluster
+     - placed
+     - -217.4
+     - -26,857
+     - -4.1
+     - 0, trial
+     - not routed
+     - 3,818 um2 of spine cells
+   * - `first_route`_ (lane)
+     - vfma_lane
+     - final
+     - -396.8
+     - -81,435
+     - +10.25
+     - 0
+     - 0
+     - 3,888 um2, 63%, 29,857 cells
+   * - `first_route`_ (top)
+     - vfma_cluster
+     - final
+     - -241.9
+     - -46,928
+     - +9.84
+     - 0
+     - 0
+     - 58,929 um2, 79%, 32,962 cells
+   * - `loop_closure`_ A
+     - vfma_lane
+     - final
+     - +7.5
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 4,282 um2, 62%
+   * - `loop_closure`_ A
+     - vfma_cluster
+     - routing stopped
+     - +58.0 (tree)
+     - 0
+     - +9.9
+     - 0
+     - 966
+     - --
+   * - `loop_closure`_ B
+     - vfma_lane
+     - final
+     - -16.7
+     - -130
+     - +10.5
+     - 0
+     - 0
+     - 4,266 um2, 61%
+   * - `loop_closure`_ B
+     - vfma_cluster
+     - placed
+     - +131.0
+     - 0
+     - +7.5
+     - --
+     - not routed
+     - --
 
 The floorplan check (``make check-floorplan``) passed every item on both
-placed levels.
+placed levels in every run.
 On a copy of the placed lane's DEF with ``in_a[5]`` moved to the south
 edge it failed as it should, with
 ``FAIL pins  354 signal pins, 1 off the north edge or off M5 {in_a[5]}``
 and exit status 1.
 
 The pictures ``vfma_lane.png`` and ``vfma_cluster.png`` show the placed
-levels of these runs.
+levels of the newest run.
 
 .. _lane_first_placement: lane_first_placement.rst
 .. _cluster_first_placement: cluster_first_placement.rst
+.. _first_route: first_route.rst
+.. _loop_closure: loop_closure.rst
