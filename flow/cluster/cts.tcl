@@ -60,10 +60,11 @@ dict for {gate iterm} $memory_gates {
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/common/clocked_sdc.tcl
 
-# SRAMs balanced against the registers at SS
-# A gate at register level clocks its SRAM a gate and a buffer late, which costs hold buffers on every write pin. Each
-# gate moves up its branch of the register tree to the net that brings its SRAM's clock pins nearest the registers'
-# mean arrival.
+# SRAMs ahead of the registers at SS
+# A gate at register level clocks its SRAM a gate and a buffer late, which costs hold buffers on every input pin. Each
+# gate moves up its branch of the register tree to the net that brings its SRAM's clock pins nearest to the macro's
+# hold time (50 ps) ahead of the registers' mean arrival, so that the launching flops' clock-to-output covers most of
+# that hold time. Setup into the macro and from its read data has far more slack than the advance.
 proc clock_arrival {pin} {
     with_output_to_variable text {report_arrival -scene SS -digits 3 $pin}
     if {![regexp {\(core_clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
@@ -75,9 +76,10 @@ proc timing_pin {iterm} {
     return [get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
 }
 set mean [mean_clock_arrival core_clk SS]
+set memory_advance 50
 dict for {gate iterm} $memory_gates {
     set clock_pin [$gate findITerm CLK]
-    set late [expr {[clock_arrival [timing_pin $iterm]] - $mean}]
+    set late [expr {[clock_arrival [timing_pin $iterm]] - $mean + $memory_advance}]
     set target [expr {[clock_arrival [timing_pin $clock_pin]] - $late}]
     set net [$clock_pin getNet]
     set chosen $net
@@ -101,7 +103,7 @@ dict for {gate iterm} $memory_gates {
         $clock_pin disconnect
         $clock_pin connect $chosen
     }
-    puts [format "cts: %s %.1f ps late, hung on %s" [$gate getName] $late [$chosen getName]]
+    puts [format "cts: %s %.1f ps later than wanted, hung on %s" [$gate getName] $late [$chosen getName]]
 }
 estimate_parasitics -placement
 

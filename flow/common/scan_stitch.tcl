@@ -32,12 +32,23 @@ proc flop_center {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# serpentine through a set of flops, in bands of the given height
-proc serpentine {flops band downward} {
-    set rows {}
+proc centroid {flops} {
+    set x 0
+    set y 0
     foreach inst $flops {
-        lassign [flop_center $inst] x y
-        dict lappend rows [expr {int($y / $band)}] [list $x $inst]
+        lassign [flop_center $inst] flop_x flop_y
+        incr x $flop_x
+        incr y $flop_y
+    }
+    return [list [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]]
+}
+
+# serpentine through {x y item} entries, in bands of the given height
+proc serpentine {entries band downward} {
+    set rows {}
+    foreach entry $entries {
+        lassign $entry x y item
+        dict lappend rows [expr {int($y / $band)}] [list $x $item]
     }
     set keys [lsort -integer [dict keys $rows]]
     if {$downward} {
@@ -56,6 +67,57 @@ proc serpentine {flops band downward} {
         set eastward [expr {!$eastward}]
     }
     return $order
+}
+
+proc flop_entries {flops} {
+    return [lmap inst $flops {concat [flop_center $inst] [list $inst]}]
+}
+
+# halves of a set of flops across its longer side, until each holds at most size flops
+proc split_by_location {flops size} {
+    if {[llength $flops] <= $size} {
+        return [list $flops]
+    }
+    set entries [flop_entries $flops]
+    set xs [lsort -integer -index 0 $entries]
+    set ys [lsort -integer -index 1 $entries]
+    set width [expr {[lindex $xs end 0] - [lindex $xs 0 0]}]
+    set height [expr {[lindex $ys end 1] - [lindex $ys 0 1]}]
+    set sorted [expr {$width >= $height ? $xs : $ys}]
+    set cut [expr {[llength $sorted] / 2}]
+    set low [lmap entry [lrange $sorted 0 [expr {$cut - 1}]] {lindex $entry 2}]
+    set high [lmap entry [lrange $sorted $cut end] {lindex $entry 2}]
+    return [concat [split_by_location $low $size] [split_by_location $high $size]]
+}
+
+proc distance {a b} {
+    lassign [flop_center $a] ax ay
+    lassign [flop_center $b] bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# whether a net reaches an output port, through buffers and inverters
+proc reaches_port {net depth} {
+    if {$net eq "NULL" || $depth == 0} {
+        return 0
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            return 1
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [reaches_port [$output getNet] [expr {$depth - 1}]]} {
+                return 1
+            }
+        }
+    }
+    return 0
 }
 
 proc term_net {iterm name} {
@@ -132,35 +194,131 @@ if {[info exists ::scan_blocks]} {
     }
 }
 
-# chains by location
-# Each domain's flops are cut into strips of equal count from west to east, one a chain, and every chain runs down
-# the west half of its strip and back up the east half, so that both its ends lie near the pin edge.
-set band [expr {8 * round(0.27 * $dbu)}]
+# groups of flops on one clock net
+# In shift mode the test enable opens every clock gate, so a link between flops of two gates sees the skew between
+# their branches and needs hold buffers. Each gate's flops therefore run consecutively, and a gate with more than
+# group_size flops is cut by location, as the tree builder's leaf clusters are.
+set group_size 64
+set flop_band [expr {8 * round(0.27 * $dbu)}]
+set groups {}
 dict for {clock flops} $domains {
+    set by_net {}
+    foreach inst $flops {
+        dict lappend by_net [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    dict for {net members} $by_net {
+        foreach part [split_by_location $members $group_size] {
+            dict lappend groups $clock [concat [centroid $part] [list $part]]
+        }
+    }
+    puts "scan stitch: [llength [dict get $groups $clock]] groups on [dict size $by_net] clock nets of $clock"
+}
+
+# chains by group
+# Groups are dealt from west to east into strips of equal flop count, one a chain, and cut where a strip is full.
+# Every chain runs down the west half of its strip and back up the east half, so that both its ends lie near the
+# pin edge. Within a group the flops follow the chain's direction and start at the end nearer the previous flop.
+dict for {clock clock_groups} $groups {
     set chains [dict get $::scan_chains $clock]
     set count [llength $chains]
-    set by_x [lsort -integer -index 0 [lmap inst $flops {list [lindex [flop_center $inst] 0] $inst}]]
-    set total [llength $by_x]
-    for {set index 0} {$index < $count} {incr index} {
-        set first [expr {$index * $total / $count}]
-        set last [expr {($index + 1) * $total / $count - 1}]
-        set strip [lmap entry [lrange $by_x $first $last] {lindex $entry 1}]
-        set half [expr {[llength $strip] / 2}]
-        set order [concat [serpentine [lrange $strip 0 [expr {$half - 1}]] $band 1] \
-                          [serpentine [lrange $strip $half end] $band 0]]
-
-        foreach {first_stage next} $second_stage {
-            set at [lsearch -exact $order $first_stage]
-            set next_at [lsearch -exact $order $next]
-            if {$at >= 0 && $next_at >= 0} {
-                set order [lreplace $order $next_at $next_at]
-                set at [lsearch -exact $order $first_stage]
-                set order [linsert $order [expr {$at + 1}] $next]
+    set total [llength [dict get $domains $clock]]
+    set strips {}
+    set strip {}
+    set filled 0
+    set index 0
+    foreach group [lsort -integer -index 0 $clock_groups] {
+        lassign $group x y members
+        set members [lmap entry [lsort -integer -index 0 [flop_entries $members]] {lindex $entry 2}]
+        while {[llength $members] > 0} {
+            set room [expr {($index + 1) * $total / $count - $filled}]
+            set taken [lrange $members 0 [expr {$room - 1}]]
+            set members [lrange $members $room end]
+            lappend strip [concat [centroid $taken] [list $taken]]
+            incr filled [llength $taken]
+            if {$filled == ($index + 1) * $total / $count} {
+                lappend strips $strip
+                set strip {}
+                incr index
             }
         }
+    }
 
-        set chain [lindex $chains $index]
-        set blocks_here [expr {$clock eq $blocks_clock ? $blocks : {}}]
+    set orders {}
+    foreach strip $strips {
+        set strip [lsort -integer -index 0 $strip]
+        set size 0
+        foreach group $strip {
+            incr size [llength [lindex $group 2]]
+        }
+        set west {}
+        set east {}
+        set counted 0
+        foreach group $strip {
+            if {$counted < $size / 2} {
+                lappend west $group
+            } else {
+                lappend east $group
+            }
+            incr counted [llength [lindex $group 2]]
+        }
+        set order {}
+        foreach half [list $west $east] downward {1 0} {
+            if {[llength $half] == 0} {
+                continue
+            }
+            set xs [lsort -integer [lmap group $half {lindex $group 0}]]
+            set band [expr {max([lindex $xs end] - [lindex $xs 0], 4 * $flop_band)}]
+            foreach members [serpentine $half $band $downward] {
+                set path [serpentine [flop_entries $members] $flop_band $downward]
+                if {[llength $order] > 0 && [distance [lindex $order end] [lindex $path end]] <
+                        [distance [lindex $order end] [lindex $path 0]]} {
+                    set path [lreverse $path]
+                }
+                lappend order {*}$path
+            }
+        }
+        lappend orders $order
+    }
+
+    # a second stage moves behind its first stage, in whichever chain that lies
+    foreach {first_stage next} $second_stage {
+        for {set index 0} {$index < $count} {incr index} {
+            set order [lindex $orders $index]
+            set at [lsearch -exact $order $next]
+            if {$at >= 0} {
+                lset orders $index [lreplace $order $at $at]
+            }
+        }
+        for {set index 0} {$index < $count} {incr index} {
+            set order [lindex $orders $index]
+            set at [lsearch -exact $order $first_stage]
+            if {$at >= 0} {
+                lset orders $index [linsert $order [expr {$at + 1}] $next]
+            }
+        }
+    }
+
+    # A chain that ends on a flop driving an output port would join that port's net to scan_out, so the nearest flop
+    # that drives no port and belongs to no synchronizer moves to the end.
+    set blocks_here [expr {$clock eq $blocks_clock ? $blocks : {}}]
+    if {[llength $blocks_here] == 0} {
+        set synchronizers [concat [dict keys $second_stage] [dict values $second_stage]]
+        for {set index 0} {$index < $count} {incr index} {
+            set order [lindex $orders $index]
+            if {![reaches_port [[[lindex $order end] findITerm QN] getNet] 4]} {
+                continue
+            }
+            for {set at [expr {[llength $order] - 2}]} {$at >= 0} {incr at -1} {
+                set inst [lindex $order $at]
+                if {[lsearch -exact $synchronizers $inst] < 0 && ![reaches_port [[$inst findITerm QN] getNet] 4]} {
+                    lset orders $index [concat [lreplace $order $at $at] [list $inst]]
+                    break
+                }
+            }
+        }
+    }
+
+    foreach chain $chains order $orders {
         set scan_in [$block findBTerm "scan_in\[$chain\]"]
         set scan_out [$block findBTerm "scan_out\[$chain\]"]
         if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
@@ -172,9 +330,16 @@ dict for {clock flops} $domains {
             $scan_in connect $net
         }
         set position 0
+        set changes 0
+        set previous ""
         foreach inst $order {
             [$inst findITerm SI] connect $net
             set net [term_net [$inst findITerm QN] "scan_chain${chain}_link$position"]
+            set clock_net [[$inst findITerm CLK] getNet]
+            if {$previous ne "" && $clock_net ne $previous} {
+                incr changes
+            }
+            set previous $clock_net
             incr position
         }
 
@@ -212,6 +377,6 @@ dict for {clock flops} $domains {
             odb::dbNet_destroy $old
         }
         $scan_out connect $net
-        puts "scan chain $chain on $clock: [llength $order] flops and [llength $blocks_here] blocks"
+        puts "scan chain $chain on $clock: [llength $order] flops, $changes changes of clock net, and [llength $blocks_here] blocks"
     }
 }
