@@ -94,6 +94,9 @@ None of these is a sign-off figure.
      - not routed
      - --
 
+The cell counts of the first synthesis against the estimates, and the
+choice of the queue depth, are in `first_synthesis`_.
+
 The floorplan check (``make check-floorplan``) passed every item on both
 placed levels in every run.
 On a copy of the placed lane's DEF with ``in_a[5]`` moved to the south
@@ -105,6 +108,7 @@ The pictures ``vfma_lane.png`` and ``vfma_cluster.png`` show the placed
 levels of the newest run.
 
 .. _lane_first_placement: lane_first_placement.rst
+.. _first_synthesis: first_synthesis.rst
 .. _cluster_first_placement: cluster_first_placement.rst
 .. _first_route: first_route.rst
 .. _loop_closure: loop_closure.rst
