@@ -270,6 +270,13 @@ flops.
 No chain ends on a synchronizer's first stage.
 The flops are swapped for scan flops after the floorplan, and the
 chains are stitched by location after a first global placement.
+Each chain takes the flops behind one clock gate consecutively, in
+groups of at most 64 cut by location, so that shift paths seldom cross
+between gated branches, and the chains of a level hold equal numbers of
+flops.
+A synchronizer's second stage always follows its first stage, and a
+chain that ends in the spine never ends on a flop that also drives an
+output port.
 
 Clocks and modes
 ----------------
@@ -386,6 +393,9 @@ spine's leaf groups.
 The top's tree delays its own leaves by about the lanes' insertion
 delay, so that both sides of every lane boundary see nearly the same
 clock.
+Each SRAM's clock gate is hung on the register tree where the SRAM's
+clock pins arrive 50 ps (the macro's hold time) ahead of the registers'
+mean arrival at SS, rather than on a tree of its own.
 
 The static IR-drop budget of 3% per rail is shared as 1.0% inside the
 lane and 2.0% in the top's grid, since the drops of the two levels add.
