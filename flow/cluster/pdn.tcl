@@ -6,6 +6,39 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# lanes by query
+set lanes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "vfma_lane"} {
+        lappend lanes $inst
+    }
+}
+if {[llength $lanes] != 8} {
+    error "pdn: [llength $lanes] lanes, 8 expected"
+}
+
+# keep-outs outside the lanes' north and south edges
+# An M8 strap across a lane edge takes vias from both grids, and pdngen stretches the lane's M7 straps over it until
+# their V7 cuts meet those of the spine's M5 stacks. M8 straps are therefore kept 1.08 um (the rows' halo) outside
+# these edges and the spine's M5 straps 0.54 um, so that no strap end hems in the lane pins above it. The bands only
+# steer pdngen and are removed after it.
+set m8 [[ord::get_db_tech] findLayer M8]
+set m5 [[ord::get_db_tech] findLayer M5]
+set core [$block getCoreArea]
+set m8_keep_out [expr {round(1.08 * $dbu)}]
+set m5_keep_out [expr {round(0.54 * $dbu)}]
+set keep_outs {}
+foreach inst $lanes {
+    set outline [$inst getBBox]
+    set below [$outline yMin]
+    set above [$outline yMax]
+    lappend keep_outs \
+        [odb::dbObstruction_create $block $m8 [$core xMin] [expr {$below - $m8_keep_out}] [$core xMax] $below] \
+        [odb::dbObstruction_create $block $m8 [$core xMin] $above [$core xMax] [expr {$above + $m8_keep_out}]] \
+        [odb::dbObstruction_create $block $m5 [$outline xMin] [expr {$below - $m5_keep_out}] [$outline xMax] $below] \
+        [odb::dbObstruction_create $block $m5 [$outline xMin] $above [$outline xMax] [expr {$above + $m5_keep_out}]]
+}
+
 # spine rails and straps, and the mesh on M8 and M9
 # M5 straps stop at the lanes, which block M5, and M6 and M7 carry no straps over the spine, which leaves them to the
 # operand broadcast and the buses. Vias through V6 use a cut pitch of 0.078 um and those to M9 0.114 um, to meet the
@@ -22,8 +55,30 @@ add_pdn_connect -grid cluster -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid cluster -layers {M8 M9} -cut_pitch 0.114
 
 # lanes: M7 straps from their M6 supply pins up to M8
+# The pairs are centered on the span of the lane's supply pins, so that every strap lands on the pins and stays clear
+# of the spine's straps in the channels, whatever the lane's width.
+set strap_width 0.544
+set strap_spacing 0.5
+set strap_pitch 10.8
+set lane [lindex $lanes 0]
+set pins_low {}
+set pins_high {}
+foreach name {VDD VSS} {
+    set pin_box [[$lane findITerm $name] getBBox]
+    lappend pins_low [$pin_box xMin]
+    lappend pins_high [$pin_box xMax]
+}
+set lane_low [[$lane getBBox] xMin]
+set pins_low [expr {double([tcl::mathfunc::min {*}$pins_low] - $lane_low) / $dbu}]
+set pins_width [expr {double([tcl::mathfunc::max {*}$pins_high] - $lane_low) / $dbu - $pins_low}]
+set pair [expr {2 * $strap_width + $strap_spacing}]
+set pairs [expr {int(floor(($pins_width - $pair) / $strap_pitch)) + 1}]
+set pattern [expr {($pairs - 1) * $strap_pitch + $pair}]
+set strap_offset [expr {$pins_low + ($pins_width - $pattern) / 2 + $strap_width / 2}]
+puts [format "lane straps: %d pairs on M7 from %.3f um" $pairs $strap_offset]
 define_pdn_grid -name lanes -macro -cells vfma_lane -halo 0 -voltage_domains CORE
-add_pdn_stripe -grid lanes -layer M7 -width 0.544 -spacing 0.5 -pitch 10.8 -offset 3.0
+add_pdn_stripe -grid lanes -layer M7 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+    -offset $strap_offset
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid lanes -layers {M7 M8} -cut_pitch 0.078
 
@@ -33,6 +88,9 @@ add_pdn_stripe -grid memories -layer M5 -width 0.216 -spacing 0.24 -pitch 2.16 -
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.078
 pdngen
+foreach obstruction $keep_outs {
+    odb::dbObstruction_destroy $obstruction
+}
 
 # bumps as supply sources
 # Bumps sit on a 25 um checkerboard, so each supply has a bump every 50 um along both axes. Each bump joins its net's
