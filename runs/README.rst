@@ -93,6 +93,15 @@ None of these is a sign-off figure.
      - --
      - not routed
      - --
+   * - `loop_closure`_ C
+     - vfma_cluster
+     - final
+     - +113.7
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - --
 
 The cell counts of the first synthesis against the estimates, and the
 choice of the queue depth, are in `first_synthesis`_.

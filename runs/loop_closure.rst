@@ -65,3 +65,11 @@ to +131.0 ps, but the repaired placement left the lane's tree at
 That gap is the next closure work; the placed figures meet the
 trial-netlist target at both levels.
 The lane's placed netlist of run B is proved equal to its RTL.
+
+Run C routes the top of run B with the grid of ``flow/cluster/pdn.tcl``
+rewritten: M8 straps keep 1.08 um and the spine's M5 straps 0.54 um clear
+of every lane edge, and the lanes' M7 straps are centred on their supply
+pins.
+The 966 violations fell to none, with no overflow, and the routed top
+meets setup with 113.7 ps to spare and hold with 10.0 ps.
+Sign-off's routing and grid checks pass on it.
