@@ -27,8 +27,9 @@ testbench) or the flow run that covers the finding.
        to stage 6, L6 forwards the truncated significand with a round-up
        bit and class bits, every exponent difference is ready before the
        loop, and the loop splits into near and far paths within 28 levels.
-     - ``make loop-timing`` (the loop synthesized alone at SS); placed
-       lane timing; ``chains`` and ``workload``
+     - ``make synth-loop`` (the loop synthesized alone at SS); the runs
+       ``loop_closure`` A and B (placed and routed lane timing);
+       ``chains`` and ``workload``
    * - DR-2
      - With the window taken against the largest of all nine exponents,
        the loop needed eight shifters and a 9:2 compressor. Summing the
@@ -122,15 +123,17 @@ testbench) or the flow run that covers the finding.
      - minor
      - 300 ps planned, and the arriving term comes from the spine's feeder
        register.
-     - gating checks of the stall and arriving paths at SS after the
-       clock tree
+     - the gating checks of the stall and arriving paths at SS after the
+       clock tree, in the run ``first_route`` (stall pin +326 ps,
+       ``in_valid`` +410 ps, top's stall register +168 ps)
    * - DR-14
      - The SRAM's pins are on its long edge, and its only timing view is
        typical.
      - minor
      - The pin edge faces the logic it serves, and its SS figures are
        estimates under sign-off's 10% derate.
-     - the top floorplan picture; sign-off timing of the SRAM paths
+     - the top floorplan picture ``runs/vfma_cluster.png``; sign-off
+       timing of the SRAM paths
    * - DR-15
      - A count of clocked flops put two-lane FP8 load at about 33% of full
        load, against 35%.
