@@ -2,6 +2,7 @@
 """Write stimulus and expected results for the lane testbench."""
 
 import argparse
+import math
 import random
 import struct
 import sys
@@ -330,6 +331,31 @@ def special_chains(lane, rng):
             previous = lane.op(a, special_double(rng), 0, rm=rng.randrange(8), src=2)
 
 
+def near_cancellation(lane, rng):
+    """Effective subtractions with exponents within two places that cancel to the product's last places."""
+    # significands of a, b and c as integers with 52 fraction bits, and the exponent of c against the product
+    cases = [
+        ((1 << 52) + 1, (1 << 52) + 1, (1 << 52) + 2, 0),
+        ((1 << 53) - 1, (1 << 53) - 1, (1 << 53) - 2, 1),
+        ((1 << 52) + 1, (1 << 53) - 2, 1 << 52, 1),
+        ((1 << 52) + 1, (1 << 53) - 4, (1 << 53) - 2, 0),
+        ((1 << 53) - 1, (1 << 53) - 1, 1 << 52, 2),
+        ((1 << 53) - 1, (1 << 53) - 2, 1 << 52, 2),
+        ((1 << 53) - 3, (1 << 53) - 1, 1 << 52, 2),
+    ]
+    for a_sig, b_sig, c_sig, c_place in cases:
+        for rm in range(5):
+            scale_a = rng.randint(-500, 500)
+            scale_b = rng.randint(-500, 500)
+            sign = rng.getrandbits(1)
+            a = fp64((-1) ** sign * math.ldexp(a_sig, scale_a - 52))
+            b = fp64(math.ldexp(b_sig, scale_b - 52))
+            c = fp64((-1) ** sign * math.ldexp(c_sig, scale_a + scale_b + c_place - 52))
+            neg = rng.getrandbits(1)
+            lane.op(a, b, c, rm=rm, neg_prod=neg, neg_add=1 - neg)
+            lane.op(fp64(1.5), fp64(math.ldexp(1.0, scale_a + scale_b - 100)), 0, rm=rm, src=2)
+
+
 def held_sources(lane, rng, count):
     """Accumulator halves from the packed L7 word and from H7, mixed per half."""
     for _ in range(count):
@@ -365,6 +391,7 @@ def main():
     dot_carry_chains(lane)
     singles(lane, rng, args.count)
     special_chains(lane, rng)
+    near_cancellation(lane, rng)
     chains(lane, rng, args.count // 2)
     held_sources(lane, rng, args.count // 10)
     lane.reset(drain=False)
