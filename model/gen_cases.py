@@ -10,7 +10,8 @@ from collections import deque, namedtuple
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from cluster_model import ClusterModel, Operation, pack_lanes
-from vfma_model import Opcode, encode_opcode, product_terms
+from vfma_model import (FP16, FP32, FP64, RNE, Opcode, decode, encode_opcode, fma64, product_terms, round_pack,
+                        truncate_signed)
 
 ALL_LANES = 0xFF
 TAIL = 4
@@ -388,6 +389,213 @@ def special_dot_operands(rng, opcode):
     return a, b, c
 
 
+def exact(negative, integer, scale, fmt=FP64):
+    # integer * 2^scale, which must fit the format without rounding
+    bits, flags = round_pack(negative, integer, scale, RNE, fmt)
+    if flags:
+        raise ValueError(f"{integer} * 2^{scale} is not exact")
+    return bits
+
+
+def random_bits(rng, top):
+    # a number whose leading one is at place top
+    return (1 << top) | rng.getrandbits(top) if top > 0 else 1
+
+
+def cancelling_terms(rng, depth):
+    # significands A, B and C with A * B - C = D, and D's leading one at place depth of the product
+    shape = rng.randrange(3)
+    if depth < 0:
+        shape = 0
+        u = v = 0
+        j = 0
+    elif depth <= 100:
+        split = rng.randint(max(0, depth - 50), min(depth, 50))
+        u = random_bits(rng, split)
+        v = random_bits(rng, depth - split)
+        j = 0
+    else:
+        shape = 0
+        u = random_bits(rng, rng.randint(0, 40))
+        v = random_bits(rng, rng.randint(0, 40))
+        j = random_bits(rng, min(depth - 52, 50))
+    if shape == 0:
+        # (1 + u)(1 + v) against 1 + u + v, product larger
+        return (1 << 52) + u, (1 << 52) + v, (1 << 104) + ((u + v - j) << 52)
+    if shape == 1:
+        # (2 - u)(2 - v) against 4 - 2(u + v), product larger, its top one place higher
+        u = max(u, 1)
+        v = max(v, 1)
+        return (1 << 53) - u, (1 << 53) - v, (1 << 106) - ((u + v) << 53)
+    # (1 + u)(1 - v/2) against 1 + u - v/2, addend larger
+    v = v & ~1 or 2
+    return (1 << 52) + u, (1 << 53) - v, (1 << 105) + ((2 * u - v) << 52)
+
+
+def cancelling_fma(rng, depth, result_exponent, neg_prod, neg_add):
+    # effective subtraction with exponents within two places, cancelling down to depth
+    big_a, big_b, big_c = cancelling_terms(rng, depth)
+    difference = big_a * big_b - big_c
+    scale = result_exponent - max(abs(difference).bit_length() - 1, 0)
+    scale = max(-1000, min(scale, 1023 - 106))
+    scale_a = max(-1074, min(rng.randint(scale // 2 - 60, scale // 2 + 60), 1023 - 53))
+    scale_b = max(-1074, min(scale - scale_a, 1023 - 53))
+    sign_a = rng.getrandbits(1)
+    sign_b = rng.getrandbits(1)
+    sign_c = 1 ^ sign_a ^ sign_b ^ neg_prod ^ neg_add
+    a = exact(sign_a, big_a, scale_a)
+    b = exact(sign_b, big_b, scale_b)
+    c = exact(sign_c, big_c, scale_a + scale_b)
+    return a, b, c
+
+
+def unbiased(word):
+    element = decode(word, FP64)
+    if element.kind != "finite":
+        return None
+    return element.exponent + element.significand.bit_length() - 53
+
+
+def dependent_fma(rng, word, offset):
+    # a product offset places from the previous result, of either sign
+    exponent = unbiased(word)
+    if exponent is None:
+        exponent = 0
+    target = max(-1022, min(exponent + offset, 1023))
+    a = double(rng, 0, 0)
+    b = double(rng, target, target)
+    return a, b
+
+
+def closing_fma(rng, word, offset):
+    # a product within a few units of the previous result
+    element = decode(word, FP64)
+    exponent = unbiased(word)
+    if exponent is None:
+        return double(rng, 0, 0), double(rng, -1022, -1020)
+    significand = element.significand << (53 - element.significand.bit_length())
+    significand = max(1 << 52, min(significand + rng.randint(-3, 3), (1 << 53) - 1))
+    a = exact(rng.getrandbits(1), significand, -52)
+    b = exact(rng.getrandbits(1), 1, exponent + offset)
+    return a, b
+
+
+def send_cancelling_pairs(stream, depths, exponents, offsets, closing=False):
+    # each near-path result is taken at once, through the forward, by an operation of the same shape
+    rng = stream.rng
+    rm = rng.randrange(5)
+    neg_prod = rng.getrandbits(1)
+    neg_add = rng.getrandbits(1)
+    a = []
+    b = []
+    c = []
+    for lane, depth in enumerate(depths):
+        lane_a, lane_b, lane_c = cancelling_fma(rng, depth, exponents[lane], neg_prod, neg_add)
+        a.append(lane_a)
+        b.append(lane_b)
+        c.append(lane_c)
+    stream.send(ALL_LANES, Opcode(rm=rm, neg_prod=neg_prod, neg_add=neg_add), a, b, c)
+    words = [fma64(a[lane], b[lane], c[lane], rm, neg_prod, neg_add)[0] for lane in range(8)]
+
+    rm = rng.randrange(5)
+    neg_prod = rng.getrandbits(1)
+    neg_add = rng.getrandbits(1)
+    follow_a = []
+    follow_b = []
+    for lane in range(8):
+        if closing:
+            lane_a, lane_b = closing_fma(rng, words[lane], offsets[lane])
+            # the product's sign is turned to meet the previous result in a subtraction
+            if (lane_a >> 63) ^ (lane_b >> 63) ^ neg_prod == (words[lane] >> 63) ^ neg_add:
+                lane_a ^= 1 << 63
+        else:
+            lane_a, lane_b = dependent_fma(rng, words[lane], offsets[lane])
+        follow_a.append(lane_a)
+        follow_b.append(lane_b)
+    stream.send(ALL_LANES, Opcode(rm=rm, neg_prod=neg_prod, neg_add=neg_add, src=2), follow_a, follow_b, [0] * 8)
+
+
+def zero_sum_operands(rng):
+    # short significands keep a * b exact, so C cancels it to zero
+    a = []
+    b = []
+    c = []
+    for _ in range(8):
+        big_a = random_bits(rng, 25)
+        big_b = random_bits(rng, 26)
+        scale_a = rng.randint(-300, 300)
+        scale_b = rng.randint(-300, 300)
+        a.append(exact(rng.getrandbits(1), big_a, scale_a))
+        b.append(exact(rng.getrandbits(1), big_b, scale_b))
+        c.append(exact(rng.getrandbits(1), big_a * big_b, scale_a + scale_b))
+    return a, b, c
+
+
+def window_sum(a, b, c, neg_prod, neg_add):
+    # T of the dot window rule for DOT16, in units of its last place, or None
+    ep, total, classes = product_terms(a, b, 0, 0, 0, neg_prod)
+    addend = decode(c, FP32)
+    exponents = [e for e in (ep, addend.exponent if addend.kind == "finite" else None) if e is not None]
+    if not exponents or any(classes[:5]):
+        return None
+    window = max(exponents)
+    summed = truncate_signed(total, window - ep) if ep is not None else 0
+    if addend.kind == "finite":
+        shift = addend.exponent - window + 4
+        value = addend.significand << shift if shift >= 0 else addend.significand >> -shift
+        summed += -value if addend.sign ^ neg_add else value
+    return summed
+
+
+def half_element(rng, exponent):
+    exponent = max(-14, min(exponent, 15))
+    return exact(rng.getrandbits(1), random_bits(rng, 10), exponent - 10, FP16)
+
+
+def cancelling_dot(rng, neg_prod, neg_add):
+    # a large product that the addend takes back, and a small one whose bits are left in T
+    large = rng.randint(-6, 6)
+    small = large - rng.randint(0, 34)
+    elements_a = [half_element(rng, large // 2), half_element(rng, small // 2), 0, 0]
+    elements_b = [half_element(rng, large - large // 2), half_element(rng, small - small // 2), 0, 0]
+    if rng.random() < 0.3:
+        elements_a[2] = half_element(rng, small // 2 - rng.randint(0, 12))
+        elements_b[2] = half_element(rng, small - small // 2)
+    a = pack_lanes(elements_a, 16)
+    b = pack_lanes(elements_b, 16)
+    first_a = decode(elements_a[0], FP16)
+    first_b = decode(elements_b[0], FP16)
+    sign = first_a.sign ^ first_b.sign ^ neg_prod
+    significand = first_a.significand * first_b.significand
+    exponent = first_a.exponent + first_b.exponent - 20
+    if rng.random() < 0.2:
+        significand = significand + rng.choice([-1, 1]) * (1 << rng.randint(0, 3))
+    opposite = 1 if rng.random() < 0.85 else 0
+    c = exact(sign ^ neg_add ^ opposite, significand, exponent, FP32)
+    return a, b, c
+
+
+def send_dot_cancelling(stream, top):
+    # T with its leading one at place top of the window, in every lane
+    rng = stream.rng
+    half = rng.getrandbits(1)
+    neg_prod = rng.getrandbits(1)
+    neg_add = rng.getrandbits(1)
+    a = []
+    b = []
+    c = []
+    for _ in range(8):
+        for _ in range(4000):
+            lane_a, lane_b, lane_c = cancelling_dot(rng, neg_prod, neg_add)
+            summed = window_sum(lane_a, lane_b, lane_c, neg_prod, neg_add)
+            if summed and abs(summed).bit_length() - 1 == top:
+                break
+        a.append(lane_a)
+        b.append(lane_b)
+        c.append(lane_c << (32 * half))
+    stream.send(ALL_LANES, Opcode(dot=1, half=half, neg_prod=neg_prod, neg_add=neg_add), a, b, c)
+
+
 def specials():
     stream = Stream("specials")
     rng = stream.rng
@@ -438,6 +646,39 @@ def specials():
                 opcode = dot_opcode(rng, fp8, half=half, src=source, **address)
                 stream.send(ALL_LANES, opcode, *dot_operands(rng, opcode))
                 stream.idle(2)
+
+    # near-path cancellation to every depth, each result taken at distance 1 by a product offset from it
+    for step in range(102):
+        depths = [2 + (step + 13 * lane) % 102 for lane in range(8)]
+        exponents = [rng.randint(-900, 900) for _ in range(8)]
+        offsets = [rng.randint(-60, 60) for _ in range(8)]
+        send_cancelling_pairs(stream, depths, exponents, offsets)
+    stream.idle(3)
+
+    # near-path results at the minimum exponent, normal and subnormal, then cancelled again at distance 1
+    for step in range(48):
+        depths = [rng.randint(2, 103) for _ in range(8)]
+        exponents = [rng.randint(-1030, -1021) for _ in range(8)]
+        offsets = [rng.randint(-2, 1) for _ in range(8)]
+        send_cancelling_pairs(stream, depths, exponents, offsets, closing=True)
+    stream.idle(3)
+
+    # exact zero sums of every sign and mode
+    for rm in range(5):
+        for negation in range(4):
+            send_fma(stream, rm=rm, neg_prod=negation & 1, neg_add=negation >> 1, operands=zero_sum_operands(rng))
+    stream.idle(3)
+
+    # dot sums whose leading one falls at every place of the window
+    for top in range(34):
+        send_dot_cancelling(stream, top)
+    stream.idle(3)
+
+    # cancellation to the last two places of the product, in every lane and shape
+    for depth in (0, 1, 0, 1):
+        exponents = [rng.randint(-900, 900) for _ in range(8)]
+        offsets = [rng.randint(-60, 60) for _ in range(8)]
+        send_cancelling_pairs(stream, [depth] * 8, exponents, offsets)
     return stream
 
 

@@ -1147,6 +1147,17 @@ module vfma_cluster_tb;
       end
     join
     ctl_final_checks();
+
+    // a core reset of one to eight cycles behind results in every lane, then the previous result, which reads zero
+    for (int length = 1; length <= 8; length *= 2) begin
+      for (int i = 0; i < 8; i++)
+        send_fma(8'hFF, (i % 2) * 6, 0);
+      core_reset_pulse(length, 1'b0);
+      wait_ready_rise();
+      send_op(8'hFF, 19'h00400, '0, {LANES{FP_ONE}}, {LANES{FP_ONE}}, '0, '0);
+      drain();
+    end
+    ctl_final_checks();
   endtask
 
   task automatic run_ctrl_reset();
