@@ -102,6 +102,24 @@ None of these is a sign-off figure.
      - 0
      - 0
      - --
+   * - `loop_closure`_ D
+     - vfma_lane
+     - final
+     - +7.5
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 4,258 um2, 62%
+   * - `loop_closure`_ D
+     - vfma_cluster
+     - final
+     - +117.1
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 64,459 um2 with the blocks, 79%
 
 The cell counts of the first synthesis against the estimates, and the
 choice of the queue depth, are in `first_synthesis`_.

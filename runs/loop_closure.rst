@@ -73,3 +73,14 @@ pins.
 The 966 violations fell to none, with no overflow, and the routed top
 meets setup with 113.7 ps to spare and hold with 10.0 ps.
 Sign-off's routing and grid checks pass on it.
+
+Run D repeats run B's flow, with the top's new grid, on the RTL of the
+near-path fix (commit ``7bd6cc7``), which keeps every bit of a near-path
+difference.
+The lane synthesized to 29,009 cells with 31.6% SLVT, placed at
+-21.4 ps, built its tree at +1.3 ps and routed at +7.5 ps with hold
++10.2 ps at FF.
+The top placed at +131.0 ps and routed at +117.1 ps with hold +10.0 ps.
+Neither level has overflow or router DRC.
+These are the flow's own reports; the last sign-off timing of the lane,
+on run B's database, read -9.7 ps at SS over 6 of 4,601 endpoints.
