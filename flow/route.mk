@@ -63,3 +63,16 @@ $(addsuffix .def,$(ROUTE_STAGE_FILES)): %.def: %.odb
 	@test -f $@
 $(addsuffix .v,$(ROUTE_STAGE_FILES)): %.v: %.odb
 	@test -f $@
+
+# ECO on the routed lane
+.PHONY: eco-lane
+eco-lane: $(LANE)/eco/vfma_lane.def $(LANE)/eco/vfma_lane.gds
+
+$(LANE)/eco/vfma_lane.odb: $(LANE)/final/vfma_lane.odb flow/common/eco.tcl $(ROUTE_COMMON)
+	$(call layout_stage,flow/common/eco.tcl,$(@D),IN=$< SPEF=$(LANE)/final/vfma_lane.spef SDC=$(LANE_SDC) $(TREE_CORNERS))
+
+$(LANE)/eco/vfma_lane.gds: $(LANE)/eco/vfma_lane.odb scripts/gds_merge.py
+	$(call gds_merge,$(LANE)/eco/vfma_lane.def,$@,$(CELL_LEFS),$(CELL_GDS))
+
+$(LANE)/eco/vfma_lane.def $(LANE)/eco/vfma_lane.v: $(LANE)/eco/vfma_lane.odb
+	@test -f $@

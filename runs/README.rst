@@ -120,6 +120,15 @@ None of these is a sign-off figure.
      - 0
      - 0
      - 64,459 um2 with the blocks, 79%
+   * - `lane_eco`_
+     - vfma_lane
+     - ECO on run B
+     - -8.8
+     - -13
+     - +10.5
+     - 0
+     - 0
+     - 250 cells changed, none added
 
 The cell counts of the first synthesis against the estimates, and the
 choice of the queue depth, are in `first_synthesis`_.
@@ -139,3 +148,4 @@ levels of the newest run.
 .. _cluster_first_placement: cluster_first_placement.rst
 .. _first_route: first_route.rst
 .. _loop_closure: loop_closure.rst
+.. _lane_eco: lane_eco.rst

@@ -39,8 +39,10 @@ outputs, from its leaf clock net to the net that feeds the leaf buffer.
 It launches one buffer earlier, about 30 ps at SS.
 The three select registers qualified, and the lane came to -9.2 ps once
 their clock nets were routed and extracted.
-Sizing and threshold swaps then ran on the extracted clock nets.
-Buffering was allowed only if sizing left a miss, and it found no gain.
+Sizing and threshold swaps then ran on the extracted clock nets, and
+reached -8.5 ps once routed.
+A second pass, with buffering allowed because sizing left a miss,
+resized 19 more cells and added no buffer.
 Hold stayed above its 10 ps margin, so no hold repair ran.
 Only the resized cells were legalized, with every other cell locked, and
 only the nets whose pins changed or moved were routed again.
@@ -48,39 +50,41 @@ only the nets whose pins changed or moved were routed again.
 =============================  ===============  ===============
 Figure                         Final (run B)    ECO
 =============================  ===============  ===============
-setup at SS, WNS               -16.74 ps        -7.80 ps
-setup at SS, TNS               -129.83 ps       -11.64 ps
-failing endpoints at SS        24               4
+setup at SS, WNS               -16.74 ps        -8.77 ps
+setup at SS, TNS               -129.83 ps       -13.30 ps
+failing endpoints at SS        24               5
 hold at SS                     +32.68 ps        +32.68 ps
 setup at FF                    +411.87 ps       +411.89 ps
 hold at FF                     +10.45 ps        +10.45 ps
-SLVT share of logic cells      29.94%           29.80%
+SLVT share of logic cells      29.94%           29.78%
 router DRC on the filled lane  0                0
 area                           4,282 um2, 62%   4,285 um2, 62%
 =============================  ===============  ===============
 
-The SLVT share counts logic cells only (9,708 of 32,577 after the ECO),
+The SLVT share counts logic cells only (9,701 of 32,577 after the ECO),
 without taps, decaps and fill.
-The ECO changed 235 cells: 102 were resized, 130 were swapped to another
+The ECO changed 250 cells: 108 were resized, 139 were swapped to another
 threshold voltage and 3 registers were moved to an earlier clock net.
 No cell was added or removed.
-The two routing passes touched 13 and 336 nets.
+The two routing passes touched 13 and 351 nets.
 
 What failed or went unchecked
 -----------------------------
 
-Setup still misses at SS by 7.8 ps on four endpoints:
+Setup still misses at SS by 8.8 ps on five endpoints:
 
 .. code-block:: text
 
-   Startpoint: u_addend.l5_product_amount[2]$_DFF_P_
+   Startpoint: l5_loop_sel[16]$_DFF_P_
    Endpoint: u_loop.l6_product_amount[2]$_DFF_P_
-            -7.80   slack (VIOLATED)
+            -8.77   slack (VIOLATED)
 
-The worst start register has 61 ps in hand at its input, short of the
-tenth of the period that the earlier launch asks, and
-``u_loop.l6_sig[51]``, which starts the last miss inside the loop, has
-17 ps.
+``l5_loop_sel[16]`` started no failing path when the registers were
+chosen, and its outputs have 30 ps of hold, at the limit of the rule.
+The next start register, ``u_addend.l5_product_amount[2]``, has 61 ps
+in hand at its input, short of the tenth of the period that the rule
+asks, and ``u_loop.l6_sig[51]``, which starts the last miss inside the
+loop, has 17 ps.
 A looser rule for the earlier launch moved 15 registers, loaded the
 upper clock nets, delayed the rest of their subtrees and ended at
 -24.3 ps.

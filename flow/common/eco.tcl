@@ -1,0 +1,257 @@
+source $::env(FLOW_DIR)/common/platform.tcl
+read_db $::env(IN)
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+set design [$block getName]
+file mkdir $::env(OUT)
+
+# routed stage as extracted
+# Nets that a repair changes are timed on their global routes, and all others keep the extracted values.
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M6 0.25
+estimate_parasitics -global_routing
+read_spef $::env(SPEF)
+source $::env(FLOW_DIR)/common/clocked_sdc.tcl
+puts "eco start"
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+remove_fillers
+
+# master, place and pin connections of every cell
+proc cell_records {block} {
+    set records {}
+    foreach inst [$block getInsts] {
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend pins [[$iterm getMTerm] getName] [$net getName]
+            }
+        }
+        dict set records [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $pins]
+    }
+    return $records
+}
+
+# cells added, resized, swapped to another threshold voltage, rewired or removed since a record
+# A swap between threshold voltages keeps the footprint and the pins, so such a cell keeps its place and its wires.
+proc cell_changes {block records} {
+    set changes [dict create added {} resized {} swapped {} rewired {} removed {}]
+    dict for {name record} [cell_records $block] {
+        if {![dict exists $records $name]} {
+            dict lappend changes added $name
+            continue
+        }
+        lassign [dict get $records $name] master location pins
+        lassign $record new_master new_location new_pins
+        if {$new_master ne $master} {
+            if {[regsub {_(L|SL|R)$} $master {}] eq [regsub {_(L|SL|R)$} $new_master {}]} {
+                dict lappend changes swapped $name
+            } else {
+                dict lappend changes resized $name
+            }
+        }
+        if {$new_pins ne $pins} {
+            dict lappend changes rewired $name
+        }
+    }
+    dict for {name record} $records {
+        if {[$block findInst $name] eq "NULL"} {
+            dict lappend changes removed $name
+        }
+    }
+    return $changes
+}
+
+# legalize, clear and route what changed since a record, then time the new wires
+proc route_changes {block records step} {
+    global platform
+
+    # legalize the new and resized cells alone
+    set changes [cell_changes $block $records]
+    set placed [concat [dict get $changes added] [dict get $changes resized]]
+    set statuses {}
+    foreach inst [$block getInsts] {
+        if {[$inst getName] ni $placed} {
+            dict set statuses [$inst getName] [$inst getPlacementStatus]
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    dict for {name status} $statuses {
+        [$block findInst $name] setPlacementStatus $status
+    }
+    check_placement -verbose
+
+    # wires of every net whose pins changed or moved, before and after
+    set touched {}
+    foreach name [concat $placed [dict get $changes rewired] [dict get $changes removed]] {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    dict set touched [$net getName] 1
+                }
+            }
+        }
+        if {[dict exists $records $name]} {
+            foreach {pin net_name} [lindex [dict get $records $name] 2] {
+                if {[$block findNet $net_name] ne "NULL"} {
+                    dict set touched $net_name 1
+                }
+            }
+        }
+    }
+    foreach net_name [dict keys $touched] {
+        set wire [[$block findNet $net_name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco $step: [llength [dict get $changes resized]] resized,\
+        [llength [dict get $changes swapped]] threshold swaps, [llength [dict get $changes added]] added,\
+        [llength [dict get $changes removed]] removed, [llength [dict get $changes rewired]] rewired,\
+        [dict size $touched] nets to route again"
+
+    # route the touched nets
+    global_route -end_incremental
+    set antenna_violations [check_antennas]
+    if {$antenna_violations > 0} {
+        error "eco: $antenna_violations antenna violations and no diode cell to repair them"
+    }
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $::env(OUT)/route_drc.rpt -verbose 1
+    if {[file size $::env(OUT)/route_drc.rpt] > 0} {
+        error "eco: detailed routing left violations, see $::env(OUT)/route_drc.rpt"
+    }
+
+    # timing on the new wires
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $::env(OUT)/round.spef
+    estimate_parasitics -global_routing
+    read_spef $::env(OUT)/round.spef
+    source $::env(FLOW_DIR)/common/clocked_sdc.tcl
+    puts [format "eco %s: setup %.2f ps, hold %.2f ps" $step [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
+set start_records [cell_records $block]
+set early {}
+global_route -start_incremental
+
+# earlier launch at registers with time to spare at their inputs
+# A register that starts a failing path moves from its leaf clock net to the net that feeds the leaf buffer, so it
+# launches one buffer (about 30 ps at SS) earlier, which no sizing on the long loop paths can match. Only registers
+# with a tenth of the period in hand at their own input move, because each one loads the upper net and delays the
+# rest of its subtree, and their outputs must keep their hold. The moves are judged on the extracted wires, because
+# the estimate of a clock net that has gained a pin is far too slow.
+set leaf_delay 30
+set input_spare [expr {0.1 * [get_property [get_clocks core_clk] period]}]
+with_output_to_variable ends {report_checks -path_delay max -slack_max 0 -format end -group_path_count 1000}
+foreach {line end_pin} [regexp -all -inline -line {^(\S+/\S+) \(} $ends] {
+    set end [get_pins [string map {[ \\[ ] \\]} $end_pin]]
+    foreach path [find_timing_paths -to $end -path_delay max -group_path_count 100 -endpoint_path_count 100 \
+            -slack_max 0] {
+        if {[catch {get_property [get_property [get_property $path startpoint] instance] full_name} launch]} {
+            continue
+        }
+        set inst [$block findInst $launch]
+        if {$launch in $early || $inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [$inst findITerm D] eq "NULL"} {
+            continue
+        }
+        set clock_pin [$inst findITerm CLK]
+        set leaf_driver [[$clock_pin getNet] getFirstOutput]
+        if {$leaf_driver eq "NULL" || ![string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set leaf_buffer [$leaf_driver getInst]
+        set register [get_cells [string map {[ \\[ ] \\]} $launch]]
+        set input_slack [get_property [get_pins -of_objects $register -filter "name == D"] slack_max]
+        set output_hold [get_property [get_pins -of_objects $register -filter "direction == output"] slack_min]
+        if {$input_slack < $input_spare || $output_hold < $leaf_delay} {
+            continue
+        }
+        $clock_pin disconnect
+        $clock_pin connect [[$leaf_buffer findITerm A] getNet]
+        lappend early $launch
+    }
+}
+puts "eco early launch: [join $early { }]"
+route_changes $block $start_records "early launch"
+
+# Sizing follows on the extracted clock nets of the moved registers.
+set records [cell_records $block]
+global_route -start_incremental
+
+# setup repair, sizes and threshold voltages first
+# Buffers are added only where sizing leaves a miss. The margin covers the small loss of the reroute, which the
+# global routes underestimate.
+set setup_margin 5
+repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,vt_swap"
+if {[sta::worst_slack -max] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,vt_swap,buffer"
+}
+
+# hold, only where the changes took it under the margin
+set hold_margin 10
+if {[sta::worst_slack -min] < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin
+    source $::env(FLOW_DIR)/common/hold_ends.tcl
+}
+route_changes $block $records "repair"
+
+# record of the changes against the routed stage
+set changes [cell_changes $block $start_records]
+set report [open $::env(OUT)/changes.rpt w]
+foreach kind {resized swapped added removed rewired} {
+    foreach name [dict get $changes $kind] {
+        set before [expr {[dict exists $start_records $name] ? [lindex [dict get $start_records $name] 0] : "-"}]
+        set inst [$block findInst $name]
+        set after [expr {$inst eq "NULL" ? "-" : [[$inst getMaster] getName]}]
+        puts $report "$kind $name $before $after"
+    }
+}
+close $report
+puts "eco cells: [llength [dict get $changes resized]] resized, [llength [dict get $changes swapped]] threshold swaps,\
+    [llength [dict get $changes added]] added, [llength [dict get $changes removed]] removed,\
+    [llength [dict get $changes rewired]] rewired, [llength $early] launched earlier"
+
+# share of SLVT among the logic cells
+# Taps, decaps and fill are left out of the count, which the specification caps at 32%.
+set logic 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(TAPCELL|DECAP|FILLER)} $master] || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    incr logic
+    if {[string match *_SL $master]} {
+        incr slvt
+    }
+}
+set slvt_share [expr {100.0 * $slvt / $logic}]
+puts [format "eco SLVT: %d of %d logic cells, %.2f%%" $slvt $logic $slvt_share]
+if {$slvt_share > 32.0} {
+    error [format "eco: SLVT share %.2f%% over the limit of 32%%" $slvt_share]
+}
+
+# fill as in the final stage, then the router's rule check
+filler_placement {DECAPx*_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement -verbose
+detailed_route -check_only -output_drc $::env(OUT)/drc.rpt
+if {[file size $::env(OUT)/drc.rpt] > 0} {
+    error "eco: the filled layout breaks the routing rules, see $::env(OUT)/drc.rpt"
+}
+
+# The database is written before extraction, which drops the router's patches.
+source $::env(FLOW_DIR)/common/save.tcl
+
+# extracted timing
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(OUT)/$design.spef
+read_spef $::env(OUT)/$design.spef
+source $::env(FLOW_DIR)/common/clocked_sdc.tcl
+source $::env(FLOW_DIR)/common/timing_report.tcl
+puts [format "eco end: setup %.2f ps, hold %.2f ps, SLVT %.2f%%" [sta::worst_slack -max] [sta::worst_slack -min] $slvt_share]
