@@ -1,7 +1,7 @@
 ECO on the routed lane
 ======================
 
-The routed lane of `loop_closure`_ run B missed setup at SS by 16.7 ps
+The routed lane of ``loop_closure`` run B missed setup at SS by 16.7 ps
 after extraction, on 24 endpoints, with hold met at FF and a clean
 route.
 The ECO stage (``make eco-lane``, ``flow/common/eco.tcl``) starts from
