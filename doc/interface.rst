@@ -91,7 +91,7 @@ Lane enables
 
 The effective enable of lane ``i`` for an operation is
 ``op_lane_en[i]`` and not bit ``i`` of the lane disable register, as it
-stands in the cycle in which the operation enters the feeder stage.
+stands in the last cycle in which the operation is in IR.
 A lane that is not enabled returns zero data and zero flags for that
 operation, writes no accumulator and keeps its previous result.
 An operation with no lane enabled still returns exactly one result
@@ -130,7 +130,10 @@ While the queue is empty and the cluster is not stalled, operations pass
 it by, so a sender that sends in every cycle in which the rule allows it
 gets one operation a cycle.
 ``op_ready`` is low while the core is in reset and in the first cycle
-after the reset ends.
+after the synchronized reset ends.
+An operation sent in a cycle in which the core is in reset is not
+accepted, whatever ``op_ready`` showed before, and is not counted in
+``OP_COUNT``.
 
 Result port
 -----------
@@ -254,12 +257,15 @@ Case                                  Outcome
 core reset alone                      ``op_ready`` and ``res_valid`` are low from the first core
                                       cycle of the reset until the first cycle after it ends.
                                       ``ctl_ack`` is held low and a pending control access waits.
-                                      The control side holds its request for 32 core cycles after
-                                      the reset ends, so that it sees a reset shorter than its
-                                      own clock, and the access is then performed exactly once,
-                                      on the registers' reset values. An access whose
-                                      acknowledge was already high keeps the value read before
-                                      the reset and is not repeated.
+                                      The core holds its busy level for 32 core cycles after the
+                                      reset ends, so that the control side sees a reset shorter
+                                      than its own clock, and the access is then performed on the
+                                      registers' reset values. An access that the core had
+                                      already performed before the reset is performed once more
+                                      after it, so its effect is that of one access on the reset
+                                      values. An access whose acknowledge was already high sees
+                                      ``ctl_ack`` fall, and with ``ctl_req`` still high it is not
+                                      performed again.
 control reset alone                   the request and acknowledge registers clear, and ``ctl_ack``
                                       is low. An access cut short by the reset has been
                                       performed once or not at all, depending on whether the
@@ -274,10 +280,15 @@ Lane ports
 
 ``vfma_lane`` is hardened once and placed eight times.
 Every signal pin lies on the long edge that faces the spine.
-Every input is registered at the pins and every output comes from rank
-L7.
-The operation's inputs load rank L1, and ``acc_word`` loads rank L4
-with the operation two cycles later.
+Every data input is registered at the pins and every output comes from
+rank L7.
+The operation's inputs load rank L1, and ``acc_word`` loads rank L4 with
+the operation three cycles later, in the cycle in which the operation
+is in L3.
+``stall`` and ``in_valid`` also reach the lane gate's enable directly,
+in their own cycle, and ``scan_en`` reaches every gate's test enable.
+``in_valid`` leaves 440 ps inside the lane for that path after its
+250 ps budget and the gate's setup.
 
 ==================  =====  =====  ==============================================================
 Port                Dir    Width  Function

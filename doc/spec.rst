@@ -159,7 +159,9 @@ The FMA64 product reaches L5 normalized: its leading one is at bit 105
 or 104 of the 106-bit significand product, with an exponent that may lie
 below -2044 when an operand was subnormal, so the loop never shifts the
 product.
-The far path aligns the addend fully and normalizes by one place.
+The far path shifts the smaller of the two terms fully against the
+larger, the product included where the addend dominates, and normalizes
+by one place.
 The near path serves an effective subtraction whose exponents lie within
 two places, aligns by 0 to 2 places and normalizes fully from
 leading zeros anticipated beside the add.
@@ -222,8 +224,10 @@ Stall
 
 The global stall register is set from ``res_stall`` at every edge, and
 one copy stands beside each tile column.
-While it is set, every rank from IR to RR holds, the SRAMs' clocks stop,
-and an operation that the sender may still send goes into the queue.
+While it is set, every rank from IR to RR holds, and so do the lanes'
+held results H7 and the spine's held write register WR, the SRAMs'
+clocks stop, and an operation that the sender may still send goes into
+the queue.
 Reset takes priority over the stall.
 
 Clock gating
@@ -341,8 +345,8 @@ Lane ports                   Budget    Derivation
                                        the per-half bypass multiplexer (45 ps) and 110 ps of wire
 ``stall``                    200 ps    column stall register beside the lane, which leaves 490 ps
                                        of the lane gate's 690 ps inside the lane
-``rst_n``                    500 ps    synchronized reset across up to 400 um of buffered wire,
-                                       registered at the pin
+``rst_n``                    500 ps    synchronized reset from the spine across up to 300 um of
+                                       buffered wire, registered at the pin
 ``out_*``                    300 ps    out, leaving the wire, the enable gate and the setup of
                                        the spine's result register
 ``scan_en``, ``scan_in``,    500 ps    scan paths, timed in ``func`` only for hold
