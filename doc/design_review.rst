@@ -8,6 +8,13 @@ corrected for all of them.
 The last column names the bench run (``+test=NAME`` of the top-level
 testbench) or the flow run that covers the finding.
 
+The architecture changed during the design (the accumulator word one
+cycle earlier, the same-shape exception at distances 1 and 2, the
+normalized product and the loop's three paths, the control port's
+timing, the queue's count), and the changed specification was reviewed
+again in the same way.
+Its findings are DR-16 to DR-25; those still open are marked so.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -140,3 +147,76 @@ testbench) or the flow run that covers the finding.
      - minor
      - The spine's slices are gated by their lane's enable.
      - the power-ratio run on ``partial``
+   * - DR-16
+     - The same-shape exception depends on issue distance, and a stall
+       can change the distance: W (DOT16, half 0) writes {0,3}, M follows,
+       R (FMA64) reads {0,3}; without a stall R is at distance 2 and
+       receives the old word, with a one-cycle stall after W's send it is
+       at distance 3 and receives W's half.
+     - serious
+     - Open. Proposed: hold R in IR while a writer or result of the other
+       shape is at distance 1 or 2, so that results never depend on
+       timing. Until then the interface states the outcome by distance.
+     - none yet; ``chains`` covers the outcome as stated
+   * - DR-17
+     - ``op_ready`` counts a queue entry that leaves in the same cycle, so
+       a one-cycle stall costs two issue slots at depth 1 and three at
+       depth 2.
+     - minor
+     - Open. Proposed: do not count an entry that leaves in an unstalled
+       cycle. Peak rate is not affected.
+     - ``stalls`` (checks the rule as stated)
+   * - DR-18
+     - The stall section did not name H7 and WR, and H7 loading during a
+       stall would give R at distance 4 a newer result.
+     - serious as written
+     - The specification now names both as held; the lane's H7 gate is
+       closed by the stall.
+     - ``stalls`` (SRAM and forwarded reads around stalls)
+   * - DR-19
+     - ``acc_word`` was said to load L4 two cycles after the inputs; it is
+       three.
+     - minor
+     - Corrected in the interface.
+     - the lane's unit bench and every bench run
+   * - DR-20
+     - "Every input is registered at the pins" was false for ``stall`` and
+       ``in_valid``, which reach the lane gate's enable in their own cycle.
+     - minor
+     - The interface names those pins and gives ``in_valid`` 440 ps inside
+       the lane.
+     - gating checks in the run ``first_route``
+   * - DR-21
+     - The ``rst_n`` budget of 500 ps did not cover its derivation over
+       400 um of wire.
+     - minor
+     - The synchronizer sits in the spine at x = 128 um, so the farthest
+       lane pin is under 300 um away, which the budget covers; the
+       derivation is corrected.
+     - placed and routed top timing, run ``loop_closure`` D
+   * - DR-22
+     - An operation sent in the first cycle of a core reset, allowed by an
+       earlier ``op_ready``, was both accepted and lost.
+     - minor
+     - The interface states that it is not accepted and not counted.
+     - ``core_reset``
+   * - DR-23
+     - A core reset after the core performed an access but before
+       ``ctl_ack`` rose had no outcome, and a high ``ctl_ack`` under a core
+       reset was described two ways.
+     - minor
+     - The interface states both outcomes.
+     - ``core_reset``
+   * - DR-24
+     - The far path was described as aligning the addend alone, which
+       cannot serve a dominant addend.
+     - minor as written
+     - The specification now says that the smaller term is shifted, as
+       the RTL does.
+     - ``random``, ``specials``
+   * - DR-25
+     - ``LANE_DISABLE`` was sampled at the entry to F in one sentence and
+       on leaving IR in another.
+     - minor
+     - The interface names the last cycle in IR.
+     - ``control``
