@@ -199,14 +199,15 @@ Its findings are DR-16 to DR-25; those still open are marked so.
        earlier ``op_ready``, was both accepted and lost.
      - minor
      - The interface states that it is not accepted and not counted.
-     - ``core_reset``
+     - none yet: ``core_reset`` sends nothing during the reset
    * - DR-23
      - A core reset after the core performed an access but before
        ``ctl_ack`` rose had no outcome, and a high ``ctl_ack`` under a core
        reset was described two ways.
      - minor
      - The interface states both outcomes.
-     - ``core_reset``
+     - none yet: ``core_reset`` resets in mid-access but not after the
+       acknowledge has risen
    * - DR-24
      - The far path was described as aligning the addend alone, which
        cannot serve a dominant addend.
@@ -219,4 +220,4 @@ Its findings are DR-16 to DR-25; those still open are marked so.
        on leaving IR in another.
      - minor
      - The interface names the last cycle in IR.
-     - ``control``
+     - ``control`` checks the mask's effect, not the exact cycle
