@@ -120,6 +120,15 @@ None of these is a sign-off figure.
      - 0
      - 0
      - 64,459 um2 with the blocks, 79%
+   * - `loop_closure`_ E
+     - vfma_cluster
+     - final
+     - +117.1
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - --
    * - `lane_eco`_
      - vfma_lane
      - ECO on run B

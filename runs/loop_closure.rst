@@ -84,3 +84,11 @@ The top placed at +131.0 ps and routed at +117.1 ps with hold +10.0 ps.
 Neither level has overflow or router DRC.
 These are the flow's own reports; the last sign-off timing of the lane,
 on run B's database, read -9.7 ps at SS over 6 of 4,601 endpoints.
+
+Run E repeats run D's routing stages after the hold padding step was
+changed to OpenROAD's plain extraction command.
+The lane is unchanged at +7.5 ps of setup and +10.2 ps of hold; the top
+routes at +117.1 ps of setup, and its worst hold at FF falls from +10.0
+to +3.1 ps, because the plain extraction sees the long operand wires a
+little differently and pads fewer ends.
+Hold still meets at every end.
