@@ -139,6 +139,9 @@ None of these is a sign-off figure.
      - 0
      - 250 cells changed, none added
 
+The first whole sign-off run of the lane is recorded in
+`lane_signoff_1`_.
+
 The cell counts of the first synthesis against the estimates, and the
 choice of the queue depth, are in `first_synthesis`_.
 
@@ -158,3 +161,4 @@ levels of the newest run.
 .. _first_route: first_route.rst
 .. _loop_closure: loop_closure.rst
 .. _lane_eco: lane_eco.rst
+.. _lane_signoff_1: lane_signoff_1.rst
