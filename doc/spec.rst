@@ -241,7 +241,7 @@ any rank's valid bit is set and the stall is clear.
 Stage gates drive the flops of one rank, enabled by the valid bit of the
 rank before it and the clear stall; after placement each stage gate is
 split into copies that each drive a group of up to 64 flops.
-The gates so sit at the last clock-driver level above each group of
+Each gate then sits at the last clock-driver level above its group of
 flops, as in the gated D-driver of "Development of an embedded processor
 core SH-X2" (Okada and others), section 4.3 and its figure 4.
 The valid bits are behind the lane gate alone, so that an empty stage
