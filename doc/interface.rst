@@ -122,10 +122,13 @@ Every operation that is sent under this rule is accepted, also while the
 cluster is stalled, and operations are never dropped or reordered.
 ``op_ready`` is a register.
 It is high in cycle ``t + 1`` exactly when ``res_stall`` was low in
-cycle ``t`` and the operand queue will be empty in cycle ``t + 1``.
+cycle ``t``, the operand queue will be empty in cycle ``t + 1``, and the
+operation that will be in IR in cycle ``t + 1``, if any, will not wait
+there in that cycle under the distance rule.
 The queue does not count the operation in IR.
-After a stall the queue drains one entry a cycle, and ``op_ready`` is
-high again in the first cycle in which the queue is empty.
+After a stall or a wait the queue drains one entry a cycle, and
+``op_ready`` is high again in the first cycle in which the queue is
+empty and IR does not wait.
 While the queue is empty and the cluster is not stalled, operations pass
 it by, so a sender that sends in every cycle in which the rule allows it
 gets one operation a cycle.
@@ -168,20 +171,23 @@ wrote that half in that lane, or the SRAM's word where there is none.
 Lanes and halves are matched apart: a write that was not enabled in a
 lane, or that wrote the other half, does not count there.
 
-One exception holds at distances 1 and 2.
-A write W at distance 1 or 2 counts only where W and R have the same
-shape: both FMA64, or both dot products with the same ``half``.
-Where they differ (a DOT result followed at distance 1 by an FMA64 that
-reads the whole word, say), R receives the half as it stood before W,
-from the next older write or the SRAM.
-The same rule picks the previous result: a newest result at distance 1
-or 2 of another shape is passed over for the one before it.
-The reason is that the lane forwards a result at distances 1 and 2
-before it is rounded and packed, in the form that only an operation of
-the same shape can use, and the packed word exists from distance 3 on.
+The lane forwards a result at distances 1 and 2 before it is rounded
+and packed, in a form that only an operation of the same shape can use
+(both FMA64, or both dot products with the same ``half``), and the
+packed word exists from
+distance 3 on.
+An operation R therefore waits in IR, with empty issue slots going to
+the lanes, while in some lane that R's ``op_lane_en`` enables, a half
+that R reads (or the previous result, for source 2) would come from an
+operation of the other shape at distance 1 or 2, counting the distance
+as if R left IR in that cycle.
+The lane disable mask is not applied to R for this test, so that the
+wait does not depend on the cycle of a ``LANE_DISABLE`` write.
+R leaves IR at distance 3 from such an operation, at most two cycles
+late, and receives the same value as at any larger distance.
+Later operations wait behind R, since issue keeps the order, and
+stalled cycles do not count toward the wait.
 
-Where two operations of one issue write the same half, there is no such
-case: each operation writes at most one word.
 An accumulator read and write of the same word in the same cycle is
 resolved by this rule, and never by the SRAM's own behaviour.
 
@@ -256,15 +262,15 @@ Case                                  Outcome
 ====================================  ============================================================
 core reset alone                      ``op_ready`` and ``res_valid`` are low from the first core
                                       cycle of the reset until the first cycle after it ends.
-                                      ``ctl_ack`` is held low and a pending control access waits.
+                                      An access not yet acknowledged waits, with ``ctl_ack`` low.
                                       The core holds its busy level for 32 core cycles after the
                                       reset ends, so that the control side sees a reset shorter
                                       than its own clock, and the access is then performed on the
                                       registers' reset values. An access that the core had
                                       already performed before the reset is performed once more
                                       after it, so its effect is that of one access on the reset
-                                      values. An access whose acknowledge was already high sees
-                                      ``ctl_ack`` fall, and with ``ctl_req`` still high it is not
+                                      values. An access whose acknowledge was already high keeps
+                                      ``ctl_ack`` high until ``ctl_req`` falls, and is not
                                       performed again.
 control reset alone                   the request and acknowledge registers clear, and ``ctl_ack``
                                       is low. An access cut short by the reset has been

@@ -71,25 +71,17 @@ A product with a zero element is a zero of sign ``sa ^ sb ^ np``.
 The window of an exponent ``E`` holds the weights ``2^(E+4)`` down to
 ``2^(E-27)``: 4 carry bits above the exponent's weight and 27 bits below
 it, 32 bits in all.
-The sum is formed in two steps, each of which drops the magnitude bits
-of a term below a window (truncation toward zero):
-
-1. ``Ep`` is the largest ``ep_k`` of the nonzero products.
-   Each nonzero product is truncated to the window of ``Ep``, and the
-   signed truncated products are summed exactly to ``S``.
-   ``|S| < 2^(Ep+5)``, so it fits the window.
-2. ``Ec`` is the exponent of the FP32 addend ``c`` when it is finite and
-   nonzero, with the sign ``sc ^ na``.
-   ``E`` is the larger of ``Ep`` and ``Ec``, of those that exist.
-   ``S`` and ``c`` are each truncated to the window of ``E`` and added
-   exactly to ``T``.
-
+``Ep`` is the largest ``ep_k`` of the nonzero products, and ``Ec`` the
+exponent of the FP32 addend ``c`` when it is finite and nonzero, with the
+sign ``sc ^ na``.
+``E`` is the larger of ``Ep`` and ``Ec``, of those that exist.
+Every nonzero product and the addend are aligned to ``E``, each term
+loses the magnitude bits below the window of ``E`` (truncation toward
+zero), and the signed truncated terms are added exactly to ``T``.
 ``T`` is rounded once to FP32 with round-to-nearest-even, subnormals
 included, and overflows to infinity at 2^128.
-Where the addend is not the largest term this equals dropping each
-term's bits below the window of the largest exponent, and where it is,
-the products' sum is truncated as one term.
-The loop then adds two terms, as for FMA64.
+The exponent of an addend that is a forwarded or accumulated result is
+that of its rounded FP32 value.
 
 Special cases, in this order:
 
@@ -115,14 +107,15 @@ overflow drops them below its window and the result is the addend
 itself, and a nonzero ``T`` with any nonzero product is at least 2^-55.
 The two flags are therefore always zero in dot mode.
 
-Worked case (DOT8, E4M3 on both sides, addend ``0xC5000000``, which is
--2048): with ``a = (0x60, 0x60, 0x02, 0x01)`` and
-``b = (0x60, 0x60, 0x01, 0x02)`` in elements 3 to 0 and the other
-elements zero, the products are 2^10, 2^10, 2^-17 and 2^-17.
-``Ep = 10``, whose window ends at 2^-17, so ``S = 2048 + 2^-16``.
-``E = Ec = 11``, whose window ends at 2^-16, so ``S`` is kept whole, and
-``T = 2^-16``, which is ``0x37800000``.
-Dropping each product's bits against ``E`` would have given +0.
+Worked case (DOT8, E4M3 on both sides, addend ``0x47800000``, which is
+2^16): with all sixteen elements ``0x0E`` (1.75 x 2^-6), each product is
+3.0625 x 2^-12.
+``E = Ec = 16``, whose window ends at 2^-11, so each product keeps
+2^-11 and ``T = 2^16 + 2^-8``.
+That is half an ulp of 2^16, which rounds to even, so the result is
+``0x47800000`` with ``inexact``.
+Truncating the products' sum as one term would have kept 12 x 2^-11 and
+rounded up to ``0x47800001``.
 
 Pipeline
 --------
