@@ -208,7 +208,13 @@ def element_format(fp8, fmt):
 
 
 def product_terms(a, b, fp8=0, fmt_a=0, fmt_b=0, neg_prod=0):
-    """Dot-product step 1: (Ep or None, S in units of 2^(Ep - 27), ProductClass)."""
+    """(Ep or None, sum of the products truncated to the window of Ep in units of 2^(Ep - 27), ProductClass)."""
+    ep, terms, classes = product_list(a, b, fp8, fmt_a, fmt_b, neg_prod)
+    return ep, sum(terms), classes
+
+
+def product_list(a, b, fp8=0, fmt_a=0, fmt_b=0, neg_prod=0):
+    """(Ep or None, signed products truncated to the window of Ep in units of 2^(Ep - 27), ProductClass)."""
     format_a = element_format(fp8, fmt_a)
     format_b = element_format(fp8, fmt_b)
     width = 8 if fp8 else 16
@@ -251,16 +257,16 @@ def product_terms(a, b, fp8=0, fmt_a=0, fmt_b=0, neg_prod=0):
     classes = ProductClass(nan, signaling, invalid, positive_infinity,
                            negative_infinity, all_negative_zero)
     if not finite:
-        return None, 0, classes
+        return None, [], classes
 
     # truncate each product to the window of ep
     ep = max(term[1] for term in finite)
-    total = 0
+    terms = []
     for sign, exponent, significand in finite:
         shift = 27 - fraction_sum - (ep - exponent)
         value = significand << shift if shift >= 0 else significand >> -shift
-        total += -value if sign else value
-    return ep, total, classes
+        terms.append(-value if sign else value)
+    return ep, terms, classes
 
 
 def truncate_signed(value, shift):
@@ -269,7 +275,7 @@ def truncate_signed(value, shift):
 
 
 def dot(a, b, c, fp8=0, fmt_a=0, fmt_b=0, neg_prod=0, neg_add=0):
-    ep, total, classes = product_terms(a, b, fp8, fmt_a, fmt_b, neg_prod)
+    ep, terms, classes = product_list(a, b, fp8, fmt_a, fmt_b, neg_prod)
     z = decode(c & MASK32, FP32)
     addend_sign = z.sign ^ neg_add
     product_infinity = classes.positive_infinity or classes.negative_infinity
@@ -303,9 +309,10 @@ def dot(a, b, c, fp8=0, fmt_a=0, fmt_b=0, neg_prod=0, neg_add=0):
         exponents.append(z.exponent)
     window = max(exponents)
 
+    # each term truncated to the window of e
     summed = 0
     if ep is not None:
-        summed = truncate_signed(total, window - ep)
+        summed = sum(truncate_signed(term, window - ep) for term in terms)
     if z.kind == FINITE:
         shift = z.exponent - window + 27 - FP32.fraction_bits
         value = z.significand << shift if shift >= 0 else z.significand >> -shift
