@@ -1,5 +1,38 @@
 source $::env(FLOW_DIR)/common/load.tcl
 
+# delay on asynchronous resets from the pins
+# In shift the tester drives the resets with no minimum delay and each synchronizer sits beside its pin, so removal
+# at FF needs about 40 ps more than the wire gives. A chain of eight small buffers, kept from repair, adds that at
+# every corner, and its first stage is the pin's buffer.
+foreach port [get_ports -quiet [all_inputs -no_clocks]] {
+    set net [[$block findBTerm [get_property $port full_name]] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set asynchronous 0
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets next]
+        foreach load [$next getITerms] {
+            set pin [[$load getMTerm] getName]
+            set master [[[$load getInst] getMaster] getName]
+            if {$pin in {RESETN SETN}} {
+                set asynchronous 1
+            } elseif {[string match BUF* $master] && $pin eq "A"} {
+                lappend nets [[[$load getInst] findITerm Y] getNet]
+            }
+        }
+    }
+    if {!$asynchronous} {
+        continue
+    }
+    for {set stage 0} {$stage < 8} {incr stage} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] \
+            -buffer_name reset_delay -net_name reset_delayed
+        set_dont_touch [get_cells [[[lindex [$net getITerms] 0] getInst] getName]]
+    }
+}
+
 # a buffer at every port
 # buffer_ports passes by clocks and inputs under case analysis (scan_en), so those get theirs by insert_buffer.
 buffer_ports
