@@ -19,6 +19,8 @@ module vfma_reset_synchronizer (
   end
 
   // the tester drives the reset directly in every test mode
-  assign rst_n = test_mode ? async_rst_n : stage2;
+  // An asserted pin clears stage2 at once, so an OR gives the bypass. A multiplexer was mapped with a consensus
+  // term that kept a path from the raw pin past the synchronizer in the functional mode.
+  assign rst_n = stage2 | (test_mode & async_rst_n);
 
 endmodule
