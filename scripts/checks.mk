@@ -36,7 +36,7 @@ CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
 	check-power-ratios
 
 checks: check-reset-xprop check-reset-xprop-netlist check-gating-share check-vt-mix check-scan-shift \
-	check-power-ratios
+	check-power-ratios check-flat-timing
 
 checks-lane: check-gating-share-lane check-vt-mix-lane check-scan-shift-lane
 
@@ -123,7 +123,7 @@ check-power-ratios:
 
 # each check once on a bad input
 
-checks-fail-cases: $(CELL_MODELS)
+checks-fail-cases: $(CELL_MODELS) check-flat-timing-fail-case
 	@$(call expect_fail,SIM_RUN="$(SIM_RUN)" SIM_FLAGS="$(SIM_FLAGS)" scripts/reset_xprop.sh \
 		$(CHECKS)/cases/reset_xprop $(CHECK_CASES)/unreset_ready.sv,$(CHECKS)/cases/reset_xprop.log)
 	@$(call expect_fail,CHECK_TOP=ungated_flops CHECK_NETLISTS=$(CHECK_CASES)/ungated_flops.v \
@@ -139,3 +139,5 @@ checks-fail-cases: $(CELL_MODELS)
 		--partial $(CHECK_CASES)/power_partial.vcd --full $(CHECK_CASES)/power_full.vcd \
 		--idle-max $(IDLE_POWER_MAX_PCT) --partial-max $(PARTIAL_POWER_MAX_PCT) \
 		--min-annotated $(POWER_MIN_ANNOTATED_PCT),$(CHECKS)/cases/power_ratios.log)
+
+include scripts/flat_timing.mk
