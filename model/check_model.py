@@ -248,23 +248,16 @@ def reference_dot(a, b, c, fp8, fmt_a, fmt_b, neg_prod, neg_add):
         negative = addend_negative and all(p[1] for p in products)
         return encode(negative, Fraction(0), SINGLE), 0
 
-    # two truncation steps
-    partial = Fraction(0)
-    largest_product = None
-    if numbers:
-        largest_product = max(p[3] for p in numbers)
-        unit = pow2(largest_product - 27)
-        partial = sum(math.trunc(p[2] / unit) * unit for p in numbers)
+    # every term truncated against the largest exponent
     addend = abs(Fraction(addend_number))
     if addend_negative:
         addend = -addend
-    candidates = []
-    if largest_product is not None:
-        candidates.append(largest_product)
+    candidates = [p[3] for p in numbers]
     if addend != 0:
         candidates.append(nominal_exponent(addend, -126))
     unit = pow2(max(candidates) - 27)
-    total = math.trunc(partial / unit) * unit + math.trunc(addend / unit) * unit
+    terms = [p[2] for p in numbers] + [addend]
+    total = sum(math.trunc(term / unit) * unit for term in terms)
     if total == 0:
         return 0, 0
     return round_value(total, RNE, SINGLE)
@@ -427,10 +420,28 @@ def single_bits(rng, exponent, negative=None):
     return (negative << 31) | (min(biased, 254) << 23) | fraction
 
 
-def worked_case():
-    a = pack_elements([0x01, 0x02, 0x60, 0x60], 8)
-    b = pack_elements([0x02, 0x01, 0x60, 0x60], 8)
-    return a, b, 0xC5000000, 1, 0, 0, 0, 0
+def worked_cases():
+    # the specification's worked case, and products that a larger addend drops one by one
+    worked = pack_elements([0x0E] * 8, 8)
+    return [
+        (worked, worked, 0x47800000, 1, 0, 0, 0, 0),
+        (worked, worked, 0x47800000, 1, 0, 0, 1, 1),
+        (pack_elements([0x01, 0x02, 0x60, 0x60], 8), pack_elements([0x02, 0x01, 0x60, 0x60], 8),
+         0xC5000000, 1, 0, 0, 0, 0),
+    ]
+
+
+def dot16_window_cases():
+    # a sum with many leading zeros, and an addend rounded up to a power of two
+    one = 0x3C00
+    return [
+        (pack_elements([one, one, 0x1400, 0], 16), pack_elements([one, 0xBC00, 0x1400, 0], 16),
+         0x34800000, 0, 0, 0, 0, 0),
+        (pack_elements([0x3E00, 0x0800, 0, 0], 16), pack_elements([0x3D40, 0x0400, 0, 0], 16),
+         0x40000000, 0, 0, 0, 1, 0),
+        (pack_elements([0x3E00, 0x0800, 0, 0], 16), pack_elements([0x3D40, 0x0400, 0, 0], 16),
+         0x3FFFFFFF, 0, 0, 0, 1, 0),
+    ]
 
 
 FP32_SPECIALS = [0, 0x80000000, 0x7F800000, 0xFF800000, 0x7FC00000, 0x7FA00000, 0xFF800001,
@@ -470,8 +481,18 @@ def directed_dot(rng, fp8):
             ep = max(model.product_terms(a, b, fp8)[0] or 0, -126)
             c = single_bits(rng, max(-126, min(127, ep + offset)))
             cases.append((a, b, c, fp8, 0, 0, rng.getrandbits(1), rng.getrandbits(1)))
-    if fp8:
-        cases.append(worked_case())
+    # addend above ep, products of both signs
+    for offset in (1, 2, 27, 28, 29, 30, 31, 40):
+        for _ in range(40):
+            exponents = [rng.randint(-6, 0) for _ in range(count)]
+            a = pack_elements([element_bits(rng, kind, e) for e in exponents], width)
+            b = pack_elements([element_bits(rng, kind, 0) for _ in range(count)], width)
+            ep = model.product_terms(a, b, fp8)[0]
+            if ep is None:
+                continue
+            c = single_bits(rng, max(-126, min(127, ep + offset)))
+            cases.append((a, b, c, fp8, 0, 0, rng.getrandbits(1), rng.getrandbits(1)))
+    cases.extend(worked_cases() if fp8 else dot16_window_cases())
     return cases
 
 
@@ -577,6 +598,28 @@ def describe(kind, case, got, expected):
             f"reference={expected[0]:x}/{expected[1]:x}")
 
 
+def plant_sum_first():
+    # the products' sum truncated as one term, as the two-step rule did
+    product_list = model.product_list
+
+    def summed_first(*args, **kwargs):
+        ep, terms, classes = product_list(*args, **kwargs)
+        return ep, [sum(terms)] if terms else [], classes
+    model.product_list = summed_first
+
+
+def plant_tie():
+    # ties of round-to-nearest-even go away from zero
+    shift_round = model.shift_round
+
+    def tie_away(value, shift, negative, rm):
+        return shift_round(value, shift, negative, model.RMM if rm == model.RNE else rm)
+    model.shift_round = tie_away
+
+
+FAULTS = {"sum-first": plant_sum_first, "tie": plant_tie}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--count", type=int, default=200000,
@@ -585,11 +628,17 @@ def main():
     parser.add_argument("--python", default="/usr/bin/python3",
                         help="interpreter with math.fma for the FMA64 RNE comparison")
     parser.add_argument("--skip-math-fma", action="store_true")
+    parser.add_argument("--plant", choices=sorted(FAULTS),
+                        help="plant this fault in the model and pass only if the check reports it")
     args = parser.parse_args()
+    if args.plant:
+        FAULTS[args.plant]()
+        print(f"model with the planted fault {args.plant}")
 
     rng = random.Random(args.seed)
     passed = 0
     failed = 0
+    mismatches = 0
     fma_cases = []
 
     kinds = [
@@ -613,6 +662,7 @@ def main():
         if name == "FMA64":
             fma_cases = cases
         print(f"{name}: {len(directed)} directed and {args.count} random cases, {kind_failed} failed")
+        mismatches += kind_failed
 
     if args.skip_math_fma:
         print("FMA64 against math.fma: skipped on request")
@@ -624,8 +674,12 @@ def main():
         print(f"FMA64 RNE against math.fma: {fma_passed + fma_failed} cases, {fma_failed} failed")
         passed += fma_passed
         failed += fma_failed
+        mismatches += fma_failed
 
     print(f"{passed} passed, {failed} failed")
+    if args.plant:
+        print(f"planted fault {args.plant}: " + (f"caught by {mismatches} cases" if mismatches else "not caught"))
+        return 0 if mismatches else 1
     return 1 if failed else 0
 
 

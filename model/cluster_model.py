@@ -5,7 +5,7 @@ from vfma_model import MASK32, MASK64, SRC_ACCUMULATOR, SRC_OPERAND
 
 LANES = 8
 RANKS = 9
-HISTORY = 3
+FORWARD_DISTANCE = 2
 
 Operation = namedtuple("Operation", "lane_en opcode a b c")
 
@@ -19,6 +19,10 @@ class SendRuleViolation(Exception):
 
 
 class QueueOverflow(Exception):
+    pass
+
+
+class ForwardShapeError(Exception):
     pass
 
 
@@ -47,6 +51,20 @@ def pack_lanes(values, width=64):
     return word
 
 
+def opcode_of(operation):
+    if isinstance(operation.opcode, int):
+        return vfma_model.decode_opcode(operation.opcode)
+    return operation.opcode
+
+
+def halves_read(opcode):
+    return (opcode.half,) if opcode.dot else (0, 1)
+
+
+def accumulator_address(opcode):
+    return (opcode.thread << 5) | opcode.index
+
+
 class ClusterModel:
     def __init__(self, queue_depth=1):
         if queue_depth not in (1, 2):
@@ -62,9 +80,10 @@ class ClusterModel:
         self.ranks = [None] * RANKS
         self.slot = 0
         self.accumulators = {}
-        self.previous = [[] for _ in range(LANES)]
+        self.previous = [None] * LANES
         self.op_count = 0
         self.stall_count = 0
+        self.wait_count = 0
         self.sticky_flags = 0
 
     def may_send(self):
@@ -96,42 +115,70 @@ class ClusterModel:
             self.slot += 1
             self.ranks = [None] + self.ranks[:-1]
             if self.input_register is not None:
-                self.ranks[0] = self.issue(*self.input_register)
-            self.input_register = None
-            if self.waiting:
-                self.input_register = self.waiting.popleft()
-            elif operation is not None:
-                self.input_register = (operation, self.cycle)
-                operation = None
-        # IR holds while stalled, so an operation sent then waits in the queue even if IR is empty
+                if self.waits(self.input_register[0], self.slot):
+                    self.wait_count += 1
+                else:
+                    self.ranks[0] = self.issue(*self.input_register)
+                    self.input_register = None
+            if self.input_register is None:
+                if self.waiting:
+                    self.input_register = self.waiting.popleft()
+                elif operation is not None:
+                    self.input_register = (operation, self.cycle)
+                    operation = None
+
+        # IR holds while stalled or waiting, so an operation sent then goes into the queue
         if operation is not None:
             self.waiting.append((operation, self.cycle))
         if len(self.waiting) > self.queue_depth:
             raise QueueOverflow(f"operand queue overflow in cycle {self.cycle}")
-        self.op_ready = not res_stall and not self.waiting
+
+        self.op_ready = self.ready_next(res_stall)
         self.stalled = bool(res_stall)
         self.cycle += 1
         return ready, taken
 
-    def lookup(self, history, shape):
-        # a result at distance 1 or 2 counts only for an operation of its own shape
-        for slot, written_shape, value in reversed(history):
-            if self.slot - slot <= 2 and written_shape != shape:
-                continue
-            return value
-        return None
+    def ready_next(self, res_stall):
+        # the next cycle is unstalled whenever op_ready can rise, so IR would take the next slot
+        held = self.input_register is not None and self.waits(self.input_register[0], self.slot + 1)
+        return not res_stall and not self.waiting and not held
 
-    def record(self, history, shape, value):
-        history.append((self.slot, shape, value))
-        del history[:-HISTORY]
+    def sources(self, opcode, lane):
+        source = vfma_model.addend_source(opcode.src)
+        if source == SRC_OPERAND:
+            return []
+        if source == SRC_ACCUMULATOR:
+            address = accumulator_address(opcode)
+            return [self.accumulators.get((lane, address, half)) for half in halves_read(opcode)]
+        return [self.previous[lane]]
+
+    def waits(self, operation, slot):
+        # the lane disable mask is left out, so the wait does not depend on a LANE_DISABLE write
+        opcode = opcode_of(operation)
+        shape = shape_of(opcode)
+        for lane in range(LANES):
+            if not (operation.lane_en >> lane) & 1:
+                continue
+            for entry in self.sources(opcode, lane):
+                if entry is None:
+                    continue
+                written_slot, written_shape, _ = entry
+                if slot - written_slot <= FORWARD_DISTANCE and written_shape != shape:
+                    return True
+        return False
+
+    def newest(self, entry, shape):
+        written_slot, written_shape, value = entry
+        if self.slot - written_slot <= FORWARD_DISTANCE and written_shape != shape:
+            raise ForwardShapeError(f"slot {self.slot} takes a {written_shape} result "
+                                    f"from slot {written_slot}")
+        return value
 
     def issue(self, operation, sent):
-        opcode = operation.opcode
-        if isinstance(opcode, int):
-            opcode = vfma_model.decode_opcode(opcode)
+        opcode = opcode_of(operation)
         shape = shape_of(opcode)
-        halves = (opcode.half,) if opcode.dot else (0, 1)
-        address = (opcode.thread << 5) | opcode.index
+        halves = halves_read(opcode)
+        address = accumulator_address(opcode)
         source = vfma_model.addend_source(opcode.src)
         enables = operation.lane_en & ~self.lane_disable & 0xFF
         result = Result(operation, sent, self.slot)
@@ -139,27 +186,26 @@ class ClusterModel:
         for lane in range(LANES):
             if not (enables >> lane) & 1:
                 continue
+            addend = 0
             if source == SRC_OPERAND:
                 addend = lane_slice(operation.c, lane)
             elif source == SRC_ACCUMULATOR:
-                addend = 0
-                for half in halves:
-                    value = self.lookup(self.accumulators.get((lane, address, half), []), shape)
-                    if value is None:
+                for half, entry in zip(halves, self.sources(opcode, lane)):
+                    if entry is None:
                         raise UnknownAccumulator(
                             f"slot {self.slot} lane {lane} reads accumulator {address} "
                             f"half {half} before any write")
-                    addend |= value << (32 * half)
-            else:
-                addend = self.lookup(self.previous[lane], shape) or 0
+                    addend |= self.newest(entry, shape) << (32 * half)
+            elif self.previous[lane] is not None:
+                addend = self.newest(self.previous[lane], shape)
 
             word, flags = vfma_model.lane_op(opcode, lane_slice(operation.a, lane),
                                              lane_slice(operation.b, lane), addend)
             if opcode.acc_wb:
                 for half in halves:
-                    history = self.accumulators.setdefault((lane, address, half), [])
-                    self.record(history, shape, (word >> (32 * half)) & MASK32)
-            self.record(self.previous[lane], shape, word)
+                    value = (word >> (32 * half)) & MASK32
+                    self.accumulators[(lane, address, half)] = (self.slot, shape, value)
+            self.previous[lane] = (self.slot, shape, word)
             result.data |= word << (64 * lane)
             result.flags |= flags << (4 * lane)
         return result

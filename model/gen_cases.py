@@ -10,8 +10,8 @@ from collections import deque, namedtuple
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from cluster_model import ClusterModel, Operation, pack_lanes
-from vfma_model import (FP16, FP32, FP64, RNE, Opcode, decode, encode_opcode, fma64, product_terms, round_pack,
-                        truncate_signed)
+from vfma_model import (FP16, FP32, FP64, RDN, RMM, RNE, RUP, Opcode, decode, dot, encode_opcode, fma64,
+                        product_list, product_terms, round_pack, truncate_signed)
 
 ALL_LANES = 0xFF
 TAIL = 4
@@ -179,21 +179,27 @@ def workload():
 
 
 def dot_traffic(name, lane_en, count):
+    # every chain keeps one half, and the previous result is read in the half just written, so no operation waits
     stream = Stream(name)
     rng = stream.rng
-    chains = [1, 2, 33, 34]
-    initialize(stream, chains, lane_en)
+    chains = {1: 0, 2: 1, 33: 1, 34: 0}
+    for address, half in chains.items():
+        opcode = Opcode(dot=1, fp8=1, half=half, acc_wb=1, **split_address(address))
+        stream.send(lane_en, opcode, [0] * 8, [0] * 8, [addend_pair(rng) for _ in range(8)])
+    half = 0
     for _ in range(count - len(chains)):
         choice = rng.random()
         if choice < 0.5:
             fields = {}
         elif choice < 0.75:
-            fields = {"src": 2}
+            fields = {"src": 2, "half": half}
         else:
-            fields = {"src": 1, "acc_wb": 1, **split_address(rng.choice(chains))}
+            address = rng.choice(list(chains))
+            fields = {"src": 1, "acc_wb": 1, "half": chains[address], **split_address(address)}
         opcode = dot_opcode(rng, 1, **fields)
         a, b, c = dot_operands(rng, opcode)
         stream.send(lane_en, opcode, a, b, c)
+        half = opcode.half
     return stream
 
 
@@ -533,13 +539,13 @@ def zero_sum_operands(rng):
 
 def window_sum(a, b, c, neg_prod, neg_add):
     # T of the dot window rule for DOT16, in units of its last place, or None
-    ep, total, classes = product_terms(a, b, 0, 0, 0, neg_prod)
+    ep, terms, classes = product_list(a, b, 0, 0, 0, neg_prod)
     addend = decode(c, FP32)
     exponents = [e for e in (ep, addend.exponent if addend.kind == "finite" else None) if e is not None]
     if not exponents or any(classes[:5]):
         return None
     window = max(exponents)
-    summed = truncate_signed(total, window - ep) if ep is not None else 0
+    summed = sum(truncate_signed(term, window - ep) for term in terms)
     if addend.kind == "finite":
         shift = addend.exponent - window + 4
         value = addend.significand << shift if shift >= 0 else addend.significand >> -shift
@@ -753,13 +759,17 @@ def stalls_depth2():
 
 
 def worked_operands(rng):
+    # the specification's worked case in one lane, and products that a larger addend drops in another
     a = [dot_word(rng, 1, 0) for _ in range(8)]
     b = [dot_word(rng, 1, 0) for _ in range(8)]
     c = [addend_pair(rng) for _ in range(8)]
-    lane = rng.randrange(8)
-    a[lane] = 0x6060020100000000
-    b[lane] = 0x6060010200000000
-    c[lane] = 0xC5000000C5000000
+    worked, dropped = rng.sample(range(8), 2)
+    a[worked] = 0x0E0E0E0E0E0E0E0E
+    b[worked] = 0x0E0E0E0E0E0E0E0E
+    c[worked] = 0x4780000047800000
+    a[dropped] = 0x6060020100000000
+    b[dropped] = 0x6060010200000000
+    c[dropped] = 0xC5000000C5000000
     return a, b, c
 
 
@@ -831,6 +841,430 @@ def random_case():
     return stream
 
 
+ABOVE_OFFSETS = (1, 2, 27, 28, 29, 30, 31, 40)
+
+
+def sum_first(a, b, c, fp8=0, fmt_a=0, fmt_b=0, neg_prod=0, neg_add=0):
+    # the former rule, which truncated the products' sum as one term, for finite operands only
+    ep, total, _ = product_terms(a, b, fp8, fmt_a, fmt_b, neg_prod)
+    addend = decode(c, FP32)
+    window = max(ep, addend.exponent)
+    summed = truncate_signed(total, window - ep)
+    shift = addend.exponent - window + 4
+    value = addend.significand << shift if shift >= 0 else addend.significand >> -shift
+    summed += -value if addend.sign ^ neg_add else value
+    if summed == 0:
+        return 0, 0
+    return round_pack(summed < 0, abs(summed), window - 27, RNE, FP32)
+
+
+def leading_zero_dot(rng, zeros, below, subtract):
+    # x * y - x * y cancels exactly, leaving a product zeros places below ep and an addend below that
+    high = rng.randint(0, 4)
+    x = half_element(rng, high // 2)
+    y = half_element(rng, high - high // 2)
+    low = max(high - zeros, -28)
+    first = max(-14, min(low // 2, 15))
+    small_a = half_element(rng, first)
+    small_b = half_element(rng, low - first)
+    a = pack_lanes([x, x, small_a, 0], 16)
+    b = pack_lanes([y, y ^ 0x8000, small_b, 0], 16)
+    sign = ((small_a ^ small_b) >> 15) ^ subtract
+    significand = random_bits(rng, rng.choice([0, 1, 23]))
+    c = exact(sign, significand, low - below - significand.bit_length() + 1, FP32)
+    return a, b, c
+
+
+def send_leading_zero_dots(stream):
+    rng = stream.rng
+    zeros = list(range(1, 32))
+    for turn in range(0, len(zeros), 8):
+        a = []
+        b = []
+        c = []
+        for lane in range(8):
+            count = zeros[(turn + lane) % len(zeros)]
+            lane_a, lane_b, lane_c = leading_zero_dot(rng, count, rng.choice([1, 2, 3, 5, 10, 22, 30]),
+                                                      rng.getrandbits(1))
+            a.append(lane_a)
+            b.append(lane_b)
+            c.append(lane_c << 32 if turn & 8 else lane_c)
+        stream.send(ALL_LANES, Opcode(dot=1, half=(turn >> 3) & 1), a, b, c)
+
+
+def subnormal_product_operands(rng):
+    a = []
+    b = []
+    c = []
+    for _ in range(8):
+        zeros = rng.randint(0, 51)
+        fraction = (1 << (51 - zeros)) | rng.getrandbits(51 - zeros)
+        a.append((rng.getrandbits(1) << 63) | fraction)
+        b.append(double(rng, rng.choice([0, 900, 1000]), 1023))
+        c.append(rng.choice([0, 1 << 63, 1, double(rng, -1074, -1000), double(rng, -200, 0),
+                             double(rng, -60, -20)]))
+    return a, b, c
+
+
+def above_operands(rng, opcode, offset):
+    # products of both signs and an addend offset places above ep, rounded apart by the former rule where it can
+    kinds = [("e5m2" if fmt else "e4m3") if opcode.fp8 else "fp16" for fmt in (opcode.fmt_a, opcode.fmt_b)]
+    width = 8 if opcode.fp8 else 16
+    count = 64 // width
+    fields = (opcode.fp8, opcode.fmt_a, opcode.fmt_b, opcode.neg_prod, opcode.neg_add)
+    for _ in range(400):
+        low = rng.choice([-3, -8, -14])
+        elements_a = [element(rng, kinds[0], low, 3) for _ in range(count)]
+        elements_b = [element(rng, kinds[1], low, 3) & ~(1 << (width - 1)) for _ in range(count)]
+        elements_a[0] &= ~(1 << (width - 1))
+        elements_a[1] |= 1 << (width - 1)
+        a = pack_lanes(elements_a, width)
+        b = pack_lanes(elements_b, width)
+        ep = product_terms(a, b, *fields[:4])[0]
+        if ep is None:
+            continue
+        exponent = ep + offset
+        c = single(rng, exponent, exponent)
+        if dot(a, b, c, *fields) != sum_first(a, b, c, *fields):
+            break
+    return a, b, c
+
+
+def above_lanes(stream, opcode, turn):
+    # one offset in every lane, turned by one lane for each operation
+    rng = stream.rng
+    a = []
+    b = []
+    addends = []
+    for lane in range(8):
+        lane_a, lane_b, lane_c = above_operands(rng, opcode, ABOVE_OFFSETS[(lane + turn) % 8])
+        a.append(lane_a)
+        b.append(lane_b)
+        addends.append(lane_c)
+    return a, b, addends
+
+
+def copy_word(rng, half, value):
+    # an fp64 word whose half holds value, and whose other half keeps the word finite and normal
+    other = single(rng, -3, 3, 0)
+    return value << 32 | other if half else other << 32 | value
+
+
+def send_copy(stream, shape, half, addends, **fields):
+    # the result is the addend word itself
+    if shape == "fma":
+        words = [copy_word(stream.rng, half, value) for value in addends]
+        stream.send(ALL_LANES, Opcode(**fields), [0] * 8, [0x3FF0000000000000] * 8, words)
+    else:
+        stream.send(ALL_LANES, Opcode(dot=1, fp8=int(shape == "dot8"), half=half, **fields), [0] * 8, [0] * 8,
+                    [value << (32 * half) for value in addends])
+
+
+def send_fillers(stream, count, address=None):
+    # operations on operand C at full rate, never touching the given accumulator
+    rng = stream.rng
+    for _ in range(count):
+        shape = rng.choice(["fma", "dot16", "dot8"])
+        fields = {}
+        if address is not None and rng.random() < 0.5:
+            other = rng.choice([index for index in range(8, 16) if index != address])
+            fields = {"acc_wb": 1, **split_address(other)}
+        send_shape(stream, shape, **fields)
+
+
+def send_gap(stream, count):
+    # slots that leave every lane's previous result alone
+    for turn in range(count):
+        if turn % 2:
+            send_fma(stream, 0)
+        else:
+            stream.idle()
+
+
+def power_of_two_dot(top, form, negative):
+    # T rounds up from 24 ones to 2^top
+    if form == 0:
+        a = [exact(0, 1, top // 2, FP16), exact(0, 1, -13, FP16), 0, 0]
+        b = [exact(0, 1, top - top // 2, FP16), exact(1, 1, top - 13, FP16), 0, 0]
+        c = 0
+    elif form == 1:
+        a = [exact(0, 1, top // 2, FP16), exact(0, 3, -14, FP16), 0, 0]
+        b = [exact(0, 1, top - top // 2, FP16), exact(1, 1, top - 14, FP16), 0, 0]
+        c = 0
+    else:
+        a = [exact(0, 1, -12, FP16), exact(0, 1, -13, FP16), 0, 0]
+        b = [exact(0, 1, top - 13, FP16), exact(0, 1, top - 13, FP16), 0, 0]
+        c = exact(0, (1 << 24) - 1, top - 24, FP32)
+    signs = 0x8000800080008000 if negative else 0
+    return pack_lanes(a, 16) ^ signs, pack_lanes(b, 16), c | negative << 31
+
+
+def cancelling_follower(rng, top, negative):
+    # -1.96875 x 2^(top - 1) against the forwarded 2^top, and a product that only the window of top - 1 keeps
+    small = exact(rng.getrandbits(1), rng.choice([1, 3, 7]), -16, FP16)
+    a = [exact(negative ^ 1, 3, top // 2 - 1, FP16), small, 0, 0]
+    b = [exact(0, 21, top - 1 - top // 2 - 4, FP16), exact(0, 1, top - 12, FP16), 0, 0]
+    return pack_lanes(a, 16), pack_lanes(b, 16)
+
+
+def power_of_two_fma(top, form, negative):
+    # 53 ones and an addend that rounds them up to 2^top: a tie, more than half an ulp, or a directed mode
+    ones = exact(negative, (1 << 53) - 1, top - 53)
+    low = [(1, top - 54), (3, top - 55), (1, top - 70)][form]
+    return ones, 0x3FF0000000000000, exact(negative, *low)
+
+
+def fma_follower(rng, top, negative):
+    # products that cancel against 2^top, or lie around its rounding places
+    form = rng.randrange(4)
+    if form == 0:
+        below_one = exact(negative ^ 1, (31 << 47) + rng.randrange(1, 1 << 10), -52)
+        return below_one, exact(0, (1 << 52) + rng.randrange(1, 16), top - 52)
+    if form == 1:
+        return double(rng, top - 1, top - 1, negative ^ 1), double(rng, 0, 0, 0)
+    if form == 2:
+        return double(rng, top, top, negative ^ 1), exact(0, 1, rng.choice([-1, 0]))
+    gap = rng.choice([2, 3, 53, 54, 55, 56, 60, 106, 107, 110])
+    return double(rng, top - gap, top - gap), double(rng, 0, 0)
+
+
+def window():
+    stream = Stream("window")
+    rng = stream.rng
+
+    # products that cancel to many leading zeros, with an addend far below
+    one = 0x3C00
+    example = (pack_lanes([one, one, 0x1400, 0], 16), pack_lanes([one, one ^ 0x8000, 0x1400, 0], 16), 0x34800000)
+    first = leading_zero_dot(rng, 20, 2, 0)
+    stream.send(ALL_LANES, Opcode(dot=1), *([value] + [other] * 7 for value, other in zip(example, first)))
+    send_leading_zero_dots(stream)
+    for fmt in (1, 0):
+        for _ in range(2):
+            opcode = Opcode(dot=1, fp8=1, fmt_a=fmt, fmt_b=fmt, half=rng.getrandbits(1))
+            kind = "e5m2" if fmt else "e4m3"
+            a = []
+            b = []
+            c = []
+            for _ in range(8):
+                x = element(rng, kind, 0, 1)
+                y = element(rng, kind, 0, 1) & 0x7F
+                small = [element(rng, kind, -14 if fmt else -6, -4) for _ in range(2)]
+                a.append(pack_lanes([x, x, small[0], 0, 0, 0, 0, 0], 8))
+                b.append(pack_lanes([y, y | 0x80, small[1], 0, 0, 0, 0, 0], 8))
+                c.append(single(rng, -40, -20) << (32 * opcode.half))
+            stream.send(ALL_LANES, opcode, a, b, c)
+
+    # subnormal fp64 operands, whose products have up to 52 leading zeros
+    stream.send(ALL_LANES, Opcode(), [1] * 8, [0x7E70000000000000] * 8, [0] * 8)
+    for rm in range(5):
+        for _ in range(3):
+            send_fma(stream, operands=subnormal_product_operands(rng), rm=rm)
+
+    # the worked case, then addends above ep from operand C
+    worked = 0x0E0E0E0E0E0E0E0E
+    for negation in range(4):
+        stream.send(ALL_LANES, Opcode(dot=1, fp8=1, half=negation & 1, neg_prod=negation >> 1,
+                                      neg_add=negation >> 1),
+                    [worked] * 8, [worked] * 8, [0x47800000 << (32 * (negation & 1))] * 8)
+    for turn in range(8):
+        opcode = dot_opcode(rng, turn & 1, src=0)
+        a, b, addends = above_lanes(stream, opcode, turn)
+        stream.send(ALL_LANES, opcode, a, b, [value << (32 * opcode.half) for value in addends])
+
+    # addends above ep from accumulators at distances 3 to 8
+    for distance in range(3, 9):
+        for writer in ("fma", "dot"):
+            address = 8 + rng.randrange(8)
+            opcode = dot_opcode(rng, rng.getrandbits(1), src=1, **split_address(address))
+            a, b, addends = above_lanes(stream, opcode, distance)
+            send_copy(stream, writer if writer == "fma" else rng.choice(["dot16", "dot8"]), opcode.half,
+                      addends, acc_wb=1, **split_address(address))
+            send_fillers(stream, distance - 1, address)
+            stream.send(ALL_LANES, opcode, a, b, [addend_pair(rng) for _ in range(8)])
+
+    # addends above ep from the previous result at distances 1 to 4
+    for distance in range(1, 5):
+        for writer in ("dot", "fma"):
+            if writer == "fma" and distance < 3:
+                continue
+            opcode = dot_opcode(rng, rng.getrandbits(1), src=2)
+            a, b, addends = above_lanes(stream, opcode, distance + 3)
+            send_copy(stream, writer if writer == "fma" else rng.choice(["dot16", "dot8"]), opcode.half,
+                      addends)
+            send_gap(stream, distance - 1)
+            stream.send(ALL_LANES, opcode, a, b, [addend_pair(rng) for _ in range(8)])
+
+    # a dot result rounded up to a power of two, taken at distances 1 to 4 by products that cancel against it
+    for distance in range(1, 5):
+        for source in (2, 1, 0):
+            half = rng.getrandbits(1)
+            address = split_address(16 + distance)
+            tops = [rng.randint(0, 8) for _ in range(8)]
+            signs = [rng.getrandbits(1) for _ in range(8)]
+            writers = [power_of_two_dot(tops[lane], (lane + distance) % 3, signs[lane]) for lane in range(8)]
+            a, b, c = zip(*writers)
+            stream.send(ALL_LANES, Opcode(dot=1, half=half, acc_wb=1, **address), a, b,
+                        [value << (32 * half) for value in c])
+            if source == 1:
+                send_fillers(stream, distance - 1, 16 + distance)
+            else:
+                send_gap(stream, distance - 1)
+            followers = [cancelling_follower(rng, tops[lane], signs[lane]) for lane in range(8)]
+            if source:
+                c = [addend_pair(rng) for _ in range(8)]
+            else:
+                c = [exact(signs[lane], 1, tops[lane], FP32) << (32 * half) for lane in range(8)]
+            stream.send(ALL_LANES, Opcode(dot=1, half=half, src=source, **address), *zip(*followers), c)
+
+    # the same for fp64, rounded up by a tie, by more than half an ulp, or toward infinity
+    for distance in range(1, 5):
+        for source in (2, 1):
+            address = split_address(20 + distance)
+            rm = (RNE, RMM, RUP, RDN)[(distance + source) % 4]
+            tops = [rng.randint(-20, 20) for _ in range(8)]
+            if rm in (RUP, RDN):
+                signs = [int(rm == RDN)] * 8
+                writers = [power_of_two_fma(tops[lane], 2, signs[lane]) for lane in range(8)]
+            else:
+                signs = [rng.getrandbits(1) for _ in range(8)]
+                writers = [power_of_two_fma(tops[lane], lane % 2, signs[lane]) for lane in range(8)]
+            stream.send(ALL_LANES, Opcode(rm=rm, acc_wb=1, **address), *zip(*writers))
+            if source == 1:
+                send_fillers(stream, distance - 1, 20 + distance)
+            else:
+                send_gap(stream, distance - 1)
+            followers = [fma_follower(rng, tops[lane], signs[lane]) for lane in range(8)]
+            stream.send(ALL_LANES, Opcode(rm=rng.randrange(5), src=source, **address), *zip(*followers),
+                        [double(rng, -8, 8) for _ in range(8)])
+    return stream
+
+
+def send_reader(stream, shape, half, lane_en=ALL_LANES, **fields):
+    # half of the readers copy the addend word to the result, so that every bit of it is seen
+    rng = stream.rng
+    if rng.random() < 0.5:
+        send_shape(stream, shape, lane_en, half=half, **fields)
+    elif shape == "fma":
+        stream.send(lane_en, fma_opcode(rng, rm=0, neg_prod=0, neg_add=0, **fields), [0] * 8,
+                    [0x3FF0000000000000] * 8, [double(rng, -8, 8) for _ in range(8)])
+    else:
+        opcode = dot_opcode(rng, int(shape == "dot8"), half=half, neg_prod=0, neg_add=0, **fields)
+        stream.send(lane_en, opcode, [0] * 8, [0] * 8, [addend_pair(rng) for _ in range(8)])
+
+
+def send_pair(stream, writer, reader, distance, source, writer_half=0, reader_half=0, writer_lanes=ALL_LANES,
+              reader_lanes=ALL_LANES, address=5):
+    # writer, then reader at the given distance through an accumulator (source 1) or the previous result (2)
+    # the idle slot lets the queue drain after a wait, so that the writer is not sent into it
+    fields = split_address(address)
+    stream.idle()
+    if source == 1:
+        send_shape(stream, writer, writer_lanes, half=writer_half, acc_wb=1, **fields)
+        send_fillers(stream, distance - 1, address)
+        send_reader(stream, reader, reader_half, reader_lanes, src=1, **fields)
+    else:
+        send_shape(stream, writer, writer_lanes, half=writer_half)
+        send_gap(stream, distance - 1)
+        send_reader(stream, reader, reader_half, reader_lanes, src=2)
+
+
+def interlock_traffic(name):
+    stream = Stream(name, "interlock")
+    rng = stream.rng
+    initialize(stream, range(16))
+    stream.idle(3)
+
+    # dot16 writes the upper half of accumulator 5, and fp64 reads the word
+    for distance in (1, 2, 3):
+        for _ in range(2):
+            send_pair(stream, "dot16", "fma", distance, 1, writer_half=1)
+            send_pair(stream, "dot8", "fma", distance, 1, writer_half=0)
+
+    # fp64 writes a word, and a dot product reads one half
+    for distance in (1, 2, 3):
+        for half in (0, 1):
+            send_pair(stream, "fma", rng.choice(["dot16", "dot8"]), distance, 1, reader_half=half)
+
+    # the previous result across shapes and across halves
+    for distance in (1, 2, 3):
+        for half in (0, 1):
+            send_pair(stream, "fma", rng.choice(["dot16", "dot8"]), distance, 2, reader_half=half)
+            send_pair(stream, rng.choice(["dot16", "dot8"]), "fma", distance, 2, writer_half=half)
+            send_pair(stream, "dot16", "dot8", distance, 2, writer_half=half, reader_half=1 - half)
+            send_pair(stream, "dot8", "dot16", distance, 1, writer_half=half, reader_half=1 - half)
+
+    # same-shape chains, which never wait
+    stream.idle(3)
+    for _ in range(6):
+        send_fma(stream, src=1, acc_wb=1, index=6)
+    for shape in ("dot16", "dot8", "dot16", "dot8", "dot8", "dot16"):
+        send_shape(stream, shape, src=1, acc_wb=1, half=1, index=10)
+    for shapes, half in ((("dot8", "dot16", "dot16"), 1), (("fma", "fma", "fma"), 0),
+                         (("dot16", "dot8", "dot16"), 0)):
+        stream.idle(2)
+        for shape in shapes:
+            send_shape(stream, shape, src=2, half=half)
+    stream.idle(2)
+
+    # the newest write is of the same shape, and an older one at distance 2 is not
+    for shape, other in (("fma", "dot16"), ("dot8", "fma")):
+        send_shape(stream, other, half=0, acc_wb=1, index=7)
+        send_shape(stream, shape, half=0, acc_wb=1, index=7)
+        send_reader(stream, shape, 0, src=1, index=7)
+        send_shape(stream, other, half=0)
+        send_shape(stream, shape, half=0)
+        send_reader(stream, shape, 0, src=2)
+    stream.idle(2)
+
+    # lane masks: only a lane that both write and read counts
+    for writer_lanes, reader_lanes in ((0x0F, 0xF0), (0x0F, 0xFF), (0x80, 0xFF), (0xFF, 0x01), (0x55, 0xAA),
+                                       (0xFF, 0x00)):
+        for source in (1, 2):
+            send_pair(stream, "dot16", "fma", 1, source, writer_half=1, writer_lanes=writer_lanes,
+                      reader_lanes=reader_lanes)
+            send_pair(stream, "fma", "dot8", 2, source, reader_half=1, writer_lanes=writer_lanes,
+                      reader_lanes=reader_lanes)
+    stream.idle(3)
+
+    # a stall whose first cycle falls before, in and after every cycle of a wait
+    for distance in (1, 2):
+        for delay in (None, 0, 1, 2, 3):
+            for length in (1, 3):
+                fields = split_address(5)
+                send_fillers(stream, 1)
+                if delay is None:
+                    stream.stall(0, length)
+                send_shape(stream, "dot16", half=1, acc_wb=1, **fields)
+                if delay is not None:
+                    stream.stall(delay, length)
+                send_fillers(stream, distance - 1, 5)
+                send_reader(stream, "fma", 0, src=1, **fields)
+    stream.idle(3)
+
+    # a sender at full rate through waits that follow one another
+    for _ in range(3):
+        for shape in ("fma", "dot16", "fma", "dot8", "dot8", "fma"):
+            send_shape(stream, shape, src=1, acc_wb=1, half=1, index=8)
+    for _ in range(3):
+        for shape, half in (("fma", 0), ("dot16", 0), ("dot8", 1), ("fma", 0), ("dot16", 1), ("dot16", 0)):
+            send_shape(stream, shape, src=2, half=half)
+    for _ in range(60):
+        shape = rng.choice(["fma", "dot16", "dot8"])
+        lane_en = rng.choice([ALL_LANES, ALL_LANES, ALL_LANES, rng.randrange(256)])
+        fields = {"src": rng.choice([0, 1, 1, 2]), "acc_wb": rng.getrandbits(1), "half": rng.getrandbits(1),
+                  **split_address(rng.randrange(9, 13))}
+        send_shape(stream, shape, lane_en, **fields)
+    return stream
+
+
+def interlock():
+    return interlock_traffic("interlock")
+
+
+def interlock_depth2():
+    return interlock_traffic("interlock_depth2")
+
+
 CASES = {
     "workload": workload,
     "dot8": dot8,
@@ -840,8 +1274,12 @@ CASES = {
     "stalls": stalls,
     "stalls_depth2": stalls_depth2,
     "random": random_case,
+    "window": window,
+    "interlock": interlock,
+    "interlock_depth2": interlock_depth2,
 }
-QUEUE_DEPTHS = {"stalls_depth2": 2}
+QUEUE_DEPTHS = {"stalls_depth2": 2, "interlock_depth2": 2}
+SUSTAINED = ("workload", "dot8", "partial")
 
 
 def stim_line(stall, operation):
@@ -887,18 +1325,20 @@ def simulate(stream, queue_depth):
 def write_case(folder, name):
     stream = CASES[name]()
     stim, expect, ready, model = simulate(stream, QUEUE_DEPTHS.get(name, 1))
+    if name in SUSTAINED and model.wait_count:
+        raise RuntimeError(f"sustained case {name} waits in {model.wait_count} cycles")
     for suffix, lines in (("stim", stim), ("expect", expect), ("ready", ready)):
         with open(os.path.join(folder, f"{name}.{suffix}.hex"), "w") as handle:
             handle.write("\n".join(lines) + "\n")
-    return len(stim), model.op_count, len(expect), model.stall_count
+    return len(stim), model.op_count, len(expect), model.stall_count, model.wait_count
 
 
 def generate(folder, names):
     os.makedirs(folder, exist_ok=True)
-    print(f"{'case':<15}{'cycles':>8}{'sent':>8}{'results':>9}{'stalled':>9}")
+    print(f"{'case':<18}{'cycles':>8}{'sent':>8}{'results':>9}{'stalled':>9}{'waited':>8}")
     for name in names:
-        cycles, sent, results, stalled = write_case(folder, name)
-        print(f"{name:<15}{cycles:>8}{sent:>8}{results:>9}{stalled:>9}")
+        cycles, sent, results, stalled, waited = write_case(folder, name)
+        print(f"{name:<18}{cycles:>8}{sent:>8}{results:>9}{stalled:>9}{waited:>8}")
 
 
 def check(folder, names):

@@ -5,7 +5,8 @@ import unittest
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, os.pardir, "model"))
 import gen_cases
 import vfma_model
-from cluster_model import ClusterModel, Operation, SendRuleViolation, UnknownAccumulator, pack_lanes
+from cluster_model import (ClusterModel, Operation, QueueOverflow, SendRuleViolation, UnknownAccumulator,
+                           pack_lanes)
 from vfma_model import Opcode, encode_opcode
 
 ONE = 0x3FF0000000000000
@@ -25,8 +26,8 @@ def lanes(word):
     return [(word >> (64 * lane)) & ((1 << 64) - 1) for lane in range(8)]
 
 
-def run(stream, stalls=(), queue_depth=1):
-    model = ClusterModel(queue_depth)
+def run(stream, stalls=(), queue_depth=1, model=None):
+    model = model or ClusterModel(queue_depth)
     pending = list(stream)
     ready = []
     taken = []
@@ -43,12 +44,31 @@ def run(stream, stalls=(), queue_depth=1):
 
 class OperationModel(unittest.TestCase):
     def test_worked_case(self):
+        elements = 0x0E0E0E0E0E0E0E0E
+        self.assertEqual(vfma_model.dot(elements, elements, 0x47800000, fp8=1), (0x47800000, vfma_model.INEXACT))
+        ep, terms, _ = vfma_model.product_list(elements, elements, fp8=1)
+        self.assertEqual(ep, -12)
+        self.assertEqual(terms, [49 << 23] * 8)
+        # truncating the sum as one term keeps 12 units of 2^-11, not 8
+        self.assertEqual(vfma_model.truncate_signed(sum(terms), 28), 12)
+        self.assertEqual(sum(vfma_model.truncate_signed(term, 28) for term in terms), 8)
+
+    def test_products_below_a_larger_addend_drop_alone(self):
         a = 0x0000000060600201
         b = 0x0000000060600102
-        self.assertEqual(vfma_model.dot(a, b, 0xC5000000, fp8=1), (0x37800000, 0))
-        ep, total, _ = vfma_model.product_terms(a, b, fp8=1)
-        self.assertEqual(ep, 10)
-        self.assertEqual(total, (2048 << 17) + 2)
+        self.assertEqual(vfma_model.dot(a, b, 0xC5000000, fp8=1), (0, 0))
+
+    def test_sum_with_many_leading_zeros(self):
+        a = 0x000014003C003C00
+        b = 0x00001400BC003C00
+        self.assertEqual(vfma_model.dot(a, b, 0x34800000), (0x35A00000, 0))
+        self.assertEqual(vfma_model.fma64(1, 0x7E70000000000000, 0), (0x3B50000000000000, 0))
+
+    def test_addend_rounded_up_to_a_power_of_two(self):
+        a = 0x0000000008003E00
+        b = 0x0000000004003D40
+        self.assertEqual(vfma_model.dot(a, b, 0x40000000, neg_prod=1), (0x3D000000, 0))
+        self.assertEqual(vfma_model.dot(0x04004000, 0x90003C00, 0), (0x40000000, vfma_model.INEXACT))
 
     def test_addend_above_equal_below(self):
         a = 0x3C00 | (0x3C00 << 16)
@@ -116,18 +136,56 @@ class ClusterHazards(unittest.TestCase):
 
     def test_half_write_then_whole_read(self):
         old = 0x3FC000003F800000
-        for distance, expected in ((1, old), (2, old), (3, 0x3FC0000040000000), (6, 0x3FC0000040000000)):
+        for distance in range(1, 7):
             stream = [copy_op([old] * 8, acc_wb=1), None, None,
                       dot_op(0x40000000, 0, acc_wb=1)] + [None] * (distance - 1) + [copy_op([0] * 8, src=1)]
             _, taken = run(stream)
-            self.assertEqual(lanes(taken[-1].data), [expected] * 8, f"distance {distance}")
+            self.assertEqual(lanes(taken[-1].data), [0x3FC0000040000000] * 8, f"distance {distance}")
+            self.assertEqual(taken[-1].slot - taken[-2].slot, max(distance, 3), f"distance {distance}")
 
-    def test_other_shape_previous_result_passed_over(self):
-        for distance, expected in ((1, ONE), (2, ONE), (3, 0x40000000)):
+    def test_other_shape_previous_result_waits(self):
+        for distance in range(1, 5):
             stream = [copy_op([ONE] * 8), dot_op(0x40000000, 0)] + [None] * (distance - 1)
             stream.append(copy_op([0] * 8, src=2))
             _, taken = run(stream)
-            self.assertEqual(lanes(taken[-1].data), [expected] * 8, f"distance {distance}")
+            self.assertEqual(lanes(taken[-1].data), [0x40000000] * 8, f"distance {distance}")
+            self.assertEqual(taken[-1].slot - taken[-2].slot, max(distance, 3), f"distance {distance}")
+
+    def test_previous_result_of_the_other_half_waits(self):
+        stream = [dot_op(0x40000000, 0), dot_op(0x3F800000, 1, src=2)]
+        _, taken = run(stream)
+        self.assertEqual(lanes(taken[-1].data), [0] * 8)
+        self.assertEqual(taken[-1].slot - taken[-2].slot, 3)
+
+    def test_same_shape_does_not_wait(self):
+        stream = [dot_op(0x40000000, 1, acc_wb=1, index=5), dot_op(0, 1, src=1, acc_wb=1, index=5),
+                  dot_op(0, 1, src=2), copy_op([ONE] * 8, acc_wb=1, index=6), copy_op([0] * 8, src=1, index=6)]
+        ready, taken = run(stream)
+        self.assertEqual([result.slot for result in taken], [3, 4, 5, 6, 7])
+        self.assertEqual(lanes(taken[2].data), [0x40000000 << 32] * 8)
+        self.assertEqual(lanes(taken[4].data), [ONE] * 8)
+        self.assertNotIn(0, ready[:12])
+
+    def test_wait_in_a_disabled_lane_only(self):
+        stream = [copy_op([ONE] * 8, acc_wb=1, index=5), None, None,
+                  dot_op(0x40000000, 1, lane_en=0x01, acc_wb=1, index=5),
+                  copy_op([0] * 8, lane_en=0xFE, src=1, index=5),
+                  copy_op([0] * 8, lane_en=0x01, src=1, index=5)]
+        _, taken = run(stream)
+        self.assertEqual(taken[-2].slot - taken[-3].slot, 1)
+        self.assertEqual(taken[-1].slot - taken[-3].slot, 3)
+        self.assertEqual(lanes(taken[-1].data)[0], (0x40000000 << 32) | (ONE & 0xFFFFFFFF))
+
+    def test_power_of_two_forwarded_to_the_window(self):
+        # 2 - 2^-25 rounds up to 2.0, whose exponent drops the -2^-27 product of the next operation
+        writer = Operation(0xFF, encode_opcode(Opcode(dot=1)), pack_lanes([0x04004000] * 8),
+                           pack_lanes([0x90003C00] * 8), 0)
+        reader = Operation(0xFF, encode_opcode(Opcode(dot=1, src=2, neg_prod=1)), pack_lanes([0x08003E00] * 8),
+                           pack_lanes([0x04003D40] * 8), pack_lanes([0x3F800000] * 8))
+        for distance in range(1, 4):
+            _, taken = run([writer] + [None] * (distance - 1) + [reader])
+            self.assertEqual(lanes(taken[0].data), [0x40000000] * 8)
+            self.assertEqual(lanes(taken[-1].data), [0x3D000000] * 8, f"distance {distance}")
 
     def test_disabled_lane(self):
         stream = [copy_op([ONE] * 8), copy_op([0x4000000000000000] * 8, lane_en=0xFE),
@@ -141,6 +199,42 @@ class ClusterHazards(unittest.TestCase):
         _, taken = run([copy_op([ONE] * 8, lane_en=0)])
         self.assertEqual((taken[0].data, taken[0].flags), (0, 0))
 
+
+class OldReady(ClusterModel):
+    def ready_next(self, res_stall):
+        return not res_stall and not self.waiting
+
+
+class IssueWait(unittest.TestCase):
+    def stream(self):
+        return [copy_op([0x3FC000003F800000] * 8, acc_wb=1, index=5), None, None,
+                dot_op(0x40000000, 1, acc_wb=1, index=5), copy_op([0] * 8, src=1, index=5),
+                copy_op([ONE] * 8), copy_op([ONE] * 8)]
+
+    def test_op_ready_through_one_wait(self):
+        # the reader is sent in cycle 5 and waits in IR in cycles 6 and 7
+        ready, taken = run(self.stream())
+        self.assertEqual(ready[:12], [1, 1, 1, 1, 1, 1, 0, 0, 0, 1, 1, 1])
+        self.assertEqual([result.sent for result in taken], [1, 4, 5, 6, 10])
+        self.assertEqual([result.taken for result in taken], [11, 14, 17, 18, 20])
+        self.assertEqual(lanes(taken[2].data), [0x400000003F800000] * 8)
+
+    def test_wait_under_a_stall(self):
+        for stall in range(5, 10):
+            ready, taken = run(self.stream(), stalls={stall})
+            self.assertEqual(taken[2].slot - taken[1].slot, 3, f"stall in cycle {stall}")
+            self.assertEqual(lanes(taken[2].data), [0x400000003F800000] * 8)
+
+    def test_depth_two_through_one_wait(self):
+        # the reader is sent in cycle 6, and both operations sent behind it are queued
+        ready, taken = run(self.stream(), queue_depth=2)
+        self.assertEqual(ready[:12], [1, 1, 1, 1, 1, 1, 1, 0, 0, 0, 0, 1])
+        self.assertEqual([result.sent for result in taken], [2, 5, 6, 7, 8])
+        self.assertEqual([result.taken for result in taken], [12, 15, 18, 19, 20])
+
+    def test_old_ready_overflows(self):
+        with self.assertRaises(QueueOverflow):
+            run(self.stream(), model=OldReady(1))
 
 
 class CaseStalls(unittest.TestCase):
