@@ -82,8 +82,11 @@
       "+test=specials",
       "+test=stalls",
       "+test=random",
+      "+test=window",
+      "+test=interlock",
       "+test=core_reset",
       "+test=ctrl_reset",
+      "+test=ack_reset",
       "+test=control"
     ],
     "timescale": "1ns/1ps"

@@ -6,6 +6,7 @@ module vfma_cluster_tb;
   localparam int CASE_LINES = 4096;
   localparam int SLOTS = 16384;
   localparam int RUN_LIMIT_NS = 60000;
+  localparam int DROP_LIMIT = 40;
 
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_LANE_DISABLE = 8'h01;
@@ -100,6 +101,13 @@ module vfma_cluster_tb;
   int           slot_head = 0;
   int           slot_tail = 0;
 
+  // operations sent at the pins, matched in order against the results taken
+  int           sent_tick [SLOTS];
+  int           sent_active [SLOTS];
+  int           sent_head = 0;
+  int           sent_tail = 0;
+  int           active_cycles = 0;
+
   // register state as the bench expects it
   logic [7:0]   lane_disable_model = '0;
   logic [7:0]   lane_disable_next = '0;
@@ -118,12 +126,14 @@ module vfma_cluster_tb;
   int   cycle_base = 0;
   logic ready_now = 1'b0;
   logic ready_last = 1'b0;
+  bit   send_allowed = 1'b0;
   bit   judge_core = 1'b0;
   bit   reset_window = 1'b0;
   bit   ready_model_on = 1'b0;
   bit   in_core_reset = 1'b1;
   bit   reset_sends = 1'b0;
   bit   reset_stall = 1'b0;
+  bit   reset_first_send = 1'b0;
   bit   stall_request = 1'b0;
   bit   case_armed = 1'b0;
   bit   case_on = 1'b0;
@@ -132,6 +142,7 @@ module vfma_cluster_tb;
   int   case_ops = 0;
   int   ready_hold = 0;
   real  core_reset_ns = 0.0;
+  int   ops_before_reset = 0;
   int   first_send_tick = -1;
   int   last_send_tick = -1;
   int   first_take_tick = -1;
@@ -168,6 +179,14 @@ module vfma_cluster_tb;
   int   stalls_at_ack = 0;
   int   results_at_raise = 0;
   logic [31:0] flags_lower_at_raise = '0;
+  real  raise_ns = 0.0;
+  bit   ack_held = 1'b0;
+  real  ack_rise_ns = 0.0;
+  logic [31:0] ack_rdata = '0;
+
+  // a fault corrupts one expected value or input, so that a check can be seen to fail
+  string fault = "";
+  bit    fault_applied = 1'b0;
 
   function automatic real now_ns();
     return $realtime / 1.0ns;
@@ -175,6 +194,14 @@ module vfma_cluster_tb;
 
   function automatic int cycle_now();
     return tick - cycle_base;
+  endfunction
+
+  function automatic bit inject(input string name);
+    if (fault != name || fault_applied)
+      return 1'b0;
+    fault_applied = 1'b1;
+    $display("fault %s injected in cycle %0d", name, cycle_now());
+    return 1'b1;
   endfunction
 
   task automatic fail(input string message);
@@ -225,6 +252,7 @@ module vfma_cluster_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_dir));
     void'($value$plusargs("period_ns=%f", core_period_ns));
+    void'($value$plusargs("fault=%s", fault));
     if (core_period_ns < 0.1 || core_period_ns > 100.0)
       fail($sformatf("period_ns %f is out of range", core_period_ns));
 
@@ -258,6 +286,12 @@ module vfma_cluster_tb;
     if (slot_head == slot_tail)
       fail($sformatf("cycle %0d: result taken with none outstanding (data %h flags %h)",
                      cycle_now(), res_data, res_flags));
+    if (sent_head == sent_tail)
+      fail($sformatf("cycle %0d: result taken with no operation sent", cycle_now()));
+    if (tick - sent_tick[sent_head % SLOTS] < LATENCY)
+      fail($sformatf("cycle %0d: result %0d taken %0d cycles after its operation", cycle_now(), sent_head,
+                     tick - sent_tick[sent_head % SLOTS]));
+    sent_head++;
     slot = slot_head % SLOTS;
     bad = (slot_tick[slot] >= 0 && slot_tick[slot] != tick);
 
@@ -319,6 +353,16 @@ module vfma_cluster_tb;
 
   task automatic flush_results();
     slot_head = slot_tail;
+    sent_head = 0;
+    sent_tail = 0;
+  endtask
+
+  task automatic note_sent();
+    if (sent_tail - sent_head >= SLOTS)
+      fail("too many operations outstanding");
+    sent_tick[sent_tail % SLOTS] = tick;
+    sent_active[sent_tail % SLOTS] = active_cycles;
+    sent_tail++;
   endtask
 
   // cases
@@ -379,6 +423,10 @@ module vfma_cluster_tb;
         fail($sformatf("%s.expect.hex line %0d is out of order", name, i + 1));
     if (stim_length == 0 || result_length == 0 || ready_length == 0)
       fail($sformatf("case %s is empty", name));
+    if (inject("ready"))
+      ready_lines[ready_length / 2][0] = ~ready_lines[ready_length / 2][0];
+    if (inject("result"))
+      result_lines[result_length / 2][0] = ~result_lines[result_length / 2][0];
     $display("case %s: %0d cycles, %0d results", name, stim_length, result_length);
   endtask
 
@@ -438,6 +486,10 @@ module vfma_cluster_tb;
       slot_sent[(case_first_slot + case_ops) % SLOTS] = tick;
       case_ops++;
       ops_accepted++;
+      if (!(case_ops == result_length / 2 && inject("order")) && !(case_ops == result_length && inject("unsent")))
+        note_sent();
+      if (case_ops == result_length && inject("drop"))
+        op_valid = 1'b0;
       if (first_send_tick < 0)
         first_send_tick = tick;
       last_send_tick = tick;
@@ -456,8 +508,15 @@ module vfma_cluster_tb;
     if (reset_window && (op_ready !== 1'b0 || res_valid !== 1'b0))
       fail($sformatf("cycle %0d: op_ready %b res_valid %b in or just after the core reset",
                      cycle_now(), op_ready, res_valid));
+    if (stall_before === 1'b0)
+      active_cycles++;
     if (judge_core && !in_core_reset && res_valid === 1'b1 && stall_before === 1'b0)
       take_result();
+
+    // every operation sent under the send rule returns one result, in order
+    if (sent_head != sent_tail && active_cycles - sent_active[sent_head % SLOTS] > DROP_LIMIT)
+      fail($sformatf("cycle %0d: operation %0d, sent in cycle %0d, dropped: no result after %0d unstalled cycles",
+                     cycle_now(), sent_head, sent_tick[sent_head % SLOTS] - cycle_base, DROP_LIMIT));
     if (slot_head != slot_tail && slot_tick[slot_head % SLOTS] >= 0 &&
         tick > slot_tick[slot_head % SLOTS] + 64)
       fail($sformatf("cycle %0d: no result for the one due in cycle %0d", cycle_now(),
@@ -499,6 +558,7 @@ module vfma_cluster_tb;
         pending_valid = 1'b0;
         pending_sent_tick = tick;
         ops_accepted++;
+        note_sent();
       end else begin
         op_valid = 1'b0;
       end
@@ -515,6 +575,7 @@ module vfma_cluster_tb;
     ready_now = op_ready;
     observe();
     drive();
+    send_allowed = ready_last === 1'b1;
     ready_last = ready_now;
     -> cycle_done;
   end
@@ -589,10 +650,26 @@ module vfma_cluster_tb;
     core_reset_ns = now_ns();
     in_core_reset = 1'b1;
     reset_sends = with_traffic;
+    ops_before_reset = ops_accepted;
     forget_core_state();
     op_valid = 1'b0;
     res_stall = 1'b0;
     reset_window = 1'b1;
+
+    // an operation that the send rule allows in the first cycle of the reset is neither accepted nor counted
+    if (reset_first_send) begin
+      if (!send_allowed || pending_valid)
+        fail("the send rule allows no operation in the first cycle of the core reset");
+      op_valid = 1'b1;
+      op_lane_en = 8'hFF;
+      op_opcode = '0;
+      op_a = {LANES{64'h4008_0000_0000_0000}};
+      op_b = {LANES{64'h4014_0000_0000_0000}};
+      op_c = {LANES{64'h401C_0000_0000_0000}};
+      reset_first_send = 1'b0;
+      if (inject("first_send"))
+        ops_accepted = 1;
+    end
     for (int i = 0; i < cycles; i++) begin
       reset_stall = with_traffic && i >= 2 && i < cycles - 3;
       core_cycle();
@@ -763,6 +840,7 @@ module vfma_cluster_tb;
     ctl_addr = address;
     ctl_wdata = data;
     ctl_outstanding = 1'b1;
+    raise_ns = now_ns();
     ops_at_raise = ops_accepted;
     stalls_at_raise = stall_cycles;
     results_at_raise = results_taken;
@@ -791,6 +869,7 @@ module vfma_cluster_tb;
       if (waited > 12)
         fail($sformatf("control cycle %0d: no ctl_ack for the access to %h", ctl_tick, address));
     end while (ctl_ack !== 1'b1);
+    ack_rise_ns = now_ns();
     if (waited == since_raise) begin
       if (since_raise < ack_latency_min)
         ack_latency_min = since_raise;
@@ -977,6 +1056,22 @@ module vfma_cluster_tb;
     if (judge_ctrl && ctrl_rst_n === 1'b1 && !ctl_outstanding && ctl_ack !== 1'b0)
       fail($sformatf("control cycle %0d: ctl_ack %b with no request", ctl_tick, ctl_ack));
 
+  // once risen, ctl_ack and ctl_rdata hold until ctl_req falls, whatever the core does
+  always @(negedge ctrl_clk)
+    if (!judge_ctrl || ctrl_rst_n !== 1'b1 || ctl_req !== 1'b1)
+      ack_held = 1'b0;
+    else if (ack_held && ctl_ack !== 1'b1)
+      fail($sformatf("control cycle %0d: ctl_ack %b while ctl_req is still high", ctl_tick, ctl_ack));
+    else if (ack_held && ctl_rdata !== ack_rdata)
+      fail($sformatf("control cycle %0d: ctl_rdata %h while ctl_ack is high, first %h", ctl_tick, ctl_rdata,
+                     ack_rdata));
+    else if (!ack_held && ctl_ack === 1'b1) begin
+      ack_held = 1'b1;
+      ack_rdata = ctl_rdata;
+      if (test_name == "ack_reset" && inject("rdata"))
+        ack_rdata[0] = ~ack_rdata[0];
+    end
+
   // runs
   task automatic run_case(input string name);
     play_case(name);
@@ -1057,8 +1152,9 @@ module vfma_cluster_tb;
     if (cut > 100)
       cut = 100;
 
-    // in mid-traffic and mid-access: a read of OP_COUNT waits across the reset and must find it zero,
-    // with the reset before and after the core has taken the request but always before the earliest ctl_ack
+    // in mid-traffic and mid-access: a read of OP_COUNT waits across the reset and must find it zero, with the reset
+    // before and after the core has taken the request but always before the earliest ctl_ack. An acknowledge that is
+    // already crossing when the reset begins still rises, and then carries the count from before the reset.
     for (int trial = 0; trial < 3; trial++) begin
       ctl_busy = 1'b1;
       fork
@@ -1088,7 +1184,11 @@ module vfma_cluster_tb;
           while (!raise_now)
             ctl_cycle();
           ctl_read_register(ADDR_OP_COUNT, data);
-          if (data !== 32'd0)
+          if (ack_rise_ns <= core_reset_ns + 2.5 * ctrl_period_ns) begin
+            if ($isunknown(data) || data < ops_at_raise || data > ops_before_reset)
+              fail($sformatf("OP_COUNT read acknowledged as the core reset began: expected %0d to %0d, got %0d",
+                             ops_at_raise, ops_before_reset, data));
+          end else if (data !== 32'd0)
             fail($sformatf("OP_COUNT read across the core reset: expected 0, got %h", data));
           pending_done = 1'b1;
         end
@@ -1158,7 +1258,199 @@ module vfma_cluster_tb;
       drain();
     end
     ctl_final_checks();
+
+    // an operation in the first cycle of a reset of one and of eight cycles, which the send rule allowed
+    for (int length = 1; length <= 8; length *= 8) begin
+      for (int i = 0; i < 4; i++)
+        send_fma(8'hFF, i, 1);
+      core_cycle();
+      reset_first_send = 1'b1;
+      core_reset_pulse(length, 1'b0);
+      wait_ready_rise();
+      drain();
+      ctl_final_checks();
+    end
   endtask
+
+  task automatic run_ack_reset();
+    int lengths [6];
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] held_data;
+    logic [7:0] after;
+    int waited;
+    int sent;
+    bit reset_go;
+    bit reset_over;
+    bit armed;
+    bit early;
+    real offset_ns;
+    int first_delay;
+    int last_delay;
+    int before_taken;
+    int after_performed;
+    int acknowledged;
+
+    // an acknowledged access, then new address and data with ctl_req still high, and a core reset alone
+    lengths = '{250, 1, 8, 3, 40, 2};
+    for (int trial = 0; trial < 6; trial++) begin
+      reset_go = 1'b0;
+      reset_over = 1'b0;
+      ctl_busy = 1'b1;
+      fork
+        begin
+          sent = 0;
+          while (!reset_go)
+            if (trial >= 3) begin
+              send_fma(8'hFF, sent, 1);
+              sent++;
+            end else
+              core_cycle();
+          core_reset_pulse(lengths[trial], trial >= 3);
+          wait_ready_rise();
+          reset_over = 1'b1;
+          core_idle_while_busy();
+        end
+        begin
+          ctl_cycle();
+          ctl_req = 1'b1;
+          ctl_write = !trial[0];
+          ctl_addr = trial[0] ? ADDR_ID : ADDR_LANE_DISABLE;
+          ctl_wdata = 32'h0000_000F;
+          ctl_outstanding = 1'b1;
+          if (!trial[0]) begin
+            lane_disable_next = 8'h0F;
+            lane_disable_switched = 1'b0;
+            lane_disable_moving = 1'b1;
+          end
+          waited = 0;
+          do begin
+            ctl_cycle();
+            waited++;
+            if (waited > 12)
+              fail($sformatf("control cycle %0d: no ctl_ack before the core reset", ctl_tick));
+          end while (ctl_ack !== 1'b1);
+          held_data = ctl_rdata;
+          expected = trial[0] ? ID_VALUE : 32'h0;
+          if (held_data !== expected)
+            fail($sformatf("control cycle %0d: ctl_rdata expected %h, got %h", ctl_tick, expected, held_data));
+          if (!trial[0]) begin
+            lane_disable_model = 8'h0F;
+            lane_disable_moving = 1'b0;
+          end
+          ctl_write = 1'b1;
+          ctl_addr = ADDR_LANE_DISABLE;
+          ctl_wdata = 32'h0000_00A5;
+          repeat (trial % 3) ctl_cycle();
+          reset_go = 1'b1;
+          while (!reset_over)
+            ctl_cycle();
+
+          // well past the core's busy level after the reset
+          repeat (12) begin
+            ctl_cycle();
+            if (ctl_ack !== 1'b1 || ctl_rdata !== held_data)
+              fail($sformatf("control cycle %0d: ctl_ack %b ctl_rdata %h after the core reset, expected 1 and %h",
+                             ctl_tick, ctl_ack, ctl_rdata, held_data));
+          end
+          ctl_req = 1'b0;
+          ctl_wdata = 32'h0000_005A;
+          waited = 0;
+          do begin
+            ctl_cycle();
+            waited++;
+            if (waited > 12)
+              fail($sformatf("control cycle %0d: ctl_ack stays high", ctl_tick));
+          end while (ctl_ack !== 1'b0);
+          ctl_outstanding = 1'b0;
+          ctl_quiet_tick = ctl_tick;
+          expected = 32'h0;
+          if (inject("ack_mask"))
+            expected = 32'h0000_00A5;
+          ctl_expect(ADDR_LANE_DISABLE, expected, "LANE_DISABLE after a core reset under a held ctl_ack");
+          ctl_busy = 1'b0;
+        end
+      join
+      $display("held ctl_ack across a core reset of %0d cycles: not repeated", lengths[trial]);
+      if (inject("lanes"))
+        lane_disable_model = 8'hA5;
+      for (int i = 0; i < 4; i++)
+        send_fma(8'hFF, i, 1);
+      drain();
+      ctl_final_checks();
+    end
+
+    // a write of LANE_DISABLE that the core reset meets before the core takes it, after the core performed it,
+    // and just before ctl_ack: once acknowledged it is not done again, otherwise it is done once on the reset values.
+    // The reset takes up to two and a half ctrl_clk cycles to hold ctl_ack low, and an access acknowledged in that
+    // time returns the value that the core read before the reset.
+    before_taken = 0;
+    after_performed = 0;
+    acknowledged = 0;
+    first_delay = inject("late_sweep") ? 20 : 0;
+    last_delay = inject("short_sweep") ? 3 : 36;
+    for (int delay = first_delay; delay <= last_delay; delay++) begin
+      armed = 1'b0;
+      pending_done = 1'b0;
+      ctl_busy = 1'b1;
+      fork
+        begin
+          while (!armed || !ctl_outstanding)
+            core_cycle();
+          core_idle(delay);
+          core_reset_pulse(30, 1'b0);
+          wait_ready_rise();
+          while (!pending_done)
+            core_cycle();
+          core_idle_while_busy();
+        end
+        begin
+          ctl_write_register(ADDR_LANE_DISABLE, 32'h0000_0081);
+          repeat (8) ctl_cycle();
+          armed = 1'b1;
+          ctl_access(1'b1, ADDR_LANE_DISABLE, 32'h0000_003C, data);
+          pending_done = 1'b1;
+          offset_ns = core_reset_ns - raise_ns;
+          early = ack_rise_ns <= core_reset_ns + 2.5 * ctrl_period_ns;
+          if (early) begin
+            expected = 32'h0000_0081;
+            after = 8'h00;
+            acknowledged++;
+          end else begin
+            expected = 32'h0;
+            after = 8'h3C;
+            if (offset_ns < 0.5 * ctrl_period_ns)
+              before_taken++;
+            else if (offset_ns >= 0.5 * ctrl_period_ns + 5.0 * core_period_ns)
+              after_performed++;
+          end
+          if (inject("pending"))
+            expected = ~expected;
+          if (data !== expected)
+            fail($sformatf("write across a core reset %0.1f ns after the request: ctl_rdata expected %h, got %h",
+                           offset_ns, expected, data));
+          lane_disable_model = after;
+          ctl_expect(ADDR_LANE_DISABLE, {24'h0, after}, "LANE_DISABLE after a write across a core reset");
+          if (early)
+            $display("core reset %0.1f ns after a write: acknowledged first, not done again", offset_ns);
+          else
+            $display("core reset %0.1f ns after a write: done once on the reset values", offset_ns);
+          ctl_busy = 1'b0;
+        end
+      join
+      for (int i = 0; i < 2; i++)
+        send_fma(8'hFF, i, 1);
+      drain();
+    end
+    ctl_final_checks();
+    $display("core resets across a write: %0d before the core took it, %0d after the core performed it, %0d %s",
+             before_taken, after_performed, acknowledged, "acknowledged first");
+    if (before_taken == 0)
+      fail("no core reset came before the core took the access");
+    if (after_performed == 0 && 5.0 * core_period_ns < ctrl_period_ns)
+      fail("no core reset came between the core's part of an access and ctl_ack");
+  endtask
+
 
   task automatic run_ctrl_reset();
     logic [7:0] used;
@@ -1455,6 +1747,10 @@ module vfma_cluster_tb;
 
   initial begin : main
     wait (core_clk === 1'b1);
+    if (fault != "" && fault != "ready" && fault != "result" && fault != "drop" && fault != "order" &&
+        fault != "unsent" && fault != "first_send" && fault != "ack_mask" && fault != "lanes" && fault != "pending" &&
+        fault != "rdata" && fault != "late_sweep" && fault != "short_sweep")
+      fail($sformatf("unknown fault '%s'", fault));
     reset_both();
     case (test_name)
       "workload": run_workload();
@@ -1465,13 +1761,20 @@ module vfma_cluster_tb;
       "specials": run_case("specials");
       "stalls": run_stalls();
       "random": run_case("random");
+      "window": run_case("window");
+      "interlock": run_case("interlock");
       "core_reset": run_core_reset();
       "ctrl_reset": run_ctrl_reset();
       "control": run_control();
+      "ack_reset": run_ack_reset();
       default: fail($sformatf("unknown run '%s'", test_name));
     endcase
     $display("%0d results checked in %0d cycles, control acknowledge after %0d to %0d cycles", results_taken,
              tick, ack_latency_min, ack_latency_max);
+    if (fault != "" && fault_applied)
+      fail($sformatf("fault %s was injected, and no check failed", fault));
+    if (fault != "")
+      fail($sformatf("fault %s has no place in run %s", fault, test_name));
     $display("BENCH PASS");
     $finish;
   end
