@@ -38,6 +38,13 @@ module vfma_cluster #(
   logic [7:0][63:0] ir_a;
   logic [7:0][63:0] ir_b;
   logic [7:0][63:0] ir_c;
+  logic             head_valid;
+  logic [7:0]       head_lane_en;
+  logic [18:0]      head_opcode;
+  logic             ir_wait;
+  logic             held_wait;
+  logic             pins_wait;
+  logic             pins_to_ir;
   logic [7:0]       lane_disable;
   logic [7:0]       issue_enable;
   logic [7:0][1:0]  issue_loop_sel;
@@ -108,24 +115,31 @@ module vfma_cluster #(
   vfma_operand_queue #(
     .QUEUE_DEPTH (QUEUE_DEPTH)
   ) u_queue (
-    .clk        (core_clk),
-    .rst_n      (core_reset_n),
-    .stall      (stall),
-    .res_stall  (res_stall),
-    .scan_en    (scan_en),
-    .op_valid   (op_valid),
-    .op_lane_en (op_lane_en),
-    .op_opcode  (op_opcode),
-    .op_a       (op_a),
-    .op_b       (op_b),
-    .op_c       (op_c),
-    .op_ready   (op_ready),
-    .ir_valid   (ir_valid),
-    .ir_lane_en (ir_lane_en),
-    .ir_opcode  (ir_opcode),
-    .ir_a       (ir_a),
-    .ir_b       (ir_b),
-    .ir_c       (ir_c)
+    .clk          (core_clk),
+    .rst_n        (core_reset_n),
+    .stall        (stall),
+    .res_stall    (res_stall),
+    .ir_wait      (ir_wait),
+    .held_wait    (held_wait),
+    .pins_wait    (pins_wait),
+    .scan_en      (scan_en),
+    .op_valid     (op_valid),
+    .op_lane_en   (op_lane_en),
+    .op_opcode    (op_opcode),
+    .op_a         (op_a),
+    .op_b         (op_b),
+    .op_c         (op_c),
+    .op_ready     (op_ready),
+    .ir_valid     (ir_valid),
+    .ir_lane_en   (ir_lane_en),
+    .ir_opcode    (ir_opcode),
+    .ir_a         (ir_a),
+    .ir_b         (ir_b),
+    .ir_c         (ir_c),
+    .head_valid   (head_valid),
+    .head_lane_en (head_lane_en),
+    .head_opcode  (head_opcode),
+    .pins_to_ir   (pins_to_ir)
   );
 
   // distance rule and accumulator pipeline
@@ -137,7 +151,16 @@ module vfma_cluster #(
     .ir_valid      (ir_valid),
     .ir_lane_en    (ir_lane_en),
     .ir_opcode     (ir_opcode),
+    .head_valid    (head_valid),
+    .head_lane_en  (head_lane_en),
+    .head_opcode   (head_opcode),
+    .pins_to_ir    (pins_to_ir),
+    .op_lane_en    (op_lane_en),
+    .op_opcode     (op_opcode),
     .lane_disable  (lane_disable),
+    .ir_wait       (ir_wait),
+    .held_wait     (held_wait),
+    .pins_wait     (pins_wait),
     .issue_enable  (issue_enable),
     .loop_sel      (issue_loop_sel),
     .add_sel_lo    (issue_add_sel_lo),

@@ -19,7 +19,7 @@ module vfma_control_port (
 
   logic core_ack_sync;
   logic core_busy_sync;
-  logic done;
+  logic completed;
   logic start;
   logic complete;
   logic command_clk;
@@ -38,20 +38,22 @@ module vfma_control_port (
   );
 
   // a new request waits until the core has dropped the acknowledge of the last one
-  assign start = ctl_req & !request & !done & !core_ack_sync;
+  assign start = ctl_req & !request & !completed & !core_ack_sync;
   assign complete = request & core_ack_sync & !core_busy_sync;
 
+  // The completed flag is the acknowledge itself. It holds until ctl_req falls, also through a core reset, so that an
+  // acknowledged access is never started again.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request <= 1'b0;
-      done <= 1'b0;
-      ctl_ack <= 1'b0;
+      completed <= 1'b0;
     end else begin
       request <= start | (request & !complete);
-      done <= ctl_req & (done | complete);
-      ctl_ack <= ctl_req & (ctl_ack | complete) & !core_busy_sync;
+      completed <= ctl_req & (completed | complete);
     end
   end
+
+  assign ctl_ack = completed;
 
   // held command, read by the core once the request has crossed
   vfma_clock_gate u_command_gate (

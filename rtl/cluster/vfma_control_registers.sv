@@ -127,9 +127,12 @@ module vfma_control_registers (
     endcase
   end
 
-  // a read is held here so that the control side never sees a counter in motion
+  // A read is held here so that the control side never sees a counter in motion. It also holds through a core reset,
+  // because an acknowledge that is already crossing then still loads it.
   always_ff @(posedge access_clk) begin
-    read_data <= read_value;
+    if (access) begin
+      read_data <= read_value;
+    end
   end
 
   // sticky flags, a setting result wins over a clearing write

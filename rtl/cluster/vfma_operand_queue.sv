@@ -5,6 +5,9 @@ module vfma_operand_queue #(
   input  logic                                rst_n,
   input  logic                                stall,
   input  logic                                res_stall,
+  input  logic                                ir_wait,
+  input  logic                                held_wait,
+  input  logic                                pins_wait,
   input  logic                                scan_en,
   input  logic                                op_valid,
   input  logic [7:0]                          op_lane_en,
@@ -18,10 +21,15 @@ module vfma_operand_queue #(
   output logic [18:0]                         ir_opcode,
   output logic [7:0][63:0]                    ir_a,
   output logic [7:0][63:0]                    ir_b,
-  output logic [7:0][63:0]                    ir_c
+  output logic [7:0][63:0]                    ir_c,
+  output logic                                head_valid,
+  output logic [7:0]                          head_lane_en,
+  output logic [18:0]                         head_opcode,
+  output logic                                pins_to_ir
 );
 
   logic                                 advance;
+  logic                                 ir_free;
   logic                                 pop;
   logic                                 push;
   logic [QUEUE_DEPTH-1:0]               queue_valid;
@@ -42,10 +50,12 @@ module vfma_operand_queue #(
   logic [QUEUE_DEPTH-1:0][7:0][63:0]    queue_c;
   logic                                 control_clk;
 
-  // queue moves
+  // queue moves, IR held while stalled or waiting
   assign advance = !stall;
-  assign pop = advance & queue_valid[0];
-  assign push = op_valid & (stall | queue_valid[0]);
+  assign ir_free = advance & !(ir_valid & ir_wait);
+  assign pop = ir_free & queue_valid[0];
+  assign push = op_valid & (!ir_free | queue_valid[0]);
+  assign pins_to_ir = op_valid & ir_free & !queue_valid[0];
 
   // neighbouring entries
   assign valid_above = queue_valid >> 1;
@@ -61,11 +71,15 @@ module vfma_operand_queue #(
   assign queue_valid_next = (pop ? valid_above : queue_valid) | push_here;
 
   // ready for the sender
+  // An operation that goes from the pins straight to IR leaves the queue empty, so only its own wait counts. The
+  // split keeps its late look-up two gates from the register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       op_ready <= 1'b0;
+    end else if (pins_to_ir) begin
+      op_ready <= !res_stall & !pins_wait;
     end else begin
-      op_ready <= !res_stall & !(|queue_valid_next);
+      op_ready <= !res_stall & !(|queue_valid_next) & !held_wait;
     end
   end
 
@@ -83,7 +97,7 @@ module vfma_operand_queue #(
       queue_valid <= '0;
     end else begin
       queue_valid <= queue_valid_next;
-      if (advance) begin
+      if (ir_free) begin
         ir_valid <= queue_valid[0] | op_valid;
         if (queue_valid[0]) begin
           ir_lane_en <= queue_lane_en[0];
@@ -105,6 +119,10 @@ module vfma_operand_queue #(
     end
   end
 
+  assign head_valid = queue_valid[0];
+  assign head_lane_en = queue_lane_en[0];
+  assign head_opcode = queue_opcode[0];
+
   // operand slices, one gate per lane
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
     logic        ir_load;
@@ -114,7 +132,7 @@ module vfma_operand_queue #(
     logic [63:0] lane_b;
     logic [63:0] lane_c;
 
-    assign ir_load = advance & (queue_valid[0] ? queue_lane_en[0][lane] : op_valid & op_lane_en[lane]);
+    assign ir_load = ir_free & (queue_valid[0] ? queue_lane_en[0][lane] : op_valid & op_lane_en[lane]);
 
     vfma_clock_gate u_ir_gate (
       .clk         (clk),
