@@ -209,7 +209,9 @@ At rest (at least 8 ``ctrl_clk`` cycles after the last access ended and
 after each reset was released) ``ctl_ack`` rises exactly 4 ``ctrl_clk``
 cycles after the first cycle in which ``ctl_req`` is high: the pin
 register, two synchronizer stages and the ``ctl_ack`` register.
-Back-to-back accesses see 5 or 6 cycles.
+A request raised in the first cycle in which ``ctl_ack`` is low sees 5
+cycles, because the core's acknowledge of the previous access is still
+crossing, and a request raised a cycle later sees 4.
 A requester may hold ``ctl_req`` high after ``ctl_ack`` for any time;
 ``ctl_ack`` then stays high, ``ctl_rdata`` holds, and the access is not
 repeated.
@@ -262,7 +264,12 @@ Case                                  Outcome
 ====================================  ============================================================
 core reset alone                      ``op_ready`` and ``res_valid`` are low from the first core
                                       cycle of the reset until the first cycle after it ends.
-                                      An access not yet acknowledged waits, with ``ctl_ack`` low.
+                                      An access not yet acknowledged waits, with ``ctl_ack`` low,
+                                      unless its acknowledge was already crossing when the
+                                      reset began (up to 2.5 ``ctrl_clk`` cycles before): it was
+                                      then performed before the reset, ``ctl_ack`` rises,
+                                      ``ctl_rdata`` holds the value read before the reset, and
+                                      the access is not performed again.
                                       The core holds its busy level for 32 core cycles after the
                                       reset ends, so that the control side sees a reset shorter
                                       than its own clock, and the access is then performed on the

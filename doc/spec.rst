@@ -128,7 +128,8 @@ feeder register ``F``.
 =====  =====================  ===========================================================
 Rank   Cycle                  Work before the rank loads
 =====  =====================  ===========================================================
-IR     t - 1                  the spine's input register at the pins, or the queue's head
+IR     t - 1                  the spine's input register at the pins, or the queue's head,
+                              where an operation may wait under the distance rule
 F      t                      lane enables, the distance rule's selects, per column feeder
 L1     t + 1                  the lane's input register at its pins
 L2     t + 2                  unpack and classify, normalization of subnormal FP64
@@ -325,6 +326,11 @@ from a flop at the same distance as the register file's.
 It leaves 1071.8 - 480 - 32 = 560 ps, less the 5% derate, to reach the
 four column stall registers, the ``op_ready`` register and the queue's
 write enable across the spine, which is about 200 um of buffered wire.
+``op_valid``, ``op_lane_en`` and ``op_opcode`` also reach the
+``op_ready`` register and the wait register of IR, through an address
+compare against IR and F and a reduction over the lanes, in the same
+560 ps, so those pins lie near the queue control in the middle of the
+spine.
 ``op_ready`` is a register beside the operand pins, so 430 ps of output
 budget leaves more than 500 ps for its clock-to-output and the pin's
 buffer.
