@@ -69,6 +69,7 @@ $(LOOP)/synth/vfma_lane_loop.v: $(LOOP)/synth/inputs.sha256
 -include flow/flow.mk
 -include flow/route.mk
 -include scripts/checks.mk
+-include scripts/activity.mk
 
 LANE_PLACED_DEF ?= $(LANE)/place/vfma_lane.def
 LANE_PLACED_ODB ?= $(LANE)/place/vfma_lane.odb

@@ -63,6 +63,8 @@ $(addsuffix .def,$(ROUTE_STAGE_FILES)): %.def: %.odb
 	@test -f $@
 $(addsuffix .v,$(ROUTE_STAGE_FILES)): %.v: %.odb
 	@test -f $@
+$(LANE)/final/vfma_lane.spef $(CLUSTER)/final/vfma_cluster.spef: %.spef: %.odb
+	@test -f $@
 
 # ECO on the routed lane
 .PHONY: eco-lane

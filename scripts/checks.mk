@@ -12,16 +12,17 @@ PARTIAL_POWER_MAX_PCT := 35
 POWER_MIN_ANNOTATED_PCT := 95
 
 # inputs
-LANE_FINAL_NETLIST ?= build/signoff/vfma_lane/layout/final.v
-CLUSTER_FINAL_NETLIST ?= build/signoff/vfma_cluster/layout/final.v
+LANE_FINAL_NETLIST ?= $(LANE)/final/vfma_lane.v
+CLUSTER_FINAL_NETLIST ?= $(CLUSTER)/final/vfma_cluster.v
 FINAL_NETLISTS = $(CLUSTER_FINAL_NETLIST) $(LANE_FINAL_NETLIST)
 CHECK_LANE_NETLIST ?= $(LANE_PLACED_NETLIST)
 XPROP_RTL ?= $(CLUSTER_RTL) tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeregfile_64x64.sv
 MACRO_MODELS ?= tb/models/fakeregfile_64x64.sv
 OPAQUE_MACROS ?= fakeregfile_*
 
-LANE_SPEF ?= build/signoff/vfma_lane/parasitics/typical.spef
-CLUSTER_SPEF ?= build/signoff/vfma_cluster/parasitics/typical.spef
+# The kit has one set of extraction rules, so the final stage's parasitics serve every corner.
+LANE_SPEF ?= $(LANE)/final/vfma_lane.spef
+CLUSTER_SPEF ?= $(CLUSTER)/final/vfma_cluster.spef
 POWER_SDC ?= constraints/vfma_cluster.sdc
 POWER_SCOPE ?= vfma_cluster_tb/dut
 POWER_IDLE ?= $(CHECKS)/activity/idle.vcd

@@ -2,8 +2,8 @@ FLAT_TIMING ?= $(CHECKS)/flat_timing
 FLAT_SESSIONS := func-SS func-FF shift-SS shift-FF
 
 # inputs
-FLAT_TOP_NETLIST ?= $(CLUSTER)/final/vfma_cluster.v
-FLAT_LANE_NETLIST ?= $(LANE)/final/vfma_lane.v
+FLAT_TOP_NETLIST ?= $(CLUSTER_FINAL_NETLIST)
+FLAT_LANE_NETLIST ?= $(LANE_FINAL_NETLIST)
 FLAT_LANE_COPIES ?= u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7
 FLAT_MACROS ?= fakeregfile_64x64
 FLAT_SDC_func ?= constraints/vfma_cluster.sdc
@@ -13,10 +13,8 @@ FLAT_SDC_shift ?= constraints/vfma_cluster_shift.sdc
 FLAT_PATHS_SS ?= setup hold
 FLAT_PATHS_FF ?= hold
 
-# Each level's parasitics come from the flow's own extraction, written beside its final netlist, or else are
-# extracted here from the routed database.
-FLAT_TOP_SPEF ?= $(or $(wildcard $(CLUSTER)/final/vfma_cluster.spef),$(FLAT_TIMING)/parasitics/vfma_cluster.spef)
-FLAT_LANE_SPEF ?= $(or $(wildcard $(LANE)/final/vfma_lane.spef),$(FLAT_TIMING)/parasitics/vfma_lane.spef)
+FLAT_TOP_SPEF ?= $(CLUSTER_SPEF)
+FLAT_LANE_SPEF ?= $(LANE_SPEF)
 
 .PHONY: check-flat-timing check-flat-timing-fail-case
 
@@ -30,19 +28,6 @@ flat_timing_session = CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_SDC=$(3) CHECK_OUT
 flat_timing_run = mkdir -p $(FLAT_TIMING)/$(1)-$(2) && \
 	$(call flat_timing_session,$(1),$(2),$(FLAT_SDC_$(1)),$(FLAT_TIMING)/$(1)-$(2)) \
 	> $(FLAT_TIMING)/$(1)-$(2)/check.log 2>&1
-
-# $(call flat_extract,DATABASE,SPEF), only where the database is newer
-flat_extract = @if [ ! -f $(1) ]; then echo "FAIL flat_timing: missing $(1)"; exit 1; fi; \
-	if [ ! -f $(2) ] || [ $(2) -ot $(1) ]; then \
-		mkdir -p $(dir $(2)) && EXTRACT_DB=$(1) EXTRACT_SPEF=$(2) $(PNR_RUN) scripts/flat_parasitics.tcl \
-			> $(basename $(2)).log 2>&1 || { tail -20 $(basename $(2)).log; exit 1; }; \
-	fi
-
-$(FLAT_TIMING)/parasitics/vfma_cluster.spef: FORCE
-	$(call flat_extract,$(CLUSTER)/final/vfma_cluster.odb,$@)
-
-$(FLAT_TIMING)/parasitics/vfma_lane.spef: FORCE
-	$(call flat_extract,$(LANE)/final/vfma_lane.odb,$@)
 
 # Parasitics older than the netlist of their level belong to an earlier layout, so the check stops on them.
 check-flat-timing: $(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF)

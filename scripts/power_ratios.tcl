@@ -49,18 +49,45 @@ foreach spef [setting POWER_SPEF] {
 }
 
 # every driver with parasitics
+# An output that drives no other pin, such as the unused sum or carry of an adder cell, has no wire to extract.
+# A net that leaves its level has a port, or a block pin of its own name.
 set parasitics_file [file join [setting POWER_OUT] parasitics.txt]
-report_parasitic_annotation > $parasitics_file
+report_parasitic_annotation -report_unannotated > $parasitics_file
 set handle [open $parasitics_file]
 set parasitics [read $handle]
 close $handle
-if {![regexp {Found ([0-9]+) unannotated drivers} $parasitics -> unannotated_drivers] ||
+if {![regexp {Found ([0-9]+) unannotated drivers} $parasitics -> listed_drivers] ||
         ![regexp {Found ([0-9]+) partially unannotated drivers} $parasitics -> partial_drivers]} {
     fail "cannot read $parasitics_file"
 }
-puts "FIGURE unannotated_drivers [expr {$unannotated_drivers + $partial_drivers}]"
-if {$unannotated_drivers + $partial_drivers > 0} {
-    fail "$unannotated_drivers drivers have no parasitics and $partial_drivers have only some"
+set unannotated_drivers {}
+set unloaded_drivers 0
+set section {}
+foreach line [split $parasitics \n] {
+    set name [string trim $line]
+    if {[regexp {^Found [0-9]+ (unannotated|partially unannotated) drivers} $name -> section]} {
+        continue
+    }
+    if {$name eq "" || $section ne "unannotated"} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+    if {$pin ne "" && ($net eq "" || ([llength [get_pins -quiet -of_objects $net]] < 2 &&
+            [get_ports -quiet -of_objects $net] eq "" && [get_pins -quiet [get_full_name $net]] eq ""))} {
+        incr unloaded_drivers
+    } else {
+        lappend unannotated_drivers $name
+    }
+}
+if {[llength $unannotated_drivers] + $unloaded_drivers != $listed_drivers} {
+    fail "$parasitics_file lists [expr {[llength $unannotated_drivers] + $unloaded_drivers}] of $listed_drivers drivers"
+}
+puts "FIGURE unloaded_drivers $unloaded_drivers"
+puts "FIGURE unannotated_drivers [expr {[llength $unannotated_drivers] + $partial_drivers}]"
+if {[llength $unannotated_drivers] + $partial_drivers > 0} {
+    puts "unannotated [lrange $unannotated_drivers 0 9]"
+    fail "[llength $unannotated_drivers] drivers have no parasitics and $partial_drivers have only some"
 }
 
 # activity of one bench run
