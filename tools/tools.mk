@@ -24,7 +24,7 @@ pnr_gate = PNR_LOAD=$(1) $(PNR) -no_init -no_splash -threads $(THREADS) --no-gue
 	--run-record $(2)/gate.json -log $(2)/gate.log -exit tools/pnr_gate.tcl
 
 # simulator
-SIM_RUN = $(SIM) sim --timescale 1ns/1ps
+SIM_RUN = $(SIM) sim --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS)
 SIM_NETLIST_FLAGS = -nospecify
 
 # equivalence of a netlist against the RTL, scan held off
