@@ -186,6 +186,7 @@ module vfma_lane (
   logic               l4_none;
   logic               l5_sign;
   logic       [105:0] l5_sig;
+  logic   [28:0][3:0] l5_dot_correction;
   logic               l5_none;
   logic               l5_zero_neg;
   logic               l5_inf;
@@ -193,27 +194,28 @@ module vfma_lane (
   logic               l5_invalid;
 
   vfma_lane_product u_product (
-    .clk_l2      (stage_clk[2]),
-    .clk_l3      (stage_clk[3]),
-    .clk_l4      (stage_clk[4]),
-    .clk_l5      (stage_clk[5]),
-    .l1_a        (l1_a),
-    .l1_b        (l1_b),
-    .l1_dot      (l1_dot),
-    .l1_fp8      (l1_fp8),
-    .l1_fmt_a    (l1_fmt_a),
-    .l1_fmt_b    (l1_fmt_b),
-    .l1_neg_prod (l1_neg_prod),
-    .l4_exp      (l4_exp),
-    .l4_none     (l4_none),
-    .l5_sign     (l5_sign),
-    .l5_exp      (),
-    .l5_sig      (l5_sig),
-    .l5_none     (l5_none),
-    .l5_zero_neg (l5_zero_neg),
-    .l5_inf      (l5_inf),
-    .l5_nan      (l5_nan),
-    .l5_invalid  (l5_invalid)
+    .clk_l2            (stage_clk[2]),
+    .clk_l3            (stage_clk[3]),
+    .clk_l4            (stage_clk[4]),
+    .clk_l5            (stage_clk[5]),
+    .l1_a              (l1_a),
+    .l1_b              (l1_b),
+    .l1_dot            (l1_dot),
+    .l1_fp8            (l1_fp8),
+    .l1_fmt_a          (l1_fmt_a),
+    .l1_fmt_b          (l1_fmt_b),
+    .l1_neg_prod       (l1_neg_prod),
+    .l4_exp            (l4_exp),
+    .l4_none           (l4_none),
+    .l5_sign           (l5_sign),
+    .l5_exp            (),
+    .l5_sig            (l5_sig),
+    .l5_dot_correction (l5_dot_correction),
+    .l5_none           (l5_none),
+    .l5_zero_neg       (l5_zero_neg),
+    .l5_inf            (l5_inf),
+    .l5_nan            (l5_nan),
+    .l5_invalid        (l5_invalid)
   );
 
   // stage 4, addend side
@@ -260,13 +262,13 @@ module vfma_lane (
   );
 
   // rank L5 and L6 control
-  // the loop's select is registered eight times over, to keep its fan-out short, and a product
+  // the loop's select is registered nine times over, to keep its fan-out short, and a product
   // below the minimum exponent is flagged for the loop.
   logic            l5_dot;
   logic [2:0]      l5_rm;
   logic            l5_neg_add;
   logic            l5_half;
-  logic [7:0][2:0] l5_loop_sel;
+  logic [8:0][2:0] l5_loop_sel;
   logic            l5_tiny;
   logic            l6_dot;
   logic [2:0]      l6_rm;
@@ -277,7 +279,7 @@ module vfma_lane (
     l5_rm <= l4_rm;
     l5_neg_add <= l4_neg_add;
     l5_half <= l4_half;
-    l5_loop_sel <= {8{l4_loop_sel == 2'd2, l4_loop_sel == 2'd1, l4_loop_sel == 2'd0 || l4_loop_sel == 2'd3}};
+    l5_loop_sel <= {9{l4_loop_sel == 2'd2, l4_loop_sel == 2'd1, l4_loop_sel == 2'd0 || l4_loop_sel == 2'd3}};
     l5_tiny <= !l4_dot && l4_exp < -13'sd1022;
   end
 
@@ -323,6 +325,7 @@ module vfma_lane (
     .l5_loop_sel         (l5_loop_sel),
     .l5_sign             (l5_sign),
     .l5_sig              (l5_sig),
+    .l5_dot_correction   (l5_dot_correction),
     .l5_tiny             (l5_tiny),
     .l5_none             (l5_none),
     .l5_zero_neg         (l5_zero_neg),

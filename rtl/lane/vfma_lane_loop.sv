@@ -3,9 +3,10 @@ module vfma_lane_loop (
   input  logic               l5_dot,
   input  logic        [2:0]  l5_rm,
   input  logic               l5_neg_add,
-  input  logic   [7:0][2:0]  l5_loop_sel,
+  input  logic   [8:0][2:0]  l5_loop_sel,
   input  logic               l5_sign,
   input  logic       [105:0] l5_sig,
+  input  logic   [28:0][3:0] l5_dot_correction,
   input  logic               l5_tiny,
   input  logic               l5_none,
   input  logic               l5_zero_neg,
@@ -88,16 +89,19 @@ module vfma_lane_loop (
   logic               addend_big;
   logic               near;
   logic        [7:0]  product_amount;
+  logic        [7:0]  dot_amount;
   logic        [6:0]  addend_amount;
   logic signed [12:0] frame_exp;
 
-  // the select is registered eight times over, to keep its fan-out short: for each quarter of
-  // the significand, for the product and addend amounts, for the frame and for the rest
+  // the select is registered nine times over, to keep its fan-out short: for each quarter of
+  // the significand, for the product and addend amounts, for the frame, for the rest and for the
+  // dot path's product amount
   logic [2:0] select_sig [4];
   logic [2:0] select_product;
   logic [2:0] select_addend;
   logic [2:0] select_align;
   logic [2:0] select;
+  logic [2:0] select_dot;
 
   for (genvar q = 0; q < 4; q++) begin : g_select_sig
     assign select_sig[q] = l5_loop_sel[q];
@@ -107,6 +111,7 @@ module vfma_lane_loop (
   assign select_addend = l5_loop_sel[5];
   assign select_align = l5_loop_sel[6];
   assign select = l5_loop_sel[7];
+  assign select_dot = l5_loop_sel[8];
 
   assign addend_sig[52:40] = ({13{select_sig[0][0]}} & l5_addend_sig[52:40])
                            | ({13{select_sig[0][1]}} & l6_sig[52:40]) | ({13{select_sig[0][2]}} & l7_sig[52:40]);
@@ -130,6 +135,8 @@ module vfma_lane_loop (
   assign near = (select_align[0] & l5_near) | (select_align[1] & l6_near) | (select_align[2] & l7_near);
   assign product_amount = ({8{select_product[0]}} & l5_product_amount)
                         | ({8{select_product[1]}} & l6_product_amount) | ({8{select_product[2]}} & l7_product_amount);
+  assign dot_amount = ({8{select_dot[0]}} & l5_product_amount) | ({8{select_dot[1]}} & l6_product_amount)
+                    | ({8{select_dot[2]}} & l7_product_amount);
   assign addend_amount = ({7{select_addend[0]}} & l5_addend_amount) | ({7{select_addend[1]}} & l6_addend_amount)
                        | ({7{select_addend[2]}} & l7_addend_amount);
   assign frame_exp = ({13{select_align[0]}} & l5_frame_exp) | ({13{select_align[1]}} & l6_frame_exp)
@@ -316,22 +323,23 @@ module vfma_lane_loop (
   logic               dot_product_larger;
 
   vfma_loop_dot u_dot (
-    .subtract       (subtract),
-    .limit          (dot_limit),
-    .addend_sig     (addend_sig[52:29]),
-    .addend_up      (addend_up),
-    .addend_amount  (addend_amount),
-    .addend_carry   (addend_carry),
-    .product_sum    (l5_sig[31:0]),
-    .product_amount (product_amount),
-    .sig            (dot_sig),
-    .guard          (dot_guard),
-    .round          (dot_round),
-    .sticky         (dot_sticky),
-    .place          (dot_place),
-    .shift          (dot_shift),
-    .magnitude_zero (dot_zero),
-    .product_larger (dot_product_larger)
+    .addend_sign        (addend_sign),
+    .limit              (dot_limit),
+    .addend_sig         (addend_sig[52:29]),
+    .addend_up          (addend_up),
+    .addend_amount      (addend_amount),
+    .addend_carry       (addend_carry),
+    .product_sum        (l5_sig[32:0]),
+    .product_correction (l5_dot_correction),
+    .product_amount     (dot_amount),
+    .sig                (dot_sig),
+    .guard              (dot_guard),
+    .round              (dot_round),
+    .sticky             (dot_sticky),
+    .place              (dot_place),
+    .shift              (dot_shift),
+    .magnitude_zero     (dot_zero),
+    .product_larger     (dot_product_larger)
   );
 
   // exponents and set-ups for the next operation
@@ -440,6 +448,7 @@ module vfma_lane_loop (
   logic signed [12:0] exponent;
   logic               magnitude_zero;
   logic               product_larger;
+  logic               larger_sign;
   logic               result_sign;
 
   always_comb begin
@@ -462,7 +471,9 @@ module vfma_lane_loop (
     end
   end
 
-  assign result_sign = product_larger ? l5_sign : addend_sign;
+  // a dot sum larger than its addend has the other sign, whatever the sign of the products' sum
+  assign larger_sign = l5_dot ? !addend_sign : l5_sign;
+  assign result_sign = product_larger ? larger_sign : addend_sign;
 
   // carry out of the rounding, and overflow
   // a result that carries out keeps its exponent, with an all-ones significand and the round-up

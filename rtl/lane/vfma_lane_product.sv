@@ -15,6 +15,7 @@ module vfma_lane_product (
   output logic                l5_sign,
   output logic signed  [12:0] l5_exp,
   output logic        [105:0] l5_sig,
+  output logic    [28:0][3:0] l5_dot_correction,
   output logic                l5_none,
   output logic                l5_zero_neg,
   output logic                l5_inf,
@@ -93,7 +94,6 @@ module vfma_lane_product (
   logic       nan;
   logic       invalid;
   logic       sign_fixed;
-  logic       sign_from_sum;
 
   vfma_prod_classify u_classify (
     .mode_f64      (mode_f64),
@@ -117,8 +117,7 @@ module vfma_lane_product (
     .inf           (inf),
     .nan           (nan),
     .invalid       (invalid),
-    .sign_fixed    (sign_fixed),
-    .sign_from_sum (sign_from_sum)
+    .sign_fixed    (sign_fixed)
   );
 
   logic [26:0] digit_one;
@@ -166,7 +165,6 @@ module vfma_lane_product (
   logic            l2_nan;
   logic            l2_invalid;
   logic            l2_sign_fixed;
-  logic            l2_sign_from_sum;
 
   always_ff @(posedge clk_l2) begin
     l2_multiplicand <= a_significand;
@@ -186,7 +184,6 @@ module vfma_lane_product (
     l2_nan <= nan;
     l2_invalid <= invalid;
     l2_sign_fixed <= sign_fixed;
-    l2_sign_from_sum <= sign_from_sum;
   end
 
   // stage 2 partial products and first compressor levels
@@ -220,12 +217,13 @@ module vfma_lane_product (
 
   for (genvar p = 0; p < 2; p++) begin : g_pair
     vfma_prod_csa42 #(.WIDTH(106)) u_pair (
-      .in0   (group_sum[2*p]),
-      .in1   (group_carry[2*p]),
-      .in2   (group_sum[2*p+1]),
-      .in3   (group_carry[2*p+1]),
-      .sum   (pair_sum[p]),
-      .carry (pair_carry[p])
+      .in0     (group_sum[2*p]),
+      .in1     (group_carry[2*p]),
+      .in2     (group_sum[2*p+1]),
+      .in3     (group_carry[2*p+1]),
+      .sum     (pair_sum[p]),
+      .carry   (pair_carry[p]),
+      .lateral ()
     );
   end
 
@@ -262,7 +260,6 @@ module vfma_lane_product (
   logic              l3_nan;
   logic              l3_invalid;
   logic              l3_sign_fixed;
-  logic              l3_sign_from_sum;
 
   always_ff @(posedge clk_l3) begin
     l3_pair_sum <= pair_sum;
@@ -283,7 +280,6 @@ module vfma_lane_product (
     l3_nan <= l2_nan;
     l3_invalid <= l2_invalid;
     l3_sign_fixed <= l2_sign_fixed;
-    l3_sign_from_sum <= l2_sign_from_sum;
   end
 
   // stage 3 fp64 tree
@@ -294,21 +290,23 @@ module vfma_lane_product (
   logic [105:0] wide_carry;
 
   vfma_prod_csa42 #(.WIDTH(106)) u_quad (
-    .in0   (l3_pair_sum[0]),
-    .in1   (l3_pair_carry[0]),
-    .in2   (l3_pair_sum[1]),
-    .in3   (l3_pair_carry[1]),
-    .sum   (quad_sum),
-    .carry (quad_carry)
+    .in0     (l3_pair_sum[0]),
+    .in1     (l3_pair_carry[0]),
+    .in2     (l3_pair_sum[1]),
+    .in3     (l3_pair_carry[1]),
+    .sum     (quad_sum),
+    .carry   (quad_carry),
+    .lateral ()
   );
 
   vfma_prod_csa42 #(.WIDTH(106)) u_wide (
-    .in0   (quad_sum),
-    .in1   (quad_carry),
-    .in2   (l3_tail_sum),
-    .in3   (l3_tail_carry),
-    .sum   (wide_sum),
-    .carry (wide_carry)
+    .in0     (quad_sum),
+    .in1     (quad_carry),
+    .in2     (l3_tail_sum),
+    .in3     (l3_tail_carry),
+    .sum     (wide_sum),
+    .carry   (wide_carry),
+    .lateral ()
   );
 
   // stage 3 dot products aligned to Ep
@@ -343,6 +341,7 @@ module vfma_lane_product (
 
   logic [7:0][32:0] extended;
   logic [3:0][32:0] partial;
+  logic [1:0][32:0] half_lateral;
 
   for (genvar k = 0; k < 8; k++) begin : g_extend
     assign extended[k] = {{4{negative[k]}}, term[k]};
@@ -350,12 +349,13 @@ module vfma_lane_product (
 
   for (genvar h = 0; h < 2; h++) begin : g_half_sum
     vfma_prod_csa42 #(.WIDTH(33)) u_half_sum (
-      .in0   (extended[4*h]),
-      .in1   (extended[4*h+1]),
-      .in2   (extended[4*h+2]),
-      .in3   (extended[4*h+3]),
-      .sum   (partial[2*h]),
-      .carry (partial[2*h+1])
+      .in0     (extended[4*h]),
+      .in1     (extended[4*h+1]),
+      .in2     (extended[4*h+2]),
+      .in3     (extended[4*h+3]),
+      .sum     (partial[2*h]),
+      .carry   (partial[2*h+1]),
+      .lateral (half_lateral[h])
     );
   end
 
@@ -366,13 +366,13 @@ module vfma_lane_product (
   logic [105:0]     l4_wide_sum;
   logic [105:0]     l4_wide_carry;
   logic [3:0][32:0] l4_partial;
+  logic [1:0][28:1] l4_first_lateral;
   logic [3:0]       l4_negative_count;
   logic             l4_zero_neg;
   logic             l4_inf;
   logic             l4_nan;
   logic             l4_invalid;
   logic             l4_sign_fixed;
-  logic             l4_sign_from_sum;
 
   logic wide_kept;
 
@@ -384,6 +384,8 @@ module vfma_lane_product (
     l4_wide_sum <= wide_sum & {106{wide_kept}};
     l4_wide_carry <= wide_carry & {106{wide_kept}};
     l4_partial <= partial;
+    l4_first_lateral[0] <= half_lateral[0][28:1];
+    l4_first_lateral[1] <= half_lateral[1][28:1];
     l4_negative_count <= l3_negative_count;
     l4_exp <= exp_product;
     l4_none <= l3_none;
@@ -392,28 +394,30 @@ module vfma_lane_product (
     l4_nan <= l3_nan;
     l4_invalid <= l3_invalid;
     l4_sign_fixed <= l3_sign_fixed;
-    l4_sign_from_sum <= l3_sign_from_sum;
   end
 
   // stage 4 product add and dot sum
 
-  logic [105:0] wide_product;
-  logic [31:0]  dot_magnitude;
-  logic         dot_negative;
+  logic [105:0]      wide_product;
+  logic [32:0]       dot_sum;
+  logic [28:0][3:0]  dot_correction;
 
   assign wide_product = l4_wide_sum + l4_wide_carry;
 
   vfma_prod_dotsum u_dotsum (
     .partial        (l4_partial),
+    .first_lateral  (l4_first_lateral),
     .negative_count (l4_negative_count),
-    .magnitude      (dot_magnitude),
-    .sum_negative   (dot_negative)
+    .sum            (dot_sum),
+    .correction     (dot_correction)
   );
 
+  // a finite dot sum takes its sign in the loop, so only an infinite product's sign is kept
   always_ff @(posedge clk_l5) begin
-    l5_sign <= l4_sign_from_sum ? dot_negative : l4_sign_fixed;
+    l5_sign <= l4_sign_fixed;
     l5_exp <= l4_exp;
-    l5_sig <= wide_product | {74'd0, dot_magnitude};
+    l5_sig <= wide_product | {73'd0, dot_sum};
+    l5_dot_correction <= dot_correction;
     l5_none <= l4_none;
     l5_zero_neg <= l4_zero_neg;
     l5_inf <= l4_inf;

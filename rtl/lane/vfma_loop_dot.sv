@@ -1,11 +1,12 @@
 module vfma_loop_dot (
-  input  logic               subtract,
+  input  logic               addend_sign,
   input  logic signed [13:0] limit,
   input  logic        [23:0] addend_sig,
   input  logic               addend_up,
   input  logic        [6:0]  addend_amount,
   input  logic               addend_carry,
-  input  logic        [31:0] product_sum,
+  input  logic        [32:0] product_sum,
+  input  logic   [28:0][3:0] product_correction,
   input  logic        [7:0]  product_amount,
   output logic        [23:0] sig,
   output logic               guard,
@@ -19,11 +20,15 @@ module vfma_loop_dot (
 
   // the window of the larger exponent, 32 places and two for the carry, with the bits that fall
   // below it dropped
-  logic [31:0] product_window;
+  logic        product_kept;
+  logic [33:0] product_window;
+  logic [3:0]  correction;
   logic [29:0] addend_window;
-  logic [33:0] up_window;
+  logic [7:0]  up_window;
 
-  assign product_window = product_sum >> product_amount;
+  assign product_kept = product_amount < 8'd29;
+  assign product_window = product_kept ? 34'($signed({product_sum[32], product_sum}) >>> product_amount[4:0]) : '0;
+  assign correction = product_kept ? product_correction[product_amount[4:0]] : 4'd0;
   assign addend_window = {addend_sig, 6'd0} >> addend_amount;
 
   always_comb begin
@@ -34,8 +39,13 @@ module vfma_loop_dot (
     up_window[0] = up_window[0] | addend_carry;
   end
 
-  // add, with both signs of the difference
+  // the products' sum X holds negative terms as ones' complements. The terms truncated one by
+  // one by s places sum to floor(X / 2^s) less stage 4's correction of s, and nothing is left of
+  // them from 29 places on. The sum is formed against the addend's sign and always as the
+  // difference plus one, so that the magnitude of a negative sum is the complement of sum0.
+  logic [7:0]  third;
   logic [33:0] addend_term;
+  logic [33:0] third_term;
   logic [33:0] product_term;
   logic [33:0] half_sum;
   logic [33:0] carry_bits;
@@ -43,10 +53,12 @@ module vfma_loop_dot (
   logic [33:0] sum0;
   logic [33:0] sum1;
 
+  assign third = ({{4{correction[3]}}, correction} ^ {8{!addend_sign}}) + up_window;
   assign addend_term = {4'd0, addend_window};
-  assign product_term = subtract ? ~{2'd0, product_window} : {2'd0, product_window};
-  assign half_sum = addend_term ^ up_window ^ product_term;
-  assign carry_bits = (addend_term & up_window) | (addend_term & product_term) | (up_window & product_term);
+  assign third_term = {{26{third[7]}}, third};
+  assign product_term = product_window ^ {34{addend_sign}};
+  assign half_sum = addend_term ^ third_term ^ product_term;
+  assign carry_bits = (addend_term & third_term) | (addend_term & product_term) | (third_term & product_term);
   assign carries = {carry_bits[32:0], 1'b0};
 
   vfma_loop_add #(
@@ -61,7 +73,7 @@ module vfma_loop_dot (
     .sum_plus_one (sum1)
   );
 
-  assign product_larger = subtract & sum1[33];
+  assign product_larger = sum1[33];
 
   // which low parts of the magnitude are not zero, from the carry-save terms beside the add
   logic [33:0] low_nonzero;
@@ -70,14 +82,13 @@ module vfma_loop_dot (
     .WIDTH (34)
   ) u_low (
     .x       (half_sum),
-    .y       (carries | {33'd0, subtract}),
+    .y       (carries | 34'd1),
     .nonzero (low_nonzero)
   );
 
   assign magnitude_zero = !low_nonzero[31];
 
-  // leading-zero anticipation, as for the near path, with the places below the window
-  // propagating in a subtraction and zero in an addition
+  // leading-zero anticipation, as for the near path, with the places below the window propagating
   logic [33:0] term_t;
   logic [33:0] term_g;
   logic [33:0] term_z;
@@ -88,8 +99,7 @@ module vfma_loop_dot (
   assign term_z = ~(half_sum | carries);
 
   always_comb begin
-    indicator[0] = (term_t[1] & ((term_g[0] & subtract) | term_z[0]))
-                 | (!term_t[1] & ((term_z[0] & subtract) | term_g[0]));
+    indicator[0] = !term_t[0];
     for (int i = 1; i <= 32; i++) begin
       indicator[i] = (term_t[i+1] & ((term_g[i] & !term_z[i-1]) | (term_z[i] & !term_g[i-1])))
                    | (!term_t[i+1] & ((term_z[i] & !term_z[i-1]) | (term_g[i] & !term_g[i-1])));
@@ -131,7 +141,7 @@ module vfma_loop_dot (
   assign shifted_sum0 = {2'd0, sum0[31:0]} << shift;
   assign shifted_sum1 = {2'd0, sum1[31:0]} << shift;
   assign places = {2'd0, {32{1'b1}}} << shift;
-  assign normalized = !subtract ? shifted_sum0 : sum1[33] ? ~shifted_sum0 & places : shifted_sum1;
+  assign normalized = sum1[33] ? ~shifted_sum0 & places : shifted_sum1;
   assign normalized_nonzero = {2'd0, low_nonzero[31:0]} << shift;
 
   always_comb begin

@@ -20,8 +20,7 @@ module vfma_prod_classify (
   output logic       inf,
   output logic       nan,
   output logic       invalid,
-  output logic       sign_fixed,
-  output logic       sign_from_sum
+  output logic       sign_fixed
 );
 
   logic [7:0] used;
@@ -57,8 +56,7 @@ module vfma_prod_classify (
   // the other sign still raises invalid
   assign inf = inf_pos | inf_neg;
 
-  // a finite dot sum has its sign only after stage 4
+  // a finite dot sum has its sign only in the loop
   assign sign_fixed = mode_f64 ? sign[0] : inf_neg;
-  assign sign_from_sum = ~mode_f64 & ~inf;
 
 endmodule

@@ -1,56 +1,56 @@
 module vfma_prod_dotsum (
   input  logic [3:0][32:0] partial,
+  input  logic [1:0][28:1] first_lateral,
   input  logic [3:0]       negative_count,
-  output logic [31:0]      magnitude,
-  output logic             sum_negative
+  output logic [32:0]      sum,
+  output logic [28:0][3:0] correction
 );
 
   logic [32:0] tree_sum;
   logic [32:0] tree_carry;
+  logic [32:0] tree_lateral;
 
   vfma_prod_csa42 #(.WIDTH(33)) u_tree (
-    .in0   (partial[0]),
-    .in1   (partial[1]),
-    .in2   (partial[2]),
-    .in3   (partial[3]),
-    .sum   (tree_sum),
-    .carry (tree_carry)
+    .in0     (partial[0]),
+    .in1     (partial[1]),
+    .in2     (partial[2]),
+    .in3     (partial[3]),
+    .sum     (tree_sum),
+    .carry   (tree_carry),
+    .lateral (tree_lateral)
   );
 
-  // negative terms enter as ones' complements and the count adds back their missing ones.
-  // the second sum is one less, and its complement is the magnitude of a negative sum.
-  logic [32:0] count;
-  logic [31:0] count_less_one;
-  logic [32:0] plain_sum;
-  logic [32:0] plain_carry;
-  logic [31:0] reduced_sum;
-  logic [31:0] reduced_carry;
-  logic [32:0] total;
-  logic [31:0] total_less_one;
+  // negative terms stay ones' complements here, and the loop adds back their missing ones. A
+  // prefix adder keeps the sum and the count of its carries within the stage.
+  logic [32:0] adder_carry;
 
-  assign count = {29'd0, negative_count};
-  assign count_less_one = {28'd0, negative_count} - 32'd1;
-
-  vfma_prod_csa32 #(.WIDTH(33)) u_plain (
-    .in0   (tree_sum),
-    .in1   (tree_carry),
-    .in2   (count),
-    .sum   (plain_sum),
-    .carry (plain_carry)
+  vfma_loop_add #(
+    .WIDTH (33),
+    .THIRD (1'b0)
+  ) u_add (
+    .a            (tree_sum),
+    .b            (tree_carry),
+    .c            ('0),
+    .carry_in     (1'b0),
+    .sum          (sum),
+    .sum_plus_one ()
   );
 
-  vfma_prod_csa32 #(.WIDTH(32)) u_reduced (
-    .in0   (tree_sum[31:0]),
-    .in1   (tree_carry[31:0]),
-    .in2   (count_less_one),
-    .sum   (reduced_sum),
-    .carry (reduced_carry)
-  );
+  assign adder_carry = sum ^ tree_sum ^ tree_carry;
 
-  assign total = plain_sum + plain_carry;
-  assign total_less_one = reduced_sum + reduced_carry;
+  // entry s is the count of carries into column s over the whole reduction, which the terms'
+  // parts below 2^s make, less the count of negative terms. The adder's carry comes last, so it
+  // is added to a count formed beside the add.
+  assign correction[0] = -negative_count;
 
-  assign sum_negative = total[32];
-  assign magnitude = sum_negative ? ~total_less_one : total[31:0];
+  for (genvar s = 1; s <= 28; s++) begin : g_correction
+    logic [2:0] crossed;
+    logic [3:0] early;
+
+    assign crossed = 3'(first_lateral[0][s]) + 3'(partial[1][s]) + 3'(first_lateral[1][s]) + 3'(partial[3][s])
+                   + 3'(tree_lateral[s]) + 3'(tree_carry[s]);
+    assign early = {1'b0, crossed} - negative_count;
+    assign correction[s] = early + 4'(adder_carry[s]);
+  end
 
 endmodule

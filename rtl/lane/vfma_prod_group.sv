@@ -107,12 +107,13 @@ module vfma_prod_group #(
     logic [105:0] lower_carry;
 
     vfma_prod_csa42 #(.WIDTH(106)) u_upper (
-      .in0   (row[0]),
-      .in1   (row[1]),
-      .in2   (row[2]),
-      .in3   (row[3]),
-      .sum   (upper_sum),
-      .carry (upper_carry)
+      .in0     (row[0]),
+      .in1     (row[1]),
+      .in2     (row[2]),
+      .in3     (row[3]),
+      .sum     (upper_sum),
+      .carry   (upper_carry),
+      .lateral ()
     );
 
     vfma_prod_csa32 #(.WIDTH(106)) u_lower (
@@ -124,21 +125,23 @@ module vfma_prod_group #(
     );
 
     vfma_prod_csa42 #(.WIDTH(106)) u_merge (
-      .in0   (upper_sum),
-      .in1   (upper_carry),
-      .in2   (lower_sum),
-      .in3   (lower_carry),
-      .sum   (sum),
-      .carry (carry)
+      .in0     (upper_sum),
+      .in1     (upper_carry),
+      .in2     (lower_sum),
+      .in3     (lower_carry),
+      .sum     (sum),
+      .carry   (carry),
+      .lateral ()
     );
   end else begin : g_three
     vfma_prod_csa42 #(.WIDTH(106)) u_merge (
-      .in0   (row[0]),
-      .in1   (row[1]),
-      .in2   (row[2]),
-      .in3   (extra),
-      .sum   (sum),
-      .carry (carry)
+      .in0     (row[0]),
+      .in1     (row[1]),
+      .in2     (row[2]),
+      .in3     (extra),
+      .sum     (sum),
+      .carry   (carry),
+      .lateral ()
     );
   end
 

@@ -218,11 +218,174 @@ def singles(lane, rng, count):
 
 
 def worked_case(lane):
-    """The specification's DOT8 example, with products truncated against the addend's window."""
+    """Products that cancel against an addend above them, where truncating their sum first left a
+    nonzero result."""
     a = 0x60 << 24 | 0x60 << 16 | 0x02 << 8 | 0x01
     b = 0x60 << 24 | 0x60 << 16 | 0x01 << 8 | 0x02
     lane.op(a, b, 0xC5000000, dot=1, fp8=1)
     lane.op(a, b, 0xC5000000 << 32, dot=1, fp8=1, half=1)
+
+
+def window_worked_case(lane):
+    """The specification's worked case: sixteen E4M3 elements 0x0E and the addend 2^16."""
+    ones = sum(0x0E << (8 * k) for k in range(8))
+    for half in (0, 1):
+        lane.op(ones, ones, 0x47800000 << (32 * half), dot=1, fp8=1, half=half)
+        lane.op(ones, ones, 0, dot=1, fp8=1, half=half, src=1, acc=0x47800000 << (32 * half))
+
+
+def addend_sources(lane, addend, half, make):
+    """One operation on an FP32 addend from each source: operand C, acc_word, the loop forwards
+    from L6 and L7, packed L7 and H7. make(c, src, acc) issues the operation."""
+    word = addend << (32 * half)
+    make(word, 0, 0)
+    make(0, 1, word)
+    for distance in (1, 2, 3, 4):
+        lane.op(0, 0, word, dot=1, half=half)
+        lane.idle(distance - 1)
+        make(0, 2, 0)
+
+
+def summed_first(a, b, addend, fp8, neg_prod):
+    """Result and flags if the products' sum were truncated as one term, to pick addends on which
+    that differs from truncating each product. Finite nonzero products and an addend above them."""
+    ep, terms, _ = model.product_list(a, b, fp8, 0, 0, neg_prod)
+    sign, biased, fraction = addend >> 31, addend >> 23 & 0xFF, addend & 0x7FFFFF
+    window = biased - 127
+    total = sum(terms)
+    kept = abs(total) >> (window - ep)
+    addend_value = ((1 << 23) | fraction) << 4
+    summed = (-kept if total < 0 else kept) + (-addend_value if sign else addend_value)
+    if summed == 0:
+        return 0, 0
+    return model.round_pack(summed < 0, abs(summed), window - 27, model.RNE, model.FP32)
+
+
+def split_exponent(rng, total, low, high):
+    """Two element exponents in [low, high] that add up to total."""
+    first = rng.randint(max(low, total - high), min(high, total - low))
+    return first, total - first
+
+
+def window_above_products(lane, rng):
+    """Addends 1 to 40 places above Ep, with products whose last places the addend's window cuts,
+    so that truncating each product differs from truncating their sum wherever it can."""
+    for places in (1, 2, 27, 28, 29, 30, 31, 40):
+        for fp8, signs in ((1, "mixed"), (1, "negative"), (0, "mixed"), (0, "negative")):
+            count, width, fraction_bits, low, high, ep = (8, 8, 3, -6, 7, 10) if fp8 else (4, 16, 10, -14, 15, 4)
+            bias = 7 if fp8 else 15
+            sign_bits = sum(1 << (width * k + width - 1) for k in range(count))
+            for _ in range(40):
+                a = 0
+                b = 0
+                for k in range(count):
+                    # product k ends near the window's last place, the first one at Ep
+                    target = ep if k == 0 else ep + places - 27 + 2 * fraction_bits + rng.randint(-3, 0)
+                    target = max(ep - 24, 2 * low, min(ep, target))
+                    ea, eb = split_exponent(rng, target, low, high)
+                    a |= (((ea + bias) << fraction_bits) | rng.getrandbits(fraction_bits)) << (width * k)
+                    b |= (((eb + bias) << fraction_bits) | rng.getrandbits(fraction_bits)) << (width * k)
+                if signs == "negative":
+                    a |= sign_bits
+                else:
+                    a |= rng.getrandbits(64) & rng.getrandbits(64) & sign_bits | 1 << (width - 1)
+                addend_sign = rng.getrandbits(1)
+                differs = False
+                for _ in range(100):
+                    addend = (addend_sign << 31) | ((ep + places + 127) << 23) | rng.getrandbits(23)
+                    differs = summed_first(a, b, addend, fp8, 0) != model.dot(a, b, addend, fp8)
+                    if differs:
+                        break
+                if differs:
+                    break
+            half = rng.getrandbits(1)
+
+            def make(c, src, acc):
+                lane.op(a, b, c, dot=1, fp8=fp8, half=half, src=src, acc=acc)
+
+            addend_sources(lane, addend, half, make)
+
+
+def window_sweep(lane, rng, count):
+    """Dot products with the addend from 3 places below Ep to 33 above it, from every source."""
+    for _ in range(count):
+        fp8 = rng.getrandbits(1)
+        fmt_a = rng.getrandbits(1) & fp8
+        fmt_b = rng.getrandbits(1) & fp8
+        a = random_dot_operand(rng, fp8, 0.02)
+        b = random_dot_operand(rng, fp8, 0.02)
+        neg_prod = rng.getrandbits(1)
+        ep = model.product_list(a, b, fp8, fmt_a, fmt_b)[0]
+        if ep is None:
+            continue
+        biased = ep + rng.randint(-3, 33) + 127
+        if not 1 <= biased <= 254:
+            continue
+        addend = (rng.getrandbits(1) << 31) | (biased << 23) | rng.getrandbits(23)
+        half = rng.getrandbits(1)
+        source = rng.randrange(6)
+        if source == 0:
+            lane.op(a, b, addend << (32 * half), dot=1, fp8=fp8, fmt_a=fmt_a, fmt_b=fmt_b, neg_prod=neg_prod,
+                    half=half)
+        elif source == 1:
+            lane.op(a, b, 0, dot=1, fp8=fp8, fmt_a=fmt_a, fmt_b=fmt_b, neg_prod=neg_prod, half=half, src=1,
+                    acc=addend << (32 * half))
+        else:
+            lane.op(0, 0, addend << (32 * half), dot=1, half=half)
+            lane.idle(source - 2)
+            lane.op(a, b, 0, dot=1, fp8=fp8, fmt_a=fmt_a, fmt_b=fmt_b, neg_prod=neg_prod, half=half, src=2)
+
+
+def forwarded_carry(lane):
+    """A result that rounds up to a power of two, taken at distances 1 to 4 by an operation whose
+    result depends on the addend's exponent."""
+    # DOT16: T = 2 - 2^-24 rounds to 2.0; then -1.96875 and -2^-27 against it, where the window
+    # of E = 1 drops the 2^-27 product
+    first_a = fp16(2.0 ** -12)
+    first_b = fp16(2.0 ** -12)
+    second_a = fp16(-1.5) | fp16(2.0 ** -13) << 16
+    second_b = fp16(1.3125) | fp16(-(2.0 ** -14)) << 16
+    for distance in (1, 2, 3, 4):
+        for half in (0, 1):
+            lane.op(first_a, first_b, 0x3FFFFFFF << (32 * half), dot=1, half=half)
+            lane.idle(distance - 1)
+            lane.op(second_a, second_b, 0, dot=1, half=half, src=2)
+    # FMA64: (2 - 2^-52) + 2^-53 rounds to 2.0 in RNE, RUP and RMM; and the largest subnormal
+    # plus half its last place rounds to 2^-1022
+    firsts = [(fp64(1.0), fp64(2.0 - 2.0 ** -52), fp64(2.0 ** -53)),
+              (0x0000000000000001, fp64(0.5), 0x000FFFFFFFFFFFFF)]
+    seconds = [[fp64(-(2.0 - 2.0 ** -52)), fp64(-1.5), fp64(-(2.0 + 2.0 ** -51)), fp64(-(4.0 - 2.0 ** -50)),
+                fp64(1.5 * 2.0 ** -54), fp64(-1.5 * 2.0 ** -54), fp64(-(2.0 ** -53)), fp64(-3.0),
+                fp64(-0.375), fp64(-(0.25 + 2.0 ** -54)), fp64(-(0.5 - 2.0 ** -54)), fp64(-0.1875)],
+               [0x800FFFFFFFFFFFFF, 0x8010000000000001, 0x8000000000000001, 0x801FFFFFFFFFFFFF]]
+    for (a, b, c), products in zip(firsts, seconds):
+        for rm in (0, 3, 4, 1):
+            for product in products:
+                for distance in (1, 2, 3, 4):
+                    lane.op(a, b, c, rm=rm)
+                    lane.idle(distance - 1)
+                    lane.op(product, fp64(1.0), 0, rm=rm, src=2)
+
+
+def leading_zeros_cases(lane):
+    """Sums whose leading one lies far below the larger term's exponent."""
+    # DOT16: +1, -1 and 2^-10 x 2^-10 with the addend 2^-22, which is 1.25 x 2^-20
+    a = fp16(1.0) | fp16(-1.0) << 16 | fp16(2.0 ** -10) << 32
+    b = fp16(1.0) | fp16(1.0) << 16 | fp16(2.0 ** -10) << 32
+    for half in (0, 1):
+        for addend in (0x34800000, 0xB4800000, 0x34C00000, 0x80000000, 0x00000001):
+            for neg_prod in (0, 1):
+                lane.op(a, b, addend << (32 * half), dot=1, half=half, neg_prod=neg_prod)
+                lane.op(a, b, 0, dot=1, half=half, neg_prod=neg_prod, neg_add=1, src=1,
+                        acc=addend << (32 * half))
+    # FMA64: 2^-1074 x 2^1000 + 0, and with small addends of both signs, in every rounding mode
+    for rm in range(5):
+        for a, b in ((0x0000000000000001, fp64(2.0 ** 1000)), (0x0000000000000003, fp64(-1.5 * 2.0 ** 1000)),
+                     (0x000FFFFFFFFFFFFF, fp64(2.0 ** 1000))):
+            for c in (0, 1 << 63, fp64(2.0 ** -130), fp64(-(2.0 ** -75)), fp64(-(2.0 ** -74)),
+                      fp64(3.0 * 2.0 ** -75), 0x0000000000000001):
+                for neg_add in (0, 1):
+                    lane.op(a, b, c, rm=rm, neg_add=neg_add)
 
 
 def dot_carry_chains(lane):
@@ -388,7 +551,12 @@ def main():
     lane.reset()
     lane.op(fp64(1.0), fp64(1.0), 0, src=2)
     worked_case(lane)
+    window_worked_case(lane)
+    window_above_products(lane, rng)
     dot_carry_chains(lane)
+    window_sweep(lane, rng, args.count // 4)
+    forwarded_carry(lane)
+    leading_zeros_cases(lane)
     singles(lane, rng, args.count)
     special_chains(lane, rng)
     near_cancellation(lane, rng)

@@ -65,8 +65,25 @@ def leading_zeros(significand, width):
     return width - significand.bit_length()
 
 
+# places of the window that the loop can cut from the products, and the width of their sum
+CUTS = 29
+SUM_BITS = 33
+
+
+def cut_sums(sig, table):
+    """For every cut s, the products truncated one by one, as the loop forms it from the sum X
+    of stage 4 and the correction of s: floor(X / 2^s) less the entry."""
+    total = sig - (1 << SUM_BITS) if sig >> (SUM_BITS - 1) else sig
+    sums = []
+    for cut in range(CUTS):
+        entry = (table >> (4 * cut)) & 0xF
+        sums.append((total >> cut) - (entry - 16 if entry >> 3 else entry))
+    return tuple(sums)
+
+
 def from_model(a, b, dot, fp8, fmt_a, fmt_b, neg_prod):
-    """Port values from the reference model's product step.
+    """Port values from the reference model's product step. In dot mode the value is the
+    products truncated one by one for every cut, which the sum and correction table must give.
 
     The model gives a subnormal FP64 operand the exponent -1022 and its significand as it stands.
     The lane normalizes each operand first, so the exact product is shifted up by both operands'
@@ -86,7 +103,7 @@ def from_model(a, b, dot, fp8, fmt_a, fmt_b, neg_prod):
             exp -= shift
             sig <<= shift
     else:
-        ep, total, classes = model.product_terms(a, b, fp8, fmt_a, fmt_b, neg_prod)
+        ep, terms, classes = model.product_list(a, b, fp8, fmt_a, fmt_b, neg_prod)
         both = classes.positive_infinity and classes.negative_infinity
         none = ep is None
         nan = classes.nan or classes.invalid or both
@@ -94,16 +111,11 @@ def from_model(a, b, dot, fp8, fmt_a, fmt_b, neg_prod):
         inf = classes.positive_infinity or classes.negative_infinity
         zero_neg = classes.all_negative_zero
         exp = 0 if none else ep
-        sig = abs(total)
+        sig = tuple(sum(model.truncate_signed(term, cut) for term in terms) for cut in range(CUTS))
         care_sign = not nan
-        if nan:
-            sign = 0
-        elif inf:
-            sign = int(classes.negative_infinity)
-        else:
-            sign = int(total < 0)
+        sign = int(classes.negative_infinity) if inf and not nan else 0
     if none:
-        exp, sig = 0, 0
+        exp, sig = 0, (0,) * CUTS if dot else 0
     flags = (int(none) << 4) | (int(zero_neg) << 3) | (int(inf) << 2) | (int(nan) << 1) | int(invalid)
     care = (int(care_sign) << 1) | int(not none)
     return exp & 0x1FFF, sign, sig, flags, care
@@ -148,34 +160,41 @@ def independent(a, b, dot, fp8, fmt_a, fmt_b, neg_prod):
     care_value = not none
     care_sign = True
     if not dot:
+        table = 0
         sign = pairs[0][0].sign ^ pairs[0][1].sign ^ neg_prod
         if products:
             _, sig, _, exp = products[0]
         else:
             sig, exp = 0, 0
     else:
+        # the sum with negative products as complements, and for every cut s the amount that
+        # truncating the sum by s places overstates the truncated products' sum
         exp = max((p[3] for p in products), default=0)
         total = 0
+        kept_terms = []
         for p_sign, significand, frac_bits, p_exp in products:
             shift = p_exp - frac_bits - exp + 27
             kept = significand << shift if shift >= 0 else significand >> -shift
-            total += -kept if p_sign else kept
-        sig = abs(total)
-        assert sig < (1 << 32)
+            assert kept < (1 << CUTS)
+            kept_terms.append((p_sign, kept))
+            total += ~kept if p_sign else kept
+        sig = total % (1 << SUM_BITS)
+        table = 0
+        for cut in range(CUTS):
+            truncated = sum(-(kept >> cut) if p_sign else kept >> cut for p_sign, kept in kept_terms)
+            table |= (((total >> cut) - truncated) & 0xF) << (4 * cut)
         if nan:
             sign = 0
             care_sign = False
-        elif inf:
-            sign = inf_signs.pop()
         else:
-            sign = int(total < 0)
+            sign = int(inf and inf_signs.pop())
     if none:
-        exp, sig = 0, 0
+        exp, sig, table = 0, 0, 0
     elif not dot:
         assert sig >> 104 and exp >= -2148
     flags = (int(none) << 4) | (int(zero_neg) << 3) | (int(inf) << 2) | (int(nan) << 1) | int(invalid)
     care = (int(care_sign) << 1) | int(care_value)
-    return exp & 0x1FFF, sign, sig, flags, care
+    return exp & 0x1FFF, sign, sig, table, flags, care
 
 
 def pick_fp64(rng):
@@ -358,11 +377,13 @@ def main():
     with open(args.output, "w") as out:
         for case in cases:
             a, b, dot, fp8, fmt_a, fmt_b, neg_prod = case
-            exp, sign, sig, flags, care = from_model(*case)
-            if (exp, sign, sig, flags, care) != independent(*case):
+            exp, sign, sig, table, flags, care = independent(*case)
+            value = cut_sums(sig, table) if dot else sig
+            if (exp, sign, value, flags, care) != from_model(*case):
                 sys.exit(f"model and vector script disagree on {case}")
             control = dot | (fp8 << 1) | (fmt_a << 2) | (fmt_b << 3) | (neg_prod << 4)
-            out.write(f"{a:016x} {b:016x} {control:02x} {exp:04x} {sign:x} {sig:027x} {flags:02x} {care:x}\n")
+            out.write(f"{a:016x} {b:016x} {control:02x} {exp:04x} {sign:x} {sig:027x} {table:029x} "
+                      f"{flags:02x} {care:x}\n")
 
 
 if __name__ == "__main__":

@@ -16,6 +16,7 @@ module vfma_lane_product_tb;
   logic [12:0]  vec_exp [MAX_VECTORS];
   logic         vec_sign [MAX_VECTORS];
   logic [105:0] vec_sig [MAX_VECTORS];
+  logic [115:0] vec_correction [MAX_VECTORS];
   logic [4:0]   vec_flags [MAX_VECTORS];
   logic [1:0]   vec_care [MAX_VECTORS];
   int           vector_count;
@@ -30,6 +31,7 @@ module vfma_lane_product_tb;
     logic [12:0]  exponent;
     logic         sign;
     logic [105:0] significand;
+    logic [115:0] correction;
     logic [4:0]   flags;
     logic [1:0]   care;
 
@@ -42,14 +44,16 @@ module vfma_lane_product_tb;
     end
     vector_count = 0;
     while (!$feof(file) && vector_count < MAX_VECTORS) begin
-      fields = $fscanf(file, "%h %h %h %h %h %h %h %h\n", a, b, control, exponent, sign, significand, flags, care);
-      if (fields == 8) begin
+      fields = $fscanf(file, "%h %h %h %h %h %h %h %h %h\n", a, b, control, exponent, sign, significand, correction,
+                       flags, care);
+      if (fields == 9) begin
         vec_a[vector_count] = a;
         vec_b[vector_count] = b;
         vec_control[vector_count] = control;
         vec_exp[vector_count] = exponent;
         vec_sign[vector_count] = sign;
         vec_sig[vector_count] = significand;
+        vec_correction[vector_count] = correction;
         vec_flags[vector_count] = flags;
         vec_care[vector_count] = care;
         vector_count++;
@@ -89,6 +93,7 @@ module vfma_lane_product_tb;
   logic               l5_sign;
   logic signed [12:0] l5_exp;
   logic [105:0]       l5_sig;
+  logic [28:0][3:0]   l5_dot_correction;
   logic               l5_none;
   logic               l5_zero_neg;
   logic               l5_inf;
@@ -96,27 +101,28 @@ module vfma_lane_product_tb;
   logic               l5_invalid;
 
   vfma_lane_product dut (
-    .clk_l2      (clk_l2),
-    .clk_l3      (clk_l3),
-    .clk_l4      (clk_l4),
-    .clk_l5      (clk_l5),
-    .l1_a        (l1_a),
-    .l1_b        (l1_b),
-    .l1_dot      (l1_control[0]),
-    .l1_fp8      (l1_control[1]),
-    .l1_fmt_a    (l1_control[2]),
-    .l1_fmt_b    (l1_control[3]),
-    .l1_neg_prod (l1_control[4]),
-    .l4_exp      (l4_exp),
-    .l4_none     (l4_none),
-    .l5_sign     (l5_sign),
-    .l5_exp      (l5_exp),
-    .l5_sig      (l5_sig),
-    .l5_none     (l5_none),
-    .l5_zero_neg (l5_zero_neg),
-    .l5_inf      (l5_inf),
-    .l5_nan      (l5_nan),
-    .l5_invalid  (l5_invalid)
+    .clk_l2            (clk_l2),
+    .clk_l3            (clk_l3),
+    .clk_l4            (clk_l4),
+    .clk_l5            (clk_l5),
+    .l1_a              (l1_a),
+    .l1_b              (l1_b),
+    .l1_dot            (l1_control[0]),
+    .l1_fp8            (l1_control[1]),
+    .l1_fmt_a          (l1_control[2]),
+    .l1_fmt_b          (l1_control[3]),
+    .l1_neg_prod       (l1_control[4]),
+    .l4_exp            (l4_exp),
+    .l4_none           (l4_none),
+    .l5_sign           (l5_sign),
+    .l5_exp            (l5_exp),
+    .l5_sig            (l5_sig),
+    .l5_dot_correction (l5_dot_correction),
+    .l5_none           (l5_none),
+    .l5_zero_neg       (l5_zero_neg),
+    .l5_inf            (l5_inf),
+    .l5_nan            (l5_nan),
+    .l5_invalid        (l5_invalid)
   );
 
   initial begin
@@ -212,6 +218,7 @@ module vfma_lane_product_tb;
       checked <= checked + 1;
       check("flags", v, 128'({l5_none, l5_zero_neg, l5_inf, l5_nan, l5_invalid}), 128'(vec_flags[v]));
       check("l5_sig", v, 128'(l5_sig), 128'(vec_sig[v]));
+      check("l5_dot_correction", v, 128'(l5_dot_correction), 128'(vec_correction[v]));
       if (!vec_control[v][0] && !vec_flags[v][4]) begin
         check("l5_sig leading one", v, 128'(l5_sig[105:104] != 2'b00), 128'(1'b1));
       end
