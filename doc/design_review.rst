@@ -14,6 +14,9 @@ normalized product and the loop's three paths, the control port's
 timing, the queue's count), and the changed specification was reviewed
 again in the same way.
 Its findings are DR-16 to DR-25; those still open are marked so.
+DR-26 to DR-30 are cases found later by reading the plan against the
+requirements; each was run on the design as it stood, and the last
+column names the test that now covers it.
 
 .. list-table::
    :header-rows: 1
@@ -43,11 +46,13 @@ Its findings are DR-16 to DR-25; those still open are marked so.
        products first was not equal to that rule (DOT8 E4M3, a = 0x60
        0x60 0x02 0x01, b = 0x60 0x60 0x01 0x02, addend 0xC5000000).
      - serious
-     - The rule is restated in two steps: products against ``Ep``, then
-       their sum and the addend against ``E``. A product's exponent is the
-       sum of its operands' exponents.
-     - the model's rational check (worked case and ``Ec`` above, equal to
-       and below ``Ep``); ``random``
+     - A product's exponent is the sum of its operands' exponents. The rule
+       was first restated in two steps, which eased the requirement
+       (DR-27). Each term is now truncated against ``E`` by a correction
+       table that stage 4 computes for every shift, so the loop still holds
+       no product shifters.
+     - the model's rational check (this case now gives +0, and ``Ec`` above,
+       equal to and below ``Ep``); ``window``; ``random``
    * - DR-3
      - P (all lanes) writes {T0,5}, Q (lanes 0 to 3) writes {T0,3}, R (all
        lanes) reads {T0,3}: lanes 4 to 7 forwarded P's result.
@@ -85,10 +90,9 @@ Its findings are DR-16 to DR-25; those still open are marked so.
      - A DOT8 half write followed by an FMA64 whole-word read received a
        stale half or lost the SRAM's valid half.
      - minor
-     - Matching and bypass per 32-bit half, merged with the SRAM word. At
-       distances 1 and 2 a write of another shape is passed over, as the
-       interface document states, since its packed value does not exist
-       yet.
+     - Matching and bypass per 32-bit half, merged with the SRAM word. A
+       read of a write of another shape at distance 1 or 2 waits in IR
+       until the packed value exists (DR-16).
      - ``chains`` (distances 1 to 8)
    * - DR-8
      - With valid bits behind stage gates, one operation followed by an
@@ -154,10 +158,12 @@ Its findings are DR-16 to DR-25; those still open are marked so.
        receives the old word, with a one-cycle stall after W's send it is
        at distance 3 and receives W's half.
      - serious
-     - Open. Proposed: hold R in IR while a writer or result of the other
-       shape is at distance 1 or 2, so that results never depend on
-       timing. Until then the interface states the outcome by distance.
-     - none yet; ``chains`` covers the outcome as stated
+     - R waits in IR while the value it reads would come from an
+       operation of the other shape at distance 1 or 2, and ``op_ready``
+       covers the wait, so a result never depends on issue timing. The
+       same-shape exception is gone.
+     - ``interlock`` (distances 1 and 2, stalls in each cycle of a wait,
+       full rate), ``chains``, and the spine's unit bench
    * - DR-17
      - ``op_ready`` counts a queue entry that leaves in the same cycle, so
        a one-cycle stall costs two issue slots at depth 1 and three at
@@ -199,15 +205,16 @@ Its findings are DR-16 to DR-25; those still open are marked so.
        earlier ``op_ready``, was both accepted and lost.
      - minor
      - The interface states that it is not accepted and not counted.
-     - none yet: ``core_reset`` sends nothing during the reset
+     - ``core_reset`` (a send in the first cycle of a 1-cycle and an
+       8-cycle reset)
    * - DR-23
      - A core reset after the core performed an access but before
        ``ctl_ack`` rose had no outcome, and a high ``ctl_ack`` under a core
        reset was described two ways.
      - minor
      - The interface states both outcomes.
-     - none yet: ``core_reset`` resets in mid-access but not after the
-       acknowledge has risen
+     - ``ack_reset`` (a core reset at each of 37 core cycles between a
+       request and its acknowledge, and after the acknowledge)
    * - DR-24
      - The far path was described as aligning the addend alone, which
        cannot serve a dominant addend.
@@ -221,3 +228,51 @@ Its findings are DR-16 to DR-25; those still open are marked so.
      - minor
      - The interface names the last cycle in IR.
      - ``control`` checks the mask's effect, not the exact cycle
+   * - DR-26
+     - A DOT16 sum of 2^-20 with 20 leading zeros (products +1, -1 and
+       2^-20, addend 2^-22), and an FMA64 product 2^-1074 x 2^1000 with 52
+       leading zeros, were said to reach a far path that normalizes by one
+       place.
+     - serious as written for the plan
+     - Already handled: a dot product takes the loop's dot path, which
+       normalizes fully, and stage 1 normalizes subnormal FP64 operands,
+       so the FMA64 product reaches the loop normalized. Both cases pass.
+     - ``window``; the lane's unit bench (every rounding mode, both signs)
+   * - DR-27
+     - DOT8 E4M3 with all sixteen elements 1.75 x 2^-6 and addend 2^16: the
+       requirement truncates each product to 2^-11 and the tie rounds to
+       2^16, while the two-step rule truncated the sum 24.5 x 2^-12 as one
+       term and rounded up to 2^16 + 2^-7.
+     - serious
+     - Fixed. The specification and the model truncate every term against
+       ``E``, and the lane gives the same by the correction table of
+       DR-2. The worked case of the specification is this one.
+     - the model's rational check (a planted sum-first fault is caught);
+       ``window`` (addends 1, 2, 27 to 31 and 40 places above ``Ep`` at every
+       source); the lane's unit bench
+   * - DR-28
+     - A dot result 2 - 2^-24 rounds up to 2.0, and a dependent DOT16 at
+       distance 1 with cancelling products needs the window of exponent 1;
+       a loop that took L6's exponent 0 would keep a 2^-27 bit.
+     - serious as written for the plan
+     - Already handled: the loop and stage 6 form the next operation's
+       set-up for both exponents and choose by the carry. Passes at
+       distances 1 to 4, and the FMA64 analogue too.
+     - ``window``; the lane's unit bench
+   * - DR-29
+     - DOT16 writes the upper half of accumulator 5 and FMA64 reads it at
+       distance 1: the merged FP64 word exists only once W is packed.
+     - serious
+     - Fixed as DR-16: the reader waits in IR until distance 3, and
+       ``op_ready`` covers the wait.
+     - ``interlock``; the spine's unit bench
+   * - DR-30
+     - A core reset after ``ctl_ack`` rose, with ``ctl_req`` still high and
+       new address and data set up: the plan's rule drops ``ctl_ack``
+       before ``ctl_req`` falls and takes the held request as new after the
+       reset. The design as built also dropped ``ctl_ack`` there.
+     - serious
+     - Fixed. ``ctl_ack`` is its own completed flag in ``ctrl_clk``, cleared
+       only when ``ctl_req`` falls, so it holds through a core reset and the
+       request does not reach the core again.
+     - ``ack_reset``; the spine's unit bench

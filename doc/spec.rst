@@ -137,11 +137,12 @@ L2     t + 2                  unpack and classify, normalization of subnormal FP
 L3     t + 3                  partial-product selection, the first three compressor
                               levels, the exponent max tree (``Ep``)
 L4     t + 4                  the last FP64 compressor levels; in dot mode each
-                              sub-product's own add, its alignment to ``Ep`` and the
-                              first level of the dot sum; ``acc_word`` at the pins
-L5     t + 5                  the 106-bit product add or the exact dot sum ``S``; addend
-                              select from stage 4 sources, classification and alignment
-                              set-up
+                              sub-product's own add, its alignment to ``Ep``, the
+                              first level of the dot sum and that level's carries into
+                              columns 1 to 28; ``acc_word`` at the pins
+L5     t + 5                  the 106-bit product add, or in dot mode the products' sum
+                              ``X`` with its correction table; addend select from
+                              stage 4 sources, classification and alignment set-up
 L6     t + 6                  the loop: addend select, then the far, near and dot paths
                               side by side, each with its add, normalization and round
                               decision, chosen at the end
@@ -164,6 +165,25 @@ The alignment that L6 and L7 carry for the next operation is formed for
 every exponent that each path can give and chosen last, and it is valid
 only for an operation of the same shape, which is all that the distance
 rule lets use it.
+
+In dot mode each product enters the sum as a 33-bit term at the window
+of ``Ep``, a negative product as the ones' complement of its magnitude,
+so that ``X`` is their sum and ``n`` the count of negative products.
+Truncating every product by ``s = E - Ep`` places on its own then gives
+``floor(X / 2^s) - c[s] + n``, where ``c[s]`` is the number of carries
+that the whole reduction sends into column ``s`` (at most 7).
+Stage 4 registers ``c[s] - n`` in L5 for every ``s`` from 0 to 28.
+The loop's dot path shifts ``X`` by ``s`` and adds the addend, with the
+table's entry for ``s`` and the addend's round-up bit as a third term,
+so the loop holds no product shifters; from ``s = 29`` no product term
+is left.
+A result whose round increment carries out of its significand stays in
+L6 as an all-ones significand with its round-up bit and the exponent
+before the carry.
+An FMA64 operation adds both exactly, and a dot operation takes the
+exponent after the carry for its window, since the loop forms the next
+operation's set-up for both exponents and chooses by the carry, as
+stage 6 does for L7.
 
 An operation sent at the pins in cycle ``t - 2`` is in IR in ``t - 1``
 and shows its result in ``t + 8``, ten cycles after it was sent.
