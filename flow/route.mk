@@ -1,4 +1,4 @@
-.PHONY: cts-lane route-lane final-lane cts-cluster route-cluster final-cluster
+.PHONY: cts-lane route-lane eco-lane final-lane cts-cluster route-cluster final-cluster
 
 # Setup is repaired at SS and hold at SS and FF in one session.
 TREE_CORNERS := CORNERS="SS FF"
@@ -23,6 +23,7 @@ endef
 
 cts-lane: $(LANE)/cts/vfma_lane.odb
 route-lane: $(LANE)/route/vfma_lane.odb
+eco-lane: $(LANE)/eco/vfma_lane.odb
 final-lane: $(LANE)/final/vfma_lane.def $(LANE)/final/vfma_lane.gds
 
 $(LANE)/cts/vfma_lane.odb: $(LANE)/place/vfma_lane.odb flow/lane/cts.tcl $(TREE_COMMON)
@@ -31,7 +32,11 @@ $(LANE)/cts/vfma_lane.odb: $(LANE)/place/vfma_lane.odb flow/lane/cts.tcl $(TREE_
 $(LANE)/route/vfma_lane.odb: $(LANE)/cts/vfma_lane.odb flow/lane/route.tcl $(ROUTE_COMMON)
 	$(call layout_stage,flow/lane/route.tcl,$(@D),IN=$< SDC=$(LANE_SDC) $(TREE_CORNERS))
 
-$(LANE)/final/vfma_lane.odb: $(LANE)/route/vfma_lane.odb flow/common/finish.tcl $(ROUTE_COMMON)
+# The routed lane's last misses are mended by ECO on its extraction, and its spare SLVT cells go back to LVT.
+$(LANE)/eco/vfma_lane.odb: $(LANE)/route/vfma_lane.odb flow/common/eco.tcl $(ROUTE_COMMON)
+	$(call layout_stage,flow/common/eco.tcl,$(@D),IN=$< SDC=$(LANE_SDC) $(TREE_CORNERS))
+
+$(LANE)/final/vfma_lane.odb: $(LANE)/eco/vfma_lane.odb flow/common/finish.tcl $(ROUTE_COMMON)
 	$(call layout_stage,flow/common/finish.tcl,$(@D),IN=$< SDC=$(LANE_SDC) $(TREE_CORNERS))
 
 $(LANE)/final/vfma_lane.gds: $(LANE)/final/vfma_lane.odb scripts/gds_merge.py
@@ -58,7 +63,8 @@ $(CLUSTER)/final/vfma_cluster.gds: $(CLUSTER)/final/vfma_cluster.odb $(LANE)/fin
 		$(LANE)/final/vfma_lane.gds)
 
 # every stage writes its DEF and netlist beside its database
-ROUTE_STAGE_FILES := $(foreach stage,cts route final,$(LANE)/$(stage)/vfma_lane $(CLUSTER)/$(stage)/vfma_cluster)
+ROUTE_STAGE_FILES := $(foreach stage,cts route final,$(LANE)/$(stage)/vfma_lane $(CLUSTER)/$(stage)/vfma_cluster) \
+	$(LANE)/eco/vfma_lane
 $(addsuffix .def,$(ROUTE_STAGE_FILES)): %.def: %.odb
 	@test -f $@
 $(addsuffix .v,$(ROUTE_STAGE_FILES)): %.v: %.odb
@@ -66,15 +72,3 @@ $(addsuffix .v,$(ROUTE_STAGE_FILES)): %.v: %.odb
 $(LANE)/final/vfma_lane.spef $(CLUSTER)/final/vfma_cluster.spef: %.spef: %.odb
 	@test -f $@
 
-# ECO on the routed lane
-.PHONY: eco-lane
-eco-lane: $(LANE)/eco/vfma_lane.def $(LANE)/eco/vfma_lane.gds
-
-$(LANE)/eco/vfma_lane.odb: $(LANE)/final/vfma_lane.odb flow/common/eco.tcl $(ROUTE_COMMON)
-	$(call layout_stage,flow/common/eco.tcl,$(@D),IN=$< SPEF=$(LANE)/final/vfma_lane.spef SDC=$(LANE_SDC) $(TREE_CORNERS))
-
-$(LANE)/eco/vfma_lane.gds: $(LANE)/eco/vfma_lane.odb scripts/gds_merge.py
-	$(call gds_merge,$(LANE)/eco/vfma_lane.def,$@,$(CELL_LEFS),$(CELL_GDS))
-
-$(LANE)/eco/vfma_lane.def $(LANE)/eco/vfma_lane.v: $(LANE)/eco/vfma_lane.odb
-	@test -f $@

@@ -10,7 +10,9 @@ file mkdir $::env(OUT)
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.25
 estimate_parasitics -global_routing
-read_spef $::env(SPEF)
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(OUT)/start.spef
+read_spef $::env(OUT)/start.spef
 source $::env(FLOW_DIR)/common/clocked_sdc.tcl
 puts "eco start"
 report_worst_slack -max
@@ -171,6 +173,25 @@ foreach {line end_pin} [regexp -all -inline -line {^(\S+/\S+) \(} $ends] {
         if {$input_slack < $input_spare || $output_hold < $leaf_delay} {
             continue
         }
+
+        # The leaf buffer slows once the register loads its input, so every register left on the leaf launches
+        # later. A leaf that also launches a failing path keeps its registers.
+        set crowded 0
+        foreach sink [[$clock_pin getNet] getITerms] {
+            set sink_inst [$sink getInst]
+            if {$sink_inst eq $inst || [$sink_inst findITerm D] eq "NULL"} {
+                continue
+            }
+            set sink_cell [get_cells [string map {[ \\[ ] \\]} [$sink_inst getName]]]
+            set launch_slack [get_property [get_pins -of_objects $sink_cell -filter "direction == output"] slack_max]
+            if {[string is double -strict $launch_slack] && $launch_slack < $leaf_delay} {
+                set crowded 1
+                break
+            }
+        }
+        if {$crowded} {
+            continue
+        }
         $clock_pin disconnect
         $clock_pin connect [[$leaf_buffer findITerm A] getNet]
         lappend early $launch
@@ -199,6 +220,42 @@ if {[sta::worst_slack -min] < $hold_margin} {
     source $::env(FLOW_DIR)/common/hold_ends.tcl
 }
 route_changes $block $records "repair"
+
+# threshold-voltage recovery
+# Synthesis spends SLVT cells freely where they win a little time, against the cap of 32% of the cells. An SLVT cell
+# whose worst path keeps more than a tenth of the period is swapped to its LVT twin, which has the same footprint and
+# pins, so no wire moves. A path of thirty such cells loses far less than that.
+set recovery_spare [expr {0.1 * [get_property [get_clocks core_clk] period]}]
+set recovered 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match *_SL $master] || [regexp {^(TAPCELL|DECAP|FILLER)} $master]} {
+        continue
+    }
+    set worst {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+            continue
+        }
+        if {[$net getSigType] eq "CLOCK"} {
+            set worst -1
+            break
+        }
+        set pin [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/[[$iterm getMTerm] getName]"]]
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+        }
+    }
+    if {$worst eq "" || $worst < $recovery_spare} {
+        continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster [regsub {_SL$} $master _L]]
+    incr recovered
+}
+puts [format "eco recovery: %d SLVT cells swapped to LVT, setup %.2f ps, hold %.2f ps" $recovered \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # record of the changes against the routed stage
 set changes [cell_changes $block $start_records]
@@ -236,22 +293,6 @@ if {$slvt_share > 32.0} {
     error [format "eco: SLVT share %.2f%% over the limit of 32%%" $slvt_share]
 }
 
-# fill as in the final stage, then the router's rule check
-filler_placement {DECAPx*_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-global_connect
-check_placement -verbose
-detailed_route -check_only -output_drc $::env(OUT)/drc.rpt
-if {[file size $::env(OUT)/drc.rpt] > 0} {
-    error "eco: the filled layout breaks the routing rules, see $::env(OUT)/drc.rpt"
-}
-
-# The database is written before extraction, which drops the router's patches.
+# The final stage fills the rows and extracts again.
 source $::env(FLOW_DIR)/common/save.tcl
-
-# extracted timing
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(OUT)/$design.spef
-read_spef $::env(OUT)/$design.spef
-source $::env(FLOW_DIR)/common/clocked_sdc.tcl
-source $::env(FLOW_DIR)/common/timing_report.tcl
 puts [format "eco end: setup %.2f ps, hold %.2f ps, SLVT %.2f%%" [sta::worst_slack -max] [sta::worst_slack -min] $slvt_share]
