@@ -85,8 +85,6 @@
       "+test=window",
       "+test=interlock",
       "+test=core_reset",
-      "+test=ctrl_reset",
-      "+test=ack_reset",
       "+test=control"
     ],
     "timescale": "1ns/1ps"

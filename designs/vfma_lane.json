@@ -70,8 +70,9 @@
       "+test=specials",
       "+test=stalls",
       "+test=random",
+      "+test=window",
+      "+test=interlock",
       "+test=core_reset",
-      "+test=ctrl_reset",
       "+test=control"
     ],
     "instance": "dut.u_lane0",

@@ -78,7 +78,7 @@ column names the test that now covers it.
        synchronized core-in-reset level that holds ``ctl_ack`` low, one
        access per request edge, and a stated outcome for an access that a
        control reset cuts short.
-     - ``core_reset``, ``ctrl_reset``
+     - ``core_reset``, ``control``
    * - DR-6
      - T0, T1, T0 back to back with the third taking the previous result
        received T1's value.
@@ -213,7 +213,7 @@ column names the test that now covers it.
        reset was described two ways.
      - minor
      - The interface states both outcomes.
-     - ``ack_reset`` (a core reset at each of 37 core cycles between a
+     - ``core_reset`` (a core reset at each of 37 core cycles between a
        request and its acknowledge, and after the acknowledge)
    * - DR-24
      - The far path was described as aligning the addend alone, which
@@ -275,4 +275,4 @@ column names the test that now covers it.
      - Fixed. ``ctl_ack`` is its own completed flag in ``ctrl_clk``, cleared
        only when ``ctl_req`` falls, so it holds through a core reset and the
        request does not reach the core again.
-     - ``ack_reset``; the spine's unit bench
+     - ``core_reset``; the spine's unit bench

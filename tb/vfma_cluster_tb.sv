@@ -181,6 +181,7 @@ module vfma_cluster_tb;
   logic [31:0] flags_lower_at_raise = '0;
   real  raise_ns = 0.0;
   bit   ack_held = 1'b0;
+  bit   held_ack_part = 1'b0;
   real  ack_rise_ns = 0.0;
   logic [31:0] ack_rdata = '0;
 
@@ -1068,7 +1069,7 @@ module vfma_cluster_tb;
     else if (!ack_held && ctl_ack === 1'b1) begin
       ack_held = 1'b1;
       ack_rdata = ctl_rdata;
-      if (test_name == "ack_reset" && inject("rdata"))
+      if (held_ack_part && inject("rdata"))
         ack_rdata[0] = ~ack_rdata[0];
     end
 
@@ -1142,7 +1143,7 @@ module vfma_cluster_tb;
     ctl_final_checks();
   endtask
 
-  task automatic run_core_reset();
+  task automatic core_reset_traffic();
     logic [31:0] data;
     logic [31:0] previous_ops;
     int cut;
@@ -1272,7 +1273,7 @@ module vfma_cluster_tb;
     end
   endtask
 
-  task automatic run_ack_reset();
+  task automatic core_reset_held_ack();
     int lengths [6];
     logic [31:0] data;
     logic [31:0] expected;
@@ -1292,6 +1293,7 @@ module vfma_cluster_tb;
     int acknowledged;
 
     // an acknowledged access, then new address and data with ctl_req still high, and a core reset alone
+    held_ack_part = 1'b1;
     lengths = '{250, 1, 8, 3, 40, 2};
     for (int trial = 0; trial < 6; trial++) begin
       reset_go = 1'b0;
@@ -1449,10 +1451,15 @@ module vfma_cluster_tb;
       fail("no core reset came before the core took the access");
     if (after_performed == 0 && 5.0 * core_period_ns < ctrl_period_ns)
       fail("no core reset came between the core's part of an access and ctl_ack");
+    held_ack_part = 1'b0;
   endtask
 
+  task automatic run_core_reset();
+    core_reset_traffic();
+    core_reset_held_ack();
+  endtask
 
-  task automatic run_ctrl_reset();
+  task automatic control_resets();
     logic [7:0] used;
     logic [7:0] values [2];
     logic [31:0] data;
@@ -1537,7 +1544,7 @@ module vfma_cluster_tb;
     ctl_final_checks();
   endtask
 
-  task automatic run_control();
+  task automatic control_registers();
     logic [31:0] previous_ops;
     logic [31:0] previous_stalls;
     logic [7:0] disabled;
@@ -1745,6 +1752,12 @@ module vfma_cluster_tb;
     ctl_final_checks();
   endtask
 
+  // the register checks expect reset values at the start, so the control resets come second
+  task automatic run_control();
+    control_registers();
+    control_resets();
+  endtask
+
   initial begin : main
     wait (core_clk === 1'b1);
     if (fault != "" && fault != "ready" && fault != "result" && fault != "drop" && fault != "order" &&
@@ -1764,9 +1777,7 @@ module vfma_cluster_tb;
       "window": run_case("window");
       "interlock": run_case("interlock");
       "core_reset": run_core_reset();
-      "ctrl_reset": run_ctrl_reset();
       "control": run_control();
-      "ack_reset": run_ack_reset();
       default: fail($sformatf("unknown run '%s'", test_name));
     endcase
     $display("%0d results checked in %0d cycles, control acknowledge after %0d to %0d cycles", results_taken,
