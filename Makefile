@@ -113,10 +113,10 @@ test:
 .PHONY: $(addprefix test-,$(TEST_STEPS))
 
 test-bench-lane:
-	$(SIGNOFF) run signoff/vfma_lane.toml --only lock,design,bench,mutants -j $(THREADS)
+	$(SIGNOFF) run signoff/vfma_lane.toml --only lock,design,bench,mutants,coverage -j $(THREADS)
 
 test-bench-cluster:
-	$(SIGNOFF) run signoff/vfma_cluster.toml --only lock,design,bench,mutants -j $(THREADS)
+	$(SIGNOFF) run signoff/vfma_cluster.toml --only lock,design,bench,mutants,coverage -j $(THREADS)
 
 test-place-lane: $(LANE_PLACED_DEF)
 	mkdir -p $(LANE)/gate
