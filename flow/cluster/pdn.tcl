@@ -42,13 +42,13 @@ foreach inst $lanes {
 # spine rails and straps, and the mesh on M8 and M9
 # M5 straps stop at the lanes, which block M5, and M6 and M7 carry no straps over the spine, which leaves them to the
 # operand broadcast and the buses. Vias through V6 use a cut pitch of 0.078 um and those to M9 0.114 um, to meet the
-# kit's via spacing.
+# kit's via spacing. M9 is thin (0.4 ohm a square), so the M8 and M9 pairs repeat every 5.4 um.
 define_pdn_grid -name cluster -voltage_domains CORE
 add_pdn_stripe -grid cluster -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid cluster -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid cluster -layer M5 -width 0.216 -spacing 0.24 -pitch 5.4 -offset 1.5
-add_pdn_stripe -grid cluster -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid cluster -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid cluster -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid cluster -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid cluster -layers {M1 M2}
 add_pdn_connect -grid cluster -layers {M2 M5}
 add_pdn_connect -grid cluster -layers {M5 M8} -cut_pitch 0.078
@@ -56,7 +56,8 @@ add_pdn_connect -grid cluster -layers {M8 M9} -cut_pitch 0.114
 
 # lanes: M7 straps from their M6 supply pins up to M8
 # The pairs are centered on the span of the lane's supply pins, so that every strap lands on the pins and stays clear
-# of the spine's straps in the channels, whatever the lane's width.
+# of the spine's straps in the channels, whatever the lane's width. The drop analysis hangs each lane's current on the
+# middle of its supply pins, so the number of pairs is odd and the middle pair sits on the lane's center line.
 set strap_width 0.544
 set strap_spacing 0.5
 set strap_pitch 10.8
@@ -73,6 +74,9 @@ set pins_low [expr {double([tcl::mathfunc::min {*}$pins_low] - $lane_low) / $dbu
 set pins_width [expr {double([tcl::mathfunc::max {*}$pins_high] - $lane_low) / $dbu - $pins_low}]
 set pair [expr {2 * $strap_width + $strap_spacing}]
 set pairs [expr {int(floor(($pins_width - $pair) / $strap_pitch)) + 1}]
+if {$pairs % 2 == 0} {
+    incr pairs -1
+}
 set pattern [expr {($pairs - 1) * $strap_pitch + $pair}]
 set strap_offset [expr {$pins_low + ($pins_width - $pattern) / 2 + $strap_width / 2}]
 puts [format "lane straps: %d pairs on M7 from %.3f um" $pairs $strap_offset]
@@ -150,9 +154,31 @@ file mkdir $::env(OUT)
 set target [open $::env(OUT)/power_sources.toml w]
 puts $target {[power]}
 foreach name {VDD VSS} {
-    puts $target "sources.$name = \[[join [dict get $sources $name] {, }]\]"
+    puts $target "sources.$name = \["
+    set points [dict get $sources $name]
+    for {set index 0} {$index < [llength $points]} {incr index 3} {
+        puts $target "    [join [lrange $points $index [expr {$index + 2}]] {, }],"
+    }
+    puts $target "\]"
 }
 close $target
 puts "bumps: $rows rows of $columns, [llength [dict get $sources VDD]] VDD and [llength [dict get $sources VSS]] VSS feed points"
+
+# feed points in the sign-off configuration
+# The drop analysis reads a copy of these points from the configuration, so the stage stops before the database is
+# written when that copy differs from the bumps it has just made.
+set configuration [file join [file dirname $::env(FLOW_DIR)] signoff vfma_cluster.toml]
+set source [open $configuration]
+set text [read $source]
+close $source
+foreach name {VDD VSS} {
+    set committed {}
+    if {[regexp [format {sources\.%s\s*=\s*\[((?:\s*\[[^]]*\]\s*,?)*)\s*\]} $name] $text -> list]} {
+        set committed [lmap point [regexp -all -inline {\[[^]]*\]} $list] {regsub -all {\s+} $point { }}]
+    }
+    if {$committed ne [dict get $sources $name]} {
+        error "pdn: the $name feed points in $configuration differ from this grid's, see $::env(OUT)/power_sources.toml"
+    }
+}
 
 source $::env(FLOW_DIR)/common/save.tcl
