@@ -425,7 +425,26 @@ mean arrival at SS, rather than on a tree of its own.
 
 The static IR-drop budget of 3% per rail is shared as 1.0% inside the
 lane and 2.0% in the top's grid, since the drops of the two levels add.
-The top's analysis counts 3 mW for each SRAM.
+The top's analysis counts 3 mW for each SRAM and each lane at the power
+of the lane's own sign-off run.
+
+================  ============================================================================
+Grid              Straps
+================  ============================================================================
+lane M5           0.12 um, every 2.7 um per net
+lane M6           pairs of 0.288 um, the pitch fitted so that one pair ends 0.096 um below the
+                  free band and another starts 0.096 um above it; the lane's supply pins
+top M7            pairs of 0.544 um every 10.8 um, an odd number over each lane so that one
+                  pair lies on the lane's centre line
+top M8 and M9     1.6 um, every 5.4 um per net
+bumps             16 um pads on a 25 um checkerboard, each fed at three points of its M9 strap
+================  ============================================================================
+
+Inside the band the cells reach M6 only through the M5 straps, whose
+drop grows with the square of the span between the M6 pairs on either
+side, hence the fitted pitch and the denser M5.
+The drop analysis feeds a lane's current at the middle of each of its
+supply pins, which the centred M7 pair meets.
 
 Power targets
 -------------

@@ -96,15 +96,23 @@ check-floorplan: $(LANE)/floorplan/vfma_lane.def $(LANE)/place/vfma_lane.def $(L
 	done; \
 	exit $$status
 
-# pictures of the placed levels
+# pictures of the final levels, and of the worst path at SS over their cells
 
-pictures: runs/vfma_lane.png runs/vfma_cluster.png
+pictures: runs/vfma_lane.png runs/vfma_cluster.png runs/vfma_lane_path.png runs/vfma_cluster_path.png
 
+# $(call picture,DEF,PNG[,PATH REPORT])
 picture = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(1) LEFS=$(LANE)/views/vfma_lane.lef PNG=$(2) \
-	openroad -no_init -no_splash -exit scripts/picture.tcl > $(dir $(1))picture.log 2>&1
+	PATH_REPORT=$(3) openroad -no_init -no_splash -exit scripts/picture.tcl > $(dir $(1))$(notdir $(basename $(2))).log \
+	2>&1 || { tail -5 $(dir $(1))$(notdir $(basename $(2))).log; exit 1; }
 
-runs/vfma_lane.png: $(LANE)/place/vfma_lane.def scripts/picture.tcl
+runs/vfma_lane.png: $(LANE)/final/vfma_lane.def scripts/picture.tcl
 	$(call picture,$<,$@)
 
-runs/vfma_cluster.png: $(CLUSTER)/place/vfma_cluster.def $(LANE)/views/vfma_lane.lef scripts/picture.tcl
+runs/vfma_cluster.png: $(CLUSTER)/final/vfma_cluster.def $(LANE)/views/vfma_lane.lef scripts/picture.tcl
 	$(call picture,$<,$@)
+
+runs/vfma_lane_path.png: $(LANE)/final/vfma_lane.def scripts/picture.tcl
+	$(call picture,$<,$@,$(LANE)/final/setup_SS.rpt)
+
+runs/vfma_cluster_path.png: $(CLUSTER)/final/vfma_cluster.def $(LANE)/views/vfma_lane.lef scripts/picture.tcl
+	$(call picture,$<,$@,$(CLUSTER)/final/setup_SS.rpt)

@@ -14,4 +14,43 @@ read_def $::env(DEF)
 gui::set_display_controls "Tracks/*" visible false
 gui::set_display_controls "Misc/Instances/*" visible true
 gui::set_display_controls "Layers/*" visible true
-save_image -width 1600 $::env(PNG)
+
+# cells of the worst path of a timing report, alone among the blocks, with every wire left out
+set options {}
+if {[info exists ::env(PATH_REPORT)] && $::env(PATH_REPORT) ne ""} {
+    set source [open $::env(PATH_REPORT)]
+    set report [read $source]
+    close $source
+    set path_text ""
+    set worst ""
+    foreach chunk [lrange [split [string map {Startpoint: \x01} $report] \x01] 1 end] {
+        if {[regexp {(-?[0-9.]+)\s+slack} $chunk -> slack] && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+            set path_text $chunk
+        }
+    }
+    set block [ord::get_db_block]
+    set path_cells {}
+    foreach {match inst_name} [regexp -all -inline {\s(\S+)/[A-Za-z0-9_]+ \((?!net)[A-Za-z0-9_]+\)} $path_text] {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+        if {$inst ne "NULL"} {
+            dict set path_cells [$inst getName] 1
+        }
+    }
+    if {[dict size $path_cells] == 0} {
+        error "picture: no cell of the worst path in $::env(PATH_REPORT)"
+    }
+    foreach inst [$block getInsts] {
+        if {![dict exists $path_cells [$inst getName]] && ![[$inst getMaster] isBlock]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "picture: [dict size $path_cells] cells of the worst path, slack $worst"
+    set options [list -display_option {Layers/* false}]
+}
+save_image -width 1600 {*}$options $::env(PNG)
