@@ -44,10 +44,11 @@ $(LANE)/synth/vfma_lane.v: $(LANE)/synth/inputs.sha256
 		-- $(LANE_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@$(call synth_summary,$(@D))
 
-# The top reads the lane as a black box, with the lane's slow Liberty once the lane has been laid out.
-CLUSTER_SYNTH_LIBS ?=
+# The top reads the lane as a black box with the lane's slow Liberty, so that every goal synthesizes the same top
+# from the same lane views.
+CLUSTER_SYNTH_LIBS := $(LANE)/views/vfma_lane_SS.lib
 
-$(CLUSTER)/synth/inputs.sha256: FORCE
+$(CLUSTER)/synth/inputs.sha256: $(CLUSTER_SYNTH_LIBS) FORCE
 	$(call stamp,$@,$(CLUSTER_RTL) constraints/vfma_cluster.sdc tools/synth.tcl $(CLUSTER_SYNTH_LIBS))
 
 $(CLUSTER)/synth/vfma_cluster.v: $(CLUSTER)/synth/inputs.sha256
@@ -141,7 +142,6 @@ signoff: signoff-lane signoff-cluster $(OWN_CHECKS)
 signoff-lane: $(LANE_FINAL_DEF) $(LANE_GDS) $(LANE)/synth/vfma_lane.v
 	$(SIGNOFF) run signoff/vfma_lane.toml
 
-signoff-cluster: CLUSTER_SYNTH_LIBS = $(LANE)/views/vfma_lane_SS.lib
 signoff-cluster: signoff-lane $(LANE_VIEWS) $(CLUSTER_FINAL_DEF) $(CLUSTER_GDS) $(CLUSTER)/synth/vfma_cluster.v
 	$(SIGNOFF) run signoff/vfma_cluster.toml
 
