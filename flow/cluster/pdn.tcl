@@ -42,7 +42,9 @@ foreach inst $lanes {
 # spine rails and straps, and the mesh on M8 and M9
 # M5 straps stop at the lanes, which block M5, and M6 and M7 carry no straps over the spine, which leaves them to the
 # operand broadcast and the buses. Vias through V6 use a cut pitch of 0.078 um and those to M9 0.114 um, to meet the
-# kit's via spacing. M9 is thin (0.4 ohm a square), so the M8 and M9 pairs repeat every 5.4 um.
+# kit's via spacing. M9 is thin (0.4 ohm a square), so the M8 and M9 pairs repeat every 5.4 um. A stack from M5 to
+# M8 takes at most four rows of cuts, because its M6 pad spans the rows across M6's direction, where the deck allows
+# 0.64 um; the full width of an M8 strap gave pads of 1.54 um.
 define_pdn_grid -name cluster -voltage_domains CORE
 add_pdn_stripe -grid cluster -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid cluster -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -51,7 +53,7 @@ add_pdn_stripe -grid cluster -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offse
 add_pdn_stripe -grid cluster -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid cluster -layers {M1 M2}
 add_pdn_connect -grid cluster -layers {M2 M5}
-add_pdn_connect -grid cluster -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid cluster -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 add_pdn_connect -grid cluster -layers {M8 M9} -cut_pitch 0.114
 
 # lanes: M7 straps from their M6 supply pins up to M8
@@ -90,7 +92,7 @@ add_pdn_connect -grid lanes -layers {M7 M8} -cut_pitch 0.078
 define_pdn_grid -name memories -macro -cells fakeregfile_64x64 -halo 1.0 -voltage_domains CORE
 add_pdn_stripe -grid memories -layer M5 -width 0.216 -spacing 0.24 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 pdngen
 foreach obstruction $keep_outs {
     odb::dbObstruction_destroy $obstruction
