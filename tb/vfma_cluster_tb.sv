@@ -171,6 +171,7 @@ module vfma_cluster_tb;
   bit   pending_done = 1'b0;
   int   ack_latency_min = 1000;
   int   ack_latency_max = 0;
+  int   ack_latency_last = 0;
   int   ctl_hold = 0;
   int   ctl_quiet_tick = 0;
   int   ops_at_raise = 0;
@@ -871,6 +872,7 @@ module vfma_cluster_tb;
         fail($sformatf("control cycle %0d: no ctl_ack for the access to %h", ctl_tick, address));
     end while (ctl_ack !== 1'b1);
     ack_rise_ns = now_ns();
+    ack_latency_last = since_raise;
     if (waited == since_raise) begin
       if (since_raise < ack_latency_min)
         ack_latency_min = since_raise;
@@ -1454,9 +1456,52 @@ module vfma_cluster_tb;
     held_ack_part = 1'b0;
   endtask
 
+  // in test_mode the pin is the synchronized reset, so the cycle of its release is the one in which op_ready stays
+  // low, and op_ready rises at the next edge
+  task automatic test_mode_resets();
+    drain();
+    core_idle(4);
+    test_mode = !inject("core_bypass");
+    core_rst_n = 1'b0;
+    in_core_reset = 1'b1;
+    forget_core_state();
+    reset_window = 1'b1;
+    core_idle(6);
+    core_rst_n = 1'b1;
+    in_core_reset = 1'b0;
+    reset_window = 1'b0;
+    ctl_quiet_tick = ctl_tick;
+    core_cycle();
+    if (op_ready !== 1'b1)
+      fail($sformatf("cycle %0d: op_ready %b in the cycle after a core reset released in test_mode", cycle_now(),
+                     op_ready));
+    cycle_base = tick;
+    ready_model_on = 1'b1;
+    send_fma(8'hFF, 0, 1);
+    drain();
+    ctl_expect(ADDR_OP_COUNT, 32'd1, "OP_COUNT after a core reset in test_mode");
+
+    // the control reset through the same bypass, with a read raised in the cycle of the release
+    if (inject("ctrl_bypass"))
+      test_mode = 1'b0;
+    ctrl_reset_pulse(8);
+    ctl_expect(ADDR_ID, ID_VALUE, "ID after a control reset in test_mode");
+    if (ack_latency_last != 4)
+      fail($sformatf("control cycle %0d: ctl_ack %0d cycles after a read raised at the control reset's release %s",
+                     ctl_tick, ack_latency_last, "in test_mode"));
+    test_mode = 1'b0;
+    drain();
+
+    // back to the functional mode through a normal reset
+    core_reset_pulse(8, 1'b0);
+    wait_ready_rise();
+    ctl_expect(ADDR_OP_COUNT, 32'd0, "OP_COUNT after leaving test_mode");
+  endtask
+
   task automatic run_core_reset();
     core_reset_traffic();
     core_reset_held_ack();
+    test_mode_resets();
   endtask
 
   task automatic control_resets();
@@ -1762,7 +1807,8 @@ module vfma_cluster_tb;
     wait (core_clk === 1'b1);
     if (fault != "" && fault != "ready" && fault != "result" && fault != "drop" && fault != "order" &&
         fault != "unsent" && fault != "first_send" && fault != "ack_mask" && fault != "lanes" && fault != "pending" &&
-        fault != "rdata" && fault != "late_sweep" && fault != "short_sweep")
+        fault != "rdata" && fault != "late_sweep" && fault != "short_sweep" && fault != "core_bypass" &&
+        fault != "ctrl_bypass")
       fail($sformatf("unknown fault '%s'", fault));
     reset_both();
     case (test_name)
