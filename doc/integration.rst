@@ -49,8 +49,11 @@ The operand and result buses are on the south edge, each column's slice
 of every bus below that column, and the control port, clocks and resets
 on the west edge.
 The block uses signal layers up to M7, and M8 and M9 for power.
-Supplies are fed from bumps on M9 at the points that the top's grid
-script writes beside the database.
+The die is 457.002 x 191.16 um.
+Supplies are fed from bumps (16 um pads on a 25 um checkerboard) on M9,
+at the points that the top's grid script writes beside the database and
+that the sign-off configuration copies; the block's own static drop is
+at most 0.88% with every lane at its own power.
 
 Test
 ----
@@ -65,8 +68,10 @@ scan flop of the block.
 Limits of this release
 ----------------------
 
-The block is not signed off.
-``README.rst`` lists what is closed and what is open, and
-``signoff/pending`` gives each open item with its figure.
+Both levels pass the sign-off command, and ``README.rst`` lists the
+figures with their runs.
+Hold is +9.7 ps at the top's sign-off and +6.4 ps at FF when the
+cluster is timed flat across both levels, so the chip's tree has little
+room to skew ``core_clk`` against the port budgets.
 The SRAM has only a typical timing view, so every figure of its paths at
 SS or FF is an estimate under a 10% derate.

@@ -138,9 +138,31 @@ None of these is a sign-off figure.
      - 0
      - 0
      - 250 cells changed, none added
+   * - `lane_signoff_2`_
+     - vfma_lane
+     - final, after the ECO stage
+     - +5.09
+     - 0
+     - +10.53
+     - 0
+     - 0
+     - 4,494 um2, 61%, 107.1 x 72.4 um die
+   * - `top_signoff_1`_
+     - vfma_cluster
+     - final
+     - +46.20
+     - 0
+     - +10.06
+     - 4 gcells
+     - 0
+     - 68,206 um2 with the blocks, 79%, 457.0 x 191.2 um die
 
-The first whole sign-off run of the lane is recorded in
-`lane_signoff_1`_.
+The whole sign-off runs are recorded in `lane_signoff_1`_,
+`lane_signoff_2`_ and `top_signoff_1`_, the top's first partial run in
+`top_first_signoff`_, and the grids of both levels in
+`lane_and_top_drop`_.
+The last two rows are the layouts of RTL commit ``51ccd12``, on which
+both whole runs were made.
 
 The cell counts of the first synthesis against the estimates, and the
 choice of the queue depth, are in `first_synthesis`_.
@@ -152,8 +174,10 @@ edge it failed as it should, with
 ``FAIL pins  354 signal pins, 1 off the north edge or off M5 {in_a[5]}``
 and exit status 1.
 
-The pictures ``vfma_lane.png`` and ``vfma_cluster.png`` show the placed
-levels of the newest run.
+The pictures ``vfma_lane.png`` and ``vfma_cluster.png`` show the final
+levels of the newest run, and ``vfma_lane_path.png`` and
+``vfma_cluster_path.png`` the cells of each level's worst path at SS in
+the flow's report, alone on the die with the blocks.
 
 .. _lane_first_placement: lane_first_placement.rst
 .. _first_synthesis: first_synthesis.rst
@@ -162,3 +186,7 @@ levels of the newest run.
 .. _loop_closure: loop_closure.rst
 .. _lane_eco: lane_eco.rst
 .. _lane_signoff_1: lane_signoff_1.rst
+.. _lane_signoff_2: lane_signoff_2.rst
+.. _top_signoff_1: top_signoff_1.rst
+.. _top_first_signoff: top_first_signoff.rst
+.. _lane_and_top_drop: lane_and_top_drop.rst

@@ -40,19 +40,19 @@ registers launches a failing path.
 The new grid took the drop from 1.70% to 0.50% (run record
 ``lane_and_top_drop``).
 
-===========================  ====================  ====================
-Figure                       ``lane_signoff_1``    this run
-===========================  ====================  ====================
-setup at sign-off            +13.7 ps              +12.1 ps
-hold at sign-off             +9.9 ps               +9.9 ps
-static drop, VDD / VSS       1.70% / 1.70%         0.50% / 0.49%
-synthesized cells            29,009                30,783
-die                          104.1 x 70.2 um       107.1 x 72.4 um
-SLVT share of logic cells    29.9%                 31.5% (after the ECO)
-mutants caught, all/control  passed               28 of 30 / 20 of 20
-line and branch coverage     passed                99.1% / 99.2%
-power at TT                  16.77 mW              17.67 mW
-===========================  ====================  ====================
+===============================  ====================  =======================
+Figure                           ``lane_signoff_1``    this run
+===============================  ====================  =======================
+setup at sign-off                +13.7 ps              +12.1 ps
+hold at sign-off                 +9.9 ps               +9.9 ps
+static drop, VDD / VSS           1.70% / 1.70%         0.50% / 0.49%
+synthesized cells                29,009                30,783
+die                              104.1 x 70.2 um       107.1 x 72.4 um
+SLVT share of logic cells        29.9%                 31.5% (after the ECO)
+mutants caught, all / control    passed                28 of 30 / 20 of 20
+line and branch coverage         passed                99.1% / 99.2%
+power at TT                      16.77 mW              17.67 mW
+===============================  ====================  =======================
 
 The two surviving mutants are the stage-7 gate's enable stuck at 1,
 which changes only power, and a far-path overflow set-up pick that
