@@ -122,16 +122,19 @@ Every operation that is sent under this rule is accepted, also while the
 cluster is stalled, and operations are never dropped or reordered.
 ``op_ready`` is a register.
 It is high in cycle ``t + 1`` exactly when ``res_stall`` was low in
-cycle ``t``, the operand queue will be empty in cycle ``t + 1``, and the
-operation that will be in IR in cycle ``t + 1``, if any, will not wait
-there in that cycle under the distance rule.
-The queue does not count the operation in IR.
-After a stall or a wait the queue drains one entry a cycle, and
-``op_ready`` is high again in the first cycle in which the queue is
-empty and IR does not wait.
+cycle ``t`` and the operation that will be in IR in cycle ``t + 1``, if
+any, will not wait there in that cycle under the distance rule.
+The queue's entries do not count, because every cycle in which IR holds
+also lowers ``op_ready`` and so leaves a cycle ``QUEUE_DEPTH`` later in
+which nothing can be sent.
+The queue takes the operations sent while IR holds, at most
+``QUEUE_DEPTH`` of them, and drains one entry in each such empty cycle.
 While the queue is empty and the cluster is not stalled, operations pass
 it by, so a sender that sends in every cycle in which the rule allows it
 gets one operation a cycle.
+A stall of ``n`` cycles, or a wait of ``n`` cycles in IR, therefore costs
+such a sender exactly ``n`` cycles in which it may not send, at either
+queue depth.
 ``op_ready`` is low while the core is in reset and in the first cycle
 after the synchronized reset ends.
 An operation sent in a cycle in which the core is in reset is not

@@ -71,15 +71,15 @@ module vfma_operand_queue #(
   assign queue_valid_next = (pop ? valid_above : queue_valid) | push_here;
 
   // ready for the sender
-  // An operation that goes from the pins straight to IR leaves the queue empty, so only its own wait counts. The
-  // split keeps its late look-up two gates from the register.
+  // The queue's entries are not counted: each cycle in which IR holds lowers op_ready, and the cycle that the sender
+  // then can't use drains one entry. The split keeps the pins' late look-up two gates from the register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       op_ready <= 1'b0;
     end else if (pins_to_ir) begin
       op_ready <= !res_stall & !pins_wait;
     end else begin
-      op_ready <= !res_stall & !(|queue_valid_next) & !held_wait;
+      op_ready <= !res_stall & !held_wait;
     end
   end
 
