@@ -60,3 +60,8 @@ min = 1.0
 [[goal]]
 figure = "bench_fp8_products_per_cycle"
 min = 64.0
+
+# outline at RTL freeze: 457.002 x 191.16 um, eight lanes with 6.1 um channels around the spine
+[[goal]]
+figure = "die_area_um2"
+max = 87361.0

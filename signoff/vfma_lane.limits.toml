@@ -24,3 +24,8 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.032]
+
+# outline at RTL freeze: 107.082 x 72.36 um, 3:2, from 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7749.0
