@@ -96,28 +96,51 @@ $(LANE)/equiv/pass: $(LANE_PLACED_NETLIST) $(LANE)/synth/vfma_lane.v
 
 # continuous integration
 
-TEST_STEPS := bench-lane bench-cluster place-lane equiv-lane early-lane floorplan early-cluster
+# The two benches and the layout steps run side by side, each in its own group and on its own share of the threads,
+# and every sign-off run writes into a folder of its own.
+TEST_GROUPS := bench-lane bench-cluster layout
+TEST_STEPS_bench-lane := bench-lane
+TEST_STEPS_bench-cluster := bench-cluster
+TEST_STEPS_layout := place-lane equiv-lane early-lane floorplan early-cluster
+TEST_STEPS := $(foreach group,$(TEST_GROUPS),$(TEST_STEPS_$(group)))
+TEST_THREADS ?= 4
 
 test:
 	@rm -rf build/test && mkdir -p build/test
+	@$(MAKE) --no-print-directory -k -j $(words $(TEST_GROUPS)) $(addprefix test-group-,$(TEST_GROUPS)) || true
 	@for step in $(TEST_STEPS); do \
-		echo "== $$step"; \
-		if $(MAKE) --no-print-directory test-$$step > build/test/$$step.log 2>&1; then \
-			echo "$$step" >> build/test/passed; tail -3 build/test/$$step.log; echo "PASS $$step"; \
+		echo "== $$step ($$(cat build/test/$$step.seconds 2>/dev/null || echo '?') s)"; \
+		if grep -qx "$$step" build/test/passed 2>/dev/null; then \
+			tail -3 build/test/$$step.log; echo "PASS $$step"; \
 		else \
-			echo "$$step" >> build/test/failed; tail -30 build/test/$$step.log; echo "FAIL $$step"; \
+			tail -30 build/test/$$step.log 2>/dev/null; echo "FAIL $$step"; \
+			grep -qx "$$step" build/test/failed 2>/dev/null || echo "$$step" >> build/test/failed; \
 		fi; \
 	done; \
 	passed=$$(cat build/test/passed 2>/dev/null | wc -l); failed=$$(cat build/test/failed 2>/dev/null | wc -l); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-.PHONY: $(addprefix test-,$(TEST_STEPS))
+.PHONY: $(addprefix test-group-,$(TEST_GROUPS)) $(addprefix test-,$(TEST_STEPS))
+
+# a group runs its steps in order, and records each one's verdict and time
+$(addprefix test-group-,$(TEST_GROUPS)): test-group-%:
+	@for step in $(TEST_STEPS_$*); do \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory THREADS=$(TEST_THREADS) test-$$step > build/test/$$step.log 2>&1; then \
+			echo "$$step" >> build/test/passed; \
+		else \
+			echo "$$step" >> build/test/failed; \
+		fi; \
+		echo $$(( $$(date +%s) - start )) > build/test/$$step.seconds; \
+	done
 
 test-bench-lane:
-	$(SIGNOFF) run signoff/vfma_lane.toml --only lock,design,bench,mutants,coverage -j $(THREADS)
+	$(SIGNOFF) run signoff/vfma_lane.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
+		--out build/test/signoff-bench-lane
 
 test-bench-cluster:
-	$(SIGNOFF) run signoff/vfma_cluster.toml --only lock,design,bench,mutants,coverage -j $(THREADS)
+	$(SIGNOFF) run signoff/vfma_cluster.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
+		--out build/test/signoff-bench-cluster
 
 test-place-lane: $(LANE_PLACED_DEF)
 	mkdir -p $(LANE)/gate
@@ -127,13 +150,14 @@ test-place-lane: $(LANE_PLACED_DEF)
 test-equiv-lane: equiv-lane
 
 test-early-lane: $(LANE_PLACED_DEF)
-	$(SIGNOFF) run signoff/vfma_lane.toml --early $(LANE_PLACED_DEF)
+	$(SIGNOFF) run signoff/vfma_lane.toml --early $(LANE_PLACED_DEF) --out build/test/signoff-early-lane
 
 test-early-cluster: $(CLUSTER_PLACED_DEF) $(LANE_VIEWS)
-	$(SIGNOFF) run signoff/vfma_cluster.toml --early $(CLUSTER_PLACED_DEF)
+	$(SIGNOFF) run signoff/vfma_cluster.toml --early $(CLUSTER_PLACED_DEF) --out build/test/signoff-early-cluster
 
 test-floorplan:
 	$(MAKE) --no-print-directory $(FLOORPLAN_CHECK)
+
 
 # sign-off of every level, lane first
 
