@@ -19,5 +19,5 @@ $(ACTIVITY)/%.vcd.gz: $(ACTIVITY_INPUTS)
 	$(call activity_run,$*,$@)
 
 # inputs of the power check that are made here
-check-power-ratios: $(foreach activity,$(POWER_IDLE) $(POWER_PARTIAL) $(POWER_FULL), \
+check-power-ratios check-power-ratios-ss: $(foreach activity,$(POWER_IDLE) $(POWER_PARTIAL) $(POWER_FULL), \
 	$(firstword $(subst :, ,$(activity)))) $(CLUSTER_SPEF) $(LANE_SPEF)

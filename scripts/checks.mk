@@ -34,10 +34,10 @@ CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
 
 .PHONY: checks checks-lane checks-fail-cases check-reset-xprop check-reset-xprop-netlist check-gating-share \
 	check-gating-share-lane check-vt-mix check-vt-mix-lane check-scan-shift check-scan-shift-lane \
-	check-power-ratios
+	check-power-ratios check-power-ratios-ss
 
 checks: check-reset-xprop check-reset-xprop-netlist check-gating-share check-vt-mix check-scan-shift \
-	check-power-ratios check-flat-timing
+	check-power-ratios check-power-ratios-ss check-flat-timing
 
 checks-lane: check-gating-share-lane check-vt-mix-lane check-scan-shift-lane
 
@@ -113,14 +113,16 @@ check-scan-shift-lane: $(CELL_MODELS)
 		--top vfma_lane --clock core_clk --hold rst_n=1 --models $(CELL_MODELS) --out $(CHECKS)/scan_shift/lane \
 		$(CHECK_LANE_NETLIST)
 
-# standard-cell power of the idle and partial-load runs against full load
+# standard-cell power of the idle and partial-load runs against full load, at TT and at the targets' corner
+POWER_RATIOS_ARGS = --top vfma_cluster $(addprefix --netlist ,$(FINAL_NETLISTS)) $(addprefix --spef ,$(POWER_SPEFS)) \
+	--sdc $(POWER_SDC) --scope $(POWER_SCOPE) --idle $(POWER_IDLE) --partial $(POWER_PARTIAL) --full $(POWER_FULL) \
+	--idle-max $(IDLE_POWER_MAX_PCT) --partial-max $(PARTIAL_POWER_MAX_PCT) --min-annotated $(POWER_MIN_ANNOTATED_PCT)
 
 check-power-ratios:
-	PNR_RUN="$(PNR_RUN)" scripts/power_ratios.sh --out $(CHECKS)/power_ratios --top vfma_cluster \
-		$(addprefix --netlist ,$(FINAL_NETLISTS)) $(addprefix --spef ,$(POWER_SPEFS)) --sdc $(POWER_SDC) \
-		--scope $(POWER_SCOPE) --idle $(POWER_IDLE) --partial $(POWER_PARTIAL) --full $(POWER_FULL) \
-		--idle-max $(IDLE_POWER_MAX_PCT) --partial-max $(PARTIAL_POWER_MAX_PCT) \
-		--min-annotated $(POWER_MIN_ANNOTATED_PCT)
+	PNR_RUN="$(PNR_RUN)" scripts/power_ratios.sh --out $(CHECKS)/power_ratios --corner TT $(POWER_RATIOS_ARGS)
+
+check-power-ratios-ss:
+	PNR_RUN="$(PNR_RUN)" scripts/power_ratios.sh --out $(CHECKS)/power_ratios_ss --corner SS $(POWER_RATIOS_ARGS)
 
 # each check once on a bad input
 

@@ -3,6 +3,7 @@
 #   --idle ACTIVITY --partial ACTIVITY --full ACTIVITY --idle-max PCT --partial-max PCT --min-annotated PCT
 #   [--corner TT]
 # ACTIVITY is a VCD or SAIF file, or FILE:BEGIN:END for a window of a VCD. PNR_RUN names the router.
+# OUT/report.txt gets each run's window and power by part and group, and the ratios.
 set -u
 
 fail() {
@@ -41,27 +42,71 @@ done
 [ -n "${PNR_RUN:-}" ] || fail "PNR_RUN is not set"
 script=$(cd "$(dirname "$0")" && pwd)/power_ratios.tcl
 
+# the stretch of the bench run that an activity covers
+window_of() {
+  local file=${1%%:*} reader=(cat) scale first last
+  case $1 in
+    *:*:*) echo "$file, dump steps ${1#*:}" | sed 's/:/ to /'; return ;;
+    *.saif) echo "$file, the whole SAIF"; return ;;
+  esac
+  case $file in *.gz) reader=(gzip -dc) ;; esac
+  scale=$("${reader[@]}" "$file" | awk '/\$timescale/ { text = $0
+      while (text !~ /\$end/ && (getline line) > 0) text = text " " line
+      gsub(/\$timescale|\$end| /, "", text); print text; exit }')
+  first=$("${reader[@]}" "$file" | grep -m1 '^#')
+  case $file in
+    *.gz) last=$(gzip -dc "$file" | grep '^#' | tail -1) ;;
+    *) last=$(tail -c 1000000 "$file" | grep '^#' | tail -1) ;;
+  esac
+  awk -v file="$file" -v scale="$scale" -v first="${first#\#}" -v last="${last#\#}" 'BEGIN {
+    unit["fs"] = 1e-6; unit["ps"] = 1e-3; unit["ns"] = 1; unit["us"] = 1e3
+    if (!match(scale, /^[0-9]+/) || !(substr(scale, RLENGTH + 1) in unit) || first !~ /^[0-9]+$/ || last !~ /^[0-9]+$/)
+      exit 1
+    step = substr(scale, 1, RLENGTH) * unit[substr(scale, RLENGTH + 1)]
+    printf "%s, from %.3f to %.3f ns (%.3f ns)\n", file, first * step, last * step, (last - first) * step }'
+}
+
 # one router session a workload, so that no activity carries over
-declare -A power
+declare -A power window
 for workload in idle partial full; do
   folder=$out/$workload
   mkdir -p "$folder" || fail "cannot write $folder"
+  window[$workload]=$(window_of "${!workload}") || fail "cannot read the window of ${!workload}"
   POWER_OUT=$folder POWER_TOP=$top POWER_NETLISTS="${netlists[*]}" POWER_SPEF="${spefs[*]}" POWER_SDC=$sdc \
     POWER_SCOPE=$scope POWER_ACTIVITY=${!workload} POWER_CORNER=$corner POWER_MIN_ANNOTATED_PCT=$min_annotated \
     timeout "${TIMEOUT_S:-1800}" $PNR_RUN "$script" > "$folder/power.log" 2>&1
   status=$?
   [ $status -eq 124 ] && fail "the $workload power run ran past ${TIMEOUT_S:-1800} s, see $folder/power.log"
-  grep -E '^(FIGURE|FAIL)' "$folder/power.log" | sed "s/^FIGURE /FIGURE ${workload}_/"
+  grep -E '^(FIGURE|FAIL)' "$folder/power.log" | grep -Ev '^FIGURE (lanes|spine|cluster)_' \
+    | sed "s/^FIGURE /FIGURE ${workload}_/"
   if [ $status -ne 0 ]; then
     grep -q '^FAIL ' "$folder/power.log" || tail -3 "$folder/power.log"
     fail "the $workload power run exited with $status"
   fi
   power[$workload]=$(awk '$1 == "FIGURE" && $2 == "cell_power_mw" { print $3 }' "$folder/power.log")
   [[ ${power[$workload]} =~ ^[0-9.]+$ ]] || fail "no standard-cell power in $folder/power.log"
+  [ -s "$folder/breakdown.txt" ] || fail "no power by part in $folder/breakdown.txt"
 done
 
-awk -v idle="${power[idle]}" -v partial="${power[partial]}" -v full="${power[full]}" \
-  -v idle_max="$idle_max" -v partial_max="$partial_max" '
+# report of the three runs
+report=$out/report.txt
+{
+  echo "Power at $corner of the final netlists with their parasitics, in mW."
+  echo "Clock, registers and combinational hold dynamic power, leakage is the standard cells', and SRAMs hold the"
+  echo "macros' whole power. The ratios at the end compare standard-cell power, without the SRAMs."
+  if [ "$corner" != TT ]; then
+    echo "The SRAM has a typical view only, so the SRAM column and every total that includes it are estimates here."
+  fi
+  for workload in idle partial full; do
+    echo
+    echo "$workload: ${window[$workload]}"
+    cat "$out/$workload/breakdown.txt"
+  done
+  echo
+} > "$report" || fail "cannot write $report"
+
+verdict=$(awk -v idle="${power[idle]}" -v partial="${power[partial]}" -v full="${power[full]}" \
+  -v idle_max="$idle_max" -v partial_max="$partial_max" -v corner="$corner" '
 BEGIN {
   if (full <= 0) {
     print "FAIL power_ratios: the full-load power is zero"
@@ -72,9 +117,15 @@ BEGIN {
   printf "FIGURE idle_power_pct %.2f\n", idle_pct
   printf "FIGURE partial_power_pct %.2f\n", partial_pct
   if (idle_pct > idle_max || partial_pct > partial_max) {
-    printf "FAIL power_ratios: idle %.2f%% (at most %s%%) and partial load %.2f%% (at most %s%%) of full load\n", \
+    printf "FAIL power_ratios: idle %.2f%% (at most %s%%) and partial load %.2f%% (at most %s%%) of full load", \
       idle_pct, idle_max, partial_pct, partial_max
+    printf " at %s\n", corner
     exit 1
   }
-  printf "PASS power_ratios: idle %.2f%% and partial load %.2f%% of full load (%.4f mW)\n", idle_pct, partial_pct, full
-}'
+  printf "PASS power_ratios: idle %.2f%% and partial load %.2f%% of full load (%.4f mW)", idle_pct, partial_pct, full
+  printf " at %s\n", corner
+}')
+status=$?
+echo "$verdict"
+echo "$verdict" >> "$report"
+exit $status

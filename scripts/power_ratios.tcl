@@ -156,3 +156,94 @@ foreach group {Total Macro Pad} {
 set cell_mw [expr {1000.0 * ($power(Total) - $power(Macro) - $power(Pad))}]
 puts [format "FIGURE macro_power_mw %.4f" [expr {1000.0 * $power(Macro)}]]
 puts [format "FIGURE cell_power_mw %.4f" $cell_mw]
+
+# power by part and group
+# Each leaf cell is counted in the power report's own group: macros, then the clock network (cells whose every
+# output carries a clock), then registers, then the rest. Its part is the lane copy that holds it, or the spine.
+set scene [sta::cmd_scene]
+set lanes {}
+foreach cell [get_cells *] {
+    if {[get_property $cell is_hierarchical]} {
+        lappend lanes [get_full_name $cell]
+    }
+}
+set groups {clock registers combinational sram}
+foreach part [concat $lanes spine] {
+    foreach group [concat $groups leakage] {
+        set share($part,$group) 0.0
+    }
+}
+foreach group $groups {
+    set group_total($group) 0.0
+}
+foreach cell [get_cells -hierarchical *] {
+    if {[get_property $cell is_hierarchical] || [get_property $cell liberty_cell] eq ""} {
+        continue
+    }
+    set name [get_full_name $cell]
+    set part spine
+    set slash [string first / $name]
+    if {$slash > 0 && [string range $name 0 $slash-1] in $lanes} {
+        set part [string range $name 0 $slash-1]
+    }
+    if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
+        set group sram
+    } else {
+        set group clock
+        foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+            if {![sta::is_clock $pin]} {
+                set group [expr {[get_property $cell is_sequential] ? "registers" : "combinational"}]
+                break
+            }
+        }
+    }
+    lassign [sta::instance_power $cell $scene] internal switching leakage total
+    set group_total($group) [expr {$group_total($group) + $total}]
+    if {$group eq "sram"} {
+        set share($part,sram) [expr {$share($part,sram) + $total}]
+    } else {
+        set share($part,$group) [expr {$share($part,$group) + $internal + $switching}]
+        set share($part,leakage) [expr {$share($part,leakage) + $leakage}]
+    }
+}
+
+# the groups must add up to the power report's own
+lassign [sta::design_power $scene] - - - - - - - sequential - - - combinational - - - clock - - - macro
+foreach {group reported} [list clock $clock registers $sequential combinational $combinational sram $macro] {
+    if {abs($group_total($group) - $reported) > 1e-6 * max(abs($reported), 1e-6)} {
+        fail [format "the cells counted as %s add up to %.6f mW, and the power report gives %.6f mW" $group \
+            [expr {1000.0 * $group_total($group)}] [expr {1000.0 * $reported}]]
+    }
+}
+
+# table in mW: dynamic power of each group, the standard cells' leakage, and the SRAMs' whole power
+set rows [list lanes $lanes spine spine cluster [concat $lanes spine]]
+foreach lane $lanes {
+    lappend rows $lane [list $lane]
+}
+set columns [concat $groups leakage total]
+set breakdown [file join [setting POWER_OUT] breakdown.txt]
+set handle [open $breakdown w]
+puts $handle [format "%-10s %10s %10s %14s %10s %10s %10s" part clock registers combinational SRAMs leakage total]
+foreach {row members} $rows {
+    if {[llength $members] == 0} {
+        continue
+    }
+    foreach column $columns {
+        set sum($column) 0.0
+    }
+    foreach member $members {
+        foreach group [concat $groups leakage] {
+            set sum($group) [expr {$sum($group) + 1000.0 * $share($member,$group)}]
+            set sum(total) [expr {$sum(total) + 1000.0 * $share($member,$group)}]
+        }
+    }
+    puts $handle [format "%-10s %10.3f %10.3f %14.3f %10.3f %10.3f %10.3f" $row \
+        {*}[lmap column $columns {set sum($column)}]]
+    if {$row in {lanes spine cluster}} {
+        foreach column $columns {
+            puts [format "FIGURE %s_%s_mw %.4f" $row $column $sum($column)]
+        }
+    }
+}
+close $handle
