@@ -71,6 +71,7 @@ $(LOOP)/synth/vfma_lane_loop.v: $(LOOP)/synth/inputs.sha256
 -include flow/route.mk
 -include scripts/checks.mk
 -include scripts/activity.mk
+-include flow/handoff.mk
 
 LANE_PLACED_DEF ?= $(LANE)/place/vfma_lane.def
 LANE_PLACED_ODB ?= $(LANE)/place/vfma_lane.odb
@@ -145,16 +146,8 @@ signoff-lane: $(LANE_FINAL_DEF) $(LANE_GDS) $(LANE)/synth/vfma_lane.v
 signoff-cluster: signoff-lane $(LANE_VIEWS) $(CLUSTER_FINAL_DEF) $(CLUSTER_GDS) $(CLUSTER)/synth/vfma_cluster.v
 	$(SIGNOFF) run signoff/vfma_cluster.toml
 
-# hand-off views: layouts, abstracts, timing views, netlists and parasitics from the sign-off runs, constraints
-
-handoff: signoff
-	@mkdir -p build/handoff
-	cp $(LANE_GDS) $(CLUSTER_GDS) $(LANE_VIEWS) build/handoff/
-	cp build/signoff/vfma_lane/layout/final.v build/handoff/vfma_lane.v
-	cp build/signoff/vfma_cluster/layout/final.v build/handoff/vfma_cluster.v
-	for spef in build/signoff/vfma_lane/parasitics/*.spef; do cp $$spef build/handoff/vfma_lane_$$(basename $$spef); done
-	for spef in build/signoff/vfma_cluster/parasitics/*.spef; do cp $$spef build/handoff/vfma_cluster_$$(basename $$spef); done
-	cp constraints/*.sdc build/handoff/
+# hand-off: sign-off of every level, then the views and power reports of both levels from their final databases
+handoff: signoff handoff-views
 
 clean:
 	rm -rf $(LANE) $(CLUSTER) $(LOOP) build/test build/handoff

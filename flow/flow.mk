@@ -41,7 +41,8 @@ $(LANE)/views/vfma_lane.lef: $(LANE)/views/vfma_lane_SS.lib
 
 # The views come from the routed lane once it exists, or when a goal needs the routed top, and else from the placed
 # lane, so that the top can start early.
-ROUTED_VIEW_GOALS := cts-cluster route-cluster final-cluster signoff signoff-cluster handoff
+ROUTED_VIEW_GOALS := cts-cluster route-cluster final-cluster signoff signoff-cluster handoff handoff-views \
+	views-cluster
 LANE_VIEW_SOURCE := $(if $(or $(wildcard $(LANE)/final/vfma_lane.odb),$(filter $(ROUTED_VIEW_GOALS),$(MAKECMDGOALS))),\
 	$(LANE)/final/vfma_lane.odb,$(LANE)/place/vfma_lane.odb)
 

@@ -126,7 +126,7 @@ check-power-ratios-ss:
 
 # each check once on a bad input
 
-checks-fail-cases: $(CELL_MODELS) check-flat-timing-fail-case
+checks-fail-cases: $(CELL_MODELS) check-flat-timing-fail-case check-view-budgets-fail-case
 	@$(call expect_fail,SIM_RUN="$(SIM_RUN)" SIM_FLAGS="$(SIM_FLAGS)" scripts/reset_xprop.sh \
 		$(CHECKS)/cases/reset_xprop $(CHECK_CASES)/unreset_ready.sv,$(CHECKS)/cases/reset_xprop.log)
 	@$(call expect_fail,CHECK_TOP=ungated_flops CHECK_NETLISTS=$(CHECK_CASES)/ungated_flops.v \

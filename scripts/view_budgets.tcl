@@ -1,0 +1,125 @@
+proc fail {message} {
+    puts "FAIL view_budgets: $message"
+    exit 1
+}
+
+proc setting {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        fail "$name is not set"
+    }
+    return $::env($name)
+}
+
+proc need {path} {
+    if {![file exists $path]} {
+        fail "missing $path"
+    }
+    return $path
+}
+
+set top [setting CHECK_TOP]
+set out [setting CHECK_OUT]
+set tolerance [setting CHECK_TOLERANCE_PS]
+file mkdir $out
+
+# the view, and the SRAM's library that the constraints derate
+read_liberty [need [setting CHECK_LIB]]
+read_liberty [need [setting FLOW_HOME]/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib]
+
+# one copy of the view behind ports of the same names, taken from the level's netlist
+set handle [open [need [setting CHECK_NETLIST]]]
+set declarations {}
+set names {}
+set inside 0
+while {[gets $handle line] >= 0} {
+    if {[regexp "^module $top\\s*\\(" $line]} {
+        set inside 1
+    } elseif {$inside && [regexp {^\s*(input|output|inout)\s+(\[[0-9]+:[0-9]+\]\s+)?(\w+);} $line -> kind range name]} {
+        lappend declarations [string trim $line]
+        lappend names $name
+    } elseif {$inside && [regexp {^\s*(wire|endmodule)} $line]} {
+        break
+    }
+}
+close $handle
+if {[llength $names] == 0} {
+    fail "no ports of $top in [setting CHECK_NETLIST]"
+}
+set boundary $out/${top}_boundary.v
+set handle [open $boundary w]
+puts $handle "module ${top}_boundary ([join $names {, }]);"
+foreach declaration $declarations {
+    puts $handle "  $declaration"
+}
+puts $handle "  $top u_view ([join [lmap name $names {format ".%s(%s)" $name $name}] {, }]);"
+puts $handle "endmodule"
+close $handle
+read_verilog $boundary
+link_design ${top}_boundary
+
+# the view's own constraints, which find no register behind the view, so that every budget counts from its clock pin
+# The clocks are propagated, because with an ideal clock the timer takes the view's clock tree path as a latency
+# of its own and counts the insertion twice.
+read_sdc [need [setting CHECK_SDC]]
+set_propagated_clock [all_clocks]
+
+# figures of the session that wrote the view
+set handle [open [need [setting CHECK_PORTS]]]
+set clocks {}
+set groups {}
+while {[gets $handle line] >= 0} {
+    switch -- [lindex $line 0] {
+        clock {
+            dict set clocks [lindex $line 1] [lrange $line 3 4]
+        }
+        group {
+            lappend groups [lrange $line 1 end]
+        }
+    }
+}
+close $handle
+if {[llength $groups] == 0 || [dict size $clocks] == 0} {
+    fail "[setting CHECK_PORTS] lists no clock or no port group"
+}
+
+# The layout's budgets start at the reference register's clock arrival, where the view's start at its clock pin: late
+# for an input's setup and an output's hold, early for the other two. The view can't give the credit for the clock
+# path that a register shares with the reference register, so it is compared with the layout's slack without that
+# credit, and the credit is reported.
+set failures 0
+foreach group $groups {
+    lassign $group name clock direction layout_setup layout_hold plain_setup plain_hold ports
+    if {![dict exists $clocks $clock]} {
+        fail "no clock arrival of $clock for the $name ports"
+    }
+    lassign [dict get $clocks $clock] early late
+    set side [expr {$direction eq "input" ? "-from" : "-to"}]
+    set view_slacks {}
+    foreach delay {max min} {
+        set path [lindex [find_timing_paths $side [get_ports $ports] -path_delay $delay] 0]
+        if {$path eq ""} {
+            fail "the view has no $delay path $side the $name ports"
+        }
+        lappend view_slacks [get_property $path slack]
+    }
+    lassign $view_slacks view_setup view_hold
+    if {$direction eq "input"} {
+        set setup [expr {$view_setup - $late}]
+        set hold [expr {$view_hold + $early}]
+    } else {
+        set setup [expr {$view_setup + $early}]
+        set hold [expr {$view_hold - $late}]
+    }
+    puts [format "FIGURE %s_setup_slack_ps %.1f %.1f %.1f" $name $setup $plain_setup $layout_setup]
+    puts [format "FIGURE %s_hold_slack_ps %.1f %.1f %.1f" $name $hold $plain_hold $layout_hold]
+    set setup_gap [expr {$setup - $plain_setup}]
+    set hold_gap [expr {$hold - $plain_hold}]
+    if {abs($setup_gap) > $tolerance || abs($hold_gap) > $tolerance} {
+        puts [format "mismatch %s: setup %.1f ps and hold %.1f ps from the layout's" $name $setup_gap $hold_gap]
+        incr failures
+    }
+}
+if {$failures > 0} {
+    fail "$failures port groups differ from the layout's slack by more than $tolerance ps"
+}
+puts "PASS view_budgets: the view gives every port group's slack within $tolerance ps of the layout's"
