@@ -9,24 +9,134 @@ The chip sees only the top's ports, which the interface document lists.
 Hand-off views
 --------------
 
-``make handoff`` collects the views of both levels in
-``build/handoff/`` after a sign-off run.
+``make handoff`` signs off both levels and then writes the views below
+into ``build/handoff/``.
+``make handoff-views`` writes the same files from the final databases
+that are already built (``build/vfma_lane/final`` and
+``build/vfma_cluster/final``), without a sign-off run, and runs the
+checks of the views and of the power ratios below on the way.
+Every view is taken from those databases, and no layout step is run
+again.
+SS is 0.63 V and 100 C, TT 0.7 V and 25 C, and FF 0.77 V and 0 C.
 
-====================  ==============================================================
-View                  Source
-====================  ==============================================================
-GDS                   the routed database of each level, merged with the kit's
-                      cell layouts
-LEF                   the abstract of each level; the lane's abstract leaves the
-                      band over its middle third open on M6
-Liberty               SS, TT and FF timing views of each level, each written in a
-                      session of its own from constraints without the slow
-                      library's driving cell
-netlist               the final netlist of each level, as sign-off wrote it
-SPEF                  the parasitics of each level at each corner, as sign-off
-                      extracted them
-SDC                   ``constraints/`` for ``func`` and ``shift``
-====================  ==============================================================
+=======================================  ============  ====================================================
+File                                     Corner        Contents
+=======================================  ============  ====================================================
+``vfma_lane.gds``                        none          the routed lane, merged with the kit's cell layouts
+``vfma_cluster.gds``                     none          the routed top, merged with the kit's cell layouts
+                                                       and the lane's GDS
+``vfma_lane.lef``                        none          lane abstract
+``vfma_cluster.lef``                     none          top abstract
+``vfma_lane_SS.lib``, ``_TT``, ``_FF``   SS, TT, FF    lane timing view
+``vfma_cluster_SS.lib``, ``_TT``,        SS, TT, FF    top timing view
+``_FF``
+``vfma_cluster_SS.ports.txt``, ``_TT``,  SS, TT, FF    mean clock arrival and port slack behind the top's
+``_FF``                                                timing view
+``vfma_lane.v``, ``vfma_cluster.v``      none          final netlists; the top's instantiates
+                                                       ``vfma_lane`` and ``fakeregfile_64x64``
+``vfma_lane_SS.spef``, ``_TT``, ``_FF``  SS, TT, FF    lane parasitics
+``vfma_cluster_SS.spef``, ``_TT``,       SS, TT, FF    parasitics of the top's own nets
+``_FF``
+``vfma_lane.sdc``,                       all           constraints of both levels in ``func`` and
+``vfma_lane_shift.sdc``,                               ``shift``, as committed
+``vfma_cluster.sdc``,
+``vfma_cluster_shift.sdc``
+``power_TT.txt``, ``power_SS.txt``       TT, SS        power of the idle, partial-load and full-load runs
+``SHA256SUMS``                           none          checksums of the files above
+=======================================  ============  ====================================================
+
+The SRAM has no layout in the kit and stays an empty cell in the top's
+GDS.
+
+Abstracts
+~~~~~~~~~
+
+The lane's abstract has its signal pins on M5 and its supply pins on M6.
+It blocks M1 to M6 over the whole lane except the band over the middle
+third of M6, which the top uses for its operand broadcast.
+The top's abstract has its signal pins on M4 (west edge) and M7 (south
+edge), and blocks M1 to M7 over the whole die.
+M8 and M9 carry only the supply mesh, and the abstract gives every strap
+of that mesh on both layers as a shape of ``VDD`` or ``VSS``, so the chip
+can reach the supply anywhere along the straps and route between them.
+
+Timing views
+~~~~~~~~~~~~
+
+Each timing view is written in a session of its own, with only its own
+corner loaded, from the extracted final layout with the clocks
+propagated.
+The constraints are those of ``func`` without the boundary's
+``set_driving_cell``, which would otherwise be counted into every arc,
+and with ``scan_en`` left free, so that the chains' arcs stay in the
+view.
+The top's view reads the lane's view of the same corner and the SRAM's
+typical view.
+Each view gives the clock insertion delay to the registers as the
+minimum and maximum clock tree path of each of its clocks, and times
+every port from the clock pin.
+The port budgets count from the mean clock arrival at the top's
+registers, which ``vfma_cluster_CORNER.ports.txt`` gives for each
+clock, together with the register nearest that mean, its early and late
+arrival, and the worst setup and hold slack of each port group against
+its budget, as the session that wrote the view times them.
+The committed constraints find that register with the sign-off
+command's helper (``/opt/signoff/sdc.tcl``), so a flow without it needs
+the reference register from ``ports.txt``.
+The top's views leave out exceptions that name ``-through`` or ``-to``
+points, which in its constraints are the bounds on the control port's
+clock-domain crossings.
+
+``make check-view-budgets`` times each of the top's views as one cell
+behind ports of the same names, with the same constraints, the 5%
+derate and propagated clocks, counts each budget from the reference
+register's arrival in ``ports.txt``, and compares the slack of every
+port group with the layout's.
+They must agree within 2 ps once the layout's credit for the clock path
+that a register shares with the reference register is left out, because
+a view can't carry that credit.
+Through the view, the output ports therefore lose that credit, which
+``ports.txt`` gives as the difference between its two pairs of slack.
+The views must be timed with propagated clocks.
+With an ideal clock, the timer also applies a view's clock tree path as
+a latency of its own, although the arcs already include it.
+
+The SPEF files are extracted from the final layout in the session that
+writes the timing view of the same corner.
+The kit has one set of extraction rules, so the three files of a level
+hold the same extraction.
+
+Power reports
+~~~~~~~~~~~~~
+
+The power reports take the activity of three bench runs on the final
+netlists of both levels, simulated without back-annotated delays at the
+``func`` period, and the extracted parasitics of the final stage.
+
+=========  ===================  =====================================================
+Load       Bench run            Activity window
+=========  ===================  =====================================================
+idle       ``+test=idle``       the 1,000 idle cycles after the reset
+partial    ``+test=partial``    two lanes of DOT8 every cycle, from the first result
+                                taken to the last operation sent
+full       ``+test=workload``   FMA64 on all lanes every cycle, from the first result
+                                taken to the last operation sent
+=========  ===================  =====================================================
+
+Each window is the load window that the run prints, and each report
+names the window it read in nanoseconds.
+For each run and corner the report gives the power of the eight lanes,
+of the spine (the top's own cells and the SRAMs) and of the cluster,
+split into the clock network, registers, combinational logic, SRAMs
+and the standard cells' leakage, and each lane copy on its own.
+The first three columns hold dynamic power, and the SRAM column holds
+the macros' whole power.
+The idle and partial-load ratios of standard-cell power to full load
+are checked against 15% and 35% at both corners
+(``make check-power-ratios`` at TT, ``make check-power-ratios-ss`` at
+SS).
+The SRAM has a typical view only, so at SS its column, and every total
+that includes it, is an estimate.
 
 Clocks and resets
 -----------------
