@@ -104,7 +104,8 @@ a latency of its own, although the arcs already include it.
 The SPEF files are extracted from the final layout in the session that
 writes the timing view of the same corner.
 The kit has one set of extraction rules, so the three files of a level
-hold the same extraction.
+hold the same extraction, with a few values that differ by less than
+0.1% from one session to the next.
 
 Power reports
 ~~~~~~~~~~~~~
