@@ -80,9 +80,9 @@ registers, which ``vfma_cluster_CORNER.ports.txt`` gives for each
 clock, together with the register nearest that mean, its early and late
 arrival, and the worst setup and hold slack of each port group against
 its budget, as the session that wrote the view times them.
-The committed constraints find that register with the sign-off
-command's helper (``/opt/signoff/sdc.tcl``), so a flow without it needs
-the reference register from ``ports.txt``.
+The committed constraints find that register with procedures that the
+sign-off command installs (``/opt/signoff/sdc.tcl``), so a flow without
+them needs the reference register from ``ports.txt``.
 The top's views leave out exceptions that name ``-through`` or ``-to``
 points, which in its constraints are the bounds on the control port's
 clock-domain crossings.
