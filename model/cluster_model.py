@@ -139,9 +139,10 @@ class ClusterModel:
         return ready, taken
 
     def ready_next(self, res_stall):
-        # the next cycle is unstalled whenever op_ready can rise, so IR would take the next slot
+        # The queue's entries are left out: each cycle in which IR holds also lowers op_ready, and the cycle that the
+        # sender then loses drains one entry. The next cycle is unstalled whenever op_ready can rise.
         held = self.input_register is not None and self.waits(self.input_register[0], self.slot + 1)
-        return not res_stall and not self.waiting and not held
+        return not res_stall and not held
 
     def sources(self, opcode, lane):
         source = vfma_model.addend_source(opcode.src)

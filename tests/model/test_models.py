@@ -98,9 +98,19 @@ class ClusterTiming(unittest.TestCase):
     def test_stall_holds_and_queues(self):
         stream = [copy_op([k] * 8) for k in range(1, 5)]
         ready, taken = run(stream, stalls={3, 4})
-        self.assertEqual(ready[:8], [1, 1, 1, 1, 0, 0, 0, 1])
+        self.assertEqual(ready[:8], [1, 1, 1, 1, 0, 0, 1, 1])
         self.assertEqual([result.sent for result in taken], [1, 2, 3, 4])
         self.assertEqual([result.taken for result in taken], [13, 14, 15, 16])
+
+    def test_stall_costs_its_length(self):
+        # a sender at full rate loses exactly one slot for each stalled cycle, at either depth
+        for queue_depth in (1, 2):
+            for length in range(1, 9):
+                stream = [copy_op([k] * 8) for k in range(1, 31)]
+                stalls = set(range(10, 10 + length))
+                ready, taken = run(stream, stalls=stalls, queue_depth=queue_depth)
+                self.assertEqual(ready[10:30].count(0), length, f"depth {queue_depth}, stall of {length}")
+                self.assertEqual(taken[-1].sent, 30 + queue_depth - 1 + length)
 
     def test_send_rule(self):
         model = ClusterModel()
@@ -214,9 +224,9 @@ class IssueWait(unittest.TestCase):
     def test_op_ready_through_one_wait(self):
         # the reader is sent in cycle 5 and waits in IR in cycles 6 and 7
         ready, taken = run(self.stream())
-        self.assertEqual(ready[:12], [1, 1, 1, 1, 1, 1, 0, 0, 0, 1, 1, 1])
-        self.assertEqual([result.sent for result in taken], [1, 4, 5, 6, 10])
-        self.assertEqual([result.taken for result in taken], [11, 14, 17, 18, 20])
+        self.assertEqual(ready[:12], [1, 1, 1, 1, 1, 1, 0, 0, 1, 1, 1, 1])
+        self.assertEqual([result.sent for result in taken], [1, 4, 5, 6, 9])
+        self.assertEqual([result.taken for result in taken], [11, 14, 17, 18, 19])
         self.assertEqual(lanes(taken[2].data), [0x400000003F800000] * 8)
 
     def test_wait_under_a_stall(self):
@@ -228,7 +238,7 @@ class IssueWait(unittest.TestCase):
     def test_depth_two_through_one_wait(self):
         # the reader is sent in cycle 6, and both operations sent behind it are queued
         ready, taken = run(self.stream(), queue_depth=2)
-        self.assertEqual(ready[:12], [1, 1, 1, 1, 1, 1, 1, 0, 0, 0, 0, 1])
+        self.assertEqual(ready[:12], [1, 1, 1, 1, 1, 1, 1, 0, 0, 1, 1, 1])
         self.assertEqual([result.sent for result in taken], [2, 5, 6, 7, 8])
         self.assertEqual([result.taken for result in taken], [12, 15, 18, 19, 20])
 
