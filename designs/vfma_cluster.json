@@ -66,6 +66,7 @@
     "files": [
       "tb/models/ICGx2_ASAP7_75t_L.sv",
       "tb/models/fakeregfile_64x64.sv",
+      "tb/vfma_cluster_bench.sv",
       "tb/vfma_cluster_tb.sv"
     ],
     "inc": [],

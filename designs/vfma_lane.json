@@ -54,6 +54,7 @@
       "rtl/cluster/vfma_operand_queue.sv",
       "tb/models/ICGx2_ASAP7_75t_L.sv",
       "tb/models/fakeregfile_64x64.sv",
+      "tb/vfma_cluster_bench.sv",
       "tb/vfma_cluster_tb.sv"
     ],
     "inc": [],

@@ -1,7 +1,7 @@
 ACTIVITY := $(CHECKS)/activity
 
 # A netlist that no longer matches the tree can be run with the bench and vectors of its own release.
-ACTIVITY_BENCH ?= tb/vfma_cluster_tb.sv
+ACTIVITY_BENCH ?= tb/vfma_cluster_bench.sv tb/vfma_cluster_tb.sv
 ACTIVITY_CASES ?= tests/cases
 ACTIVITY_INPUTS = scripts/activity.sh scripts/activity_window.sv $(ACTIVITY_BENCH) $(wildcard $(ACTIVITY_CASES)/*.hex) \
 	$(CELL_MODELS) $(MACRO_MODELS) $(FINAL_NETLISTS)
