@@ -14,6 +14,7 @@ from vfma_model import (FP16, FP32, FP64, RDN, RMM, RNE, RUP, Opcode, decode, do
                         product_list, product_terms, round_pack, truncate_signed)
 
 ALL_LANES = 0xFF
+DISABLED_LANES = 0x5A
 TAIL = 4
 STIM_DIGITS = 392
 EXPECT_DIGITS = 144
@@ -747,6 +748,18 @@ def stall_traffic(name, queue_depth):
             else:
                 send_shape(stream, shape, src=1, **split_address(address))
         stream.stall(turn % 4, length)
+
+    # a sender at full rate on operand C, which never waits, through stalls alone and one or two cycles apart
+    stream.idle(8)
+    episodes = [[(0, length)] for length in (1, 2, 3, 4, 5, 6, 7, 8, 12, 30)]
+    episodes += [[(0, 1), (2, 1)], [(0, 2), (3, 3)], [(0, 1), (3, 1)], [(0, 3), (5, 2)], [(0, 1), (2, 1), (4, 1)]]
+    for marks in episodes:
+        for _ in range(8):
+            send_fma(stream)
+        for delay, length in marks:
+            stream.stall(delay, length)
+    for _ in range(8):
+        send_fma(stream)
     return stream
 
 
@@ -1257,6 +1270,36 @@ def interlock_traffic(name):
     return stream
 
 
+def interlock_disabled_traffic(name):
+    # LANE_DISABLE holds DISABLED_LANES for the whole case, so a writer does not write its disabled lanes, while the
+    # reader's own enables count in full
+    stream = Stream(name, "interlock_disabled")
+    rng = stream.rng
+    initialize(stream, range(16))
+    stream.idle(3)
+
+    # writer and reader masks: all lanes, the writer only in disabled lanes, the reader only in disabled lanes, the
+    # reader in one disabled and one enabled lane, and both only in disabled lanes
+    masks = ((0xFF, 0xFF), (0x12, 0xFF), (0xFF, 0x48), (0xFF, 0x06), (0x12, 0x48), (0x5A, 0x81))
+    for distance in (1, 2, 3):
+        for writer_lanes, reader_lanes in masks:
+            for source in (1, 2):
+                send_pair(stream, "dot16", "fma", distance, source, writer_half=1, writer_lanes=writer_lanes,
+                          reader_lanes=reader_lanes)
+                send_pair(stream, "fma", "dot8", distance, source, reader_half=rng.getrandbits(1),
+                          writer_lanes=writer_lanes, reader_lanes=reader_lanes)
+    stream.idle(3)
+
+    # a sender at full rate with masks that meet the disabled lanes
+    for _ in range(80):
+        shape = rng.choice(["fma", "dot16", "dot8"])
+        lane_en = rng.choice([ALL_LANES, 0x12, 0x48, 0x06, rng.randrange(256)])
+        fields = {"src": rng.choice([0, 1, 1, 2]), "acc_wb": rng.getrandbits(1), "half": rng.getrandbits(1),
+                  **split_address(rng.randrange(9, 13))}
+        send_shape(stream, shape, lane_en, **fields)
+    return stream
+
+
 def interlock():
     return interlock_traffic("interlock")
 
@@ -1265,21 +1308,31 @@ def interlock_depth2():
     return interlock_traffic("interlock_depth2")
 
 
+def interlock_disabled():
+    return interlock_disabled_traffic("interlock_disabled")
+
+
 CASES = {
     "workload": workload,
+    "workload_depth2": workload,
     "dot8": dot8,
     "partial": partial,
     "chains": chains,
+    "chains_depth2": chains,
     "specials": specials,
     "stalls": stalls,
     "stalls_depth2": stalls_depth2,
     "random": random_case,
+    "random_depth2": random_case,
     "window": window,
     "interlock": interlock,
     "interlock_depth2": interlock_depth2,
+    "interlock_disabled": interlock_disabled,
+    "interlock_disabled_depth2": interlock_disabled,
 }
-QUEUE_DEPTHS = {"stalls_depth2": 2, "interlock_depth2": 2}
-SUSTAINED = ("workload", "dot8", "partial")
+QUEUE_DEPTHS = {name: 2 for name in CASES if name.endswith("_depth2")}
+LANE_DISABLES = {"interlock_disabled": DISABLED_LANES, "interlock_disabled_depth2": DISABLED_LANES}
+SUSTAINED = ("workload", "dot8", "partial", "workload_depth2")
 
 
 def stim_line(stall, operation):
@@ -1294,8 +1347,9 @@ def stim_line(stall, operation):
     return f"{value:0{STIM_DIGITS}x}"
 
 
-def simulate(stream, queue_depth):
+def simulate(stream, queue_depth, lane_disable=0):
     model = ClusterModel(queue_depth)
+    model.lane_disable = lane_disable
     pending = deque(stream.items)
     stalls = set(stream.stalls)
     stim = []
@@ -1324,7 +1378,7 @@ def simulate(stream, queue_depth):
 
 def write_case(folder, name):
     stream = CASES[name]()
-    stim, expect, ready, model = simulate(stream, QUEUE_DEPTHS.get(name, 1))
+    stim, expect, ready, model = simulate(stream, QUEUE_DEPTHS.get(name, 1), LANE_DISABLES.get(name, 0))
     if name in SUSTAINED and model.wait_count:
         raise RuntimeError(f"sustained case {name} waits in {model.wait_count} cycles")
     for suffix, lines in (("stim", stim), ("expect", expect), ("ready", ready)):
@@ -1335,10 +1389,10 @@ def write_case(folder, name):
 
 def generate(folder, names):
     os.makedirs(folder, exist_ok=True)
-    print(f"{'case':<18}{'cycles':>8}{'sent':>8}{'results':>9}{'stalled':>9}{'waited':>8}")
+    print(f"{'case':<27}{'cycles':>8}{'sent':>8}{'results':>9}{'stalled':>9}{'waited':>8}")
     for name in names:
         cycles, sent, results, stalled, waited = write_case(folder, name)
-        print(f"{name:<18}{cycles:>8}{sent:>8}{results:>9}{stalled:>9}{waited:>8}")
+        print(f"{name:<27}{cycles:>8}{sent:>8}{results:>9}{stalled:>9}{waited:>8}")
 
 
 def check(folder, names):
