@@ -42,6 +42,9 @@ module vfma_cluster_bench #(
   localparam logic [7:0] ADDR_STALL_COUNT = 8'h04;
   localparam logic [31:0] ID_VALUE = 32'h5646_4D41;
 
+  // LANE_DISABLE under which the generator ran interlock_disabled
+  localparam logic [7:0] DISABLED_LANES = 8'h5A;
+
   localparam logic [63:0] FP_ZERO = 64'h0000_0000_0000_0000;
   localparam logic [63:0] FP_ONE = 64'h3FF0_0000_0000_0000;
   localparam logic [63:0] FP_QNAN = 64'h7FF8_0000_0000_0000;
@@ -56,6 +59,7 @@ module vfma_cluster_bench #(
   logic [1567:0] stim_lines [CASE_LINES];
   logic [575:0]  result_lines [CASE_LINES];
   logic [3:0]    ready_lines [CASE_LINES];
+  logic          ready_seen [CASE_LINES];
   int            stim_length = 0;
   int            result_length = 0;
   int            ready_length = 0;
@@ -434,6 +438,7 @@ module vfma_cluster_bench #(
     int c;
     c = tick - case_base;
     if (c < ready_length) begin
+      ready_seen[c] = op_ready;
       if (op_ready !== ready_lines[c][0])
         fail($sformatf("cycle %0d: op_ready expected %b, got %b", c, ready_lines[c][0], op_ready));
     end else if (c >= stim_length + QUEUE_DEPTH + 2 && op_ready !== 1'b1)
@@ -1054,6 +1059,80 @@ module vfma_cluster_bench #(
         ack_rdata[0] = ~ack_rdata[0];
     end
 
+  // A stall opens a run of cycles with op_ready low, and a sender at full rate loses exactly those slots. Each run
+  // is held against the stalled cycles under it. An operation that reads an accumulator or the previous result can
+  // also lower op_ready by a wait, so a run is measured only while every operation that can be in IR or the queue
+  // reads operand C, and while the sender uses every cycle that the send rule gives it.
+  task automatic stall_cost();
+    int first;
+    int last;
+    int stalled;
+    int lost;
+    int older;
+    int episodes;
+    int misses;
+    int total_lost;
+    int total_stalled;
+    bit measured;
+    logic [1567:0] line;
+    episodes = 0;
+    misses = 0;
+    total_lost = 0;
+    total_stalled = 0;
+    first = 1;
+    while (first < ready_length) begin
+      if (ready_seen[first] !== 1'b0) begin
+        first++;
+        continue;
+      end
+      last = first;
+      while (last + 1 < ready_length && ready_seen[last + 1] === 1'b0)
+        last++;
+      stalled = 0;
+      for (int c = first - 1; c < last; c++)
+        if (stim_lines[c][1564])
+          stalled++;
+
+      // the newest operations sent before the run, and those sent in it
+      measured = stalled > 0 && first > QUEUE_DEPTH + 2 && last + QUEUE_DEPTH + 2 < stim_length;
+      older = 0;
+      for (int c = last; measured && c >= 0 && older < QUEUE_DEPTH + 2; c--) begin
+        line = stim_lines[c];
+        if (line[1563]) begin
+          if (c < first)
+            older++;
+          if (line[1546:1545] == 2'd1 || line[1546:1545] == 2'd2)
+            measured = 1'b0;
+        end
+      end
+      for (int c = first - 2; measured && c <= last + QUEUE_DEPTH + 2; c++)
+        if (ready_seen[c - QUEUE_DEPTH] === 1'b1 && !stim_lines[c][1563])
+          measured = 1'b0;
+
+      if (measured) begin
+        lost = last - first + 1;
+        if (inject("stall_cost"))
+          stalled--;
+        if (lost != stalled) begin
+          if (misses == 0)
+            $display("cycle %0d: a stall of %0d cycles cost the sender %0d slots", first, stalled, lost);
+          misses++;
+        end
+        episodes++;
+        total_lost += lost;
+        total_stalled += stalled;
+      end
+      first = last + 1;
+    end
+    if (episodes < 10)
+      fail($sformatf("case %s: only %0d stalls of a sender at full rate were measured", case_name, episodes));
+    $display("stall cost: %0d slots lost to %0d stalled cycles in %0d stalls, %0d of them not equal", total_lost,
+             total_stalled, episodes, misses);
+    $display("FIGURE stall_slots_per_cycle %0.4f", real'(total_lost) / real'(total_stalled));
+    if (misses > 0)
+      fail($sformatf("case %s: %0d stalls of a sender at full rate cost other than their length", case_name, misses));
+  endtask
+
   // runs
   task automatic run_case(input string name);
     play_case(name);
@@ -1094,6 +1173,7 @@ module vfma_cluster_bench #(
       begin
         play_case("stalls");
         finish_case();
+        stall_cost();
         running = 1'b0;
         core_idle_while_busy();
       end
@@ -1107,6 +1187,33 @@ module vfma_cluster_bench #(
       end
     join
     ctl_final_checks();
+  endtask
+
+  task automatic run_interlock();
+    play_case("interlock");
+    finish_case();
+    ctl_final_checks();
+
+    // a writer writes only the lanes that LANE_DISABLE leaves on, and the reader's own enables count in full
+    ctl_busy = 1'b1;
+    fork
+      begin
+        ctl_write_expect(ADDR_LANE_DISABLE, {24'h0, DISABLED_LANES}, 32'h0, "LANE_DISABLE");
+        ctl_busy = 1'b0;
+      end
+      core_idle_while_busy();
+    join
+    play_case("interlock_disabled");
+    finish_case();
+    ctl_final_checks();
+    ctl_busy = 1'b1;
+    fork
+      begin
+        ctl_write_expect(ADDR_LANE_DISABLE, 32'h0, {24'h0, DISABLED_LANES}, "LANE_DISABLE");
+        ctl_busy = 1'b0;
+      end
+      core_idle_while_busy();
+    join
   endtask
 
   task automatic run_idle();
@@ -1787,7 +1894,7 @@ module vfma_cluster_bench #(
     if (fault != "" && fault != "ready" && fault != "result" && fault != "drop" && fault != "order" &&
         fault != "unsent" && fault != "first_send" && fault != "ack_mask" && fault != "lanes" && fault != "pending" &&
         fault != "rdata" && fault != "late_sweep" && fault != "short_sweep" && fault != "core_bypass" &&
-        fault != "ctrl_bypass")
+        fault != "ctrl_bypass" && fault != "stall_cost")
       fail($sformatf("unknown fault '%s'", fault));
     reset_both();
     case (test_name)
@@ -1800,7 +1907,7 @@ module vfma_cluster_bench #(
       "stalls": run_stalls();
       "random": run_case("random");
       "window": run_case("window");
-      "interlock": run_case("interlock");
+      "interlock": run_interlock();
       "core_reset": run_core_reset();
       "control": run_control();
       default: fail($sformatf("unknown run '%s'", test_name));
