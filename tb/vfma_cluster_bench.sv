@@ -107,6 +107,8 @@ module vfma_cluster_bench #(
   bit   judge_core = 1'b0;
   bit   reset_window = 1'b0;
   bit   ready_model_on = 1'b0;
+  bit   ready_count_on = 1'b0;
+  int   ready_low_cycles = 0;
   bit   in_core_reset = 1'b1;
   bit   reset_sends = 1'b0;
   bit   reset_stall = 1'b0;
@@ -137,6 +139,7 @@ module vfma_cluster_bench #(
   logic [511:0] pending_data = '0;
   logic [31:0]  pending_flags = '0;
   int           pending_sent_tick = -1;
+  bit           pending_timed = 1'b1;
 
   // control side
   int   ctl_tick = 0;
@@ -496,6 +499,8 @@ module vfma_cluster_bench #(
                      cycle_now(), op_ready, res_valid));
     if (stall_before === 1'b0)
       active_cycles++;
+    if (ready_count_on && op_ready !== 1'b1)
+      ready_low_cycles++;
     if (judge_core && !in_core_reset && res_valid === 1'b1 && stall_before === 1'b0)
       take_result();
 
@@ -534,7 +539,8 @@ module vfma_cluster_bench #(
         op_a = pending_a;
         op_b = pending_b;
         op_c = pending_c;
-        push_result(tick + LATENCY, mask_data(pending_data, pending_lane_en & ~lane_disable_model),
+        push_result(pending_timed ? tick + LATENCY : -1,
+                    mask_data(pending_data, pending_lane_en & ~lane_disable_model),
                     mask_flags(pending_flags, pending_lane_en & ~lane_disable_model), 0);
         if (lane_disable_moving) begin
           slot_either[(slot_tail - 1) % SLOTS] = 1'b1;
@@ -1189,6 +1195,101 @@ module vfma_cluster_bench #(
     ctl_final_checks();
   endtask
 
+  // Pairs of a writer and a reader on lane 0 meet a LANE_DISABLE write that turns lane 0 off, so that in some pairs
+  // the writer leaves IR before the write takes effect and the reader after it. Such a reader returns zero, but it
+  // still waits, because its own mask is left out of the wait. Every result shows which mask its operation took.
+  task automatic disable_between_pairs();
+    localparam int PAIRS = 512;
+    int writer_slot [PAIRS];
+    int reader_slot [PAIRS];
+    int distance [PAIRS];
+    int pairs;
+    int split;
+    int spacing;
+    int expected;
+    int expected_low;
+    logic [31:0] addend;
+    bit running;
+    bit writer_new;
+    bit reader_new;
+
+    // lane 0 of accumulator 20 holds a word whose upper half each writer replaces
+    send_op(8'h01, 19'h51000, '0, {LANES{FP_ONE}}, {LANES{64'h3F80_0000_4000_0000}},
+            {LANES{64'h3F80_0000_4000_0000}}, '0);
+    drain();
+    // a reader that waits takes its result late, which the pairs' own check judges
+    pairs = 0;
+    pending_timed = 1'b0;
+    ready_model_on = 1'b0;
+    ready_low_cycles = 0;
+    ready_count_on = 1'b1;
+    for (int write = 0; write < 8; write++) begin
+      running = 1'b1;
+      ctl_busy = 1'b1;
+      fork
+        begin
+          while (running) begin
+            if (pairs == PAIRS)
+              fail("too many writer and reader pairs");
+            addend = 32'h3F80_0000 | (pairs << 13);
+            distance[pairs] = 1 + pairs % 2;
+
+            // DOT16 of zero products writes its addend to the upper half, and FMA64 0 * 1 + word copies the word
+            send_op(8'h01, 19'h51801, '0, '0, {LANES{addend, 32'h0}}, {LANES{addend, 32'h0}}, '0);
+            writer_slot[pairs] = slot_tail - 1;
+            if (distance[pairs] == 2)
+              send_op(8'h00, 19'h0, '0, '0, '0, '0, '0);
+            send_op(8'h01, 19'h50200, '0, {LANES{FP_ONE}}, '0, {LANES{addend, 32'h4000_0000}}, '0);
+            reader_slot[pairs] = slot_tail - 1;
+            pairs++;
+          end
+          drain();
+          core_idle_while_busy();
+        end
+        begin
+          repeat (write % 3 + 1) ctl_cycle();
+          ctl_write_register(ADDR_LANE_DISABLE, 32'h0000_0001);
+          repeat (2) ctl_cycle();
+          running = 1'b0;
+          ctl_write_register(ADDR_LANE_DISABLE, 32'h0);
+          ctl_busy = 1'b0;
+        end
+      join
+    end
+    ready_count_on = 1'b0;
+    ready_model_on = 1'b1;
+    pending_timed = 1'b1;
+
+    // a writer that wrote lane 0 holds its reader until distance 3, whatever mask the reader took
+    split = 0;
+    expected_low = 0;
+    for (int pair = 0; pair < pairs; pair++) begin
+      writer_new = slot_data[writer_slot[pair] % SLOTS][63:0] == '0;
+      reader_new = slot_data[reader_slot[pair] % SLOTS][63:0] == '0;
+      spacing = slot_taken[reader_slot[pair] % SLOTS] - slot_taken[writer_slot[pair] % SLOTS];
+      expected = writer_new ? distance[pair] : 3;
+      if (!writer_new && reader_new) begin
+        split++;
+        if (inject("split_wait"))
+          expected = distance[pair];
+      end
+      if (spacing != expected)
+        fail($sformatf("pair %0d at distance %0d: reader taken %0d cycles after its writer, expected %0d %s", pair,
+                       distance[pair], spacing, expected, !writer_new && reader_new ?
+                       "with the writer before the LANE_DISABLE write and the reader after it" : ""));
+      if (!writer_new)
+        expected_low += 3 - distance[pair];
+    end
+    $display("LANE_DISABLE written under %0d writer and reader pairs: %0d with the writer before the write and %s",
+             pairs, split, "the reader after it");
+    if (ready_low_cycles != expected_low)
+      fail($sformatf("op_ready low in %0d cycles of the pairs, expected %0d from their waits", ready_low_cycles,
+                     expected_low));
+    if (split == 0)
+      fail("no LANE_DISABLE write fell between a writer and its reader");
+    ctl_final_checks();
+  endtask
+
   task automatic run_interlock();
     play_case("interlock");
     finish_case();
@@ -1214,6 +1315,7 @@ module vfma_cluster_bench #(
       end
       core_idle_while_busy();
     join
+    disable_between_pairs();
   endtask
 
   task automatic run_idle();
@@ -1894,7 +1996,8 @@ module vfma_cluster_bench #(
     if (fault != "" && fault != "ready" && fault != "result" && fault != "drop" && fault != "order" &&
         fault != "unsent" && fault != "first_send" && fault != "ack_mask" && fault != "lanes" && fault != "pending" &&
         fault != "rdata" && fault != "late_sweep" && fault != "short_sweep" && fault != "core_bypass" &&
-        fault != "ctrl_bypass" && fault != "stall_cost")
+        fault != "ctrl_bypass" && fault != "stall_cost" &&
+        fault != "split_wait")
       fail($sformatf("unknown fault '%s'", fault));
     reset_both();
     case (test_name)
