@@ -96,7 +96,7 @@ $(LANE)/equiv/pass: $(LANE_PLACED_NETLIST) $(LANE)/synth/vfma_lane.v
 
 # continuous integration
 
-TEST_STEPS := bench-lane bench-cluster place-lane equiv-lane early-lane floorplan early-cluster
+TEST_STEPS := bench-lane bench-cluster bench-depth2 place-lane equiv-lane early-lane floorplan early-cluster
 
 test:
 	@rm -rf build/test && mkdir -p build/test
@@ -118,6 +118,8 @@ test-bench-lane:
 
 test-bench-cluster:
 	$(SIGNOFF) run signoff/vfma_cluster.toml --only lock,design,bench,mutants,coverage -j $(THREADS)
+
+test-bench-depth2: check-bench-depth2
 
 test-place-lane: $(LANE_PLACED_DEF)
 	mkdir -p $(LANE)/gate
