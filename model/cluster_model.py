@@ -139,7 +139,7 @@ class ClusterModel:
         return ready, taken
 
     def ready_next(self, res_stall):
-        # The queue's entries are left out: each cycle in which IR holds also lowers op_ready, and the cycle that the
+        # the queue's entries are left out, since each cycle in which IR holds lowers op_ready and the slot that the
         # sender then loses drains one entry. The next cycle is unstalled whenever op_ready can rise.
         held = self.input_register is not None and self.waits(self.input_register[0], self.slot + 1)
         return not res_stall and not held

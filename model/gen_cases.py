@@ -1279,7 +1279,8 @@ def interlock_disabled_traffic(name):
     stream.idle(3)
 
     # writer and reader masks: all lanes, the writer only in disabled lanes, the reader only in disabled lanes, the
-    # reader in one disabled and one enabled lane, and both only in disabled lanes
+    # reader in one disabled and one enabled lane, both only in disabled lanes, and the writer in every disabled lane
+    # with the reader in two enabled ones
     masks = ((0xFF, 0xFF), (0x12, 0xFF), (0xFF, 0x48), (0xFF, 0x06), (0x12, 0x48), (0x5A, 0x81))
     for distance in (1, 2, 3):
         for writer_lanes, reader_lanes in masks:

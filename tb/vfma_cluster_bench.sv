@@ -1065,10 +1065,9 @@ module vfma_cluster_bench #(
         ack_rdata[0] = ~ack_rdata[0];
     end
 
-  // A stall opens a run of cycles with op_ready low, and a sender at full rate loses exactly those slots. Each run
-  // is held against the stalled cycles under it. An operation that reads an accumulator or the previous result can
-  // also lower op_ready by a wait, so a run is measured only while every operation that can be in IR or the queue
-  // reads operand C, and while the sender uses every cycle that the send rule gives it.
+  // a stall lowers op_ready for a stretch of cycles, and a sender at full rate loses exactly those slots. A wait
+  // lowers op_ready too, so a stretch is measured only while every operation that can be in IR or the queue reads
+  // operand C, and while the sender uses every slot that the send rule gives it.
   task automatic stall_cost();
     int first;
     int last;
@@ -1099,7 +1098,7 @@ module vfma_cluster_bench #(
         if (stim_lines[c][1564])
           stalled++;
 
-      // the newest operations sent before the run, and those sent in it
+      // the newest operations sent before the stretch, and those sent in it
       measured = stalled > 0 && first > QUEUE_DEPTH + 2 && last + QUEUE_DEPTH + 2 < stim_length;
       older = 0;
       for (int c = last; measured && c >= 0 && older < QUEUE_DEPTH + 2; c--) begin
@@ -1195,9 +1194,9 @@ module vfma_cluster_bench #(
     ctl_final_checks();
   endtask
 
-  // Pairs of a writer and a reader on lane 0 meet a LANE_DISABLE write that turns lane 0 off, so that in some pairs
-  // the writer leaves IR before the write takes effect and the reader after it. Such a reader returns zero, but it
-  // still waits, because its own mask is left out of the wait. Every result shows which mask its operation took.
+  // writer and reader pairs on lane 0 meet a LANE_DISABLE write that turns lane 0 off, so that in some pairs the
+  // writer leaves IR before the write takes effect and the reader after it. Such a reader returns zero but still
+  // waits, because its own mask is left out of the wait.
   task automatic disable_between_pairs();
     localparam int PAIRS = 512;
     int writer_slot [PAIRS];
