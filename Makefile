@@ -119,7 +119,8 @@ test-bench-lane:
 test-bench-cluster:
 	$(SIGNOFF) run signoff/vfma_cluster.toml --only lock,design,bench,mutants,coverage -j $(THREADS)
 
-test-bench-depth2: check-bench-depth2
+test-bench-depth2:
+	$(SIGNOFF) run signoff/vfma_cluster.toml -D queue=_depth2 --only lock,design,bench -j $(THREADS)
 
 test-place-lane: $(LANE_PLACED_DEF)
 	mkdir -p $(LANE)/gate

@@ -34,10 +34,10 @@ CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
 
 .PHONY: checks checks-lane checks-fail-cases check-reset-xprop check-reset-xprop-netlist check-gating-share \
 	check-gating-share-lane check-vt-mix check-vt-mix-lane check-scan-shift check-scan-shift-lane \
-	check-power-ratios check-bench-depth2
+	check-power-ratios
 
 checks: check-reset-xprop check-reset-xprop-netlist check-gating-share check-vt-mix check-scan-shift \
-	check-power-ratios check-flat-timing check-bench-depth2
+	check-power-ratios check-flat-timing
 
 checks-lane: check-gating-share-lane check-vt-mix-lane check-scan-shift-lane
 
@@ -122,18 +122,6 @@ check-power-ratios:
 		--idle-max $(IDLE_POWER_MAX_PCT) --partial-max $(PARTIAL_POWER_MAX_PCT) \
 		--min-annotated $(POWER_MIN_ANNOTATED_PCT)
 
-# The cluster built with QUEUE_DEPTH 2, on its own top and vectors. The sign-off's mutant check elaborates the RTL
-# at its default parameters, so it can't build this top as an extra bench, and these runs stand in for it.
-DEPTH2_RUNS ?= workload stalls interlock random core_reset
-DEPTH2_BENCH := tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeregfile_64x64.sv tb/vfma_cluster_bench.sv \
-	tb/vfma_cluster_depth2_tb.sv
-CORE_PERIOD_NS := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' \
-	designs/vfma_cluster.json)
-
-check-bench-depth2:
-	SIM_RUN="$(SIM_RUN)" SIM_FLAGS="$(SIM_FLAGS)" scripts/bench_runs.sh $(CHECKS)/bench_depth2 "$(DEPTH2_RUNS)" \
-		$(CLUSTER_RTL) $(DEPTH2_BENCH) +period_ns=$(CORE_PERIOD_NS)
-
 # each check once on a bad input
 
 checks-fail-cases: $(CELL_MODELS) check-flat-timing-fail-case
@@ -152,8 +140,5 @@ checks-fail-cases: $(CELL_MODELS) check-flat-timing-fail-case
 		--partial $(CHECK_CASES)/power_partial.vcd --full $(CHECK_CASES)/power_full.vcd \
 		--idle-max $(IDLE_POWER_MAX_PCT) --partial-max $(PARTIAL_POWER_MAX_PCT) \
 		--min-annotated $(POWER_MIN_ANNOTATED_PCT),$(CHECKS)/cases/power_ratios.log)
-	@$(call expect_fail,SIM_RUN="$(SIM_RUN)" SIM_FLAGS="$(SIM_FLAGS)" scripts/bench_runs.sh \
-		$(CHECKS)/cases/bench_depth2 stalls $(CLUSTER_RTL) $(DEPTH2_BENCH) +period_ns=$(CORE_PERIOD_NS) \
-		+fault=stall_cost,$(CHECKS)/cases/bench_depth2.log)
 
 include scripts/flat_timing.mk

@@ -1,6 +1,10 @@
 include = "signoff/vfma_cluster.limits.toml"
-design = "designs/vfma_cluster.json"
+design = "designs/vfma_cluster$queue.json"
 patience = 4
+
+# the delivered queue depth; -D queue=_depth2 takes the design at QUEUE_DEPTH 2 for the function checks
+[vars]
+queue = ""
 
 [files]
 synth = "build/vfma_cluster/synth/vfma_cluster.v"

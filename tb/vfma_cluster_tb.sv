@@ -54,7 +54,13 @@ module vfma_cluster_tb;
     .scan_out   (scan_out)
   );
 
-  vfma_cluster_bench bench (
+`ifndef VFMA_QUEUE_DEPTH
+`define VFMA_QUEUE_DEPTH 1
+`endif
+
+  vfma_cluster_bench #(
+    .QUEUE_DEPTH (`VFMA_QUEUE_DEPTH)
+  ) bench (
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
     .ctrl_clk   (ctrl_clk),

@@ -1,5 +1,10 @@
+// a variant build may set the queue's depth without overriding the parameter
+`ifndef VFMA_QUEUE_DEPTH
+`define VFMA_QUEUE_DEPTH 1
+`endif
+
 module vfma_cluster #(
-  parameter int QUEUE_DEPTH = 1
+  parameter int QUEUE_DEPTH = `VFMA_QUEUE_DEPTH
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
