@@ -97,10 +97,10 @@ $(LANE)/equiv/pass: $(LANE_PLACED_NETLIST) $(LANE)/synth/vfma_lane.v
 
 # continuous integration
 
-# The two benches and the layout steps run side by side, each in its own group and on its own share of the threads,
-# and every sign-off run writes into a folder of its own.
+# The benches and the layout steps run side by side, each group on its own share of the threads, and every sign-off
+# run writes into a folder of its own.
 TEST_GROUPS := bench-lane bench-cluster layout
-TEST_STEPS_bench-lane := bench-lane
+TEST_STEPS_bench-lane := bench-lane bench-depth2
 TEST_STEPS_bench-cluster := bench-cluster
 TEST_STEPS_layout := place-lane equiv-lane early-lane floorplan early-cluster
 TEST_STEPS := $(foreach group,$(TEST_GROUPS),$(TEST_STEPS_$(group)))
@@ -142,6 +142,10 @@ test-bench-lane:
 test-bench-cluster:
 	$(SIGNOFF) run signoff/vfma_cluster.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
 		--out build/test/signoff-bench-cluster
+
+test-bench-depth2:
+	$(SIGNOFF) run signoff/vfma_cluster.toml -D queue=_depth2 --only lock,design,bench -j $(THREADS) \
+		--out build/test/signoff-bench-depth2
 
 test-place-lane: $(LANE_PLACED_DEF)
 	mkdir -p $(LANE)/gate
