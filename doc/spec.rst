@@ -422,6 +422,8 @@ clock.
 Each SRAM's clock gate is hung on the register tree where the SRAM's
 clock pins arrive 50 ps (the macro's hold time) ahead of the registers'
 mean arrival at SS, rather than on a tree of its own.
+It takes that net through a clock buffer of its own beside the net's
+driver, so that the gate's long wire loads no net of the register tree.
 
 The static IR-drop budget of 3% per rail is shared as 1.0% inside the
 lane and 2.0% in the top's grid, since the drops of the two levels add.

@@ -62,9 +62,12 @@ source $::env(FLOW_DIR)/common/clocked_sdc.tcl
 
 # SRAMs ahead of the registers at SS
 # A gate at register level clocks its SRAM a gate and a buffer late, which costs hold buffers on every input pin. Each
-# gate moves up its branch of the register tree to the net that brings its SRAM's clock pins nearest to the macro's
-# hold time (50 ps) ahead of the registers' mean arrival, so that the launching flops' clock-to-output covers most of
-# that hold time. Setup into the macro and from its read data has far more slack than the advance.
+# gate therefore takes its clock from higher up its branch of the register tree, at the net that brings its SRAM's
+# clock pins nearest to the macro's hold time (50 ps) ahead of the registers' mean arrival, so that the launching
+# flops' clock-to-output covers most of that hold time. Setup into the macro and from its read data has far more
+# slack than the advance.
+# The gate hangs on that net through a buffer of its own beside the net's driver. Its long wire on the net itself
+# slowed every register below the net, by up to 44 ps at SS in the end columns.
 proc clock_arrival {pin} {
     with_output_to_variable text {report_arrival -scene SS -digits 3 $pin}
     if {![regexp {\(core_clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
@@ -75,35 +78,42 @@ proc clock_arrival {pin} {
 proc timing_pin {iterm} {
     return [get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
 }
+proc hang_tap {tap net} {
+    set input [$tap findITerm A]
+    $input disconnect
+    $input connect $net
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    $tap setLocation $x $y
+    estimate_parasitics -placement
+}
 set mean [mean_clock_arrival core_clk SS]
 set memory_advance 50
+set target [expr {$mean - $memory_advance}]
 dict for {gate iterm} $memory_gates {
     set clock_pin [$gate findITerm CLK]
-    set late [expr {[clock_arrival [timing_pin $iterm]] - $mean + $memory_advance}]
-    set target [expr {[clock_arrival [timing_pin $clock_pin]] - $late}]
     set net [$clock_pin getNet]
-    set chosen $net
+    set start [expr {[clock_arrival [timing_pin $iterm]] - $target}]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [timing_pin $clock_pin] -buffer_name sram_tap \
+        -net_name sram_tap
+    set tap [[[$clock_pin getNet] getFirstOutput] getInst]
+    set chosen ""
+    set best ""
     while {1} {
+        hang_tap $tap $net
+        set miss [expr {[clock_arrival [timing_pin $iterm]] - $target}]
+        if {$best eq "" || abs($miss) < abs($best)} {
+            set chosen $net
+            set best $miss
+        }
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        if {$miss < 0 || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
             break
         }
-        set input [[$driver getInst] findITerm A]
-        set input_arrival [clock_arrival [timing_pin $input]]
-        if {$input_arrival < $target} {
-            if {$target - $input_arrival < [clock_arrival [timing_pin $driver]] - $target} {
-                set chosen [$input getNet]
-            }
-            break
-        }
-        set net [$input getNet]
-        set chosen $net
+        set net [[[$driver getInst] findITerm A] getNet]
     }
-    if {$chosen ne [$clock_pin getNet]} {
-        $clock_pin disconnect
-        $clock_pin connect $chosen
-    }
-    puts [format "cts: %s %.1f ps later than wanted, hung on %s" [$gate getName] $late [$chosen getName]]
+    hang_tap $tap $chosen
+    puts [format "cts: %s %.1f ps from the aim at register level, %.1f ps through %s on %s" [$gate getName] $start \
+        $best [$tap getName] [$chosen getName]]
 }
 estimate_parasitics -placement
 
