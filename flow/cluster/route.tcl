@@ -11,13 +11,15 @@ global_route -congestion_report_file $::env(OUT)/congestion.rpt -verbose
 source $::env(FLOW_DIR)/common/route_checks.tcl
 
 # repair on the global routes
-# The constraints are read again, so that the port budgets count from the mean arrival on these wires.
+# The constraints are read again, so that the port budgets count from the mean arrival on these wires. Hold repair
+# pads only the ends under the margin: left to itself it also padded ends that met it, and gave 2,499 buffers to
+# the 521 ends that missed.
 estimate_parasitics -global_routing
 source $::env(FLOW_DIR)/common/clocked_sdc.tcl
 global_route -start_incremental
 repair_timing -setup
 set hold_margin 10
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50 -hold_missed_only
 source $::env(FLOW_DIR)/common/hold_ends.tcl
 detailed_placement
 check_placement -verbose
