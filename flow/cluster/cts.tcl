@@ -118,10 +118,11 @@ dict for {gate iterm} $memory_gates {
 estimate_parasitics -placement
 
 # repair against the tree: slew and load with scan_en free, setup at SS, hold at SS and FF
-# Hold repair pads only the ends under the margin. Left to itself it also pads ends that already meet it.
+# Hold repair pads only the ends under the margin. Left to itself it also pads ends that already meet it. The margin
+# is that of the routed stage.
 repair_design
 repair_timing -setup
-set hold_margin 10
+set hold_margin 5
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50 -hold_missed_only
 source $::env(FLOW_DIR)/common/hold_ends.tcl
 detailed_placement
