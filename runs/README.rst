@@ -156,13 +156,24 @@ None of these is a sign-off figure.
      - 4 gcells
      - 0
      - 68,206 um2 with the blocks, 79%, 457.0 x 191.2 um die
+   * - `top_hold`_
+     - vfma_cluster
+     - final
+     - +51.23
+     - 0
+     - +5.06
+     - 10 gcells
+     - 0
+     - 67,922 um2 with the blocks, 79%, 2,288 hold buffers
 
 The whole sign-off runs are recorded in `lane_signoff_1`_,
 `lane_signoff_2`_ and `top_signoff_1`_, the top's first partial run in
 `top_first_signoff`_, and the grids of both levels in
 `lane_and_top_drop`_.
-The last two rows are the layouts of RTL commit ``51ccd12``, on which
-both whole runs were made.
+The rows of ``lane_signoff_2`` and ``top_signoff_1`` are the layouts of
+RTL commit ``51ccd12``, on which both whole runs were made.
+`top_hold`_ builds the same top again with fewer hold buffers, and
+records where the top's added cells come from.
 
 The cell counts of the first synthesis against the estimates, and the
 choice of the queue depth, are in `first_synthesis`_.
@@ -190,3 +201,4 @@ the flow's report, alone on the die with the blocks.
 .. _top_signoff_1: top_signoff_1.rst
 .. _top_first_signoff: top_first_signoff.rst
 .. _lane_and_top_drop: lane_and_top_drop.rst
+.. _top_hold: top_hold.rst
