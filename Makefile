@@ -2,7 +2,7 @@ include tools/tools.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 
-THREADS ?= 2
+THREADS ?= 8
 SIGNOFF ?= signoff
 
 LANE := build/vfma_lane
@@ -168,11 +168,15 @@ test-floorplan:
 
 signoff: signoff-lane signoff-cluster $(OWN_CHECKS)
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
+SIGNOFF_THREADS ?= 8
+SIGNOFF_FLAGS ?=
+
 signoff-lane: $(LANE_FINAL_DEF) $(LANE_GDS) $(LANE)/synth/vfma_lane.v
-	$(SIGNOFF) run signoff/vfma_lane.toml
+	$(SIGNOFF) run signoff/vfma_lane.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-cluster: signoff-lane $(LANE_VIEWS) $(CLUSTER_FINAL_DEF) $(CLUSTER_GDS) $(CLUSTER)/synth/vfma_cluster.v
-	$(SIGNOFF) run signoff/vfma_cluster.toml
+	$(SIGNOFF) run signoff/vfma_cluster.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 # hand-off: sign-off of every level, then the views and power reports of both levels from their final databases
 handoff: signoff handoff-views
