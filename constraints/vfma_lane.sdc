@@ -19,15 +19,21 @@ source /opt/signoff/sdc.tcl
 set spine [at_mean_arrival core_clk]
 
 # operation from the column's feeder registers
-set_input_delay {*}$spine -max 250 [get_ports in_*]
-set_input_delay {*}$spine -min 0 [get_ports in_*]
+set operation [get_ports {in_valid in_dot in_fp8 in_fmt_a in_fmt_b in_rm in_neg_prod in_neg_add in_half in_a in_b in_c}]
+set_input_delay {*}$spine -max 250 $operation
+set_input_delay {*}$spine -min 0 $operation
 
-# accumulator word through the spine's bypass
-set_input_delay {*}$spine -max 400 [get_ports acc_word]
+# addend selects, decoded from the feeder's code register
+set selects [get_ports {in_loop_sel in_add_sel_lo in_add_sel_hi}]
+set_input_delay {*}$spine -max 370 $selects
+set_input_delay {*}$spine -min 0 $selects
+
+# accumulator word through the spine's bypass, whose select register fans out to every bit
+set_input_delay {*}$spine -max 610 [get_ports acc_word]
 set_input_delay {*}$spine -min 0 [get_ports acc_word]
 
 # column stall register
-set_input_delay {*}$spine -max 200 [get_ports stall]
+set_input_delay {*}$spine -max 340 [get_ports stall]
 set_input_delay {*}$spine -min 0 [get_ports stall]
 
 # synchronized core reset
@@ -41,5 +47,6 @@ set_output_delay {*}$spine -max 500 [get_ports scan_out]
 set_output_delay {*}$spine -min 0 [get_ports scan_out]
 
 # spine's result register
+# The result registers are clocked after the lane's own registers, so the result must be held past the edge.
 set_output_delay {*}$spine -max 300 [get_ports out_*]
-set_output_delay {*}$spine -min 0 [get_ports out_*]
+set_output_delay {*}$spine -min -80 [get_ports out_*]

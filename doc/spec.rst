@@ -358,25 +358,38 @@ buffer.
 The lane's own port budgets follow from the top.
 A flop's clock-to-output at SS is about 89 ps, and 50 um of buffered
 wire costs 45 to 55 ps.
+The first budgets were planned from these figures.
+Where the cluster timed flat delivered a pin later than its planned
+budget, or needed a result held longer, the budget was set from that
+measurement: the latest arrival over the eight lanes at SS, counted from
+the lane's mean clock arrival as the budget is, plus 30 ps, rounded up
+to 10 ps (run ``lane_budgets``).
+Closing the lane alone against these budgets then covers what the top
+delivered.
 
-===========================  ========  ==========================================================
-Lane ports                   Budget    Derivation
-===========================  ========  ==========================================================
-``in_*``                     250 ps    feeder flop beside the column and about 100 um of wire
-``acc_word``                 400 ps    SRAM clock-to-output (218 ps, 240 ps with the 10% derate),
-                                       the per-half bypass multiplexer (45 ps) and 110 ps of wire
-``stall``                    200 ps    column stall register beside the lane, which leaves 490 ps
-                                       of the lane gate's 690 ps inside the lane
-``rst_n``                    500 ps    synchronized reset from the spine across up to 300 um of
-                                       buffered wire, registered at the pin
-``out_*``                    300 ps    out, leaving the wire, the enable gate and the setup of
-                                       the spine's result register
-``scan_en``, ``scan_in``,    500 ps    scan paths, timed in ``func`` only for hold
-``scan_out``
-===========================  ========  ==========================================================
+======================================  ======  ===========================================================
+Lane ports                              Budget  Derivation
+======================================  ======  ===========================================================
+``in_*`` but the addend selects         250 ps  feeder flop beside the column and about 100 um of wire
+``in_loop_sel``, ``in_add_sel_*``       370 ps  decoded from the feeder's code register, measured at 340 ps
+``acc_word``                            610 ps  the bypass multiplexer's select register, which fans out to
+                                                all 64 bits, measured at 575 ps; the SRAM's own path,
+                                                planned at 400 ps from its 240 ps clock-to-output with the
+                                                10% derate, was measured at 365 ps
+``stall``                               340 ps  column stall register, measured at 302 ps, which leaves
+                                                350 ps of the lane gate's 690 ps inside the lane
+``rst_n``                               500 ps  synchronized reset from the spine across up to 300 um of
+                                                buffered wire, registered at the pin; measured at 494 ps
+``out_*``                               300 ps  out, leaving the wire, the enable gate and the setup of the
+                                                spine's result register
+``out_*``, minimum                      -80 ps  the result registers are clocked after the lane's own, so
+                                                the result must be held 48 ps past the lane's mean clock
+                                                arrival (measured at SS, 21 ps at FF)
+``scan_en``, ``scan_in``, ``scan_out``  500 ps  scan paths, timed in ``func`` only for hold
+======================================  ======  ===========================================================
 
-In ``shift`` every port of both levels has 2 ns each way, and minimum
-delays are zero throughout.
+In ``shift`` every port of both levels has 2 ns each way.
+Every other minimum delay is zero.
 
 Floorplan
 ---------

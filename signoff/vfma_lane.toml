@@ -26,6 +26,12 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
 # budgets from the top's timing, in the specification's lane port section
+# The addend selects come ahead of the other in_* ports, since the first entry that names a port binds it.
+[[timing.port]]
+name = ["in_loop_sel", "in_add_sel_lo", "in_add_sel_hi"]
+modes = ["func"]
+input_ns = [0.0, 0.370]
+
 [[timing.port]]
 name = ["in_*"]
 modes = ["func"]
@@ -34,12 +40,12 @@ input_ns = [0.0, 0.250]
 [[timing.port]]
 name = ["acc_word"]
 modes = ["func"]
-input_ns = [0.0, 0.400]
+input_ns = [0.0, 0.610]
 
 [[timing.port]]
 name = ["stall"]
 modes = ["func"]
-input_ns = [0.0, 0.200]
+input_ns = [0.0, 0.340]
 
 [[timing.port]]
 name = ["rst_n"]
@@ -49,7 +55,7 @@ input_ns = [0.0, 0.500]
 [[timing.port]]
 name = ["out_*"]
 modes = ["func"]
-output_ns = [0.0, 0.300]
+output_ns = [-0.080, 0.300]
 
 [[timing.port]]
 name = ["scan_*"]
