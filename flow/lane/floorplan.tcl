@@ -6,22 +6,22 @@ source $platform/setRC.tcl
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# core for the starting utilization, long edge horizontal
-set utilization 0.54
-set aspect 1.5
+# core of the frozen outline, long edge horizontal
+# The outline was sized at RTL freeze for 54% starting utilization from the netlist of then, and stays fixed
+# because the top is placed on the lane's abstract. A later netlist moves the starting utilization instead.
 set site_width 0.054
 set row_height 0.27
+set sites 1943
+set rows 260
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set core_area [expr {$cell_area / $utilization}]
-set rows [expr {2 * round(sqrt($core_area / $aspect) / $row_height / 2)}]
-set sites [expr {round($core_area / ($rows * $row_height) / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-puts "lane core: $sites sites x $rows rows, [format %.2f $core_width] x [format %.2f $core_height] um for [format %.1f $cell_area] um2 of cells"
+puts [format "lane core: %d sites x %d rows, %.2f x %.2f um, %.1f%% of it for %.1f um2 of cells" $sites $rows \
+    $core_width $core_height [expr {100.0 * $cell_area / ($core_width * $core_height)}] $cell_area]
 
 # margins hold the pins on the north edge and the grid's ends on the others
 set margin_x [expr {20 * $site_width}]
