@@ -14,11 +14,13 @@ if {$lane_gate eq ""} {
 # tree under the lane gate and the stage gate copies
 # The platform's clock wire estimate is nearly three times M5's resistance, which the tree's upper levels use. The
 # skew bound keeps the builder from trading skew for slack, since port registers must stay near the mean arrival.
+# At 30 ps the builder left 12 ps of skew, and a loop path lost 14 ps to its late launching leaf; at 15 ps it
+# balances to about 7 ps.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -max_skew 30
+    -max_skew 15
 
 # repair against the tree: slew and load with scan_en free, setup at SS, hold at SS and FF
 # The hold margin covers the few picoseconds that the lane loses in flat timing at the top.
