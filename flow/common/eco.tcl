@@ -14,6 +14,11 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(OUT)/start.spef
 read_spef $::env(OUT)/start.spef
 source $::env(FLOW_DIR)/common/clocked_sdc.tcl
+
+# Setup is judged with scan_en held at 0, as sign-off and the flat check hold it. The router's timer then takes more
+# gate inputs as switching together than with scan_en free, which cost the loop 3.4 ps on the lane of RTL freeze.
+# Hold repair alone sees scan_en free, so that the shift paths keep their hold.
+set_case_analysis 0 [get_ports scan_en]
 puts "eco start"
 report_worst_slack -max
 report_tns
@@ -134,6 +139,7 @@ proc route_changes {block records step} {
     estimate_parasitics -global_routing
     read_spef $::env(OUT)/round.spef
     source $::env(FLOW_DIR)/common/clocked_sdc.tcl
+    set_case_analysis 0 [get_ports scan_en]
     puts [format "eco %s: setup %.2f ps, hold %.2f ps" $step [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 
@@ -200,6 +206,67 @@ foreach {line end_pin} [regexp -all -inline -line {^(\S+/\S+) \(} $ends] {
 puts "eco early launch: [join $early { }]"
 route_changes $block $start_records "early launch"
 
+# later capture at registers with time to spare at their outputs
+# A register that ends a path under the setup margin gets a buffer ahead of its clock pin and captures about 15 ps
+# later at SS. It qualifies only where its outputs keep the setup margin and its data input keeps the hold margin
+# after that delay. Its scan input may then fall under the hold margin, and the hold step below pads it. The
+# registers of one leaf share the buffer. As with the earlier launch, each buffer is judged on the extracted wires
+# and taken out again unless the worst slack gained. A second round takes the ends that the first left under the
+# margin and did not try.
+set late_delay 15
+set setup_margin 5
+set hold_margin 10
+set late {}
+set tried {}
+foreach round {1 2} {
+    set leaves [dict create]
+    with_output_to_variable ends {report_checks -path_delay max -slack_max $setup_margin -format end -group_path_count 1000}
+    foreach {line end_pin} [regexp -all -inline -line {^(\S+/\S+) \(} $ends] {
+        set pin [get_pins [string map {[ \\[ ] \\]} $end_pin]]
+        set register [get_cells -of_objects $pin]
+        set inst [$block findInst [get_full_name $register]]
+        if {[$inst getName] in $tried || [$inst findITerm CLK] eq "NULL" || [get_property $pin lib_pin_name] ne "D"} {
+            continue
+        }
+        set leaf [[$inst findITerm CLK] getNet]
+        set leaf_driver [$leaf getFirstOutput]
+        if {$leaf_driver eq "NULL" || ![string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set output_setup [get_property [get_pins -of_objects $register -filter "direction == output"] slack_max]
+        set input_hold [get_property $pin slack_min]
+        if {$output_setup >= $late_delay + $setup_margin && $input_hold >= $late_delay + $hold_margin} {
+            dict lappend leaves $leaf [$inst getName]
+        }
+    }
+    dict for {leaf registers} $leaves {
+        lappend tried {*}$registers
+        set before [sta::worst_slack -max]
+        set records [cell_records $block]
+        global_route -start_incremental
+        set pins [lmap name $registers {get_pins "[string map {[ \\[ ] \\]} $name]/CLK"}]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pins -buffer_name late_capture -net_name late_capture
+        set late_net [[[$block findInst [lindex $registers 0]] findITerm CLK] getNet]
+        set late_buffer [[$late_net getFirstOutput] getInst]
+        route_changes $block $records "later capture"
+        if {[sta::worst_slack -max] > $before} {
+            lappend late {*}$registers
+            continue
+        }
+        set records [cell_records $block]
+        global_route -start_incremental
+        foreach name $registers {
+            set clock_pin [[$block findInst $name] findITerm CLK]
+            $clock_pin disconnect
+            $clock_pin connect $leaf
+        }
+        odb::dbInst_destroy $late_buffer
+        odb::dbNet_destroy $late_net
+        route_changes $block $records "later capture undone"
+    }
+}
+puts "eco later capture: [llength $late] registers: [join $late { }]"
+
 # Sizing follows on the extracted clock nets of the moved registers.
 set records [cell_records $block]
 global_route -start_incremental
@@ -207,40 +274,44 @@ global_route -start_incremental
 # setup repair, sizes and threshold voltages first
 # Buffers are added only where sizing leaves a miss. The margin covers the small loss of the reroute, which the
 # global routes underestimate.
-set setup_margin 5
 repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,vt_swap"
 if {[sta::worst_slack -max] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,vt_swap,buffer"
 }
 
 # hold, only where the changes took it under the margin
-set hold_margin 10
+# The ends under the margin are padded one by one first, because the repair also pads hundreds of ends that meet
+# the margin narrowly (365 buffers for a single scan input in one run).
+unset_case_analysis [get_ports scan_en]
+if {[sta::worst_slack -min] < $hold_margin} {
+    source $::env(FLOW_DIR)/common/hold_ends.tcl
+}
 if {[sta::worst_slack -min] < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin
     source $::env(FLOW_DIR)/common/hold_ends.tcl
 }
+set_case_analysis 0 [get_ports scan_en]
 route_changes $block $records "repair"
 
 # threshold-voltage recovery
-# Synthesis spends SLVT cells freely where they win a little time, against the cap of 32% of the cells. An SLVT cell
-# whose worst path keeps more than a tenth of the period is swapped to its LVT twin, which has the same footprint and
-# pins, so no wire moves. A path of thirty such cells loses far less than that.
-set recovery_spare [expr {0.1 * [get_property [get_clocks core_clk] period]}]
-set recovered 0
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![string match *_SL $master] || [regexp {^(TAPCELL|DECAP|FILLER)} $master]} {
-        continue
-    }
-    set worst {}
+# Synthesis and repair spend SLVT cells freely where they win a little time, against the cap of 32% of the cells. SLVT
+# cells go back to their LVT twins, which have the same footprint and pins, so no wire moves. They are taken in order
+# of falling slack until the share reaches its target, and a swap is undone at once where the cell's own worst path
+# then keeps less than the floor, so that many swaps on one path cannot add up to a miss.
+proc logic_cell {inst} {
+    set master [$inst getMaster]
+    return [expr {![regexp {^(TAPCELL|DECAP|FILLER)} [$master getName]] && ![$master isBlock]}]
+}
+
+proc worst_output_slack {inst} {
+    set worst ""
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {![$iterm isOutputSignal] || $net eq "NULL"} {
             continue
         }
         if {[$net getSigType] eq "CLOCK"} {
-            set worst -1
-            break
+            return ""
         }
         set pin [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/[[$iterm getMTerm] getName]"]]
         set slack [get_property $pin slack_max]
@@ -248,14 +319,48 @@ foreach inst [$block getInsts] {
             set worst $slack
         }
     }
-    if {$worst eq "" || $worst < $recovery_spare} {
+    return $worst
+}
+
+set slvt_target 30.0
+set recovery_floor 20
+set logic 0
+set slvt 0
+set candidates {}
+foreach inst [$block getInsts] {
+    if {![logic_cell $inst]} {
         continue
     }
-    $inst swapMaster [[ord::get_db] findMaster [regsub {_SL$} $master _L]]
-    incr recovered
+    incr logic
+    if {![string match *_SL [[$inst getMaster] getName]]} {
+        continue
+    }
+    incr slvt
+    set slack [worst_output_slack $inst]
+    if {$slack ne "" && $slack >= $recovery_floor} {
+        lappend candidates [list $slack [$inst getName]]
+    }
 }
-puts [format "eco recovery: %d SLVT cells swapped to LVT, setup %.2f ps, hold %.2f ps" $recovered \
-    [sta::worst_slack -max] [sta::worst_slack -min]]
+set recovered 0
+set undone 0
+foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    if {100.0 * $slvt / $logic <= $slvt_target} {
+        break
+    }
+    set inst [$block findInst [lindex $candidate 1]]
+    set master [$inst getMaster]
+    $inst swapMaster [[ord::get_db] findMaster [regsub {_SL$} [$master getName] _L]]
+    set slack [worst_output_slack $inst]
+    if {$slack eq "" || $slack < $recovery_floor} {
+        $inst swapMaster $master
+        incr undone
+        continue
+    }
+    incr recovered
+    incr slvt -1
+}
+puts [format "eco recovery: %d SLVT cells swapped to LVT, %d swaps undone, setup %.2f ps, hold %.2f ps" $recovered \
+    $undone [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # record of the changes against the routed stage
 set changes [cell_changes $block $start_records]
@@ -278,12 +383,11 @@ puts "eco cells: [llength [dict get $changes resized]] resized, [llength [dict g
 set logic 0
 set slvt 0
 foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(TAPCELL|DECAP|FILLER)} $master] || [[$inst getMaster] isBlock]} {
+    if {![logic_cell $inst]} {
         continue
     }
     incr logic
-    if {[string match *_SL $master]} {
+    if {[string match *_SL [[$inst getMaster] getName]]} {
         incr slvt
     }
 }
