@@ -373,13 +373,13 @@ Lane ports                              Budget  Derivation
 ``in_*`` but the addend selects         250 ps  feeder flop beside the column and about 100 um of wire
 ``in_loop_sel``, ``in_add_sel_*``       370 ps  decoded from the feeder's code register, measured at 340 ps
 ``acc_word``                            610 ps  the bypass multiplexer's select register, which fans out to
-                                                all 64 bits, measured at 575 ps; the SRAM's own path,
+                                                all 64 bits, measured at 575 ps (the SRAM's own path,
                                                 planned at 400 ps from its 240 ps clock-to-output with the
-                                                10% derate, was measured at 365 ps
+                                                10% derate, was measured at 365 ps)
 ``stall``                               340 ps  column stall register, measured at 302 ps, which leaves
                                                 350 ps of the lane gate's 690 ps inside the lane
 ``rst_n``                               500 ps  synchronized reset from the spine across up to 300 um of
-                                                buffered wire, registered at the pin; measured at 494 ps
+                                                buffered wire, registered at the pin, measured at 494 ps
 ``out_*``                               300 ps  out, leaving the wire, the enable gate and the setup of the
                                                 spine's result register
 ``out_*``, minimum                      -80 ps  the result registers are clocked after the lane's own, so
