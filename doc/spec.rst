@@ -406,7 +406,8 @@ The channels between tiles of a row are at most 10 um.
 ==================  =============================================================================
 Item                Plan
 ==================  =============================================================================
-lane outline        about 3:2, long edge facing the spine, 54% starting utilization
+lane outline        107.082 x 72.36 um (about 3:2), long edge facing the spine, frozen at RTL freeze
+                    where it gave 54% starting utilization; later netlists start within a point of it
 lane pins           all signal pins on the long edge facing the spine, on M5, in bit order
 lane layers         M1 to M6, with a horizontal band over the middle third of the lane kept free
                     on M6 and unobstructed in its abstract, for the top's routing

@@ -143,11 +143,15 @@ set die [$block getDieArea]
 
 if {$level eq "lane_start"} {
     # starting utilization and outline, from the floorplan before scan
+    # The outline is frozen at 107.082 x 72.36 um, sized for 54% from the netlist at RTL freeze, so a later netlist
+    # moves the starting utilization within about a point of it.
     set utilization [expr {100.0 * [cell_area $block] / [core_area $block]}]
-    report utilization [expr {abs($utilization - 54.0) <= 0.5}] [format "%.1f%% at the start, 54%% wanted" $utilization]
+    report utilization [expr {abs($utilization - 54.0) <= 1.0}] [format "%.1f%% at the start, about 54%% wanted" $utilization]
     set ratio [expr {double([$die dx]) / [$die dy]}]
-    report outline [expr {$ratio > 1.4 && $ratio < 1.6}] \
-        [format "%.2f x %.2f um, %.2f:1, long edge horizontal" [microns [$die dx]] [microns [$die dy]] $ratio]
+    set frozen [expr {[$die dx] == round(107.082 * $dbu) && [$die dy] == round(72.36 * $dbu)}]
+    report outline [expr {$frozen && $ratio > 1.4 && $ratio < 1.6}] \
+        [format "%.3f x %.3f um, %.2f:1, long edge horizontal, frozen at 107.082 x 72.360 um" [microns [$die dx]] \
+        [microns [$die dy]] $ratio]
 } elseif {$level eq "lane"} {
     # pins on the north edge on M5
     set misplaced {}
