@@ -169,9 +169,14 @@ column names the test that now covers it.
        a one-cycle stall costs two issue slots at depth 1 and three at
        depth 2.
      - minor
-     - Open. Proposed: do not count an entry that leaves in an unstalled
-       cycle. Peak rate is not affected.
-     - ``stalls`` (checks the rule as stated)
+     - Fixed after RTL freeze. ``op_ready`` no longer counts the queue's
+       entries, since every cycle in which IR holds lowers it and so
+       leaves an empty cycle in which the queue drains. A stall or a wait
+       of ``n`` cycles now costs a sender at full rate exactly ``n``
+       cycles at either depth, and the ``op_ready`` register lost an input
+       term.
+     - ``stalls`` measures ``stall_slots_per_cycle`` (1.0 at depth 1 and at
+       depth 2); the model's queue overflow check in every case
    * - DR-18
      - The stall section did not name H7 and WR, and H7 loading during a
        stall would give R at distance 4 a newer result.
