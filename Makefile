@@ -166,7 +166,9 @@ test-floorplan:
 
 # sign-off of every level, lane first
 
-signoff: signoff-lane signoff-cluster $(OWN_CHECKS)
+# the own checks read the final netlists, so they follow the sign-off runs
+signoff: signoff-lane signoff-cluster
+	$(MAKE) --no-print-directory $(OWN_CHECKS)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
 SIGNOFF_THREADS ?= 8

@@ -17,6 +17,9 @@ Its findings are DR-16 to DR-25; those still open are marked so.
 DR-26 to DR-30 are cases found later by reading the plan against the
 requirements; each was run on the design as it stood, and the last
 column names the test that now covers it.
+DR-31 to DR-34 come from reading the design as it was first signed off,
+at commit ``384e3a1``; the last column names the run record or check
+that covers each.
 
 .. list-table::
    :header-rows: 1
@@ -281,3 +284,44 @@ column names the test that now covers it.
        only when ``ctl_req`` falls, so it holds through a core reset and the
        request does not reach the core again.
      - ``core_reset``; the spine's unit bench
+   * - DR-31
+     - The top synthesized to 16,623 cells but placed 31,326 (taps
+       included, fill left out), 5,514 of them hold buffers, mostly on
+       scan links across clock gates and on the SRAM write pins.
+     - minor
+     - Fixed at the causes. Hold repair pads only the ends under its
+       margin, each SRAM clock gate taps the register tree through a
+       buffer of its own, so that the registers' spread at SS stays at
+       24 ps, and the margin is 5 ps. The scan links needed 35 buffers
+       once the tree was balanced, so no lockup latch was added.
+       2,288 hold buffers remain, 2,168 of them on the operand inputs,
+       whose zero minimum input delay at the registers' mean arrival
+       meets 5% derate on about 250 ps of clock at FF.
+     - ``runs/top_hold.rst``; the run of record
+   * - DR-32
+     - The lane met setup by 12.1 ps alone and the cluster by 1.9 ps when
+       timed flat.
+     - minor
+     - Every flat path under 15 ps lies inside a lane, so no budget
+       caused the gap, which comes from the final stage's extraction and
+       gates timed as switching together. The comparison of every lane
+       pin showed four budgets kinder than the top: the addend selects
+       (250 to 370 ps), ``acc_word`` (400 to 610 ps), ``stall`` (200 to
+       340 ps) and the hold of ``out_*`` (0 to -80 ps). They are now set
+       from the top's arrivals plus 30 ps, and the lane closes against
+       them.
+     - ``runs/lane_budgets.rst``; ``make check-flat-timing`` in the run of
+       record
+   * - DR-33
+     - ``QUEUE_DEPTH`` 2 was never run by the top-level bench, and an issue
+       wait under ``LANE_DISABLE`` was not checked against the model.
+     - minor
+     - Fixed. The RTL and the bench take their default depth from
+       ``VFMA_QUEUE_DEPTH``, so the design file
+       ``designs/vfma_cluster_depth2.json`` builds the cluster at depth 2
+       without a parameter override, and the cluster's sign-off
+       configuration runs it as ``-D queue=_depth2`` in CI. ``interlock``
+       plays its dependences with lanes disabled and pairs a writer and
+       its reader across ``LANE_DISABLE`` writes.
+     - ``workload``, ``stalls``, ``interlock``, ``random`` and
+       ``core_reset`` at depth 2; ``interlock``
