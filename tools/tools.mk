@@ -43,3 +43,18 @@ define equivalence
 	cd "$$(realpath $(3))" && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; \
 		grep -h 'Verdict' equiv.log; exit $$status
 endef
+
+# equivalence of the netlist of a patched copy against the unchanged RTL, from a reset that every gate lets through
+# $(call reset_equivalence,TOP,SYNTH_FOLDER,FOLDER,CLOCKS,SOURCES)
+EQUIV_BUDGET ?= 1800
+define reset_equivalence
+	rm -rf $(3) && mkdir -p $(3)/in
+	$(SYNTH) ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBS)) \
+		-o $(3)/in/ref.v --findings $(3)/in/ref.found $(5) > $(3)/ref.log 2>&1
+	cp $(2)/$(1).v $(3)/in/net.v
+	cp -r $(2)/stages $(3)/in/stages
+	sed -e 's|@TOP@|$(1)|g' -e 's|@CLOCKS@|$(4)|' -e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET@|$(EQUIV_BUDGET)|' \
+		-e "s|@LIBS@|$(foreach lib,$(EQUIV_LIBS),'$(lib)',)|" -e 's|,\]|]|' tools/equiv_reset.yaml > $(3)/job.yaml
+	cd "$$(realpath $(3))" && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; \
+		grep -h 'Verdict' equiv.log | tail -1; exit $$status
+endef
