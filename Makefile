@@ -22,7 +22,7 @@ define stamp
 	@cmp -s $(1).new $(1) && rm -f $(1).new || mv $(1).new $(1)
 endef
 
-.PHONY: all synth synth-lane synth-cluster synth-loop equiv-lane test signoff signoff-lane signoff-cluster handoff \
+.PHONY: all synth synth-lane synth-cluster synth-loop equiv-lane prove-mutants equiv-mutants test signoff signoff-lane signoff-cluster handoff \
 	clean FORCE
 
 all: synth
@@ -94,6 +94,61 @@ $(LANE)/equiv/pass: $(LANE_PLACED_NETLIST) $(LANE)/synth/vfma_lane.v
 	$(call equivalence,vfma_lane,$(LANE_PLACED_NETLIST),$(LANE)/equiv,'core_clk',$(LANE_RTL))
 	@touch $@
 
+# surviving mutants, one step of the loop from one state
+# A patch changes a copy of the loop's RTL, whose modules then take the suffix _mutant. A patch in
+# MUTANTS_CHANGED changes the result, so that its proof must fail.
+
+MUTANTS := build/mutants
+LOOP_RTL := $(filter rtl/lane/vfma_lane_loop.sv rtl/lane/vfma_loop_%,$(LANE_RTL))
+MUTANTS_EQUAL := far_frame_place dot_zeros_feed
+MUTANTS_CHANGED := far_above_frame_place dot_zeros_node
+MUTANT_ASSUMPTION_far := FRAME_BELOW_WRAP
+MUTANT_ASSUMPTION_dot := MARKER_ABOVE_BIT_0
+FORMAL ?= sby
+
+prove-mutants: $(foreach name,$(MUTANTS_EQUAL),$(MUTANTS)/$(name)/proved) \
+	$(foreach name,$(MUTANTS_CHANGED),$(MUTANTS)/$(name)/refuted)
+
+$(MUTANTS)/%/step.sby: tests/mutants/%.patch tests/mutants/loop_step.sby tests/mutants/loop_step.sv $(LOOP_RTL)
+	rm -rf $(@D) && mkdir -p $(@D)/original $(@D)/mutant
+	cp $(LOOP_RTL) $(@D)/original/
+	cp $(LOOP_RTL) $(@D)/mutant/
+	patch -s -p3 -d $(@D)/mutant < $<
+	sed -E -i 's/\b(vfma_[a-z0-9_]+)\b/\1_mutant/g' $(@D)/mutant/*.sv
+	cp tests/mutants/loop_step.sv $(@D)/
+	sed -e 's|@ORIGINAL@|$(addprefix original/,$(notdir $(LOOP_RTL)))|' \
+		-e 's|@MUTANT@|$(addprefix mutant/,$(notdir $(LOOP_RTL)))|' \
+		-e 's|@ASSUMPTION@|$(MUTANT_ASSUMPTION_$(firstword $(subst _, ,$*)))|' tests/mutants/loop_step.sby > $@
+
+.PRECIOUS: $(MUTANTS)/%/step.sby $(MUTANTS)/%/lane/vfma_lane.v
+
+$(MUTANTS)/%/proved: $(MUTANTS)/%/step.sby
+	@rm -f $@
+	cd $(@D) && { $(FORMAL) -f step.sby > step.log 2>&1; status=$$?; grep -h 'Assert failed\|DONE' step.log; \
+		test $$status -eq 0; }
+	@touch $@
+
+$(MUTANTS)/%/refuted: $(MUTANTS)/%/step.sby
+	@rm -f $@
+	cd $(@D) && { $(FORMAL) -f step.sby > step.log 2>&1; status=$$?; grep -h 'Assert failed\|DONE' step.log; \
+		test $$status -eq 2 && grep -q 'DONE (FAIL' step.log; }
+	@touch $@
+
+# the same mutants in the whole lane, by the equivalence checker, from the lane's reset
+
+equiv-mutants: $(foreach name,$(MUTANTS_EQUAL),$(MUTANTS)/$(name)/equiv/pass)
+
+$(MUTANTS)/%/lane/vfma_lane.v: tests/mutants/%.patch $(LANE_RTL) constraints/vfma_lane.sdc tools/synth.tcl
+	rm -rf $(@D) && mkdir -p $(@D)/rtl
+	cp --parents $(LANE_RTL) $(@D)/rtl
+	patch -s -p1 -d $(@D)/rtl < $<
+	$(SYNTH_RUN) -top vfma_lane -sdc constraints/vfma_lane.sdc -out $(@D) -threads $(THREADS) \
+		-- $(addprefix $(@D)/rtl/,$(LANE_RTL)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+$(MUTANTS)/%/equiv/pass: $(MUTANTS)/%/lane/vfma_lane.v
+	$(call reset_equivalence,vfma_lane,$(MUTANTS)/$*/lane,$(MUTANTS)/$*/equiv,'core_clk',$(LANE_RTL))
+	@touch $@
+
 # continuous integration
 
 TEST_STEPS := bench-lane bench-cluster place-lane equiv-lane early-lane floorplan early-cluster
@@ -157,6 +212,6 @@ handoff: signoff
 	cp constraints/*.sdc build/handoff/
 
 clean:
-	rm -rf $(LANE) $(CLUSTER) $(LOOP) build/test build/handoff
+	rm -rf $(LANE) $(CLUSTER) $(LOOP) $(MUTANTS) build/test build/handoff
 
 FORCE:
