@@ -325,3 +325,17 @@ that covers each.
        its reader across ``LANE_DISABLE`` writes.
      - ``workload``, ``stalls``, ``interlock``, ``random`` and
        ``core_reset`` at depth 2; ``interlock``
+   * - DR-34
+     - Two kinds of surviving mutant, the far path's place pick when the
+       frame's exponent overflows and a node of the dot path's
+       leading-zero count, were argued invisible from a reading of the
+       RTL alone.
+     - minor
+     - Proved for one step of the accumulate loop, from any state, with
+       the open formal tools: the far mutant under a frame below 4094,
+       the dot mutant without a marker at bit 0 and but for the exponent
+       of a zero or special result. The conditions stay argued in
+       ``tb/README.rst``. The equivalence checker left both undecided in
+       the whole lane within its budget of 1800 s.
+     - ``make prove-mutants``, with a changed patch beside each that must
+       fail
