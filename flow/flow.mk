@@ -37,7 +37,8 @@ $(LANE)/global_place/vfma_lane.odb: $(LANE)/pdn/vfma_lane.odb flow/lane/global_p
 $(LANE)/place/vfma_lane.odb: $(LANE)/global_place/vfma_lane.odb flow/common/place.tcl
 	$(call layout_stage,flow/common/place.tcl,$(@D),IN=$< SDC=$(LANE_SDC))
 
-$(LANE)/views/vfma_lane.lef: $(LANE)/views/vfma_lane_SS.lib
+$(LANE)/views/vfma_lane.lef $(LANE)/views/vfma_lane_SS.arrival: $(LANE)/views/vfma_lane_SS.lib
+	@test -f $@
 
 # The views come from the routed lane once it exists, or when a goal needs the routed top, and else from the placed
 # lane, so that the top can start early.
@@ -54,7 +55,8 @@ $(LANE)/views/vfma_lane_%.lib: $(LANE_VIEW_SOURCE) flow/lane/views.tcl
 
 CLUSTER_SDC := constraints/vfma_cluster.sdc
 CLUSTER_BLOCKS := BLOCK_LEFS=$(LANE)/views/vfma_lane.lef BLOCK_LIBS_SS=$(LANE)/views/vfma_lane_SS.lib \
-	BLOCK_LIBS_TT=$(LANE)/views/vfma_lane_TT.lib BLOCK_LIBS_FF=$(LANE)/views/vfma_lane_FF.lib
+	BLOCK_LIBS_TT=$(LANE)/views/vfma_lane_TT.lib BLOCK_LIBS_FF=$(LANE)/views/vfma_lane_FF.lib \
+	BLOCK_ARRIVAL_SS=$(LANE)/views/vfma_lane_SS.arrival
 CLUSTER_COMMON := flow/common/platform.tcl flow/common/load.tcl flow/common/save.tcl $(CLUSTER_SDC) \
 	$(LANE)/views/vfma_lane.lef $(LANE)/views/vfma_lane_SS.lib
 

@@ -48,7 +48,8 @@ cts-cluster: $(CLUSTER)/cts/vfma_cluster.odb
 route-cluster: $(CLUSTER)/route/vfma_cluster.odb
 final-cluster: $(CLUSTER)/final/vfma_cluster.def $(CLUSTER)/final/vfma_cluster.gds
 
-$(CLUSTER)/cts/vfma_cluster.odb: $(CLUSTER)/place/vfma_cluster.odb $(LANE)/views/vfma_lane_FF.lib flow/cluster/cts.tcl \
+$(CLUSTER)/cts/vfma_cluster.odb: $(CLUSTER)/place/vfma_cluster.odb $(LANE)/views/vfma_lane_FF.lib \
+		$(LANE)/views/vfma_lane_SS.arrival flow/cluster/cts.tcl \
 		$(TREE_COMMON)
 	$(call layout_stage,flow/cluster/cts.tcl,$(@D),IN=$< SDC=$(CLUSTER_SDC) $(CLUSTER_BLOCKS) $(TREE_CORNERS))
 

@@ -117,6 +117,46 @@ dict for {gate iterm} $memory_gates {
 }
 estimate_parasitics -placement
 
+# lanes' registers level with the spine's
+# The tree builder balances a lane's clock pin by the latest register in the lane's view, so the lane's registers
+# on average see the clock earlier than the spine's, and data that a port budget times from the spine's mean arrives
+# that much early at every register of the other level. Delay buffers at each lane's clock pin close the gap at SS to
+# within half a buffer.
+set source [open $::env(BLOCK_ARRIVAL_SS)]
+set lane_arrival [string trim [read $source]]
+close $source
+set mean [mean_clock_arrival core_clk SS]
+foreach lane [get_cells -filter "ref_name == vfma_lane" *] {
+    set name [get_full_name $lane]
+    set iterm [$block findITerm "$name/core_clk"]
+    set gap [expr {$mean - [clock_arrival [timing_pin $iterm]] - $lane_arrival}]
+    set start $gap
+    set added 0
+    while {1} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [timing_pin $iterm] -buffer_name lane_clock_delay \
+            -net_name lane_clock_delay
+        estimate_parasitics -placement
+        set next [expr {$mean - [clock_arrival [timing_pin $iterm]] - $lane_arrival}]
+        if {abs($next) < abs($gap)} {
+            set gap $next
+            incr added
+            continue
+        }
+        # the last buffer overshoots: the pin goes back to the buffer's input
+        set buffer [[[$iterm getNet] getFirstOutput] getInst]
+        set output [$iterm getNet]
+        set input [[$buffer findITerm A] getNet]
+        $iterm disconnect
+        $iterm connect $input
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        estimate_parasitics -placement
+        break
+    }
+    puts [format "cts: %s registers %.1f ps before the spine's mean at SS, %.1f ps after %d delay buffers" $name \
+        $start $gap $added]
+}
+
 # repair against the tree: slew and load with scan_en free, setup at SS, hold at SS and FF
 # Hold repair pads only the ends under the margin. Left to itself it also pads ends that already meet it. The margin
 # is that of the routed stage.

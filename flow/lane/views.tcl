@@ -39,6 +39,13 @@ if {$routed} {
 
 # one corner a session
 write_timing_model -library_name ${design}_$corner $::env(OUT)/${design}_$corner.lib
+
+# mean clock arrival at the registers, in ps from the clock pin, for the top's tree
+if {$routed} {
+    set arrival [open $::env(OUT)/${design}_$corner.arrival w]
+    puts $arrival [format %.1f [mean_clock_arrival core_clk]]
+    close $arrival
+}
 if {$corner eq "SS"} {
     write_verilog $::env(OUT)/$design.v
 }
