@@ -225,15 +225,18 @@ test-floorplan:
 signoff: signoff-lane signoff-cluster
 	$(MAKE) --no-print-directory $(OWN_CHECKS)
 
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, or from one level's run with SIGNOFF_FLAGS_LANE or
+# SIGNOFF_FLAGS_CLUSTER
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?=
+SIGNOFF_FLAGS_LANE ?= $(SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_CLUSTER ?= $(SIGNOFF_FLAGS)
 
 signoff-lane: $(LANE_FINAL_DEF) $(LANE_GDS) $(LANE)/synth/vfma_lane.v
-	$(SIGNOFF) run signoff/vfma_lane.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/vfma_lane.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS_LANE)
 
 signoff-cluster: signoff-lane $(LANE_VIEWS) $(CLUSTER_FINAL_DEF) $(CLUSTER_GDS) $(CLUSTER)/synth/vfma_cluster.v
-	$(SIGNOFF) run signoff/vfma_cluster.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/vfma_cluster.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS_CLUSTER)
 
 # hand-off: sign-off of every level, then the views and power reports of both levels from their final databases
 handoff: signoff handoff-views
