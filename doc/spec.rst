@@ -433,6 +433,13 @@ spine's leaf groups.
 The top's tree delays its own leaves by about the lanes' insertion
 delay, so that both sides of every lane boundary see nearly the same
 clock.
+The tree builder balances a lane's clock pin against the latest register
+that the lane's view shows, which puts the lanes' registers about 25 ps
+ahead of the spine's at SS.
+One or two buffers at each lane's clock pin then bring the mean arrival
+of the lane's registers, which its views give, to within half a buffer
+of the spine's, because the port budgets of both levels count from those
+means.
 Each SRAM's clock gate is hung on the register tree where the SRAM's
 clock pins arrive 50 ps (the macro's hold time) ahead of the registers'
 mean arrival at SS, rather than on a tree of its own.

@@ -5,19 +5,19 @@ vfma_cluster,bench_load_end_ns,2198.17
 vfma_cluster,bench_load_start_ns,64.892
 vfma_cluster,bench_ops_per_cycle,1
 vfma_cluster,bench_stall_slots_per_cycle,1
-vfma_cluster,cell_area_um2,4109.94
+vfma_cluster,cell_area_um2,4128.82
 vfma_cluster,core_area_um2,14397.2
 vfma_cluster,die_area_um2,87360.5
 vfma_cluster,excepted_endpoints,316
 vfma_cluster,exceptions,22
-vfma_cluster,hold_slack_ns,0.003778
+vfma_cluster,hold_slack_ns,0.003871
 vfma_cluster,max_delays_ns,1.0718
 vfma_cluster,period_ns,1.0718
-vfma_cluster,power_mw,203.446
-vfma_cluster,setup_slack_ns,0.066304
+vfma_cluster,power_mw,203.556
+vfma_cluster,setup_slack_ns,0.085259
 vfma_cluster,synth_cells,16622
 vfma_cluster,timed_endpoints,33732
-vfma_cluster,wire_length_um,428220
+vfma_cluster,wire_length_um,427586
 vfma_lane,bench_cycles,2011
 vfma_lane,bench_fp8_products_per_cycle,64
 vfma_lane,bench_load_end_ns,2198.17
