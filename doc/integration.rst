@@ -146,12 +146,15 @@ Clocks and resets
 ``ctrl_clk`` at 100 MHz in both modes, asynchronous to ``core_clk``.
 Both clocks enter on the west edge.
 The port budgets count from the mean clock arrival at the top's
-registers, so the chip's tree should deliver ``core_clk`` to the pin
-with the insertion delay that the top's Liberty view gives.
+registers, about 419 ps after the ``core_clk`` pin at SS and 256 ps at
+FF, so the chip's tree should deliver ``core_clk`` to the pin early by
+the insertion delay that the top's Liberty view gives.
+Inside the block, the lanes' registers are brought within 8.5 ps of the
+spine's mean at SS by one or two buffers at each lane's clock pin.
 ``core_rst_n`` and ``ctrl_rst_n`` may be asserted at any time and are
-released through the top's own synchronizers.
+released through the top's own two-flop synchronizers.
 Each reset may be applied alone; the interface document states the
-outcome.
+outcome, and the bench gives each alone in mid-traffic.
 
 Placement and routing
 ---------------------
@@ -160,29 +163,53 @@ The operand and result buses are on the south edge, each column's slice
 of every bus below that column, and the control port, clocks and resets
 on the west edge.
 The block uses signal layers up to M7, and M8 and M9 for power.
-The die is 457.002 x 191.16 um.
+The die is 457.002 x 191.16 um, and each lane 107.082 x 72.36 um.
 Supplies are fed from bumps (16 um pads on a 25 um checkerboard) on M9,
 at the points that the top's grid script writes beside the database and
-that the sign-off configuration copies; the block's own static drop is
-at most 0.88% with every lane at its own power.
+that the sign-off configuration copies.
+Of the 3% static drop allowed per rail, the lane takes 1.0% and the
+top's grid 2.0%.
+The lane drops 0.57% on VDD and 0.55% on VSS, and the top 0.90% and
+0.77% with every lane at its own power and each SRAM at 3 mW.
 
 Test
 ----
 
-Every flop but the reset synchronizers' is a scan flop.
-Chains 0 to 3 shift on ``core_clk`` and chain 4 on ``ctrl_clk``, with
-``scan_en`` high and ``test_mode`` high; ``test_mode`` also selects the
-raw reset pins.
-The chains run through the lanes, so the top's five chains reach every
-scan flop of the block.
+Every flop but the reset synchronizers' is a scan flop, and
+``test_mode`` high selects the raw reset pins for every reset.
+Shift holds ``scan_en`` and ``test_mode`` high, at 100 MHz on both
+clocks.
+
+=========  ==============  ===========  ======
+Chain      Ports           Clock        Flops
+=========  ==============  ===========  ======
+0          ``scan_in[0]``  ``core_clk``  6,714
+1          ``scan_in[1]``  ``core_clk``  6,722
+2          ``scan_in[2]``  ``core_clk``  6,714
+3          ``scan_in[3]``  ``core_clk``  6,722
+4          ``scan_in[4]``  ``ctrl_clk``     79
+=========  ==============  ===========  ======
+
+Each lane has four chains of its own, and each of chains 0 to 3 passes
+through one of them in every lane, so the five chains reach every scan
+flop of the block.
+The kit's scan flop has only an inverted output, so the data is
+inverted along a chain wherever such a flop stands.
 
 Limits of this release
 ----------------------
 
 Both levels pass the sign-off command, and ``README.rst`` lists the
 figures with their runs.
-Hold is +9.7 ps at the top's sign-off and +6.4 ps at FF when the
+Hold is +3.9 ps at the top's sign-off and +5.1 ps at FF when the
 cluster is timed flat across both levels, so the chip's tree has little
 room to skew ``core_clk`` against the port budgets.
+The operand inputs meet hold only with the driving cell of the
+constraints (``BUFx4_ASAP7_75t_L``), and miss it by 0.7 ps at FF with an
+ideal edge, so the chip's drivers on ``op_*`` and ``res_stall`` must be
+at least that slow.
+Through the top's timing view, outputs lose the credit for the clock
+path that they share with the reference register (35 ps of setup and
+12 ps of hold on the result bus at SS).
 The SRAM has only a typical timing view, so every figure of its paths at
 SS or FF is an estimate under a 10% derate.
