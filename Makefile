@@ -22,8 +22,8 @@ define stamp
 	@cmp -s $(1).new $(1) && rm -f $(1).new || mv $(1).new $(1)
 endef
 
-.PHONY: all synth synth-lane synth-cluster synth-loop equiv-lane prove-mutants equiv-mutants test signoff signoff-lane signoff-cluster handoff \
-	clean FORCE
+.PHONY: all synth synth-lane synth-cluster synth-loop equiv-lane prove-mutants equiv-mutants prove-queue test signoff \
+	signoff-lane signoff-cluster handoff clean FORCE
 
 all: synth
 
@@ -149,6 +149,35 @@ $(MUTANTS)/%/equiv/pass: $(MUTANTS)/%/lane/vfma_lane.v
 	$(call reset_equivalence,vfma_lane,$(MUTANTS)/$*/lane,$(MUTANTS)/$*/equiv,'core_clk',$(LANE_RTL))
 	@touch $@
 
+# operand queue under the send rule, at both depths
+# The proofs run on the RTL, and the traces from reset on a copy whose op_ready ignores res_stall, which must
+# lose or reorder an operation.
+
+QUEUE_PROOF := build/formal
+QUEUE_FILES := rtl/common/vfma_clock_gate.sv tb/models/ICGx2_ASAP7_75t_L.sv rtl/cluster/vfma_operand_queue.sv \
+	tests/formal/operand_queue.sv tests/formal/clock_source.v tests/formal/operand_queue.sby
+
+prove-queue: $(QUEUE_PROOF)/queue/proved $(QUEUE_PROOF)/ready_without_stall/refuted
+
+$(QUEUE_PROOF)/queue/proved: $(QUEUE_FILES)
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(QUEUE_FILES) $(@D)/
+	cd $(@D) && for task in prove_1 prove_2; do \
+		$(FORMAL) -f operand_queue.sby $$task > $$task.log 2>&1; status=$$?; grep -h 'Assert failed\|DONE' $$task.log; \
+		test $$status -eq 0 || exit 1; \
+	done
+	@touch $@
+
+$(QUEUE_PROOF)/ready_without_stall/refuted: $(QUEUE_FILES) tests/formal/ready_without_stall.patch
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(QUEUE_FILES) $(@D)/
+	patch -s -p3 -d $(@D) < tests/formal/ready_without_stall.patch
+	cd $(@D) && for task in trace_1 trace_2; do \
+		$(FORMAL) -f operand_queue.sby $$task > $$task.log 2>&1; status=$$?; grep -h 'Assert failed\|DONE' $$task.log; \
+		test $$status -eq 2 && grep -q 'DONE (FAIL' $$task.log || exit 1; \
+	done
+	@touch $@
+
 # continuous integration
 
 TEST_STEPS := bench-lane bench-cluster place-lane equiv-lane early-lane floorplan early-cluster
@@ -212,6 +241,6 @@ handoff: signoff
 	cp constraints/*.sdc build/handoff/
 
 clean:
-	rm -rf $(LANE) $(CLUSTER) $(LOOP) $(MUTANTS) build/test build/handoff
+	rm -rf $(LANE) $(CLUSTER) $(LOOP) $(MUTANTS) $(QUEUE_PROOF) build/test build/handoff
 
 FORCE:
