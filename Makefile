@@ -150,18 +150,22 @@ $(MUTANTS)/%/equiv/pass: $(MUTANTS)/%/lane/vfma_lane.v
 	@touch $@
 
 # operand queue under the send rule, at both depths
-# The proofs run on the RTL, and the traces from reset on a copy whose op_ready ignores res_stall, which must
-# lose or reorder an operation.
+# The proofs run on the RTL, two operand slices at a time, and the traces from reset on a copy whose op_ready
+# ignores res_stall, which must lose or reorder an operation.
 
 QUEUE_PROOF := build/formal
 QUEUE_FILES := rtl/common/vfma_clock_gate.sv tb/models/ICGx2_ASAP7_75t_L.sv rtl/cluster/vfma_operand_queue.sv \
 	tests/formal/operand_queue.sv tests/formal/clock_source.v tests/formal/operand_queue.sby
 
-prove-queue: $(QUEUE_PROOF)/queue/proved $(QUEUE_PROOF)/ready_without_stall/refuted
+QUEUE_PAIRS := 0 1 2 3
 
-$(QUEUE_PROOF)/queue/proved: $(QUEUE_FILES)
+prove-queue: $(foreach pair,$(QUEUE_PAIRS),$(QUEUE_PROOF)/slices_$(pair)/proved) \
+	$(QUEUE_PROOF)/ready_without_stall/refuted
+
+$(QUEUE_PROOF)/slices_%/proved: $(QUEUE_FILES)
 	rm -rf $(@D) && mkdir -p $(@D)
 	cp $(QUEUE_FILES) $(@D)/
+	sed -i 's/@PAIR@/$*/' $(@D)/operand_queue.sby
 	cd $(@D) && for task in prove_1 prove_2; do \
 		$(FORMAL) -f operand_queue.sby $$task > $$task.log 2>&1; status=$$?; grep -h 'Assert failed\|DONE' $$task.log; \
 		test $$status -eq 0 || exit 1; \
@@ -172,6 +176,7 @@ $(QUEUE_PROOF)/ready_without_stall/refuted: $(QUEUE_FILES) tests/formal/ready_wi
 	rm -rf $(@D) && mkdir -p $(@D)
 	cp $(QUEUE_FILES) $(@D)/
 	patch -s -p3 -d $(@D) < tests/formal/ready_without_stall.patch
+	sed -i 's/@PAIR@/0/' $(@D)/operand_queue.sby
 	cd $(@D) && for task in trace_1 trace_2; do \
 		$(FORMAL) -f operand_queue.sby $$task > $$task.log 2>&1; status=$$?; grep -h 'Assert failed\|DONE' $$task.log; \
 		test $$status -eq 2 && grep -q 'DONE (FAIL' $$task.log || exit 1; \

@@ -1,5 +1,6 @@
 module operand_queue #(
-  parameter int QUEUE_DEPTH = 1
+  parameter int QUEUE_DEPTH = 1,
+  parameter int SLICE_PAIR = 0
 ) (
   input  logic        rst_n,
   input  logic        res_stall,
@@ -108,8 +109,11 @@ module operand_queue #(
   end
 
   // every operation sent is in IR or in the queue, in order, until it leaves IR
-  // Operands are compared in slices 0 and 7 alone, copies of one generate block, because the induction over all
-  // eight did not end in 25 minutes.
+  // Operands are compared in two slices a run, SLICE_PAIR and 7 - SLICE_PAIR, because an induction over all eight
+  // at once did not end in 25 minutes.
+  localparam int LOW_SLICE = SLICE_PAIR;
+  localparam int HIGH_SLICE = 7 - SLICE_PAIR;
+
   logic [2:0]  held;
   logic [2:0]  queued;
   logic [2:0]  barred;
@@ -138,7 +142,7 @@ module operand_queue #(
       assert (19'(held) == sent - issued);
       if (ir_valid) begin
         assert (ir_opcode == issued);
-        for (int lane = 0; lane < 8; lane += 7) begin
+        for (int lane = LOW_SLICE; lane <= HIGH_SLICE; lane += HIGH_SLICE - LOW_SLICE) begin
           if (ir_lane_en[lane]) begin
             assert (ir_a[lane] == {45'd0, issued} && ir_b[lane] == {45'd1, issued} && ir_c[lane] == {45'd2, issued});
           end
@@ -150,7 +154,7 @@ module operand_queue #(
           assert (entry == 0 || dut.queue_valid[entry == 0 ? 0 : entry - 1]);
 `endif
           assert (dut.queue_opcode[entry] == oldest_queued + 19'(entry));
-          for (int lane = 0; lane < 8; lane += 7) begin
+          for (int lane = LOW_SLICE; lane <= HIGH_SLICE; lane += HIGH_SLICE - LOW_SLICE) begin
             if (dut.queue_lane_en[entry][lane]) begin
               assert (dut.queue_a[entry][lane] == {45'd0, oldest_queued + 19'(entry)}
                       && dut.queue_b[entry][lane] == {45'd1, oldest_queued + 19'(entry)}
