@@ -187,13 +187,14 @@ $(QUEUE_PROOF)/ready_without_stall/refuted: $(QUEUE_FILES) tests/formal/ready_wi
 # continuous integration
 
 # The benches and the layout steps run side by side, each group on its own share of the threads, and every sign-off
-# run writes into a folder of its own.
+# run writes into a folder of its own. The cluster's mutants take longest, so its group gets the most threads.
 TEST_GROUPS := bench-lane bench-cluster layout
 TEST_STEPS_bench-lane := bench-lane bench-depth2
 TEST_STEPS_bench-cluster := bench-cluster
 TEST_STEPS_layout := place-lane equiv-lane early-lane floorplan early-cluster
 TEST_STEPS := $(foreach group,$(TEST_GROUPS),$(TEST_STEPS_$(group)))
 TEST_THREADS ?= 4
+TEST_THREADS_bench-cluster ?= 7
 
 test:
 	@rm -rf build/test && mkdir -p build/test
@@ -216,7 +217,8 @@ test:
 $(addprefix test-group-,$(TEST_GROUPS)): test-group-%:
 	@for step in $(TEST_STEPS_$*); do \
 		start=$$(date +%s); \
-		if $(MAKE) --no-print-directory THREADS=$(TEST_THREADS) test-$$step > build/test/$$step.log 2>&1; then \
+		if $(MAKE) --no-print-directory THREADS=$(or $(TEST_THREADS_$*),$(TEST_THREADS)) test-$$step \
+			> build/test/$$step.log 2>&1; then \
 			echo "$$step" >> build/test/passed; \
 		else \
 			echo "$$step" >> build/test/failed; \

@@ -37,7 +37,7 @@ CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
 	check-power-ratios check-power-ratios-ss
 
 checks: check-reset-xprop check-reset-xprop-netlist check-gating-share check-vt-mix check-scan-shift \
-	check-power-ratios check-power-ratios-ss check-flat-timing prove-mutants
+	check-power-ratios check-power-ratios-ss check-flat-timing prove-mutants prove-queue
 
 checks-lane: check-gating-share-lane check-vt-mix-lane check-scan-shift-lane
 
