@@ -391,6 +391,26 @@ Lane ports                              Budget  Derivation
 In ``shift`` every port of both levels has 2 ns each way.
 Every other minimum delay is zero.
 
+Size
+----
+
+The estimates are those of the requirements, and the measured counts
+come from the run of record (``runs/signoff_of_record.rst``).
+Placed counts hold every standard cell of the final layout but fill and
+decap, taps included.
+
+============  ==================  ===========  =============================
+Level         Estimate            Synthesized  Placed
+============  ==================  ===========  =============================
+lane          27,000              30,419       34,921 each
+top's own     15,000              16,622       27,201 with its 16 macros
+cluster       231,000 placed      --           306,569 standard cells
+============  ==================  ===========  =============================
+
+The layout adds clock tree, hold and repair buffers and taps to the
+synthesized cells, and ``runs/top_hold.rst`` counts them by kind at the
+top.
+
 Floorplan
 ---------
 

@@ -165,6 +165,33 @@ None of these is a sign-off figure.
      - 10 gcells
      - 0
      - 67,922 um2 with the blocks, 79%, 2,288 hold buffers
+   * - `lane_budgets`_
+     - vfma_lane
+     - final, after the ECO stage
+     - +3.14
+     - 0
+     - +10.22
+     - 0
+     - 0
+     - 4,577 um2, 107.1 x 72.4 um die, 30.0% SLVT
+   * - `flat_hold`_
+     - vfma_cluster
+     - final
+     - +83.63
+     - 0
+     - +5.09
+     - --
+     - 0
+     - two BUFx2 at most at each lane clock pin
+   * - `signoff_of_record`_
+     - both
+     - final, sign-off
+     - lane +9.9, top +85.3 ps (sign-off)
+     - 0
+     - lane +9.9, top +3.9 ps (sign-off)
+     - --
+     - 0
+     - lane 7,748.5 um2, top 87,360.5 um2 die
 
 The whole sign-off runs are recorded in `lane_signoff_1`_,
 `lane_signoff_2`_ and `top_signoff_1`_, the top's first partial run in
@@ -174,6 +201,9 @@ The rows of ``lane_signoff_2`` and ``top_signoff_1`` are the layouts of
 RTL commit ``51ccd12``, on which both whole runs were made.
 `top_hold`_ builds the same top again with fewer hold buffers, and
 records where the top's added cells come from.
+`lane_budgets`_ sets four lane budgets from the cluster timed flat,
+`flat_hold`_ brings the lanes' registers level with the spine's, and
+`signoff_of_record`_ is the one clean run that signs off both levels.
 
 The cell counts of the first synthesis against the estimates, and the
 choice of the queue depth, are in `first_synthesis`_.
@@ -202,3 +232,6 @@ the flow's report, alone on the die with the blocks.
 .. _top_first_signoff: top_first_signoff.rst
 .. _lane_and_top_drop: lane_and_top_drop.rst
 .. _top_hold: top_hold.rst
+.. _lane_budgets: lane_budgets.rst
+.. _flat_hold: flat_hold.rst
+.. _signoff_of_record: signoff_of_record.rst
