@@ -454,7 +454,7 @@ The top's tree delays its own leaves by about the lanes' insertion
 delay, so that both sides of every lane boundary see nearly the same
 clock.
 The tree builder balances a lane's clock pin against the latest register
-that the lane's view shows, which puts the lanes' registers about 25 ps
+that the lane's view shows, which put the lanes' registers 34 to 49 ps
 ahead of the spine's at SS.
 One or two buffers at each lane's clock pin then bring the mean arrival
 of the lane's registers, which its views give, to within half a buffer

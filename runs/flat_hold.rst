@@ -20,8 +20,9 @@ At the top alone that mean is the spine's, 255.7 ps at FF, and in the
 flat run it is the mean over every register of the cluster, 240.6 ps,
 nine tenths of which sit in the lanes.
 The lanes' registers therefore saw the clock earlier than the spine's,
-by about 25 ps at SS, and operand data timed from the flat mean reached
-the spine's registers 15 ps earlier than at the top alone.
+by 34 to 49 ps at SS as the tree stage estimates it, and operand data
+timed from the flat mean reached the spine's registers 15 ps earlier
+than at the top alone.
 
 The cause is the tree builder's balance point for a block.
 It balances a lane's clock pin against the latest register that the
@@ -41,10 +42,13 @@ Each lane took one or two:
 
 .. code-block:: text
 
-   cts: u_lane0 registers 3.1 ps from the spine's mean at SS, after 1 delay buffers
-   cts: u_lane1 registers -8.5 ps from the spine's mean at SS, after 2 delay buffers
-   cts: u_lane6 registers 7.4 ps from the spine's mean at SS, after 1 delay buffers
+   cts: u_lane0 registers 34.2 ps before the spine's mean at SS, 3.1 ps after 1 delay buffers
+   cts: u_lane1 registers 36.5 ps before the spine's mean at SS, -8.5 ps after 2 delay buffers
+   cts: u_lane3 registers 48.7 ps before the spine's mean at SS, 3.1 ps after 2 delay buffers
+   cts: u_lane6 registers 38.5 ps before the spine's mean at SS, 7.4 ps after 1 delay buffers
 
+These lines are from the tree stage of the run of record, with the
+parasitics estimated from placement.
 Only the top was built again, from its floorplan, on the same lane.
 
 ========================================  =============  =============
