@@ -146,7 +146,7 @@ Clocks and resets
 ``ctrl_clk`` at 100 MHz in both modes, asynchronous to ``core_clk``.
 Both clocks enter on the west edge.
 The port budgets count from the mean clock arrival at the top's
-registers, about 419 ps after the ``core_clk`` pin at SS and 256 ps at
+registers, 401 ps after the ``core_clk`` pin at SS and 247 ps at
 FF, so the chip's tree should deliver ``core_clk`` to the pin early by
 the insertion delay that the top's Liberty view gives.
 Inside the block, the lanes' registers are brought within 8.5 ps of the
@@ -205,11 +205,12 @@ Hold is +3.9 ps at the top's sign-off and +5.1 ps at FF when the
 cluster is timed flat across both levels, so the chip's tree has little
 room to skew ``core_clk`` against the port budgets.
 The operand inputs meet hold only with the driving cell of the
-constraints (``BUFx4_ASAP7_75t_L``), and miss it by 0.7 ps at FF with an
-ideal edge, so the chip's drivers on ``op_*`` and ``res_stall`` must be
-at least that slow.
+constraints (``BUFx4_ASAP7_75t_L``).
+With an ideal edge they miss it by 1.3 ps at TT and 4.1 ps at FF, so the
+chip's drivers on ``op_*`` and ``res_stall`` must be at least that slow.
+The control port's inputs keep +2.3 ps of hold at FF with an ideal edge.
 Through the top's timing view, outputs lose the credit for the clock
-path that they share with the reference register (35 ps of setup and
-12 ps of hold on the result bus at SS).
+path that they share with the reference register (13 ps of setup and
+16 ps of hold on the result bus at SS).
 The SRAM has only a typical timing view, so every figure of its paths at
 SS or FF is an estimate under a 10% derate.
