@@ -39,3 +39,46 @@ The lane's DEF is the same file that the first whole run at commit
 ``093a5ee`` built, since every layout stage pins its thread count.
 The GDS files differ from run to run, because the merge writes the time
 into them.
+
+Clean run of the release commit
+-------------------------------
+
+``make -j2 handoff SIGNOFF_FLAGS=--release`` ran on a fresh clone of
+commit ``c84a215`` into an empty build folder, from 16:51 to 18:04 UTC
+on 2026-12-20 (72 minutes, eight threads for every layout stage and
+sign-off run).
+It synthesized and laid out both levels (the lane's final database at
+16:57, the top's at 16:59), ran the sign-off command with its release
+bars on the lane (done at 17:16) and on the top (17:57), then the
+project's own checks and proofs, and wrote the hand-off folder.
+
+.. code-block:: text
+
+   SIGNOFF PASS vfma_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vfma_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS reset_xprop: no control output is unknown in the 50 core and 50 control cycles after reset
+   PASS gating_share: 99.81% of 26955 flops are behind a clock gate (at least 90%)
+   PASS vt_mix: 27.44% of 306569 standard cells are SLVT (at most 32%)
+   PASS scan_shift: 64 bits passed each of 5 chains
+   PASS power_ratios: idle 5.77% and partial load 26.04% of full load (146.2610 mW) at SS
+   PASS power_ratios: idle 1.55% and partial load 22.77% of full load (167.2110 mW) at TT
+   PASS flat_timing: setup at SS and hold at SS and FF are met flat in both modes
+   PASS view_budgets: the view gives every port group's slack within 2 ps of the layout's
+
+The queue proof passed at both depths, the two mutant proofs passed, and
+the changed patch of each of the three proofs failed as it must.
+Both final DEFs and both synthesis netlists have the checksums of the
+run of record above, so the run rebuilt the same layouts.
+Every figure of the README's table was compared with this run's reports
+and own checks (the sign-off ``slack`` and ``ir`` items, the figures of
+both ``report.json`` files, and the own checks' lines above), and each
+one matched.
+The rows that CI gives (utilization, outline and pins, the free M6 band
+and the channels) were compared after ``make check-floorplan`` on this
+run's build, which passed with the same figures (53.5%, 107.082 x
+72.360 um, 6.102 um).
+Of the 28 files in ``build/handoff/``, all but the two GDS files equal
+those of ``runs/handoff_views.rst`` byte for byte, the power reports
+included; the GDS files differ only in their time stamps.
+
+Release 1.0 is commit ``c84a215``, tagged ``v1.0``.
