@@ -23,7 +23,7 @@ define stamp
 endef
 
 .PHONY: all synth synth-lane synth-cluster synth-loop equiv-lane prove-mutants equiv-mutants prove-queue test signoff \
-	signoff-lane signoff-cluster handoff clean FORCE
+	signoff-lane signoff-cluster signoff-depth2 handoff clean FORCE
 
 all: synth
 
@@ -235,7 +235,7 @@ test-bench-cluster:
 		--out build/test/signoff-bench-cluster
 
 test-bench-depth2:
-	$(SIGNOFF) run signoff/vfma_cluster.toml -D queue=_depth2 --only lock,design,bench -j $(THREADS) \
+	$(SIGNOFF) run signoff/vfma_cluster.toml -D queue=_depth2 --only lock,design,bench,coverage -j $(THREADS) \
 		--out build/test/signoff-bench-depth2
 
 test-place-lane: $(LANE_PLACED_DEF)
@@ -259,7 +259,7 @@ test-floorplan:
 
 # the own checks read the final netlists, so they follow the sign-off runs
 signoff: signoff-lane signoff-cluster
-	$(MAKE) --no-print-directory $(OWN_CHECKS)
+	$(MAKE) --no-print-directory $(OWN_CHECKS) signoff-depth2
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, or from one level's run with SIGNOFF_FLAGS_LANE or
 # SIGNOFF_FLAGS_CLUSTER
@@ -273,6 +273,11 @@ signoff-lane: $(LANE_FINAL_DEF) $(LANE_GDS) $(LANE)/synth/vfma_lane.v
 
 signoff-cluster: signoff-lane $(LANE_VIEWS) $(CLUSTER_FINAL_DEF) $(CLUSTER_GDS) $(CLUSTER)/synth/vfma_cluster.v
 	$(SIGNOFF) run signoff/vfma_cluster.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS_CLUSTER)
+
+# the cluster at QUEUE_DEPTH 2, through its bench, coverage and mutants, which CI leaves out for time
+signoff-depth2:
+	$(SIGNOFF) run signoff/vfma_cluster.toml -D queue=_depth2 --only lock,design,bench,coverage,mutants \
+		-j $(SIGNOFF_THREADS) --out build/signoff-depth2
 
 # hand-off: sign-off of every level, then the views and power reports of both levels from their final databases
 handoff: signoff handoff-views

@@ -76,10 +76,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=dot8",
+      "+test=partial",
+      "+test=idle",
+      "+test=chains",
+      "+test=specials",
       "+test=stalls",
-      "+test=interlock",
       "+test=random",
-      "+test=core_reset"
+      "+test=window",
+      "+test=interlock",
+      "+test=core_reset",
+      "+test=control"
     ],
     "timescale": "1ns/1ps",
     "defines": [

@@ -320,11 +320,13 @@ that covers each.
        ``VFMA_QUEUE_DEPTH``, so the design file
        ``designs/vfma_cluster_depth2.json`` builds the cluster at depth 2
        without a parameter override, and the cluster's sign-off
-       configuration runs it as ``-D queue=_depth2`` in CI. ``interlock``
-       plays its dependences with lanes disabled and pairs a writer and
-       its reader across ``LANE_DISABLE`` writes.
-     - ``workload``, ``stalls``, ``interlock``, ``random`` and
-       ``core_reset`` at depth 2; ``interlock``
+       configuration runs it as ``-D queue=_depth2``. Every bench run
+       has a depth-2 set of vectors. ``interlock`` plays its dependences
+       with lanes disabled and pairs a writer and its reader across
+       ``LANE_DISABLE`` writes.
+     - all twelve runs with coverage at depth 2 in CI, and mutants at
+       depth 2 in ``make signoff`` (``runs/depth2_bench.rst``);
+       ``interlock``
    * - DR-34
      - Two kinds of surviving mutant, the far path's place pick when the
        frame's exponent overflows and a node of the dot path's

@@ -1317,15 +1317,19 @@ CASES = {
     "workload": workload,
     "workload_depth2": workload,
     "dot8": dot8,
+    "dot8_depth2": dot8,
     "partial": partial,
+    "partial_depth2": partial,
     "chains": chains,
     "chains_depth2": chains,
     "specials": specials,
+    "specials_depth2": specials,
     "stalls": stalls,
     "stalls_depth2": stalls_depth2,
     "random": random_case,
     "random_depth2": random_case,
     "window": window,
+    "window_depth2": window,
     "interlock": interlock,
     "interlock_depth2": interlock_depth2,
     "interlock_disabled": interlock_disabled,
@@ -1333,7 +1337,7 @@ CASES = {
 }
 QUEUE_DEPTHS = {name: 2 for name in CASES if name.endswith("_depth2")}
 LANE_DISABLES = {"interlock_disabled": DISABLED_LANES, "interlock_disabled_depth2": DISABLED_LANES}
-SUSTAINED = ("workload", "dot8", "partial", "workload_depth2")
+SUSTAINED = ("workload", "dot8", "partial", "workload_depth2", "dot8_depth2", "partial_depth2")
 
 
 def stim_line(stall, operation):
