@@ -77,8 +77,10 @@ The rows that CI gives (utilization, outline and pins, the free M6 band
 and the channels) were compared after ``make check-floorplan`` on this
 run's build, which passed with the same figures (53.5%, 107.082 x
 72.360 um, 6.102 um).
-Of the 28 files in ``build/handoff/``, all but the two GDS files equal
-those of ``runs/handoff_views.rst`` byte for byte, the power reports
-included; the GDS files differ only in their time stamps.
+Of the 27 files in ``build/handoff/`` besides the checksums, all but the
+two GDS files equal those of ``runs/handoff_views.rst`` byte for byte,
+the power reports included.
+The GDS files differ only in their time stamps, and the checksum file in
+their two lines.
 
 Release 1.0 is commit ``c84a215``, tagged ``v1.0``.
