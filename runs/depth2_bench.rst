@@ -67,3 +67,8 @@ CI runs the depth-2 coverage with its bench, and ``make signoff`` runs
 its mutants too, since they take about ten minutes at twelve threads.
 The release commit itself does not hold this change, and its layout does
 not depend on it.
+
+``make signoff-depth2`` at commit ``0c0c1ec`` (eight threads, 19:15 to
+19:28 UTC) gave the same verdicts, the mutants in 748 s, and a clean
+clone of that commit passed CI in 850 s with the depth-2 bench and
+coverage step at 216 s.
