@@ -233,8 +233,11 @@ Address  Register          Access  Function
 0x02     ``FLAGS``         W1C     sticky ``res_flags``: each taken result ORs its flags in
 0x03     ``OP_COUNT``      RO      operations accepted, modulo 2^32
 0x04     ``STALL_COUNT``   RO      cycles in which the stall register was set, modulo 2^32
+0x05     ``RESULT_COUNT``  RO      results taken by writeback, modulo 2^32 (release 1.1)
 other    --                --      read as 0, writes ignored
 =======  ================  ======  ========================================================
+
+Release 1.0 has no ``RESULT_COUNT`` and reads 0 at address 0x05.
 
 ``FLAGS`` collects the flags of each result in the cycle in which
 writeback takes it, so a result that a stall holds on the bus enters
@@ -246,8 +249,16 @@ cycle after the core performs the write.
 ``OP_COUNT`` counts an operation in the cycle in which it is accepted at
 the pins, and ``STALL_COUNT`` counts every cycle in which the stall
 register is set.
+``RESULT_COUNT`` counts a result in the cycle in which writeback takes it
+(``res_valid`` high and ``res_stall`` low in the cycle before), as
+``FLAGS`` does, so a result that a stall holds on the bus is counted once.
+The core reset clears all three counters, and writes to them are ignored.
 A read of a counter during traffic returns a value that the counter held
 at one cycle of the access, never a mix of two.
+Every accepted operation returns exactly one result, also when
+``op_lane_en`` or ``LANE_DISABLE`` leaves it no lane, so ``RESULT_COUNT``
+equals ``OP_COUNT`` whenever the cluster is empty: no operation is in the
+queue, in IR or in a rank up to RR, and no result is held on the bus.
 
 Resets
 ------

@@ -13,6 +13,14 @@ holds the tiles, a spine of shared logic and eight accumulator SRAMs.
 Ports, registers and the outcome of colliding requests are given in the
 interface document.
 
+Release 1.0 is the design as first signed off.
+Release 1.1 adds one read-only control register, ``RESULT_COUNT`` at
+address 0x05, which counts the results taken by writeback modulo 2^32.
+It is made as an ECO on the signed-off top, and the lane is that of
+release 1.0.
+Every accepted operation returns exactly one result, so ``RESULT_COUNT``
+equals ``OP_COUNT`` whenever the cluster is empty.
+
 Numerics
 --------
 
