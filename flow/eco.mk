@@ -8,7 +8,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(CLUSTER_RTL))
 ECO_COPIED := $(CLUSTER_RTL) $(wildcard tb/*.sv tb/*.rst tb/models/*.sv model/*.py)
 
-.PHONY: eco-src synth-eco eco-cluster final-eco signoff-eco
+.PHONY: eco-src synth-eco eco-cluster final-eco views-eco signoff-eco checks-eco pictures-eco
 
 eco-src: $(ECO_SRC)/patched
 
@@ -83,3 +83,46 @@ $(ECO)/eco/vfma_cluster.def $(ECO)/eco/vfma_cluster.v: $(ECO)/eco/vfma_cluster.o
 	@test -f $@
 $(ECO)/final/vfma_cluster.def $(ECO)/final/vfma_cluster.v $(ECO)/final/vfma_cluster.spef: $(ECO)/final/vfma_cluster.odb
 	@test -f $@
+
+# views of the release 1.1 top, one corner a session, with the lane's views of release 1.0
+ECO_VIEWS := $(ECO)/views/vfma_cluster.lef $(foreach corner,$(HANDOFF_CORNERS),$(ECO)/views/vfma_cluster_$(corner).lib)
+
+views-eco: $(ECO_VIEWS)
+
+$(ECO)/views/vfma_cluster_%.lib: $(ECO)/final/vfma_cluster.odb $(LANE)/views/vfma_lane_%.lib $(LANE)/views/vfma_lane.lef \
+		flow/cluster/views.tcl
+	$(call layout_stage,flow/cluster/views.tcl,$(@D),IN=$< SDC=$(CLUSTER_SDC) $(CLUSTER_BLOCKS) CORNER=$*,$*)
+
+$(ECO)/views/vfma_cluster.lef: $(ECO)/views/vfma_cluster_SS.lib
+
+$(ECO)/views/vfma_cluster_%.ports.txt $(ECO)/views/vfma_cluster_%.spef: $(ECO)/views/vfma_cluster_%.lib
+	@test -f $@
+
+# sign-off of the release 1.1 top, and the project's own checks on its final netlist
+signoff-eco: signoff-lane $(LANE_VIEWS) $(ECO_SRC)/patched $(ECO)/final/vfma_cluster.def $(ECO)/final/vfma_cluster.gds \
+		$(ECO)/synth/vfma_cluster.v
+	$(SIGNOFF) run signoff/vfma_cluster_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS_CLUSTER)
+
+ECO_CHECKS := build/checks_eco
+ECO_CHECK_SETTINGS = CHECKS=$(ECO_CHECKS) CLUSTER_FINAL_NETLIST=$(ECO)/final/vfma_cluster.v \
+	CLUSTER_SPEF=$(ECO)/final/vfma_cluster.spef \
+	XPROP_RTL="$(ECO_RTL) tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeregfile_64x64.sv" \
+	ACTIVITY_BENCH="$(ECO_SRC)/tb/vfma_cluster_bench.sv $(ECO_SRC)/tb/vfma_cluster_tb.sv"
+ECO_OWN_CHECKS := check-reset-xprop check-reset-xprop-netlist check-gating-share check-vt-mix check-scan-shift \
+	check-power-ratios check-power-ratios-ss check-flat-timing
+
+checks-eco: $(ECO_SRC)/patched $(ECO)/final/vfma_cluster.v $(ECO)/final/vfma_cluster.spef
+	$(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) $(ECO_OWN_CHECKS)
+
+# pictures of the release 1.1 top, and of the window with the cells that the ECO added highlighted
+pictures-eco: runs/vfma_cluster_eco.png runs/vfma_cluster_eco_window.png
+
+runs/vfma_cluster_eco.png: $(ECO)/final/vfma_cluster.def $(LANE)/views/vfma_lane.lef scripts/picture.tcl
+	$(call picture,$<,$@)
+
+runs/vfma_cluster_eco_window.png: $(ECO)/final/vfma_cluster.def $(ECO)/eco/vfma_cluster.odb $(LANE)/views/vfma_lane.lef \
+		scripts/picture.tcl
+	awk '$$1 == "added" { print $$2 }' $(ECO)/eco/changes.rpt > $(ECO)/final/added_cells.txt
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< LEFS=$(LANE)/views/vfma_lane.lef PNG=$@ \
+		HIGHLIGHT=$(ECO)/final/added_cells.txt AREA="$(ECO_WINDOW)" openroad -gui -no_init -no_splash \
+		scripts/picture.tcl > $(ECO)/final/window_picture.log 2>&1 || { tail -5 $(ECO)/final/window_picture.log; exit 1; }

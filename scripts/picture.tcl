@@ -53,4 +53,23 @@ if {[info exists ::env(PATH_REPORT)] && $::env(PATH_REPORT) ne ""} {
     puts "picture: [dict size $path_cells] cells of the worst path, slack $worst"
     set options [list -display_option {Layers/* false}]
 }
+# cells named in a file, highlighted over a region given in um, as left bottom right top
+# Highlighting needs the router's graphical mode, which runs offscreen as well.
+if {[info exists ::env(HIGHLIGHT)] && $::env(HIGHLIGHT) ne ""} {
+    set source [open $::env(HIGHLIGHT)]
+    set names [split [string trim [read $source]] \n]
+    close $source
+    if {[llength $names] == 0} {
+        error "picture: no cell named in $::env(HIGHLIGHT)"
+    }
+    foreach name $names {
+        select -type Inst -name $name -highlight 0
+    }
+    lappend options -display_option {Layers/* false}
+    puts "picture: [llength $names] cells highlighted"
+}
+if {[info exists ::env(AREA)] && $::env(AREA) ne ""} {
+    lappend options -area $::env(AREA)
+}
 save_image -width 1600 {*}$options $::env(PNG)
+exit

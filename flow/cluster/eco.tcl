@@ -28,13 +28,18 @@ global_route -start_incremental
 
 # cells that drive nothing
 # The scan outputs are tied low in the RTL and were buffered before the chains were stitched, which left a tie cell
-# with a tree of buffers and no load. The clock tree builder also left leaf buffers without sinks.
+# with a tree of buffers and no load. The clock tree builder also left leaf buffers without sinks, which stay,
+# because taking them out reroutes their branches of the tree and moves the port budgets' reference arrival.
 set removed_dead {}
 set found 1
 while {$found} {
     set found 0
     foreach inst [$block getInsts] {
         if {![regexp {^(TIE|BUF|HB)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set input [$inst findITerm A]
+        if {$input ne "NULL" && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "CLOCK"} {
             continue
         }
         set loaded 0
@@ -73,7 +78,7 @@ puts "eco dead cells: [llength $removed_dead] removed"
 foreach entry $removed_dead {
     puts "  removed $entry"
 }
-if {[llength $removed_dead] > 20} {
+if {[llength $removed_dead] > 10} {
     error "eco: [llength $removed_dead] cells without loads, more than the known dead ends"
 }
 
@@ -84,6 +89,11 @@ source $::env(PATCH)
 set port_sources [dict create \
     core_clk u_control_registers.u_op_count_gate.u_icg/CLK \
     scan_en u_control_registers.u_op_count_gate.u_icg/SE]
+
+# The layout keeps the brackets of register names escaped, as the netlist reader left them.
+proc layout_name {name} {
+    return [string map {\\ {} [ \\[ ] \\]} $name]
+}
 
 proc layout_net {reference} {
     global block port_sources
@@ -96,7 +106,7 @@ proc layout_net {reference} {
             return $net
         }
         pin {
-            set inst [$block findInst [lindex $reference 1]]
+            set inst [$block findInst [layout_name [lindex $reference 1]]]
             if {$inst eq "NULL"} {
                 error "eco: no instance [lindex $reference 1] in the start layout"
             }
@@ -123,7 +133,7 @@ foreach entry $eco_cells {
     if {$master eq "NULL"} {
         error "eco: no master $master_name"
     }
-    set inst [odb::dbInst_create $block $master $name]
+    set inst [odb::dbInst_create $block $master [layout_name $name]]
     lappend new_cells $inst
     foreach pin $pins {
         lassign $pin term kind
@@ -137,7 +147,7 @@ foreach entry $eco_cells {
 set old_data_nets {}
 foreach entry $eco_data_pins {
     lassign $entry name term reference
-    set iterm [[$block findInst $name] findITerm $term]
+    set iterm [[$block findInst [layout_name $name]] findITerm $term]
     set old [$iterm getNet]
     if {$old ne "NULL"} {
         lappend old_data_nets [$old getName]
@@ -180,11 +190,16 @@ puts "eco cones: [llength $new_cells] cells added, [llength $eco_data_pins] data
 
 # clock of the new registers
 # The new clock gate hangs on the leaf of the counters' gates, and drives its registers through a buffer beside it,
-# as every gate of the control registers does.
+# as every gate of the control registers does. A trial that hung it one level higher without the buffer, so that
+# its registers met the tree's mean arrival, moved the port budgets' reference register further.
 set gate [$block findInst u_control_registers.u_result_count_gate.u_icg]
 set gated_net [[$gate findITerm GCLK] getNet]
-set sibling_buffer [[lindex [lmap iterm [[[[$block findInst u_control_registers.u_op_count_gate.u_icg] \
-    findITerm GCLK] getNet] getITerms] {expr {[[$iterm getInst] getName] ne "u_control_registers.u_op_count_gate.u_icg" ? [$iterm getInst] : [continue]}}] 0] getMaster]
+set sibling_gate [$block findInst u_control_registers.u_op_count_gate.u_icg]
+foreach iterm [[[$sibling_gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] ne $sibling_gate} {
+        set sibling_buffer [[$iterm getInst] getMaster]
+    }
+}
 set clock_buffer [odb::dbInst_create $block $sibling_buffer clkbuf_0_result_count]
 set register_clock [odb::dbNet_create $block clknet_0_result_count]
 $register_clock setSigType CLOCK
