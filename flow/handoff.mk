@@ -1,7 +1,8 @@
 HANDOFF := build/handoff
 HANDOFF_CORNERS := SS TT FF
 
-.PHONY: views-cluster check-view-budgets check-view-budgets-fail-case handoff-views
+.PHONY: views-cluster check-handoff-sdc check-handoff-sdc-fail-case check-view-budgets check-view-budgets-fail-case \
+	handoff-views
 
 # top views from its final database, one corner a session, each with the lane's view of that corner
 CLUSTER_VIEWS := $(CLUSTER)/views/vfma_cluster.lef \
@@ -21,49 +22,136 @@ $(LANE)/views/vfma_lane_%.spef: $(LANE)/views/vfma_lane_%.lib
 $(CLUSTER)/views/vfma_cluster_%.spef: $(CLUSTER)/views/vfma_cluster_%.lib
 	@test -f $@
 
+# self-contained constraints of each level's final database
+# The committed constraints take their port budgets' reference registers from procedures of the sign-off command.
+# A router session evaluates them on the extracted final database, with the corners of the views loaded, and writes
+# the constraints again with each register named, so that any timer reads them. Two more sessions time the
+# committed and the written constraints on the same database, and a third times the written ones as the views were
+# made, which gives the reference registers' arrivals for the check of the views.
+HANDOFF_SDC := build/handoff_sdc
+HANDOFF_SDC_CORNER := SS
+HANDOFF_SDC_TOLERANCE_PS := 0.1
+
+# $(call handoff_sdc_files,LEVEL FOLDER,DESIGN)
+handoff_sdc_files = $(HANDOFF_SDC)/$(notdir $(1))/$(2).sdc $(HANDOFF_SDC)/$(notdir $(1))/$(2)_shift.sdc
+
+# $(call final_timing,LEVEL FOLDER,DESIGN,BLOCK VARIABLES)
+final_timing = IN=$(1)/final/$(2).odb SPEF=$(1)/final/$(2).spef CORNERS="$(HANDOFF_CORNERS)" $(3)
+
+# $(call handoff_sdc_session,LEVEL FOLDER,DESIGN,BLOCK VARIABLES,SDC,FOLDER[,COMMITTED FIGURES[,VIEW CONSTRAINTS]])
+handoff_sdc_session = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) $(call final_timing,$(1),$(2),$(3)) \
+	CHECK_SDC=$(4) CHECK_OUT=$(5) CHECK_CORNER=$(HANDOFF_SDC_CORNER) CHECK_AGAINST=$(6) CHECK_VIEW_CONSTRAINTS=$(7) \
+	CHECK_TOLERANCE_PS=$(HANDOFF_SDC_TOLERANCE_PS) $(PNR_RUN) scripts/handoff_sdc.tcl
+
+# $(call check_handoff_sdc,LEVEL FOLDER,DESIGN,BLOCK VARIABLES)
+check_handoff_sdc = status=0; \
+	for name in $(2) $(2)_shift; do \
+		level=$(HANDOFF_SDC)/$(notdir $(1)); \
+		folder=$$level/$$name.check; \
+		mkdir -p $$folder; \
+		$(call handoff_sdc_session,$(1),$(2),$(3),$$level/$$name.sdc,$$folder,$$level/$$name.committed/figures.txt) \
+			> $$folder/check.log 2>&1; result=$$?; \
+		echo "$(notdir $(1)) $$name"; \
+		grep -E '^(FIGURE|PASS|FAIL|mismatch) ' $$folder/check.log || tail -5 $$folder/check.log; \
+		[ $$result -eq 0 ] && grep -q '^PASS ' $$folder/check.log || status=1; \
+	done; \
+	exit $$status
+
+# $(call handoff_sdc_rules,LEVEL FOLDER,DESIGN[,BLOCK VARIABLES,BLOCK VIEWS])
+define handoff_sdc_rules
+$(call handoff_sdc_files,$(1),$(2)): $(HANDOFF_SDC)/$(notdir $(1))/%.sdc: constraints/%.sdc $(1)/final/$(2).odb \
+		$(1)/final/$(2).spef $(4) flow/common/handoff_sdc.tcl
+	$$(call layout_stage,flow/common/handoff_sdc.tcl,$$(@D),$(call final_timing,$(1),$(2),$(3)) SDC=$$<,$$*)
+
+$(HANDOFF_SDC)/$(notdir $(1))/%.committed/figures.txt: constraints/%.sdc $(1)/final/$(2).odb $(1)/final/$(2).spef \
+		$(4) scripts/handoff_sdc.tcl
+	@mkdir -p $$(@D)
+	$$(call handoff_sdc_session,$(1),$(2),$(3),$$<,$$(@D)) > $$(@D)/check.log 2>&1 \
+		|| { tail -5 $$(@D)/check.log; exit 1; }
+
+$(HANDOFF_SDC)/$(notdir $(1))/%.view/figures.txt: $(HANDOFF_SDC)/$(notdir $(1))/%.sdc scripts/handoff_sdc.tcl
+	@mkdir -p $$(@D)
+	$$(call handoff_sdc_session,$(1),$(2),$(3),$$<,$$(@D),,1) > $$(@D)/check.log 2>&1 \
+		|| { tail -5 $$(@D)/check.log; exit 1; }
+
+.PHONY: check-handoff-sdc-$(notdir $(1))
+check-handoff-sdc-$(notdir $(1)): $(call handoff_sdc_files,$(1),$(2)) \
+		$(patsubst %.sdc,%.committed/figures.txt,$(call handoff_sdc_files,$(1),$(2)))
+	@$$(call check_handoff_sdc,$(1),$(2),$(3))
+endef
+
+CLUSTER_BLOCK_VIEWS := $(LANE)/views/vfma_lane.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(LANE)/views/vfma_lane_$(corner).lib)
+
+$(eval $(call handoff_sdc_rules,$(LANE),vfma_lane))
+$(eval $(call handoff_sdc_rules,$(CLUSTER),vfma_cluster,$(CLUSTER_BLOCKS),$(CLUSTER_BLOCK_VIEWS)))
+
+check-handoff-sdc: check-handoff-sdc-$(notdir $(LANE)) check-handoff-sdc-$(notdir $(CLUSTER))
+
+# on bad inputs: the lane's constraints with a late register as reference, and the committed ones
+HANDOFF_SDC_CASES := $(HANDOFF_SDC)/cases
+
+# $(call handoff_sdc_case,SDC,FOLDER,COMMITTED FIGURES)
+handoff_sdc_case = $(call expect_fail,$(call handoff_sdc_session,$(LANE),vfma_lane,,$(1),$(2),$(3)),$(2).log)
+
+check-handoff-sdc-fail-case: $(HANDOFF_SDC)/$(notdir $(LANE))/vfma_lane.committed/figures.txt
+	@$(call handoff_sdc_case,$(CHECK_CASES)/lane_late_reference.sdc,$(HANDOFF_SDC_CASES)/late_reference,$<)
+	@$(call handoff_sdc_case,constraints/vfma_lane.sdc,$(HANDOFF_SDC_CASES)/committed,$<)
+
 # the top's timing views against the port budgets of its layout, at each corner
 VIEW_BUDGET_TOLERANCE_PS := 2
 
-# $(call view_budgets,CORNER OF THE VIEW,CORNER OF THE LAYOUT'S FIGURES,FOLDER)
-view_budgets = CHECK_TOP=vfma_cluster CHECK_LIB=$(CLUSTER)/views/vfma_cluster_$(1).lib \
-	CHECK_PORTS=$(CLUSTER)/views/vfma_cluster_$(2).ports.txt CHECK_NETLIST=$(CLUSTER)/final/vfma_cluster.v \
-	CHECK_SDC=$(CLUSTER)/views/vfma_cluster.views.sdc CHECK_TOLERANCE_PS=$(VIEW_BUDGET_TOLERANCE_PS) CHECK_OUT=$(3) \
-	$(PNR_RUN) scripts/view_budgets.tcl
+# $(call view_budgets,LEVEL FOLDER,CORNER OF THE VIEW,CORNER OF THE LAYOUT'S FIGURES,FOLDER)
+view_budgets = CHECK_TOP=vfma_cluster CHECK_LIB=$(1)/views/vfma_cluster_$(2).lib \
+	CHECK_PORTS=$(1)/views/vfma_cluster_$(3).ports.txt CHECK_NETLIST=$(1)/final/vfma_cluster.v \
+	CHECK_SDC=$(HANDOFF_SDC)/$(notdir $(1))/vfma_cluster.sdc CHECK_CORNER=$(2) \
+	CHECK_REFERENCE=$(HANDOFF_SDC)/$(notdir $(1))/vfma_cluster.view/figures.txt \
+	CHECK_TOLERANCE_PS=$(VIEW_BUDGET_TOLERANCE_PS) CHECK_OUT=$(4) $(PNR_RUN) scripts/view_budgets.tcl
 
-check-view-budgets: $(CLUSTER_VIEWS)
-	@status=0; \
+# $(call view_budget_inputs,LEVEL FOLDER)
+view_budget_inputs = $(foreach corner,$(HANDOFF_CORNERS),$(1)/views/vfma_cluster_$(corner).lib \
+	$(1)/views/vfma_cluster_$(corner).ports.txt) $(1)/final/vfma_cluster.v \
+	$(HANDOFF_SDC)/$(notdir $(1))/vfma_cluster.sdc $(HANDOFF_SDC)/$(notdir $(1))/vfma_cluster.view/figures.txt
+
+# $(call check_view_budgets,LEVEL FOLDER,FOLDER)
+check_view_budgets = status=0; \
 	for corner in $(HANDOFF_CORNERS); do \
-		folder=$(CHECKS)/view_budgets/$$corner; \
+		folder=$(2)/$$corner; \
 		mkdir -p $$folder; \
-		$(call view_budgets,$$corner,$$corner,$$folder) > $$folder/check.log 2>&1; result=$$?; \
+		$(call view_budgets,$(1),$$corner,$$corner,$$folder) > $$folder/check.log 2>&1; result=$$?; \
 		echo "corner $$corner"; \
 		grep -E '^(FIGURE|PASS|FAIL|mismatch) ' $$folder/check.log || tail -5 $$folder/check.log; \
 		[ $$result -eq 0 ] && grep -q '^PASS ' $$folder/check.log || status=1; \
 	done; \
 	exit $$status
 
+check-view-budgets: $(call view_budget_inputs,$(CLUSTER))
+	@$(call check_view_budgets,$(CLUSTER),$(CHECKS)/view_budgets)
+
 # on a bad input: the fast view against the slow layout's figures
-check-view-budgets-fail-case: $(CLUSTER_VIEWS)
-	@$(call expect_fail,$(call view_budgets,FF,SS,$(CHECKS)/cases/view_budgets),$(CHECKS)/cases/view_budgets.log)
+VIEW_BUDGET_CASE := $(CHECKS)/cases/view_budgets
+
+check-view-budgets-fail-case: $(call view_budget_inputs,$(CLUSTER))
+	@$(call expect_fail,$(call view_budgets,$(CLUSTER),FF,SS,$(VIEW_BUDGET_CASE)),$(VIEW_BUDGET_CASE).log)
 
 # hand-off of both levels
 HANDOFF_LEVEL_FILES = build/$(1)/final/$(1).gds build/$(1)/final/$(1).v build/$(1)/views/$(1).lef \
 	$(foreach corner,$(HANDOFF_CORNERS),build/$(1)/views/$(1)_$(corner).lib build/$(1)/views/$(1)_$(corner).spef)
 HANDOFF_SOURCES := $(call HANDOFF_LEVEL_FILES,vfma_lane) $(call HANDOFF_LEVEL_FILES,vfma_cluster) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(CLUSTER)/views/vfma_cluster_$(corner).ports.txt) \
-	constraints/vfma_lane.sdc constraints/vfma_lane_shift.sdc constraints/vfma_cluster.sdc \
-	constraints/vfma_cluster_shift.sdc
+	$(call handoff_sdc_files,$(LANE),vfma_lane) $(call handoff_sdc_files,$(CLUSTER),vfma_cluster)
 
 $(foreach corner,$(HANDOFF_CORNERS),$(CLUSTER)/views/vfma_cluster_$(corner).ports.txt): %.ports.txt: %.lib
 	@test -f $@
 
 # With make handoff, no view is written before sign-off has passed.
 ifneq ($(filter handoff,$(MAKECMDGOALS)),)
-$(CLUSTER_VIEWS) handoff-views: | signoff
+$(CLUSTER_VIEWS) $(call handoff_sdc_files,$(LANE),vfma_lane) $(call handoff_sdc_files,$(CLUSTER),vfma_cluster) \
+	handoff-views: | signoff
 endif
 
 # views, netlists, parasitics, constraints and power reports of both levels in one folder, with their checksums
-handoff-views: $(HANDOFF_SOURCES) check-view-budgets check-power-ratios check-power-ratios-ss
+handoff-views: $(HANDOFF_SOURCES) check-handoff-sdc check-view-budgets check-power-ratios check-power-ratios-ss
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(HANDOFF_SOURCES) $(HANDOFF)/

@@ -57,11 +57,47 @@ close $handle
 read_verilog $boundary
 link_design ${top}_boundary
 
-# the view's own constraints, which find no register behind the view, so that every budget counts from its clock pin
-# The clocks are propagated, because with an ideal clock the timer takes the view's clock tree path as a latency
-# of its own and counts the insertion twice.
-read_sdc [need [setting CHECK_SDC]]
+# hand-off constraints as the view was written, without the boundary's driving cells and with scan_en free
+# Each budget's reference register lies inside the view, so the budget is counted from its clock's edge at the view's
+# clock pin instead, and the register's arrival is added below. The clocks are propagated, because with an ideal
+# clock the timer takes the view's clock tree path as a latency of its own and counts the insertion twice.
+set handle [open [need [setting CHECK_SDC]]]
+set lines [split [read $handle] \n]
+close $handle
+set lines [lsearch -all -inline -not $lines {set_driving_cell*}]
+set lines [lsearch -all -inline -not $lines {set_case_analysis*scan_en*}]
+set reference_option {\-clock\s+(\S+)\s+-reference_pin\s+\[get_pins\s+\{([^{}]+)\}\]}
+set references {}
+set text {}
+foreach line $lines {
+    foreach {-> clock pin} [regexp -all -inline $reference_option $line] {
+        dict set references $clock $pin
+    }
+    regsub -all {\s-reference_pin\s+\[get_pins\s+\{[^{}]+\}\]} $line {} line
+    lappend text $line
+}
+if {[dict size $references] == 0} {
+    fail "[setting CHECK_SDC] names no reference register"
+}
+set view_sdc $out/view.sdc
+set handle [open $view_sdc w]
+puts $handle [join $text \n]
+close $handle
+read_sdc $view_sdc
 set_propagated_clock [all_clocks]
+
+# arrival of each reference register at the view's corner, timed on the final layout as the view was written
+set corner [setting CHECK_CORNER]
+set arrivals {}
+set handle [open [need [setting CHECK_REFERENCE]]]
+while {[gets $handle line] >= 0} {
+    lassign $line kind clock arrival_corner early late pin
+    if {$kind eq "reference" && $arrival_corner eq $corner && [dict exists $references $clock]
+            && [dict get $references $clock] eq $pin} {
+        dict set arrivals $clock [list $early $late]
+    }
+}
+close $handle
 
 # figures of the session that wrote the view
 set handle [open [need [setting CHECK_PORTS]]]
@@ -70,7 +106,7 @@ set groups {}
 while {[gets $handle line] >= 0} {
     switch -- [lindex $line 0] {
         clock {
-            dict set clocks [lindex $line 1] [lrange $line 3 4]
+            dict set clocks [lindex $line 1] [lrange $line 3 5]
         }
         group {
             lappend groups [lrange $line 1 end]
@@ -82,6 +118,21 @@ if {[llength $groups] == 0 || [dict size $clocks] == 0} {
     fail "[setting CHECK_PORTS] lists no clock or no port group"
 }
 
+# The session that wrote the view picked its own register near the mean, so both are shown: the constraints'
+# register, then that of the figures, each early and late.
+dict for {clock pin} $references {
+    if {![dict exists $arrivals $clock]} {
+        fail "[setting CHECK_REFERENCE] gives no arrival of $pin at $corner"
+    }
+    if {![dict exists $clocks $clock]} {
+        fail "[setting CHECK_PORTS] gives no reference register of $clock"
+    }
+    lassign [dict get $clocks $clock] figure_early figure_late figure_pin
+    puts "reference $clock: $pin, and $figure_pin in the figures"
+    puts [format "FIGURE %s_reference_arrival_ps %.1f %.1f %.1f %.1f" $clock {*}[dict get $arrivals $clock] \
+        $figure_early $figure_late]
+}
+
 # The layout's budgets start at the reference register's clock arrival, where the view's start at its clock pin: late
 # for an input's setup and an output's hold, early for the other two. The view can't give the credit for the clock
 # path that a register shares with the reference register, so it is compared with the layout's slack without that
@@ -89,10 +140,10 @@ if {[llength $groups] == 0 || [dict size $clocks] == 0} {
 set failures 0
 foreach group $groups {
     lassign $group name clock direction layout_setup layout_hold plain_setup plain_hold ports
-    if {![dict exists $clocks $clock]} {
-        fail "no clock arrival of $clock for the $name ports"
+    if {![dict exists $arrivals $clock]} {
+        fail "no reference register of $clock for the $name ports"
     }
-    lassign [dict get $clocks $clock] early late
+    lassign [dict get $arrivals $clock] early late
     set side [expr {$direction eq "input" ? "-from" : "-to"}]
     set view_slacks {}
     foreach delay {max min} {
