@@ -10,18 +10,16 @@ def = "build/vfma_cluster_eco/final/vfma_cluster.def"
 gds = "build/vfma_cluster_eco/final/vfma_cluster.gds"
 
 # The ECO starts from the routed top of release 1.0. It removes the tie cell that fed the scan outputs' dead buffer
-# tree, those five buffers, and five clock buffers that drove no sink. It adds the RESULT_COUNT registers, their
-# clock gate and that gate's clock buffer to the tree.
+# tree and those five buffers, and adds the RESULT_COUNT registers, their clock gate and that gate's clock buffer to
+# the tree.
 [frozen]
 start = "build/vfma_cluster/final/vfma_cluster.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
     "_27262_", "_27264_", "_27265_", "_27266_", "_27267_", "_27268_",
-    "clkbuf_leaf_26_core_clk", "clkbuf_leaf_28_core_clk", "clkbuf_leaf_30_core_clk",
-    "clkbuf_9_3__f_core_clk", "clkbuf_9_5__f_core_clk",
     "u_control_registers.result_count*", "u_control_registers.u_result_count_gate*", "clkbuf_0_result_count",
 ]
-reason = "release 1.1 removes cells of release 1.0 that drive nothing, and adds the RESULT_COUNT counter with its own clock gate and clock buffer"
+reason = "release 1.1 removes the tie cell and buffers of release 1.0 that drive nothing, and adds the RESULT_COUNT counter with its own clock gate and clock buffer"
 
 # ECO targets
 # The patch grows the synthesized top by 120 cells. The ECO may add twice that, for repair and hold buffers, and

@@ -112,6 +112,10 @@ proc layout_net {reference} {
             }
             set net [[$inst findITerm [lindex $reference 2]] getNet]
         }
+        dpin {
+            set inst [$block findInst [layout_name [lindex $reference 1]]]
+            set net [[$inst findITerm [lindex $reference 2]] getNet]
+        }
         port {
             if {![dict exists $port_sources [lindex $reference 1]]} {
                 error "eco: no source in the layout for the port [lindex $reference 1]"
@@ -259,13 +263,45 @@ foreach inst $new_cells {
 puts [format "eco window: %d fill cells removed, %.1f%% of the window used, the new cells take %.1f%% more" \
     $fill_removed [expr {100 * $used_area / $window_area}] [expr {100 * $new_area / $window_area}]]
 
+# Taps sit beside the far driver that they buffer, in room made by taking out the fill next to it.
+set tap_sources {}
+set taps {}
+foreach name $eco_taps {
+    set inst [$block findInst $name]
+    set source [[$inst findITerm A] getNet]
+    lappend tap_sources [$source getName]
+    lappend taps $inst
+    foreach iterm [$source getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+    }
+    foreach other [$block getInsts] {
+        if {![regexp {^(DECAP|FILLER)} [[$other getMaster] getName]]} {
+            continue
+        }
+        lassign [$other getLocation] other_x other_y
+        if {abs($other_x - $x) <= 3 * $dbu && abs($other_y - $y) <= 1.5 * $dbu} {
+            odb::dbInst_destroy $other
+        }
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
 set positions {}
 foreach inst $new_cells {
+    if {[lsearch -exact $taps $inst] >= 0} {
+        continue
+    }
     dict set positions [$inst getName] [list [expr {($window_left + $window_right) / 2}] \
         [expr {($window_bottom + $window_top) / 2}]]
 }
 for {set round 0} {$round < 20} {incr round} {
     foreach inst $new_cells {
+        if {[lsearch -exact $taps $inst] >= 0} {
+            continue
+        }
         set sum_x 0
         set sum_y 0
         set count 0
@@ -295,6 +331,9 @@ for {set round 0} {$round < 20} {incr round} {
     }
 }
 foreach inst $new_cells {
+    if {[lsearch -exact $taps $inst] >= 0} {
+        continue
+    }
     lassign [dict get $positions [$inst getName]] x y
     set x [expr {min(max($x, $window_left), $window_right - [[$inst getMaster] getWidth])}]
     set y [expr {min(max($y, $window_bottom), $window_top - [[$inst getMaster] getHeight])}]
@@ -351,12 +390,18 @@ puts "eco scan: $stitched registers stitched after [$chain_head getName], before
 
 # repair of the new logic
 # The start cells and every net that the ECO left alone are marked untouchable, so that repair can only size the new
-# cells, swap their threshold voltage, rebuild their cones and buffer the nets that the ECO made or changed. The
+# cells, swap their threshold voltage, rebuild their cones and buffer the nets that the ECO made or changed. The nets
+# that the taps read stay untouchable too, since they carry the start layout's own paths. The
 # synthesized counter is a ripple chain, which needs that repair to meet the clock, as the counters of release 1.0
 # did in the flow's own repair. The clock tree is left alone.
 proc repair_new_logic {setup_margin} {
-    global block start_cells touched_nets
-    set touched [lsort -unique $touched_nets]
+    global block start_cells touched_nets tap_sources
+    set touched {}
+    foreach name [lsort -unique $touched_nets] {
+        if {$name ni $tap_sources} {
+            lappend touched $name
+        }
+    }
     set held_cells {}
     foreach inst [$block getInsts] {
         if {[dict exists $start_cells [$inst getName]]} {

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import fnmatch
+from itertools import combinations
 import gzip
 import hashlib
 import math
@@ -10,6 +11,8 @@ from collections import defaultdict
 
 # Registers and cells that end a cone: their outputs are taken from the layout as they are.
 BOUNDARY = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL|ICG|TIE|fakeregfile|vfma_lane)")
+INVERTER = "INVx1_ASAP7_75t_L"
+TAP = "BUFx2_ASAP7_75t_L"
 FLOP_OUTPUT = re.compile(r"^(DFF|SDF)")
 FLOP = re.compile(r"^DFFHQNx([0-9]+)_(ASAP7_75t_[A-Z]+)$")
 INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*?)\);", re.S | re.M)
@@ -146,10 +149,61 @@ class Netlist:
             stack.pop()
         return self.memo[net]
 
-    def cone(self, name, reused):
+    def leaf(self, net):
+        source = self.driver.get(net)
+        if source is None:
+            return net
+        if self.boundary(source[0]):
+            return f"{source[0]}/{source[1]}"
+        return None
+
+    def support(self, net, limit):
+        # the registers and ports that a net depends on, or None past the limit
+        found = set()
+        seen = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            leaf = self.leaf(current)
+            if leaf is not None:
+                found.add(leaf)
+                if len(found) > limit:
+                    return None
+                continue
+            stack.extend(input_net for _, input_net in self.inputs(self.driver[current][0]))
+        return found
+
+    def truth_table(self, net, columns, ones):
+        memo = {}
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            leaf = self.leaf(current)
+            if leaf is not None:
+                memo[current] = columns[leaf]
+                stack.pop()
+                continue
+            cell = self.driver[current][0]
+            pending = [input_net for _, input_net in self.inputs(cell) if input_net not in memo]
+            if pending:
+                stack.extend(pending)
+                continue
+            scope = {pin: memo[input_net] for pin, input_net in self.inputs(cell)}
+            scope["ONES"] = ones
+            memo[current] = eval(FUNCTIONS[(self.cells[cell][0], self.driver[current][1])], {}, scope) & ones
+            stack.pop()
+        return memo[net]
+
+    def cone(self, nets, reused):
         found = []
         seen = set()
-        stack = [net for pin, net in self.inputs(name) if pin != "CLK"]
+        stack = list(nets)
         while stack:
             net = stack.pop()
             source = self.driver.get(net)
@@ -164,6 +218,84 @@ class Netlist:
 PATTERNS = 1024
 ONES = (1 << PATTERNS) - 1
 FUNCTIONS = {}
+SUPPORT_LIMIT = 16
+
+
+RECTIFY_SUPPORT_LIMIT = 20
+RECTIFY_CELLS = {1: "OR2x2_ASAP7_75t_L", 2: "AO21x1_ASAP7_75t_L", 3: "AO31x2_ASAP7_75t_L"}
+RECTIFY_PINS = {1: ["A"], 2: ["A1", "A2"], 3: ["A1", "A2", "A3"]}
+
+
+def tables(netlists_nets, support):
+    size = 1 << len(support)
+    ones = (1 << size) - 1
+    columns = {}
+    for index, leaf in enumerate(sorted(support)):
+        column = 0
+        for row in range(size):
+            if row >> index & 1:
+                column |= 1 << row
+        columns[leaf] = column
+    return [netlist.truth_table(net, columns, ones) for netlist, net in netlists_nets], ones
+
+
+def rectify(after, before, register, candidates):
+    # Where the patch only adds ones to a register's next state, the old next state is kept and a term is ORed in:
+    # D = D_old | (f1 & f2 & f3), with each factor a net of the patched netlist or a register output, true where the
+    # added ones are and never where the new next state is zero. Returns the factors as (net, inverted), or None.
+    new_net = after.cells[register][1]["D"]
+    old_net = before.cells[register][1]["D"]
+    new_support = after.support(new_net, RECTIFY_SUPPORT_LIMIT)
+    old_support = before.support(old_net, RECTIFY_SUPPORT_LIMIT)
+    if new_support is None or old_support is None or len(new_support | old_support) > RECTIFY_SUPPORT_LIMIT:
+        return None
+    support = new_support | old_support
+    (new_table, old_table), ones = tables([(after, new_net), (before, old_net)], support)
+    if old_table & ~new_table:
+        return None
+    added_ones = new_table & ~old_table
+    factors = []
+    for net in candidates:
+        net_support = after.support(net, RECTIFY_SUPPORT_LIMIT)
+        if net_support is None or not net_support <= support:
+            continue
+        (table,), _ = tables([(after, net)], support)
+        for inverted, value in ((False, table), (True, ones & ~table)):
+            if added_ones & ~value == 0 and value != ones:
+                factors.append((value, net, inverted))
+    # the cheapest set of factors, by the cells that their cones would need
+    costs = {(net, inverted): len(after.cone([net], {})) + inverted for _, net, inverted in factors}
+    best = None
+    for count in (1, 2, 3):
+        for chosen in combinations(factors, count):
+            cost = sum(costs[(net, inverted)] for _, net, inverted in chosen)
+            if best is not None and cost >= best[0]:
+                continue
+            product = ones
+            for value, _, _ in chosen:
+                product &= value
+            if product & ~new_table == 0:
+                best = (cost, [(net, inverted) for _, net, inverted in chosen])
+    return None if best is None else best[1]
+
+
+def same_function(after, net, before, other, inverted):
+    # Random patterns miss rare terms such as an address decode, so a match is taken only where both nets depend on
+    # the same few registers and ports and agree on every combination of them.
+    support = after.support(net, SUPPORT_LIMIT)
+    if support is None or support != before.support(other, SUPPORT_LIMIT):
+        return False
+    size = 1 << len(support)
+    ones = (1 << size) - 1
+    columns = {}
+    for index, leaf in enumerate(sorted(support)):
+        column = 0
+        for row in range(size):
+            if row >> index & 1:
+                column |= 1 << row
+        columns[leaf] = column
+    other_table = before.truth_table(other, columns, ones)
+    return after.truth_table(net, columns, ones) == (ones & ~other_table if inverted else other_table)
 
 
 def final_cells(path):
@@ -212,35 +344,74 @@ def main():
     if removed:
         sys.exit(f"eco cones: registers removed by the patch: {' '.join(removed)}")
 
-    # Logic of the start layout that computes a net of the patch is used as it stands, where its driver lies within
-    # reach of the window that the new cells go into. Nets are matched by their values over random patterns of the
-    # registers and ports, and the equivalence proof of the final netlist settles each match.
+    # registers whose next state gains an ORed term, and the nets that the ECO must build
+    candidates = []
+    for name in added + changed:
+        for cell in after.cone([net for pin, net in after.inputs(name) if pin != "CLK"], {}):
+            candidates.extend(net for pin, net in after.cells[cell][1].items() if pin in outputs.get(after.cells[cell][0], ()))
+        candidates.extend(net for pin, net in after.inputs(name) if pin != "CLK" and after.leaf(net) is not None)
+    for name in added:
+        candidates.extend(net for pin, net in after.cells[name][1].items() if pin in outputs.get(after.cells[name][0], ()))
+    candidates = sorted(set(candidates))
+    rectified = {}
+    for name in changed:
+        factors = rectify(after, before, name, candidates)
+        if factors is not None:
+            rectified[name] = factors
+    roots = []
+    for name in added + changed:
+        if name in rectified:
+            roots.extend(net for net, _ in rectified[name])
+        else:
+            roots.extend(net for pin, net in after.inputs(name) if pin != "CLK")
+
+    # Logic of the start layout that computes a net of the patch, or its complement, is used as it stands. A driver
+    # is taken within reach of the window that the new cells go into, counted beyond the nearest register that the
+    # net reads, since a copy of the logic would need wires from that register anyway. Candidates are found
+    # by their values over random patterns of the registers and ports, and each match is checked on every
+    # combination of the registers and ports that it reads.
     laid = final_cells(args.layout)
     places = read_placement(args.placement)
     left, bottom, right, top = (float(value) * 1000 for value in args.window.split())
     centre = ((left + right) / 2, (bottom + top) / 2)
+
+    def distance(cell):
+        return math.dist(places[cell], centre) / 1000
+
     released = {}
     for net, (cell, pin) in before.driver.items():
         if cell not in laid or cell not in places:
             continue
         if before.boundary(cell) and not FLOP_OUTPUT.match(before.cells[cell][0]):
             continue
-        distance = math.dist(places[cell], centre) / 1000
         value = before.value(net)
-        if value in (0, ONES) or distance > args.reach:
+        if value in (0, ONES):
             continue
-        if value not in released or distance < released[value][0]:
-            released[value] = (distance, cell, pin)
+        released.setdefault(value, []).append((distance(cell), cell, pin, net))
+
+    def nearest_register(net):
+        support = after.support(net, SUPPORT_LIMIT)
+        spans = [distance(leaf.split("/")[0]) for leaf in support or () if leaf.split("/")[0] in places]
+        return min(spans) if spans else 0.0
+
     reused = {}
-    for name in added + changed:
-        for pin, net in after.inputs(name):
+    for net in roots:
+        if True:
             stack = [net]
             while stack:
                 current = stack.pop()
                 source = after.driver.get(current)
                 if source is None or after.boundary(source[0]) or current in reused:
                     continue
-                match = released.get(after.value(current))
+                reach = args.reach + nearest_register(current)
+                value = after.value(current)
+                match = None
+                for inverted, key in ((False, value), (True, ONES & ~value)):
+                    for candidate in sorted(released.get(key, [])):
+                        if candidate[0] <= reach and same_function(after, current, before, candidate[3], inverted):
+                            if match is None or candidate[0] < match[0]:
+                                match = (candidate[0], candidate[1], candidate[2], inverted)
+                            break
                 if match is not None:
                     reused[current] = match[1:]
                     continue
@@ -248,25 +419,58 @@ def main():
 
     # the fan-in cones of those registers down to reused nets, each cell once
     cells = []
-    for name in added + changed:
-        for cell in after.cone(name, reused):
-            if cell not in cells:
-                cells.append(cell)
+    for cell in after.cone(roots, reused):
+        if cell not in cells:
+            cells.append(cell)
     cell_names = {cell: f"eco_cell_{index}" for index, cell in enumerate(cells)}
 
     # nets of the patch: those driven inside it get new names, the rest are taken from the layout
     net_names = {}
     references = {}
+    inverters = []
+    taps = []
+    sources = {}
+
+    def far(cell):
+        return cell in places and distance(cell) > args.reach
+
+    def buffered(cell, pin, net, inverted, beside):
+        # A net of the start layout whose driver lies out of reach is taken through a buffer of its own beside the
+        # driver, so that the long wire to the window loads the new net and not the old one. A complement is taken
+        # through an inverter, beside a far driver too. Each driver gets one of each.
+        key = (cell, pin, inverted)
+        if key not in sources:
+            kind = "inverter" if inverted else "tap"
+            sources[key] = f"eco_net_{len(net_names)}"
+            row = [f"eco_{kind}_{len(inverters) + len(taps)}", INVERTER if inverted else TAP,
+                   [["A", "pin", cell, pin], ["Y", "net", sources[key]]]]
+            (taps if beside else inverters).append(row)
+        net_names[net] = sources[key]
+        return ["net", net_names[net]]
+
+    def invert(target, net):
+        # the complement of a net that the ECO builds, through an inverter of its own
+        key = ("complement", target[1])
+        if key not in sources:
+            sources[key] = f"eco_net_complement_{len(inverters)}"
+            inverters.append([f"eco_inverter_{len(inverters) + len(taps)}", INVERTER,
+                              [["A", *target], ["Y", "net", sources[key]]]])
+        return ["net", sources[key]]
 
     def reference(net):
         if net in net_names:
             return ["net", net_names[net]]
         if net in reused:
-            return ["pin", *reused[net]]
+            cell, pin, inverted = reused[net]
+            if inverted or far(cell):
+                return buffered(cell, pin, net, inverted, far(cell))
+            return ["pin", cell, pin]
         source = after.driver.get(net)
         if source is not None and (source[0] in cell_names or source[0] in added):
             net_names[net] = f"eco_net_{len(net_names)}"
             return ["net", net_names[net]]
+        if source is not None and far(source[0]):
+            return buffered(source[0], source[1], net, False, True)
         if source is not None:
             references[net] = ["pin", source[0], source[1]]
         elif after.ports.get(net) == "input":
@@ -275,39 +479,58 @@ def main():
             sys.exit(f"eco cones: net {net} has no driver in the patched netlist")
         return references[net]
 
+    rows = []
+    for name in added:
+        master, connections = after.cells[name]
+        match = FLOP.match(master)
+        if match:
+            master = f"SDFHx{match.group(1)}_{match.group(2)}"
+        rows.append([name, master, [[pin, *reference(net)] for pin, net in sorted(connections.items())]])
+    for cell in cells:
+        master, connections = after.cells[cell]
+        rows.append([cell_names[cell], master, [[pin, *reference(net)] for pin, net in sorted(connections.items())]])
+    data_pins = []
+    for name in changed:
+        master, connections = after.cells[name]
+        if name in rectified:
+            factors = rectified[name]
+            term = f"eco_rectify_{len(rows)}"
+            output = f"eco_net_rectify_{len(data_pins)}"
+            pins = [["B", "dpin", name, "D"], ["Y", "net", output]]
+            for pin, (net, inverted) in zip(RECTIFY_PINS[len(factors)], factors):
+                target = reference(net)
+                if inverted:
+                    source = target[1:] if target[0] == "pin" else None
+                    target = buffered(*source, net, True, False) if source else invert(target, net)
+                pins.append([pin, *target])
+            rows.append([term, RECTIFY_CELLS[len(factors)], pins])
+            data_pins.append([name, "D", ["net", output]])
+            continue
+        for pin, net in sorted(connections.items()):
+            if pin not in outputs.get(master, ()) and pin != "CLK":
+                data_pins.append([name, pin, reference(net)])
+    rows.extend(inverters)
+    rows.extend(taps)
+
     with open(args.out, "w") as handle:
         handle.write("# generated by flow/cluster/eco_cones.py from the synthesized netlists of both releases\n")
         handle.write(f"set eco_added {{{' '.join(tcl_word(name) for name in added)}}}\n")
         handle.write(f"set eco_changed {{{' '.join(tcl_word(name) for name in changed)}}}\n")
-        rows = []
-        for name in added:
-            master, connections = after.cells[name]
-            match = FLOP.match(master)
-            if match:
-                master = f"SDFHx{match.group(1)}_{match.group(2)}"
-            pins = [[pin, *reference(net)] for pin, net in sorted(connections.items())]
-            rows.append([name, master, pins])
-        for cell in cells:
-            master, connections = after.cells[cell]
-            pins = [[pin, *reference(net)] for pin, net in sorted(connections.items())]
-            rows.append([cell_names[cell], master, pins])
+        handle.write(f"set eco_taps {{{' '.join(tcl_word(row[0]) for row in taps)}}}\n")
         handle.write("set eco_cells {\n")
         for name, master, pins in rows:
             pin_list = " ".join("{" + " ".join(tcl_word(word) for word in pin) + "}" for pin in pins)
             handle.write(f"    {{{tcl_word(name)} {master} {{{pin_list}}}}}\n")
         handle.write("}\n")
         handle.write("set eco_data_pins {\n")
-        for name in changed:
-            master, connections = after.cells[name]
-            for pin, net in sorted(connections.items()):
-                if pin in outputs.get(master, ()) or pin == "CLK":
-                    continue
-                handle.write(f"    {{{tcl_word(name)} {pin} {{{' '.join(tcl_word(word) for word in reference(net))}}}}}\n")
+        for name, pin, target in data_pins:
+            handle.write(f"    {{{tcl_word(name)} {pin} {{{' '.join(tcl_word(word) for word in target)}}}}}\n")
         handle.write("}\n")
     print(f"eco cones: {len(added)} registers added, {len(changed)} changed, {len(cells)} cells in their cones, "
-          f"{len(net_names)} new nets, {len(references) + len(set(reused.values()))} nets from the layout, "
-          f"{len(reused)} of them driven by reused logic")
+          f"{len(inverters)} inverters, {len(taps)} taps, {len(set(net_names.values()))} new nets, {len(references) + len(reused)} nets from the "
+          f"layout, {len(reused)} of them driven by reused logic")
     print("changed: " + " ".join(changed))
+    print(f"rectified: {len(rectified)} registers keep their next state and gain an ORed term")
 
 
 if __name__ == "__main__":
