@@ -285,10 +285,12 @@ signoff-depth2:
 	$(SIGNOFF) run signoff/vfma_cluster.toml -D queue=_depth2 --only lock,design,bench,coverage,mutants \
 		-j $(SIGNOFF_THREADS) --out build/signoff-depth2
 
-# hand-off: sign-off of every level, then the views and power reports of both levels from their final databases
-handoff: signoff handoff-views
+# hand-off: sign-off of every level, then the views and power reports of both levels from their final databases, for
+# release 1.0 and for release 1.1
+handoff: signoff handoff-views handoff-views-eco
 
 clean:
-	rm -rf $(LANE) $(CLUSTER) $(ECO) $(LOOP) $(MUTANTS) $(QUEUE_PROOF) build/test build/handoff
+	rm -rf $(LANE) $(CLUSTER) $(ECO) $(LOOP) $(MUTANTS) $(QUEUE_PROOF) build/test build/handoff build/handoff_1_1 \
+		build/handoff_sdc
 
 FORCE:

@@ -258,7 +258,8 @@ at one cycle of the access, never a mix of two.
 Every accepted operation returns exactly one result, also when
 ``op_lane_en`` or ``LANE_DISABLE`` leaves it no lane, so ``RESULT_COUNT``
 equals ``OP_COUNT`` whenever the cluster is empty: no operation is in the
-queue, in IR or in a rank up to RR, and no result is held on the bus.
+queue, in IR or in a pipeline rank up to the result register, and no result
+is held on the bus.
 
 Resets
 ------

@@ -126,3 +126,34 @@ runs/vfma_cluster_eco_window.png: $(ECO)/final/vfma_cluster.def $(ECO)/eco/vfma_
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< LEFS=$(LANE)/views/vfma_lane.lef PNG=$@ \
 		HIGHLIGHT=$(ECO)/final/added_cells.txt AREA="$(ECO_WINDOW)" openroad -gui -no_init -no_splash \
 		scripts/picture.tcl > $(ECO)/final/window_picture.log 2>&1 || { tail -5 $(ECO)/final/window_picture.log; exit 1; }
+
+# hand-off of release 1.1: the ECO top with the lane of release 1.0
+HANDOFF_ECO := build/handoff_1_1
+
+$(eval $(call handoff_sdc_rules,$(ECO),vfma_cluster,$(CLUSTER_BLOCKS),$(CLUSTER_BLOCK_VIEWS)))
+
+.PHONY: check-view-budgets-eco check-power-eco handoff-views-eco
+
+check-view-budgets-eco: $(call view_budget_inputs,$(ECO))
+	@$(call check_view_budgets,$(ECO),$(ECO_CHECKS)/view_budgets)
+
+check-power-eco: $(ECO_SRC)/patched $(ECO)/final/vfma_cluster.v $(ECO)/final/vfma_cluster.spef
+	$(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) check-power-ratios check-power-ratios-ss
+
+HANDOFF_ECO_SOURCES := $(ECO)/final/vfma_cluster.gds $(ECO)/final/vfma_cluster.v $(ECO)/views/vfma_cluster.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(ECO)/views/vfma_cluster_$(corner).lib $(ECO)/views/vfma_cluster_$(corner).spef \
+	$(ECO)/views/vfma_cluster_$(corner).ports.txt) $(call handoff_sdc_files,$(ECO),vfma_cluster) \
+	$(call HANDOFF_LEVEL_FILES,vfma_lane) $(call handoff_sdc_files,$(LANE),vfma_lane)
+
+ifneq ($(filter handoff,$(MAKECMDGOALS)),)
+$(ECO_VIEWS) $(call handoff_sdc_files,$(ECO),vfma_cluster) handoff-views-eco: | signoff
+endif
+
+handoff-views-eco: $(HANDOFF_ECO_SOURCES) check-handoff-sdc-$(notdir $(ECO)) check-view-budgets-eco check-power-eco
+	rm -rf $(HANDOFF_ECO)
+	mkdir -p $(HANDOFF_ECO)
+	cp $(HANDOFF_ECO_SOURCES) $(HANDOFF_ECO)/
+	cp $(ECO_CHECKS)/power_ratios/report.txt $(HANDOFF_ECO)/power_TT.txt
+	cp $(ECO_CHECKS)/power_ratios_ss/report.txt $(HANDOFF_ECO)/power_SS.txt
+	cd $(HANDOFF_ECO) && sha256sum * > SHA256SUMS
+	@ls -l $(HANDOFF_ECO)
