@@ -114,7 +114,10 @@ ECO_OWN_CHECKS := check-reset-xprop check-reset-xprop-netlist check-gating-share
 checks-eco: $(ECO_SRC)/patched $(ECO)/final/vfma_cluster.v $(ECO)/final/vfma_cluster.spef
 	$(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) $(ECO_OWN_CHECKS)
 
-# pictures of the release 1.1 top, and of the window with the cells that the ECO added highlighted
+# pictures of the release 1.1 top, and of the window with the cells that the ECO added highlighted, with a margin of
+# a few um
+ECO_PICTURE_AREA := 20 80 56 105
+
 pictures-eco: runs/vfma_cluster_eco.png runs/vfma_cluster_eco_window.png
 
 runs/vfma_cluster_eco.png: $(ECO)/final/vfma_cluster.def $(LANE)/views/vfma_lane.lef scripts/picture.tcl
@@ -124,7 +127,7 @@ runs/vfma_cluster_eco_window.png: $(ECO)/final/vfma_cluster.def $(ECO)/eco/vfma_
 		scripts/picture.tcl
 	awk '$$1 == "added" { print $$2 }' $(ECO)/eco/changes.rpt > $(ECO)/final/added_cells.txt
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< LEFS=$(LANE)/views/vfma_lane.lef PNG=$@ \
-		HIGHLIGHT=$(ECO)/final/added_cells.txt AREA="$(ECO_WINDOW)" openroad -gui -no_init -no_splash \
+		HIGHLIGHT=$(ECO)/final/added_cells.txt AREA="$(ECO_PICTURE_AREA)" openroad -gui -no_init -no_splash \
 		scripts/picture.tcl > $(ECO)/final/window_picture.log 2>&1 || { tail -5 $(ECO)/final/window_picture.log; exit 1; }
 
 # hand-off of release 1.1: the ECO top with the lane of release 1.0
@@ -157,3 +160,35 @@ handoff-views-eco: $(HANDOFF_ECO_SOURCES) check-handoff-sdc-$(notdir $(ECO)) che
 	cp $(ECO_CHECKS)/power_ratios_ss/report.txt $(HANDOFF_ECO)/power_SS.txt
 	cd $(HANDOFF_ECO) && sha256sum * > SHA256SUMS
 	@ls -l $(HANDOFF_ECO)
+
+# port groups' slack before and after the ECO, one corner a session
+# Each layout is timed with the committed constraints, whose reference register is chosen again on each layout, and
+# with the self-contained constraints of release 1.0, which hold that release's reference register, so that the
+# ECO's own effect on the port paths shows. Both with the boundary's driving cells and with an ideal edge.
+ECO_PORTS := build/eco_ports
+ECO_PORT_CASES := 1.0:$(CLUSTER):constraints/vfma_cluster.sdc 1.1:$(ECO):constraints/vfma_cluster.sdc \
+	1.0-held:$(CLUSTER):$(HANDOFF_SDC)/vfma_cluster/vfma_cluster.sdc 1.1-held:$(ECO):$(HANDOFF_SDC)/vfma_cluster/vfma_cluster.sdc
+
+.PHONY: eco-port-groups
+
+eco-port-groups: $(CLUSTER)/final/vfma_cluster.spef $(ECO)/final/vfma_cluster.spef \
+		$(HANDOFF_SDC)/vfma_cluster/vfma_cluster.sdc scripts/port_groups.tcl
+	@rm -rf $(ECO_PORTS) && mkdir -p $(ECO_PORTS)
+	@for case in $(ECO_PORT_CASES); do \
+		name=$${case%%:*}; rest=$${case#*:}; level=$${rest%%:*}; sdc=$${rest#*:}; \
+		for edge in 0 1; do \
+			for corner in $(HANDOFF_CORNERS); do \
+				out=$(ECO_PORTS)/$$name-$$edge-$$corner.txt; \
+				FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) $(CLUSTER_BLOCKS) IN=$$level/final/vfma_cluster.odb \
+					SPEF=$$level/final/vfma_cluster.spef SDC=$$sdc CORNER=$$corner IDEAL_EDGE=$$edge OUT=$$out \
+					$(PNR_RUN) scripts/port_groups.tcl > $$out.log 2>&1 & \
+			done; \
+		done; \
+		wait; \
+	done
+	@for file in $(ECO_PORTS)/*.txt; do test -s $$file || { echo "FAIL port_groups: no figures in $$file"; \
+		tail -3 $$file.log; exit 1; }; done
+	@echo "release, edge, corner, then setup and hold slack in ps of operand, result, control request, control response"
+	@for file in $(ECO_PORTS)/*.txt; do \
+		echo "$$(basename $$file .txt) $$(awk '{ printf "%s %s  ", $$2, $$3 }' $$file)"; \
+	done | sort -t- -k2,2 -k3,3 | tee $(ECO_PORTS)/table.txt

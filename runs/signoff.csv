@@ -18,6 +18,25 @@ vfma_cluster,setup_slack_ns,0.085259
 vfma_cluster,synth_cells,16622
 vfma_cluster,timed_endpoints,33732
 vfma_cluster,wire_length_um,427586
+vfma_cluster_eco,bench_cycles,2011
+vfma_cluster_eco,bench_fp8_products_per_cycle,64
+vfma_cluster_eco,bench_load_end_ns,2198.17
+vfma_cluster_eco,bench_load_start_ns,64.892
+vfma_cluster_eco,bench_ops_per_cycle,1
+vfma_cluster_eco,bench_stall_slots_per_cycle,1
+vfma_cluster_eco,cell_area_um2,4159.35
+vfma_cluster_eco,core_area_um2,14397.2
+vfma_cluster_eco,die_area_um2,87360.5
+vfma_cluster_eco,excepted_endpoints,316
+vfma_cluster_eco,exceptions,22
+vfma_cluster_eco,hold_slack_ns,0.003871
+vfma_cluster_eco,max_delays_ns,1.0718
+vfma_cluster_eco,period_ns,1.0718
+vfma_cluster_eco,power_mw,203.627
+vfma_cluster_eco,setup_slack_ns,0.069403
+vfma_cluster_eco,synth_cells,16742
+vfma_cluster_eco,timed_endpoints,33862
+vfma_cluster_eco,wire_length_um,430008
 vfma_lane,bench_cycles,2011
 vfma_lane,bench_fp8_products_per_cycle,64
 vfma_lane,bench_load_end_ns,2198.17
