@@ -192,6 +192,15 @@ None of these is a sign-off figure.
      - --
      - 0
      - lane 7,748.5 um2, top 87,360.5 um2 die
+   * - `eco_1_1`_
+     - vfma_cluster, release 1.1
+     - ECO, final, sign-off
+     - +69.4 ps (sign-off)
+     - 0
+     - +3.9 ps (sign-off)
+     - 3 gcells in the incremental route
+     - 0
+     - 87,360.5 um2 die, 191 cells added, 6 removed
 
 The whole sign-off runs are recorded in `lane_signoff_1`_,
 `lane_signoff_2`_ and `top_signoff_1`_, the top's first partial run in
@@ -235,3 +244,4 @@ the flow's report, alone on the die with the blocks.
 .. _lane_budgets: lane_budgets.rst
 .. _flat_hold: flat_hold.rst
 .. _signoff_of_record: signoff_of_record.rst
+.. _eco_1_1: eco_1_1.rst

@@ -83,4 +83,6 @@ the power reports included.
 The GDS files differ only in their time stamps, and the checksum file in
 their two lines.
 
-Release 1.0 is commit ``c84a215``, tagged ``v1.0``.
+Release 1.0 is commit ``c84a215``.
+Releases are named by their commit, since the repository carries only
+its main branch and no tag.
