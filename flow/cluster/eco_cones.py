@@ -285,17 +285,8 @@ def same_function(after, net, before, other, inverted):
     support = after.support(net, SUPPORT_LIMIT)
     if support is None or support != before.support(other, SUPPORT_LIMIT):
         return False
-    size = 1 << len(support)
-    ones = (1 << size) - 1
-    columns = {}
-    for index, leaf in enumerate(sorted(support)):
-        column = 0
-        for row in range(size):
-            if row >> index & 1:
-                column |= 1 << row
-        columns[leaf] = column
-    other_table = before.truth_table(other, columns, ones)
-    return after.truth_table(net, columns, ones) == (ones & ~other_table if inverted else other_table)
+    (table, other_table), ones = tables([(after, net), (before, other)], support)
+    return table == (ones & ~other_table if inverted else other_table)
 
 
 def final_cells(path):
@@ -395,27 +386,25 @@ def main():
         return min(spans) if spans else 0.0
 
     reused = {}
-    for net in roots:
-        if True:
-            stack = [net]
-            while stack:
-                current = stack.pop()
-                source = after.driver.get(current)
-                if source is None or after.boundary(source[0]) or current in reused:
-                    continue
-                reach = args.reach + nearest_register(current)
-                value = after.value(current)
-                match = None
-                for inverted, key in ((False, value), (True, ONES & ~value)):
-                    for candidate in sorted(released.get(key, [])):
-                        if candidate[0] <= reach and same_function(after, current, before, candidate[3], inverted):
-                            if match is None or candidate[0] < match[0]:
-                                match = (candidate[0], candidate[1], candidate[2], inverted)
-                            break
-                if match is not None:
-                    reused[current] = match[1:]
-                    continue
-                stack.extend(input_net for _, input_net in after.inputs(source[0]))
+    stack = list(roots)
+    while stack:
+        current = stack.pop()
+        source = after.driver.get(current)
+        if source is None or after.boundary(source[0]) or current in reused:
+            continue
+        reach = args.reach + nearest_register(current)
+        value = after.value(current)
+        match = None
+        for inverted, key in ((False, value), (True, ONES & ~value)):
+            for candidate in sorted(released.get(key, [])):
+                if candidate[0] <= reach and same_function(after, current, before, candidate[3], inverted):
+                    if match is None or candidate[0] < match[0]:
+                        match = (candidate[0], candidate[1], candidate[2], inverted)
+                    break
+        if match is not None:
+            reused[current] = match[1:]
+            continue
+        stack.extend(input_net for _, input_net in after.inputs(source[0]))
 
     # the fan-in cones of those registers down to reused nets, each cell once
     cells = []
