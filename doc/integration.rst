@@ -37,9 +37,9 @@ File                                     Corner        Contents
 ``vfma_lane_SS.spef``, ``_TT``, ``_FF``  SS, TT, FF    lane parasitics
 ``vfma_cluster_SS.spef``, ``_TT``,       SS, TT, FF    parasitics of the top's own nets
 ``_FF``
-``vfma_lane.sdc``,                       all           constraints of both levels in ``func`` and
-``vfma_lane_shift.sdc``,                               ``shift``, as committed
-``vfma_cluster.sdc``,
+``vfma_lane.sdc``,                       all           self-contained constraints of both levels in
+``vfma_lane_shift.sdc``,                               ``func`` and ``shift``, written from the final
+``vfma_cluster.sdc``,                                  databases
 ``vfma_cluster_shift.sdc``
 ``power_TT.txt``, ``power_SS.txt``       TT, SS        power of the idle, partial-load and full-load runs
 ``SHA256SUMS``                           none          checksums of the files above
@@ -81,17 +81,19 @@ clock, together with the register nearest that mean, its early and late
 arrival, and the worst setup and hold slack of each port group against
 its budget, as the session that wrote the view times them.
 The committed constraints find that register with procedures that the
-sign-off command installs (``/opt/signoff/sdc.tcl``), so a flow without
-them needs the reference register from ``ports.txt``.
+sign-off command installs, so the hand-off carries constraints written
+again from each level's extracted final database (see `Constraints`_).
 The top's views leave out exceptions that name ``-through`` or ``-to``
 points, which in its constraints are the bounds on the control port's
 clock-domain crossings.
 
 ``make check-view-budgets`` times each of the top's views as one cell
-behind ports of the same names, with the same constraints, the 5%
-derate and propagated clocks, counts each budget from the reference
-register's arrival in ``ports.txt``, and compares the slack of every
-port group with the layout's.
+behind ports of the same names, with the hand-off constraints, the 5%
+derate and propagated clocks.
+It counts each budget from the arrival of the reference register that
+those constraints name, measured on the final layout as the view was
+written, and compares the slack of every port group with the layout's
+figures in ``ports.txt``.
 They must agree within 2 ps once the layout's credit for the clock path
 that a register shares with the reference register is left out, because
 a view can't carry that credit.
@@ -106,6 +108,47 @@ writes the timing view of the same corner.
 The kit has one set of extraction rules, so the three files of a level
 hold the same extraction, with a few values that differ by less than
 0.1% from one session to the next.
+
+Constraints
+~~~~~~~~~~~
+
+The hand-off constraints are the committed constraints of each level and
+mode, written again from the extracted final database so that any timer
+can read them.
+Every port budget counts from the register nearest the mean clock
+arrival at the registers.
+The hand-off files name that register in each ``set_input_delay`` and
+``set_output_delay`` with ``-reference_pin``, and contain no ``source``
+command, no Tcl variable and no procedure of the sign-off command.
+The register is chosen with SS, TT and FF loaded together, so one
+register serves every corner, and a comment above the port budgets gives
+the mean arrival and the register's early and late arrival at each
+corner.
+The files set every clock propagated, because they describe the built
+tree.
+Read on each level's final netlist and SPEF, they give the same slack
+for every port group as the committed files within 0.1 ps at SS
+(``make check-handoff-sdc``).
+
+===================  ===========  ============  ==========================================================
+Level                Release      Clock         Reference register
+===================  ===========  ============  ==========================================================
+``vfma_lane``        1.0, 1.1     ``core_clk``  ``u_product.l2_digit_two[14]$_DFF_P_/CLK``
+``vfma_cluster``     1.0          ``core_clk``  ``g_column[3].u_column.g_lane[0].feeder_c[1]$_DFF_P_/CLK``
+``vfma_cluster``     1.0, 1.1     ``ctrl_clk``  ``u_control_port.ctl_rdata[22]$_DFF_P_/CLK``
+``vfma_cluster``     1.1          ``core_clk``  ``g_column[3].u_column.g_lane[0].feeder_b[47]$_DFF_P_/CLK``
+===================  ===========  ============  ==========================================================
+
+A timer that reads the top through its timing view can't see the
+reference register, which lies inside the view.
+There each budget counts from the clock pin, with the register's arrival
+at that corner added: the late arrival to an input's setup budget and an
+output's hold budget, and the early arrival to the other two.
+Note that sign-off picks its reference register in each corner's own
+session.
+At the outputs the slack then differs by the credit for the clock path
+that a register shares with the reference register, which was up to
+7.4 ps at the lane at SS and 15.7 ps at the top at FF.
 
 Power reports
 ~~~~~~~~~~~~~
@@ -180,21 +223,52 @@ Every flop but the reset synchronizers' is a scan flop, and
 Shift holds ``scan_en`` and ``test_mode`` high, at 100 MHz on both
 clocks.
 
-=========  ==============  ===========  ======
+=========  ==============  ===========  ==================================
 Chain      Ports           Clock        Flops
-=========  ==============  ===========  ======
-0          ``scan_in[0]``  ``core_clk``  6,714
+=========  ==============  ===========  ==================================
+0          ``scan_in[0]``  ``core_clk``  6,714 (6,746 in release 1.1)
 1          ``scan_in[1]``  ``core_clk``  6,722
 2          ``scan_in[2]``  ``core_clk``  6,714
 3          ``scan_in[3]``  ``core_clk``  6,722
-4          ``scan_in[4]``  ``ctrl_clk``     79
-=========  ==============  ===========  ======
+4          ``scan_in[4]``  ``ctrl_clk``  79
+=========  ==============  ===========  ==================================
 
 Each lane has four chains of its own, and each of chains 0 to 3 passes
 through one of them in every lane, so the five chains reach every scan
 flop of the block.
 The kit's scan flop has only an inverted output, so the data is
 inverted along a chain wherever such a flop stands.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only register ``RESULT_COUNT`` at address
+0x05, which the interface document describes.
+The top is that of release 1.0 changed by an ECO, and the lane is that
+of release 1.0 with its GDS, netlist and views.
+``make handoff`` writes the files of release 1.1 into
+``build/handoff_1_1/``, with the same names as above.
+Against release 1.0 the chip sees these changes:
+
+* The ports, pins, pin order, outline, abstract shapes and clock tree
+  are those of release 1.0, with one clock gate, one clock buffer and 32
+  registers added to the tree.
+* No start cell is moved or resized. 191 cells are added, and 6 are
+  removed (a tie cell and five buffers that drove nothing).
+* The 32 new registers join scan chain 0 after ``op_count[31]``.
+* The port budgets of ``core_clk`` count from another reference
+  register, because the new registers move the mean clock arrival by a
+  few tenths of a ps.
+  Port slack through the views therefore moves by up to 10 ps, while the
+  paths themselves change by at most 0.2 ps in the operand, result and
+  control request groups.
+* The control response loses 4.9 ps of setup at SS (4.7 ns are left) to
+  the coupling of new wires to the outputs of the ``ctl_rdata``
+  registers.
+* Full-load power is 167.28 mW at TT (167.21 mW in release 1.0), and the
+  idle and partial-load ratios agree to within 0.04 points.
+
+``runs/eco_1_1.rst`` gives every port group's slack in both releases.
 
 Limits of this release
 ----------------------
@@ -208,6 +282,8 @@ The operand inputs meet hold only with the driving cell of the
 constraints (``BUFx4_ASAP7_75t_L``).
 With an ideal edge they miss it by 1.3 ps at TT and 4.1 ps at FF, so the
 chip's drivers on ``op_*`` and ``res_stall`` must be at least that slow.
+Counted from the reference register of release 1.1, the same paths miss
+by 1.8 ps at TT and 4.6 ps at FF.
 The control port's inputs keep +2.3 ps of hold at FF with an ideal edge.
 Through the top's timing view, outputs lose the credit for the clock
 path that they share with the reference register (13 ps of setup and
