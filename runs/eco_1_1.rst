@@ -93,9 +93,10 @@ counter registers                         32 ``SDFHx1``, stitched into chain 0 a
 clock gate                                ``ICGx2`` on the leaf of the counters' gates, with a
                                           ``BUFx12f`` beside it as at every other gate
 incrementer and gate enable               84 cells copied from the patched netlist
-read terms                                32 ``AO31x2`` and 32 inverters of the counter bits
+read terms                                32 ``AO31x2``, with 33 inverters for the counter bits and
+                                          one complement of reused logic
 taps beside far drivers                   4 (stall register, result valid, core reset twice)
-repair and hold                           7 buffers and inverters, no hold buffer
+repair                                    4 buffers, and no hold buffer
 removed                                   the tie cell and five buffers that drove nothing
 ========================================  ======================================================
 
@@ -119,6 +120,8 @@ every start cell and every other net is marked untouchable, the nets
 that the taps read included.
 It runs once on the placement estimate and again on extracted wires
 when a changed end keeps less than 20 ps.
+In the release build the changed ends kept 44.5 ps once extracted, so
+the second round did not run.
 Only the touched nets lose their wires before the incremental global
 and detailed routes.
 
