@@ -149,6 +149,8 @@ cells resized / moved          --                    0 / 0
 nets rerouted                  --                    263
 flops behind clock gates       99.81% of 26,955      99.81% of 26,987
 SLVT cells                     27.44% of 306,569     27.43% of 306,754
+static drop, VDD / VSS         0.90% / 0.77%         0.90% / 0.77%
+top power at sign-off          203.56 mW             203.63 mW
 idle / partial load, TT        1.55% / 22.77%        1.55% / 22.81%
 idle / partial load, SS        5.77% / 26.04%        5.77% / 26.07%
 scan chain 0                   6,714 flops           6,746 flops
