@@ -223,15 +223,15 @@ Every flop but the reset synchronizers' is a scan flop, and
 Shift holds ``scan_en`` and ``test_mode`` high, at 100 MHz on both
 clocks.
 
-=========  ==============  ===========  ==================================
-Chain      Ports           Clock        Flops
-=========  ==============  ===========  ==================================
+=========  ==============  ============  ============================
+Chain      Ports           Clock         Flops
+=========  ==============  ============  ============================
 0          ``scan_in[0]``  ``core_clk``  6,714 (6,746 in release 1.1)
 1          ``scan_in[1]``  ``core_clk``  6,722
 2          ``scan_in[2]``  ``core_clk``  6,714
 3          ``scan_in[3]``  ``core_clk``  6,722
 4          ``scan_in[4]``  ``ctrl_clk``  79
-=========  ==============  ===========  ==================================
+=========  ==============  ============  ============================
 
 Each lane has four chains of its own, and each of chains 0 to 3 passes
 through one of them in every lane, so the five chains reach every scan
