@@ -23,7 +23,7 @@ define stamp
 endef
 
 .PHONY: all synth synth-lane synth-cluster synth-loop equiv-lane prove-mutants equiv-mutants prove-queue test signoff \
-	signoff-lane signoff-cluster signoff-depth2 test-bench-eco handoff clean FORCE
+	signoff-lane signoff-cluster signoff-depth2 handoff clean FORCE
 
 all: synth
 
@@ -72,7 +72,6 @@ $(LOOP)/synth/vfma_lane_loop.v: $(LOOP)/synth/inputs.sha256
 -include scripts/checks.mk
 -include scripts/activity.mk
 -include flow/handoff.mk
--include flow/eco.mk
 
 LANE_PLACED_DEF ?= $(LANE)/place/vfma_lane.def
 LANE_PLACED_ODB ?= $(LANE)/place/vfma_lane.odb
@@ -190,7 +189,7 @@ $(QUEUE_PROOF)/ready_without_stall/refuted: $(QUEUE_FILES) tests/formal/ready_wi
 # The benches and the layout steps run side by side, each group on its own share of the threads, and every sign-off
 # run writes into a folder of its own. The cluster's mutants take longest, so its group gets the most threads.
 TEST_GROUPS := bench-lane bench-cluster layout
-TEST_STEPS_bench-lane := bench-lane bench-depth2 bench-eco
+TEST_STEPS_bench-lane := bench-lane bench-depth2
 TEST_STEPS_bench-cluster := bench-cluster
 TEST_STEPS_layout := place-lane equiv-lane early-lane floorplan early-cluster
 TEST_STEPS := $(foreach group,$(TEST_GROUPS),$(TEST_STEPS_$(group)))
@@ -239,11 +238,6 @@ test-bench-depth2:
 	$(SIGNOFF) run signoff/vfma_cluster.toml -D queue=_depth2 --only lock,design,bench,coverage -j $(THREADS) \
 		--out build/test/signoff-bench-depth2
 
-# the patched bench of release 1.1 on its patched RTL
-test-bench-eco: $(ECO_SRC)/patched
-	$(SIGNOFF) run signoff/vfma_cluster_eco.toml --only lock,design,bench -j $(THREADS) \
-		--out build/test/signoff-bench-eco
-
 test-place-lane: $(LANE_PLACED_DEF)
 	mkdir -p $(LANE)/gate
 	IN=$(LANE_PLACED_ODB) SDC=constraints/vfma_lane.sdc FLOW_DIR=flow PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
@@ -261,11 +255,11 @@ test-floorplan:
 	$(MAKE) --no-print-directory $(FLOORPLAN_CHECK)
 
 
-# sign-off of every level, lane first, then the top of release 1.0 and the top of release 1.1
+# sign-off of every level, lane first
 
 # the own checks read the final netlists, so they follow the sign-off runs
-signoff: signoff-lane signoff-cluster signoff-eco
-	$(MAKE) --no-print-directory $(OWN_CHECKS) signoff-depth2 checks-eco
+signoff: signoff-lane signoff-cluster
+	$(MAKE) --no-print-directory $(OWN_CHECKS) signoff-depth2
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, or from one level's run with SIGNOFF_FLAGS_LANE or
 # SIGNOFF_FLAGS_CLUSTER
@@ -285,12 +279,11 @@ signoff-depth2:
 	$(SIGNOFF) run signoff/vfma_cluster.toml -D queue=_depth2 --only lock,design,bench,coverage,mutants \
 		-j $(SIGNOFF_THREADS) --out build/signoff-depth2
 
-# hand-off: sign-off of every level, then the views and power reports of both levels from their final databases, for
-# release 1.0 and for release 1.1
-handoff: signoff handoff-views handoff-views-eco
+# hand-off: sign-off of every level, then the views and power reports of both levels from their final databases
+handoff: signoff handoff-views
 
 clean:
-	rm -rf $(LANE) $(CLUSTER) $(ECO) $(LOOP) $(MUTANTS) $(QUEUE_PROOF) build/test build/handoff build/handoff_1_1 \
-		build/handoff_sdc
+	rm -rf $(LANE) $(CLUSTER) $(LOOP) $(MUTANTS) $(QUEUE_PROOF) build/test build/handoff build/handoff_sdc \
+		build/port_groups
 
 FORCE:

@@ -159,3 +159,31 @@ handoff-views: $(HANDOFF_SOURCES) check-handoff-sdc check-view-budgets check-pow
 	cp $(CHECKS)/power_ratios_ss/report.txt $(HANDOFF)/power_SS.txt
 	cd $(HANDOFF) && sha256sum * > SHA256SUMS
 	@ls -l $(HANDOFF)
+
+# slack of every port group at each corner, with the constraints' driving cells and with an ideal edge
+# A case is NAME:LEVEL FOLDER:SDC; PORT_GROUP_CASES may add the top of an earlier release, built from its commit.
+PORT_GROUPS := build/port_groups
+PORT_GROUP_CASES ?= head:$(CLUSTER):$(HANDOFF_SDC)/vfma_cluster/vfma_cluster.sdc
+
+.PHONY: port-groups
+
+port-groups: $(CLUSTER)/final/vfma_cluster.spef $(HANDOFF_SDC)/vfma_cluster/vfma_cluster.sdc scripts/port_groups.tcl
+	@rm -rf $(PORT_GROUPS) && mkdir -p $(PORT_GROUPS)
+	@for case in $(PORT_GROUP_CASES); do \
+		name=$${case%%:*}; rest=$${case#*:}; level=$${rest%%:*}; sdc=$${rest#*:}; \
+		for edge in 0 1; do \
+			for corner in $(HANDOFF_CORNERS); do \
+				out=$(PORT_GROUPS)/$$name-$$edge-$$corner.txt; \
+				FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) $(CLUSTER_BLOCKS) IN=$$level/final/vfma_cluster.odb \
+					SPEF=$$level/final/vfma_cluster.spef SDC=$$sdc CORNER=$$corner IDEAL_EDGE=$$edge OUT=$$out \
+					$(PNR_RUN) scripts/port_groups.tcl > $$out.log 2>&1 & \
+			done; \
+		done; \
+		wait; \
+	done
+	@for file in $(PORT_GROUPS)/*.txt; do test -s $$file || { echo "FAIL port_groups: no figures in $$file"; \
+		tail -3 $$file.log; exit 1; }; done
+	@echo "case, edge, corner, then setup and hold slack in ps of operand, result, control request, control response"
+	@for file in $(PORT_GROUPS)/*.txt; do \
+		echo "$$(basename $$file .txt) $$(awk '{ printf "%s %s  ", $$2, $$3 }' $$file)"; \
+	done | sort -t- -k2,2 -k3,3 | tee $(PORT_GROUPS)/table.txt

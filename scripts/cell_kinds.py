@@ -7,6 +7,7 @@ from pathlib import Path
 KINDS = [
     ("hold buffers", "name", r"hold\d|hold_end\d"),
     ("clock tree", "name", r"clkbuf_|clkload|sram_clock\d|sram_tap\d|.*_group\d+$"),
+    ("clock delay buffers", "name", r"late_capture\d|lane_clock_delay\d"),
     ("repair buffers", "name", r"rebuffer\d|max_length\d|load_slew\d|split\d|wire\d"),
     ("repair logic", "name", r"remap\d|clone\d"),
     ("port buffers", "name", r"input\d|output\d|port_buffer\d"),
