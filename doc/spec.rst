@@ -497,6 +497,79 @@ side, hence the fitted pitch and the denser M5.
 The drop analysis feeds a lane's current at the middle of each of its
 supply pins, which the centred M7 pair meets.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels hold groups of spare cells, so that a later logic change can
+be made by rewiring metal alone.
+Each group holds 20 LVT cells of the functions that the design already
+uses most, and each level has eight groups, 160 cells in all.
+That is under 0.5% of the lane's cells and under 0.7% of the top's own.
+
+============  ===============  =====  ==============
+Function      Cell             Count  Inputs tied to
+============  ===============  =====  ==============
+inverter      ``INVx2``        4      low
+buffer        ``BUFx2``        1      low
+buffer        ``BUFx4``        1      low
+NAND          ``NAND2x1``      3      high
+NOR           ``NOR2x1``       2      low
+AND           ``AND2x2``       1      high
+OR            ``OR2x2``        1      low
+AND-OR-invert ``AOI21x1``      1      high
+OR-AND-invert ``OAI21x1``      1      high
+AND-OR (mux)  ``AO22x1``       1      high
+XOR           ``XOR2x2``       1      low
+scan flop     ``SDFHx1``       1      low
+tie low       ``TIELOx1``      1      --
+tie high      ``TIEHIx1``      1      --
+============  ===============  =====  ==============
+
+Every input of a group's cells is tied to one of the group's two tie
+cells and every output is left open.
+The flop's clock is tied low as well, so the clock tree passes it by,
+and it is in no scan chain.
+The gates, the ties and the tie nets are marked dont_touch, which keeps
+repair and placement from removing, resizing or buffering them.
+The flop is not, because the tree builder stops on a dont_touch flop
+(ODB-0370).
+The groups are added at the end of the clock tree stage
+(``flow/common/spares.tcl``), once the tree and its repair stand, so
+that they take room beside the placed logic without moving it, and
+detailed placement legalizes them.
+
+In the lane the logic is spread evenly over the outline, so its groups
+lie on a grid of four columns and two rows, at x = 14, 40, 67 and 93 um
+and y = 18 and 54 um.
+No cell of the lane is then more than about 31 um from a group.
+In the top the groups follow the spine's control logic, which is where
+a functional change is most likely, as release 1.1's ``RESULT_COUNT``
+was.
+Each one is placed at the centre of a set of placed cells, so that it
+moves with them when the floorplan changes.
+
+=========  ====================================================================
+Group      Centre of the cells of
+=========  ====================================================================
+control0   the control registers (``u_control_registers``)
+control1   the control port (``u_control_port``)
+queue0     the queue's issue and control registers (``u_queue.ir_*``,
+           ``u_queue.queue_*``)
+queue1     the whole queue (``u_queue``), in the middle of the spine
+result0-3  the result registers of column ``k``'s two lanes
+           (``g_column[k].u_column.g_lane[*].result*``)
+=========  ====================================================================
+
+A spare cell is named ``spare_<group>_<function>_<n>`` (for example
+``spare_g3_nand2_1``), its group's ties ``spare_<group>_tielow`` and
+``spare_<group>_tiehigh``, and their nets ``spare_<group>_low`` and
+``spare_<group>_high``.
+A script finds every spare cell by the prefix ``spare_``.
+An ECO that takes a spare cell clears the dont_touch of the cell and of
+its tie net, because the database refuses to change the pins of a
+dont_touch net (ODB-0372, ODB-0373), and then moves the cell's inputs to the new
+logic.
+
 Power targets
 -------------
 

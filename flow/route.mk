@@ -3,7 +3,7 @@
 # Setup is repaired at SS and hold at SS and FF in one session.
 TREE_CORNERS := CORNERS="SS FF"
 TREE_COMMON := flow/common/clocked_sdc.tcl flow/common/hold_ends.tcl flow/common/timing_report.tcl
-ROUTE_COMMON := flow/common/load_clocked.tcl flow/common/route_checks.tcl flow/common/routed_hold.tcl \
+ROUTE_COMMON := flow/common/load_clocked.tcl flow/common/route_checks.tcl flow/common/routed_hold.tcl flow/common/vt_recovery.tcl \
 	$(TREE_COMMON)
 
 # GDS from the final DEF and the cells' own layouts
@@ -26,7 +26,7 @@ route-lane: $(LANE)/route/vfma_lane.odb
 eco-lane: $(LANE)/eco/vfma_lane.odb
 final-lane: $(LANE)/final/vfma_lane.def $(LANE)/final/vfma_lane.gds
 
-$(LANE)/cts/vfma_lane.odb: $(LANE)/place/vfma_lane.odb flow/lane/cts.tcl $(TREE_COMMON)
+$(LANE)/cts/vfma_lane.odb: $(LANE)/place/vfma_lane.odb flow/lane/cts.tcl flow/common/spares.tcl $(TREE_COMMON)
 	$(call layout_stage,flow/lane/cts.tcl,$(@D),IN=$< SDC=$(LANE_SDC) $(TREE_CORNERS))
 
 $(LANE)/route/vfma_lane.odb: $(LANE)/cts/vfma_lane.odb flow/lane/route.tcl $(ROUTE_COMMON)
@@ -49,11 +49,12 @@ route-cluster: $(CLUSTER)/route/vfma_cluster.odb
 final-cluster: $(CLUSTER)/final/vfma_cluster.def $(CLUSTER)/final/vfma_cluster.gds
 
 $(CLUSTER)/cts/vfma_cluster.odb: $(CLUSTER)/place/vfma_cluster.odb $(LANE)/views/vfma_lane_FF.lib \
-		$(LANE)/views/vfma_lane_SS.arrival flow/cluster/cts.tcl \
+		$(LANE)/views/vfma_lane_SS.arrival flow/cluster/cts.tcl flow/cluster/operand_delay.tcl flow/common/spares.tcl \
 		$(TREE_COMMON)
 	$(call layout_stage,flow/cluster/cts.tcl,$(@D),IN=$< SDC=$(CLUSTER_SDC) $(CLUSTER_BLOCKS) $(TREE_CORNERS))
 
-$(CLUSTER)/route/vfma_cluster.odb: $(CLUSTER)/cts/vfma_cluster.odb flow/cluster/route.tcl $(ROUTE_COMMON)
+$(CLUSTER)/route/vfma_cluster.odb: $(CLUSTER)/cts/vfma_cluster.odb flow/cluster/route.tcl flow/cluster/operand_delay.tcl \
+		$(ROUTE_COMMON)
 	$(call layout_stage,flow/cluster/route.tcl,$(@D),IN=$< SDC=$(CLUSTER_SDC) $(CLUSTER_BLOCKS) $(TREE_CORNERS))
 
 $(CLUSTER)/final/vfma_cluster.odb: $(CLUSTER)/route/vfma_cluster.odb flow/common/finish.tcl $(ROUTE_COMMON)

@@ -5,10 +5,12 @@ import sys
 from pathlib import Path
 
 KINDS = [
+    ("spare cells", "name", r"spare_"),
     ("hold buffers", "name", r"hold\d|hold_end\d"),
+    ("operand hold delay cells", "name", r"operand_delay\d"),
     ("clock tree", "name", r"clkbuf_|clkload|sram_clock\d|sram_tap\d|.*_group\d+$"),
     ("clock delay buffers", "name", r"late_capture\d|lane_clock_delay\d"),
-    ("repair buffers", "name", r"rebuffer\d|max_length\d|load_slew\d|split\d|wire\d"),
+    ("repair buffers", "name", r"rebuffer\d|max_length\d|max_cap\d|load_slew\d|split\d|wire\d"),
     ("repair logic", "name", r"remap\d|clone\d"),
     ("port buffers", "name", r"input\d|output\d|port_buffer\d"),
     ("reset delay chains", "name", r"reset_delay\d"),
@@ -78,7 +80,7 @@ def main():
     rows = ["synthesized cells", "synthesized cells removed"] + [kind for kind, _, _ in KINDS] + [
         "added cells", "taps and end caps", "placed cells, fill excluded", "fill and decap", "blocks and SRAMs"]
     width = max(len(row) for row in rows)
-    print(" " * width + "".join(f"  {Path(folder).parent.name[-14:]:>14}" for folder in sys.argv[1:]))
+    print(" " * width + "".join(f"  {Path(folder).name[-14:]:>14}" for folder in sys.argv[1:]))
     for row in rows:
         print(f"{row:<{width}}" + "".join(f"  {column[row]:>14,}" for column in columns))
 

@@ -157,14 +157,28 @@ foreach lane [get_cells -filter "ref_name == vfma_lane" *] {
         $start $gap $added]
 }
 
-# repair against the tree: slew and load with scan_en free, setup at SS, hold at SS and FF
-# Hold repair pads only the ends under the margin. Left to itself it also pads ends that already meet it. The margin
-# is that of the routed stage.
-repair_design
-repair_timing -setup
+# repair against the tree: slew and load with scan_en free, then setup at SS
+# The operand ports are padded ahead of setup repair, which would otherwise pad their hold ends with buffers of its
+# own. Hold is repaired on the global routes alone, since the tree's estimates put the operand ends up to 20 ps off.
 set hold_margin 5
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50 -hold_missed_only
-source $::env(FLOW_DIR)/common/hold_ends.tcl
+repair_design
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/cluster/operand_delay.tcl
+repair_timing -setup
+
+# spare groups for metal-only ECOs at the control registers and port, at the queue and at each column's results,
+# placed once the tree and its repair stand
+set spare_groups {
+    {control0 u_control_registers.}
+    {control1 u_control_port.}
+    {queue0 u_queue.ir_ u_queue.queue_}
+    {queue1 u_queue.}
+    {result0 g_column[0].u_column.g_lane[0].result g_column[0].u_column.g_lane[1].result}
+    {result1 g_column[1].u_column.g_lane[0].result g_column[1].u_column.g_lane[1].result}
+    {result2 g_column[2].u_column.g_lane[0].result g_column[2].u_column.g_lane[1].result}
+    {result3 g_column[3].u_column.g_lane[0].result g_column[3].u_column.g_lane[1].result}
+}
+source $::env(FLOW_DIR)/common/spares.tcl
 detailed_placement
 check_placement -verbose
 global_connect

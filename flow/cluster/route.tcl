@@ -17,11 +17,15 @@ source $::env(FLOW_DIR)/common/route_checks.tcl
 estimate_parasitics -global_routing
 source $::env(FLOW_DIR)/common/clocked_sdc.tcl
 global_route -start_incremental
-repair_timing -setup
 # The extracted hold of the routed stage came within 0.4 ps of sign-off's, so a margin of 5 ps over the constraints'
-# hold uncertainty is kept. Nearly all the ends under it are operand inputs, about one buffer each.
+# hold uncertainty is kept. The operand ports take their delay cells on these wires before setup repair, and hold
+# repair then has the kit's hold cells as well as buffers.
 set hold_margin 5
+source $::env(FLOW_DIR)/cluster/operand_delay.tcl
+repair_timing -setup
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50 -hold_missed_only
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 source $::env(FLOW_DIR)/common/hold_ends.tcl
 detailed_placement
 check_placement -verbose

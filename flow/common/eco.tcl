@@ -287,80 +287,15 @@ if {[sta::worst_slack -min] < $hold_margin} {
     source $::env(FLOW_DIR)/common/hold_ends.tcl
 }
 if {[sta::worst_slack -min] < $hold_margin} {
-    repair_timing -hold -hold_margin $hold_margin
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+    set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
     source $::env(FLOW_DIR)/common/hold_ends.tcl
 }
 set_case_analysis 0 [get_ports scan_en]
 route_changes $block $records "repair"
 
-# threshold-voltage recovery
-# Synthesis and repair spend SLVT cells freely where they win a little time, against the cap of 32% of the cells. SLVT
-# cells go back to their LVT twins, which have the same footprint and pins, so no wire moves. They are taken in order
-# of falling slack until the share reaches its target, and a swap is undone at once where the cell's own worst path
-# then keeps less than the floor, so that many swaps on one path cannot add up to a miss.
-proc logic_cell {inst} {
-    set master [$inst getMaster]
-    return [expr {![regexp {^(TAPCELL|DECAP|FILLER)} [$master getName]] && ![$master isBlock]}]
-}
-
-proc worst_output_slack {inst} {
-    set worst ""
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {![$iterm isOutputSignal] || $net eq "NULL"} {
-            continue
-        }
-        if {[$net getSigType] eq "CLOCK"} {
-            return ""
-        }
-        set pin [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/[[$iterm getMTerm] getName]"]]
-        set slack [get_property $pin slack_max]
-        if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
-            set worst $slack
-        }
-    }
-    return $worst
-}
-
-set slvt_target 30.0
-set recovery_floor 20
-set logic 0
-set slvt 0
-set candidates {}
-foreach inst [$block getInsts] {
-    if {![logic_cell $inst]} {
-        continue
-    }
-    incr logic
-    if {![string match *_SL [[$inst getMaster] getName]]} {
-        continue
-    }
-    incr slvt
-    set slack [worst_output_slack $inst]
-    if {$slack ne "" && $slack >= $recovery_floor} {
-        lappend candidates [list $slack [$inst getName]]
-    }
-}
-set recovered 0
-set undone 0
-foreach candidate [lsort -real -decreasing -index 0 $candidates] {
-    if {100.0 * $slvt / $logic <= $slvt_target} {
-        break
-    }
-    set inst [$block findInst [lindex $candidate 1]]
-    set master [$inst getMaster]
-    $inst swapMaster [[ord::get_db] findMaster [regsub {_SL$} [$master getName] _L]]
-    set slack [worst_output_slack $inst]
-    if {$slack eq "" || $slack < $recovery_floor} {
-        $inst swapMaster $master
-        incr undone
-        continue
-    }
-    incr recovered
-    incr slvt -1
-}
-puts [format "eco recovery: %d SLVT cells swapped to LVT, %d swaps undone, setup %.2f ps, hold %.2f ps" $recovered \
-    $undone [sta::worst_slack -max] [sta::worst_slack -min]]
+source $::env(FLOW_DIR)/common/vt_recovery.tcl
 
 # record of the changes against the routed stage
 set changes [cell_changes $block $start_records]

@@ -23,14 +23,24 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -max_skew 15
 
 # repair against the tree: slew and load with scan_en free, setup at SS, hold at SS and FF
-# The hold margin covers the few picoseconds that the lane loses in flat timing at the top.
+# The hold margin covers the few picoseconds that the lane loses in flat timing at the top. Hold repair pads only
+# the ends under it, and takes the kit's hold cells as well as buffers, one cell where buffers took a chain.
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/common/clocked_sdc.tcl
 repair_design
 repair_timing -setup
 set hold_margin 10
-repair_timing -hold -hold_margin $hold_margin
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 source $::env(FLOW_DIR)/common/hold_ends.tcl
+
+# spare groups for metal-only ECOs on a grid of four columns and two rows, placed once the tree and its repair stand
+set spare_groups {
+    {g0 14 18} {g1 40 18} {g2 67 18} {g3 93 18}
+    {g4 14 54} {g5 40 54} {g6 67 54} {g7 93 54}
+}
+source $::env(FLOW_DIR)/common/spares.tcl
 detailed_placement
 check_placement -verbose
 global_connect

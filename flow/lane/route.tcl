@@ -17,7 +17,9 @@ source $::env(FLOW_DIR)/common/clocked_sdc.tcl
 global_route -start_incremental
 repair_timing -setup
 set hold_margin 10
-repair_timing -hold -hold_margin $hold_margin
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 source $::env(FLOW_DIR)/common/hold_ends.tcl
 detailed_placement
 check_placement -verbose

@@ -1,0 +1,94 @@
+# operand inputs padded beside their registers, one delay cell a port
+# An operand end misses hold by the derates on the whole insertion of the reference and the capturing register,
+# about 27 ps at FF, since the reference is nearest the mean arrival and the capture registers are half the spine's
+# registers. Each port that misses takes one of the kit's hold cells on the net into its two registers, the
+# smallest that covers its own miss, where buffer repair put two to four buffers on each end. The aim keeps hold
+# with an ideal edge, as the views see it, and setup keeps a floor well inside the port's budget.
+set delay_cells {HB1xp67_ASAP7_75t_L 12 HB1xp67_ASAP7_75t_R 14 HB2xp67_ASAP7_75t_L 18 HB2xp67_ASAP7_75t_R 21
+    HB3xp67_ASAP7_75t_L 24 HB3xp67_ASAP7_75t_R 28 HB4xp67_ASAP7_75t_L 31 HB4xp67_ASAP7_75t_R 37}
+set delay_aim [expr {$hold_margin + 5}]
+set delay_setup_floor 40
+
+proc port_slack {port kind} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay $kind -from $port -group_path_count 1] {
+        set worst [expr {[$path slack] * 1e12}]
+    }
+    return $worst
+}
+
+# the net behind the port's single repeaters, which reaches its registers, and the delay cell on it from an earlier
+# round, if any
+proc register_net {net} {
+    while {1} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1} {
+            return [list $net ""]
+        }
+        set inst [[lindex $loads 0] getInst]
+        if {[string match operand_delay* [$inst getName]]} {
+            return [list [[$inst findITerm Y] getNet] $inst]
+        }
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return [list $net ""]
+        }
+        set net [[$inst findITerm Y] getNet]
+    }
+}
+
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+set padded 0
+set left 0
+foreach port [get_ports {op_a* op_b* op_c*}] {
+    set hold [port_slack $port min]
+    if {$hold eq "" || $hold >= $delay_aim} {
+        continue
+    }
+    set setup [port_slack $port max]
+    lassign [register_net [$block findNet [get_full_name [get_nets -of_objects $port]]]] net earlier
+    set need [expr {$delay_aim - $hold}]
+    set have 0
+    if {$earlier ne ""} {
+        set have [dict get $delay_cells [[$earlier getMaster] getName]]
+    }
+    set chosen ""
+    foreach {cell delay} $delay_cells {
+        if {$delay >= $have + $need} {
+            set chosen $cell
+            break
+        }
+    }
+    if {$chosen eq "" || $setup eq "" || $setup - 2 * $need < $delay_setup_floor} {
+        incr left
+        continue
+    }
+
+    # a cell from an earlier round grows, so that each port keeps one
+    if {$earlier ne ""} {
+        replace_cell [get_cells [$earlier getName]] [lindex [get_lib_cells */$chosen] 0]
+        incr padded
+        continue
+    }
+    set x 0
+    set y 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            incr x $load_x
+            incr y $load_y
+            incr loads
+        }
+    }
+    insert_buffer -buffer_cell $chosen -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] \
+        -buffer_name operand_delay -net_name operand_delayed \
+        -location [list [expr {double($x) / $loads / $dbu}] [expr {double($y) / $loads / $dbu}]]
+    incr padded
+}
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+puts "operand delay: $padded ports padded, $left left to hold repair"
