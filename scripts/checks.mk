@@ -8,6 +8,17 @@ SLVT_CELLS_MAX_PCT := 32
 IDLE_POWER_MAX_PCT := 15
 PARTIAL_POWER_MAX_PCT := 35
 
+# full-load standard-cell power at most release 1.1's, and its leakage below release 1.1's
+FULL_POWER_MAX_MW_TT := 167.28
+FULL_POWER_MAX_MW_SS := 146.32
+LEAKAGE_MAX_MW_TT := 0.973
+LEAKAGE_MAX_MW_SS := 6.478
+
+# standard cells with spares aside, and the top's hold buffers and delay cells
+CLUSTER_CELLS_MAX := 300000
+TOP_CELLS_MAX := 25500
+TOP_HOLD_CELLS_MAX := 600
+
 # A workload must give the activity of this share of pins, as for the sign-off's own power figure.
 POWER_MIN_ANNOTATED_PCT := 95
 
@@ -34,10 +45,10 @@ CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
 
 .PHONY: checks checks-lane checks-fail-cases check-reset-xprop check-reset-xprop-netlist check-gating-share \
 	check-gating-share-lane check-vt-mix check-vt-mix-lane check-scan-shift check-scan-shift-lane \
-	check-power-ratios check-power-ratios-ss
+	check-power-ratios check-power-ratios-ss check-cell-budget check-cell-budget-fail-case
 
 checks: check-reset-xprop check-reset-xprop-netlist check-gating-share check-vt-mix check-scan-shift \
-	check-power-ratios check-power-ratios-ss check-flat-timing prove-mutants prove-queue
+	check-power-ratios check-power-ratios-ss check-flat-timing check-cell-budget prove-mutants prove-queue
 
 checks-lane: check-gating-share-lane check-vt-mix-lane check-scan-shift-lane
 
@@ -113,20 +124,40 @@ check-scan-shift-lane: $(CELL_MODELS)
 		--top vfma_lane --clock core_clk --hold rst_n=1 --models $(CELL_MODELS) --out $(CHECKS)/scan_shift/lane \
 		$(CHECK_LANE_NETLIST)
 
+# standard cells of the cluster and of the top alone, spares aside, and the top's hold cells
+CELL_BUDGET = python3 scripts/cell_budget.py $(1) $(2) 8 $(CLUSTER_CELLS_MAX) $(TOP_CELLS_MAX) $(TOP_HOLD_CELLS_MAX)
+
+check-cell-budget:
+	@mkdir -p $(CHECKS)/cell_budget
+	@$(call CELL_BUDGET,$(LANE),$(CLUSTER)) > $(CHECKS)/cell_budget/report.txt; status=$$?; \
+		cat $(CHECKS)/cell_budget/report.txt; exit $$status
+
+# a top with 601 hold buffers added to its final cells
+CELL_BUDGET_CASE := $(CHECKS)/cases/cell_budget/vfma_cluster
+
+check-cell-budget-fail-case:
+	@rm -rf $(CELL_BUDGET_CASE) && mkdir -p $(CELL_BUDGET_CASE)/floorplan $(CELL_BUDGET_CASE)/final
+	@cp $(CLUSTER)/floorplan/vfma_cluster.def $(CELL_BUDGET_CASE)/floorplan/
+	@awk '{ print } /^COMPONENTS/ { for (i = 1; i <= 601; i++) print "- hold" 900000 + i " BUFx2_ASAP7_75t_L ;" }' \
+		$(CLUSTER)/floorplan/vfma_cluster.def > $(CELL_BUDGET_CASE)/final/vfma_cluster.def
+	@$(call expect_fail,$(call CELL_BUDGET,$(LANE),$(CELL_BUDGET_CASE)),$(CHECKS)/cases/cell_budget.log)
+
 # standard-cell power of the idle and partial-load runs against full load, at TT and at the targets' corner
 POWER_RATIOS_ARGS = --top vfma_cluster $(addprefix --netlist ,$(FINAL_NETLISTS)) $(addprefix --spef ,$(POWER_SPEFS)) \
 	--sdc $(POWER_SDC) --scope $(POWER_SCOPE) --idle $(POWER_IDLE) --partial $(POWER_PARTIAL) --full $(POWER_FULL) \
 	--idle-max $(IDLE_POWER_MAX_PCT) --partial-max $(PARTIAL_POWER_MAX_PCT) --min-annotated $(POWER_MIN_ANNOTATED_PCT)
 
 check-power-ratios:
-	PNR_RUN="$(PNR_RUN)" scripts/power_ratios.sh --out $(CHECKS)/power_ratios --corner TT $(POWER_RATIOS_ARGS)
+	PNR_RUN="$(PNR_RUN)" scripts/power_ratios.sh --out $(CHECKS)/power_ratios --corner TT $(POWER_RATIOS_ARGS) \
+		--full-max $(FULL_POWER_MAX_MW_TT) --leakage-max $(LEAKAGE_MAX_MW_TT)
 
 check-power-ratios-ss:
-	PNR_RUN="$(PNR_RUN)" scripts/power_ratios.sh --out $(CHECKS)/power_ratios_ss --corner SS $(POWER_RATIOS_ARGS)
+	PNR_RUN="$(PNR_RUN)" scripts/power_ratios.sh --out $(CHECKS)/power_ratios_ss --corner SS $(POWER_RATIOS_ARGS) \
+		--full-max $(FULL_POWER_MAX_MW_SS) --leakage-max $(LEAKAGE_MAX_MW_SS)
 
 # each check once on a bad input
 
-checks-fail-cases: $(CELL_MODELS) check-flat-timing-fail-case check-view-budgets-fail-case
+checks-fail-cases: $(CELL_MODELS) check-flat-timing-fail-case check-view-budgets-fail-case check-cell-budget-fail-case
 	@$(call expect_fail,SIM_RUN="$(SIM_RUN)" SIM_FLAGS="$(SIM_FLAGS)" scripts/reset_xprop.sh \
 		$(CHECKS)/cases/reset_xprop $(CHECK_CASES)/unreset_ready.sv,$(CHECKS)/cases/reset_xprop.log)
 	@$(call expect_fail,CHECK_TOP=ungated_flops CHECK_NETLISTS=$(CHECK_CASES)/ungated_flops.v \

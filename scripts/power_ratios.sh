@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # usage: power_ratios.sh --out DIR --top TOP --netlist FILE... --spef FILE[@INSTANCE]... --sdc FILE --scope SCOPE
 #   --idle ACTIVITY --partial ACTIVITY --full ACTIVITY --idle-max PCT --partial-max PCT --min-annotated PCT
-#   [--corner TT]
+#   [--corner TT] [--full-max MW] [--leakage-max MW]
 # ACTIVITY is a VCD or SAIF file, or FILE:BEGIN:END for a window of a VCD. PNR_RUN names the router.
 # OUT/report.txt gets each run's window and power by part and group, and the ratios.
 set -u
@@ -30,6 +30,8 @@ while [ $# -gt 0 ]; do
     --partial-max) partial_max=$2 ;;
     --min-annotated) min_annotated=$2 ;;
     --corner) corner=$2 ;;
+    --full-max) full_max=$2 ;;
+    --leakage-max) leakage_max=$2 ;;
     *) fail "unknown argument $1" ;;
   esac
   shift 2
@@ -67,7 +69,7 @@ window_of() {
 }
 
 # one router session a workload, so that no activity carries over
-declare -A power window
+declare -A power leakage window
 for workload in idle partial full; do
   folder=$out/$workload
   mkdir -p "$folder" || fail "cannot write $folder"
@@ -84,7 +86,11 @@ for workload in idle partial full; do
     fail "the $workload power run exited with $status"
   fi
   power[$workload]=$(awk '$1 == "FIGURE" && $2 == "cell_power_mw" { print $3 }' "$folder/power.log")
+  leakage[$workload]=$(awk '$1 == "FIGURE" && $2 == "cluster_leakage_mw" { print $3 }' "$folder/power.log")
   [[ ${power[$workload]} =~ ^[0-9.]+$ ]] || fail "no standard-cell power in $folder/power.log"
+  if [ -n "${leakage_max:-}" ]; then
+    [[ ${leakage[$workload]} =~ ^[0-9.]+$ ]] || fail "no leakage in $folder/power.log"
+  fi
   [ -s "$folder/breakdown.txt" ] || fail "no power by part in $folder/breakdown.txt"
 done
 
@@ -106,10 +112,22 @@ report=$out/report.txt
 } > "$report" || fail "cannot write $report"
 
 verdict=$(awk -v idle="${power[idle]}" -v partial="${power[partial]}" -v full="${power[full]}" \
+  -v leakage="${leakage[full]}" -v full_max="${full_max:-}" -v leakage_max="${leakage_max:-}" \
   -v idle_max="$idle_max" -v partial_max="$partial_max" -v corner="$corner" '
 BEGIN {
   if (full <= 0) {
     print "FAIL power_ratios: the full-load power is zero"
+    exit 1
+  }
+  printf "FIGURE full_power_mw %.4f\n", full
+  if (leakage != "")
+    printf "FIGURE full_leakage_mw %.4f\n", leakage
+  if (full_max != "" && full > full_max) {
+    printf "FAIL power_ratios: full-load standard-cell power %.4f mW over %s mW at %s\n", full, full_max, corner
+    exit 1
+  }
+  if (leakage_max != "" && leakage >= leakage_max) {
+    printf "FAIL power_ratios: standard-cell leakage %.4f mW not under %s mW at %s\n", leakage, leakage_max, corner
     exit 1
   }
   idle_pct = 100 * idle / full

@@ -29,6 +29,11 @@ lef = "build/vfma_lane/views/vfma_lane.lef"
 gds = "build/vfma_lane/final/vfma_lane.gds"
 lib = { slow = "build/vfma_lane/views/vfma_lane_SS.lib", typical = "build/vfma_lane/views/vfma_lane_TT.lib", fast = "build/vfma_lane/views/vfma_lane_FF.lib" }
 
+# the top's own placed cells: at most 25,500, with the 160 spare cells on top
+[[goal]]
+figure = "placed_cells"
+max = 25660
+
 # budgets that the locked limits leave open, given in the specification's interface section
 [[timing.port]]
 name = ["op_ready"]
