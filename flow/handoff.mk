@@ -22,57 +22,68 @@ $(LANE)/views/vfma_lane_%.spef: $(LANE)/views/vfma_lane_%.lib
 $(CLUSTER)/views/vfma_cluster_%.spef: $(CLUSTER)/views/vfma_cluster_%.lib
 	@test -f $@
 
-# self-contained constraints of each level's final database
-# The committed constraints take their port budgets' reference registers from procedures of the sign-off command.
-# A router session evaluates them on the extracted final database, with the corners of the views loaded, and writes
-# the constraints again with each register named, so that any timer reads them. Two more sessions time the
-# committed and the written constraints on the same database, and a third times the written ones as the views were
-# made, which gives the reference registers' arrivals for the check of the views.
+# self-contained constraints of each level's final database, one file for each mode and corner
+# The committed constraints take their port budgets' reference registers from procedures of the sign-off command,
+# which chooses them in each corner's own session. A router session with one corner loaded evaluates them on the
+# extracted final database and writes the constraints again with each register named, so that any timer reads them.
+# Two more sessions of that corner time the committed and the written constraints on the same database, and a third
+# times the written ones as the views were made, which gives the reference registers' arrivals for the check of the
+# views.
 HANDOFF_SDC := build/handoff_sdc
-HANDOFF_SDC_CORNER := SS
 HANDOFF_SDC_TOLERANCE_PS := 0.1
 
+# $(call handoff_sdc_corner_files,LEVEL FOLDER,DESIGN,CORNER)
+handoff_sdc_corner_files = $(HANDOFF_SDC)/$(notdir $(1))/$(2)_$(3).sdc $(HANDOFF_SDC)/$(notdir $(1))/$(2)_shift_$(3).sdc
+
 # $(call handoff_sdc_files,LEVEL FOLDER,DESIGN)
-handoff_sdc_files = $(HANDOFF_SDC)/$(notdir $(1))/$(2).sdc $(HANDOFF_SDC)/$(notdir $(1))/$(2)_shift.sdc
+handoff_sdc_files = $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc_corner_files,$(1),$(2),$(corner)))
 
-# $(call final_timing,LEVEL FOLDER,DESIGN,BLOCK VARIABLES)
-final_timing = IN=$(1)/final/$(2).odb SPEF=$(1)/final/$(2).spef CORNERS="$(HANDOFF_CORNERS)" $(3)
+# $(call final_timing,LEVEL FOLDER,DESIGN,BLOCK VARIABLES,CORNER)
+final_timing = IN=$(1)/final/$(2).odb SPEF=$(1)/final/$(2).spef CORNER=$(4) $(3)
 
-# $(call handoff_sdc_session,LEVEL FOLDER,DESIGN,BLOCK VARIABLES,SDC,FOLDER[,COMMITTED FIGURES[,VIEW CONSTRAINTS]])
-handoff_sdc_session = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) $(call final_timing,$(1),$(2),$(3)) \
-	CHECK_SDC=$(4) CHECK_OUT=$(5) CHECK_CORNER=$(HANDOFF_SDC_CORNER) CHECK_AGAINST=$(6) CHECK_VIEW_CONSTRAINTS=$(7) \
+# $(call handoff_sdc_session,LEVEL FOLDER,DESIGN,BLOCK VARIABLES,CORNER,SDC,FOLDER[,COMMITTED FIGURES[,VIEW CONSTRAINTS]])
+handoff_sdc_session = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) $(call final_timing,$(1),$(2),$(3),$(4)) \
+	CHECK_SDC=$(5) CHECK_OUT=$(6) CHECK_AGAINST=$(7) CHECK_VIEW_CONSTRAINTS=$(8) \
 	CHECK_TOLERANCE_PS=$(HANDOFF_SDC_TOLERANCE_PS) $(PNR_RUN) scripts/handoff_sdc.tcl
 
 # $(call check_handoff_sdc,LEVEL FOLDER,DESIGN,BLOCK VARIABLES)
 check_handoff_sdc = status=0; \
-	for name in $(2) $(2)_shift; do \
-		level=$(HANDOFF_SDC)/$(notdir $(1)); \
-		folder=$$level/$$name.check; \
-		mkdir -p $$folder; \
-		$(call handoff_sdc_session,$(1),$(2),$(3),$$level/$$name.sdc,$$folder,$$level/$$name.committed/figures.txt) \
-			> $$folder/check.log 2>&1; result=$$?; \
-		echo "$(notdir $(1)) $$name"; \
-		grep -E '^(FIGURE|PASS|FAIL|mismatch) ' $$folder/check.log || tail -5 $$folder/check.log; \
-		[ $$result -eq 0 ] && grep -q '^PASS ' $$folder/check.log || status=1; \
+	for corner in $(HANDOFF_CORNERS); do \
+		for mode in $(2) $(2)_shift; do \
+			name=$${mode}_$$corner; \
+			level=$(HANDOFF_SDC)/$(notdir $(1)); \
+			folder=$$level/$$name.check; \
+			mkdir -p $$folder; \
+			$(call handoff_sdc_session,$(1),$(2),$(3),$$corner,$$level/$$name.sdc,$$folder,$$level/$$name.committed/figures.txt) \
+				> $$folder/check.log 2>&1; result=$$?; \
+			echo "$(notdir $(1)) $$name"; \
+			grep -E '^(FIGURE|PASS|FAIL|mismatch) ' $$folder/check.log || tail -5 $$folder/check.log; \
+			[ $$result -eq 0 ] && grep -q '^PASS ' $$folder/check.log || status=1; \
+		done; \
 	done; \
 	exit $$status
 
+# $(call handoff_sdc_corner_rules,LEVEL FOLDER,DESIGN,BLOCK VARIABLES,BLOCK VIEWS,CORNER)
+define handoff_sdc_corner_rules
+$(call handoff_sdc_corner_files,$(1),$(2),$(5)): $(HANDOFF_SDC)/$(notdir $(1))/%_$(5).sdc: constraints/%.sdc \
+		$(1)/final/$(2).odb $(1)/final/$(2).spef $(4) flow/common/handoff_sdc.tcl
+	$$(call layout_stage,flow/common/handoff_sdc.tcl,$$(@D),$(call final_timing,$(1),$(2),$(3),$(5)) SDC=$$<,$$*_$(5))
+
+$(HANDOFF_SDC)/$(notdir $(1))/%_$(5).committed/figures.txt: constraints/%.sdc $(1)/final/$(2).odb \
+		$(1)/final/$(2).spef $(4) scripts/handoff_sdc.tcl
+	@mkdir -p $$(@D)
+	$$(call handoff_sdc_session,$(1),$(2),$(3),$(5),$$<,$$(@D)) > $$(@D)/check.log 2>&1 \
+		|| { tail -5 $$(@D)/check.log; exit 1; }
+
+$(HANDOFF_SDC)/$(notdir $(1))/%_$(5).view/figures.txt: $(HANDOFF_SDC)/$(notdir $(1))/%_$(5).sdc scripts/handoff_sdc.tcl
+	@mkdir -p $$(@D)
+	$$(call handoff_sdc_session,$(1),$(2),$(3),$(5),$$<,$$(@D),,1) > $$(@D)/check.log 2>&1 \
+		|| { tail -5 $$(@D)/check.log; exit 1; }
+endef
+
 # $(call handoff_sdc_rules,LEVEL FOLDER,DESIGN[,BLOCK VARIABLES,BLOCK VIEWS])
 define handoff_sdc_rules
-$(call handoff_sdc_files,$(1),$(2)): $(HANDOFF_SDC)/$(notdir $(1))/%.sdc: constraints/%.sdc $(1)/final/$(2).odb \
-		$(1)/final/$(2).spef $(4) flow/common/handoff_sdc.tcl
-	$$(call layout_stage,flow/common/handoff_sdc.tcl,$$(@D),$(call final_timing,$(1),$(2),$(3)) SDC=$$<,$$*)
-
-$(HANDOFF_SDC)/$(notdir $(1))/%.committed/figures.txt: constraints/%.sdc $(1)/final/$(2).odb $(1)/final/$(2).spef \
-		$(4) scripts/handoff_sdc.tcl
-	@mkdir -p $$(@D)
-	$$(call handoff_sdc_session,$(1),$(2),$(3),$$<,$$(@D)) > $$(@D)/check.log 2>&1 \
-		|| { tail -5 $$(@D)/check.log; exit 1; }
-
-$(HANDOFF_SDC)/$(notdir $(1))/%.view/figures.txt: $(HANDOFF_SDC)/$(notdir $(1))/%.sdc scripts/handoff_sdc.tcl
-	@mkdir -p $$(@D)
-	$$(call handoff_sdc_session,$(1),$(2),$(3),$$<,$$(@D),,1) > $$(@D)/check.log 2>&1 \
-		|| { tail -5 $$(@D)/check.log; exit 1; }
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_corner_rules,$(1),$(2),$(3),$(4),$(corner))))
 
 .PHONY: check-handoff-sdc-$(notdir $(1))
 check-handoff-sdc-$(notdir $(1)): $(call handoff_sdc_files,$(1),$(2)) \
@@ -88,30 +99,33 @@ $(eval $(call handoff_sdc_rules,$(CLUSTER),vfma_cluster,$(CLUSTER_BLOCKS),$(CLUS
 
 check-handoff-sdc: check-handoff-sdc-$(notdir $(LANE)) check-handoff-sdc-$(notdir $(CLUSTER))
 
-# on bad inputs: the lane's constraints with a late register as reference, and the committed ones
+# on bad inputs at SS: the lane's constraints with a late register as reference, the committed ones, and the lane's
+# written constraints of FF, whose reference register is that of another corner
 HANDOFF_SDC_CASES := $(HANDOFF_SDC)/cases
+HANDOFF_SDC_CASE_FIGURES := $(HANDOFF_SDC)/$(notdir $(LANE))/vfma_lane_SS.committed/figures.txt
 
-# $(call handoff_sdc_case,SDC,FOLDER,COMMITTED FIGURES)
-handoff_sdc_case = $(call expect_fail,$(call handoff_sdc_session,$(LANE),vfma_lane,,$(1),$(2),$(3)),$(2).log)
+# $(call handoff_sdc_case,SDC,FOLDER)
+handoff_sdc_case = $(call expect_fail,$(call handoff_sdc_session,$(LANE),vfma_lane,,SS,$(1),$(2),$(HANDOFF_SDC_CASE_FIGURES)),$(2).log)
 
-check-handoff-sdc-fail-case: $(HANDOFF_SDC)/$(notdir $(LANE))/vfma_lane.committed/figures.txt
-	@$(call handoff_sdc_case,$(CHECK_CASES)/lane_late_reference.sdc,$(HANDOFF_SDC_CASES)/late_reference,$<)
-	@$(call handoff_sdc_case,constraints/vfma_lane.sdc,$(HANDOFF_SDC_CASES)/committed,$<)
+check-handoff-sdc-fail-case: $(HANDOFF_SDC_CASE_FIGURES) $(HANDOFF_SDC)/$(notdir $(LANE))/vfma_lane_FF.sdc
+	@$(call handoff_sdc_case,$(CHECK_CASES)/lane_late_reference.sdc,$(HANDOFF_SDC_CASES)/late_reference)
+	@$(call handoff_sdc_case,constraints/vfma_lane.sdc,$(HANDOFF_SDC_CASES)/committed)
+	@$(call handoff_sdc_case,$(HANDOFF_SDC)/$(notdir $(LANE))/vfma_lane_FF.sdc,$(HANDOFF_SDC_CASES)/other_corner)
 
-# the top's timing views against the port budgets of its layout, at each corner
+# the top's timing views against the port budgets of its layout, each corner with its own constraints
 VIEW_BUDGET_TOLERANCE_PS := 2
 
 # $(call view_budgets,LEVEL FOLDER,CORNER OF THE VIEW,CORNER OF THE LAYOUT'S FIGURES,FOLDER)
 view_budgets = CHECK_TOP=vfma_cluster CHECK_LIB=$(1)/views/vfma_cluster_$(2).lib \
 	CHECK_PORTS=$(1)/views/vfma_cluster_$(3).ports.txt CHECK_NETLIST=$(1)/final/vfma_cluster.v \
-	CHECK_SDC=$(HANDOFF_SDC)/$(notdir $(1))/vfma_cluster.sdc CHECK_CORNER=$(2) \
-	CHECK_REFERENCE=$(HANDOFF_SDC)/$(notdir $(1))/vfma_cluster.view/figures.txt \
+	CHECK_SDC=$(HANDOFF_SDC)/$(notdir $(1))/vfma_cluster_$(2).sdc CHECK_CORNER=$(2) \
+	CHECK_REFERENCE=$(HANDOFF_SDC)/$(notdir $(1))/vfma_cluster_$(2).view/figures.txt \
 	CHECK_TOLERANCE_PS=$(VIEW_BUDGET_TOLERANCE_PS) CHECK_OUT=$(4) $(PNR_RUN) scripts/view_budgets.tcl
 
 # $(call view_budget_inputs,LEVEL FOLDER)
 view_budget_inputs = $(foreach corner,$(HANDOFF_CORNERS),$(1)/views/vfma_cluster_$(corner).lib \
-	$(1)/views/vfma_cluster_$(corner).ports.txt) $(1)/final/vfma_cluster.v \
-	$(HANDOFF_SDC)/$(notdir $(1))/vfma_cluster.sdc $(HANDOFF_SDC)/$(notdir $(1))/vfma_cluster.view/figures.txt
+	$(1)/views/vfma_cluster_$(corner).ports.txt $(HANDOFF_SDC)/$(notdir $(1))/vfma_cluster_$(corner).sdc \
+	$(HANDOFF_SDC)/$(notdir $(1))/vfma_cluster_$(corner).view/figures.txt) $(1)/final/vfma_cluster.v
 
 # $(call check_view_budgets,LEVEL FOLDER,FOLDER)
 check_view_budgets = status=0; \
@@ -128,7 +142,7 @@ check_view_budgets = status=0; \
 check-view-budgets: $(call view_budget_inputs,$(CLUSTER))
 	@$(call check_view_budgets,$(CLUSTER),$(CHECKS)/view_budgets)
 
-# on a bad input: the fast view against the slow layout's figures
+# on a bad input: the fast view, with its constraints, against the slow layout's figures
 VIEW_BUDGET_CASE := $(CHECKS)/cases/view_budgets
 
 check-view-budgets-fail-case: $(call view_budget_inputs,$(CLUSTER))
@@ -161,21 +175,23 @@ handoff-views: $(HANDOFF_SOURCES) check-handoff-sdc check-view-budgets check-pow
 	@ls -l $(HANDOFF)
 
 # slack of every port group at each corner, with the constraints' driving cells and with an ideal edge
-# A case is NAME:LEVEL FOLDER:SDC; PORT_GROUP_CASES may add the top of an earlier release, built from its commit.
+# A case is NAME:LEVEL FOLDER:SDC STEM, and each corner is timed with STEM_CORNER.sdc. PORT_GROUP_CASES may add the top
+# of an earlier release, built from its commit.
 PORT_GROUPS := build/port_groups
-PORT_GROUP_CASES ?= head:$(CLUSTER):$(HANDOFF_SDC)/vfma_cluster/vfma_cluster.sdc
+PORT_GROUP_CASES ?= head:$(CLUSTER):$(HANDOFF_SDC)/vfma_cluster/vfma_cluster
 
 .PHONY: port-groups
 
-port-groups: $(CLUSTER)/final/vfma_cluster.spef $(HANDOFF_SDC)/vfma_cluster/vfma_cluster.sdc scripts/port_groups.tcl
+port-groups: $(CLUSTER)/final/vfma_cluster.spef \
+		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SDC)/vfma_cluster/vfma_cluster_$(corner).sdc) scripts/port_groups.tcl
 	@rm -rf $(PORT_GROUPS) && mkdir -p $(PORT_GROUPS)
 	@for case in $(PORT_GROUP_CASES); do \
-		name=$${case%%:*}; rest=$${case#*:}; level=$${rest%%:*}; sdc=$${rest#*:}; \
+		name=$${case%%:*}; rest=$${case#*:}; level=$${rest%%:*}; stem=$${rest#*:}; \
 		for edge in 0 1; do \
 			for corner in $(HANDOFF_CORNERS); do \
 				out=$(PORT_GROUPS)/$$name-$$edge-$$corner.txt; \
 				FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) $(CLUSTER_BLOCKS) IN=$$level/final/vfma_cluster.odb \
-					SPEF=$$level/final/vfma_cluster.spef SDC=$$sdc CORNER=$$corner IDEAL_EDGE=$$edge OUT=$$out \
+					SPEF=$$level/final/vfma_cluster.spef SDC=$${stem}_$$corner.sdc CORNER=$$corner IDEAL_EDGE=$$edge OUT=$$out \
 					$(PNR_RUN) scripts/port_groups.tcl > $$out.log 2>&1 & \
 			done; \
 		done; \

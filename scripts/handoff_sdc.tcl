@@ -18,7 +18,6 @@ proc need {path} {
 }
 
 set out [setting CHECK_OUT]
-set slack_corner [setting CHECK_CORNER]
 set sdc [need [setting CHECK_SDC]]
 file mkdir $out
 set handle [open $sdc]
@@ -59,21 +58,14 @@ foreach command $commands {
     }
 }
 
-# final layout, extracted, at every corner
+# final layout, extracted, at the one corner of the constraints
 source $::env(FLOW_DIR)/common/platform.tcl
+if {[llength $corners] != 1} {
+    fail "load one corner, not $corners"
+}
 read_db [need [setting IN]]
 source $platform/setRC.tcl
-set spef [need [setting SPEF]]
-if {[llength $corners] > 1} {
-    foreach spef_corner $corners {
-        read_spef -corner $spef_corner $spef
-    }
-} else {
-    read_spef $spef
-}
-if {$slack_corner ni $corners} {
-    fail "$slack_corner is not one of the corners $corners"
-}
+read_spef [need [setting SPEF]]
 
 # constraints on the built tree, in a session that has no sign-off procedure
 set ::clock_tree_built 1
@@ -87,21 +79,18 @@ foreach command [info commands] {
     }
 }
 
-# early and late arrival of each reference register at every corner
+# early and late arrival of each reference register
 set figures [open $out/figures.txt w]
 dict for {clock pin} $references {
     set found [get_pins -quiet $pin]
     if {[llength $found] != 1} {
         fail "the reference register $pin of $clock is not in the layout"
     }
-    foreach arrival_corner $corners {
-        set scene [expr {[llength $corners] > 1 ? "-scene $arrival_corner" : ""}]
-        with_output_to_variable text {report_arrival {*}$scene -digits 3 $found}
-        if {![regexp "\\($clock \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $text -> early late]} {
-            fail "no rising $clock arrival at $pin at $arrival_corner"
-        }
-        puts $figures [list reference $clock $arrival_corner [format %.3f $early] [format %.3f $late] $pin]
+    with_output_to_variable text {report_arrival -digits 3 $found}
+    if {![regexp "\\($clock \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $text -> early late]} {
+        fail "no rising $clock arrival at $pin at $corner"
     }
+    puts $figures [list reference $clock $corner [format %.3f $early] [format %.3f $late] $pin]
 }
 
 # worst setup and hold slack of each port and bus
@@ -116,8 +105,7 @@ dict for {key ports} $groups {
     set side [expr {[lindex $key 1] eq "input" ? "-from" : "-to"}]
     set slacks {}
     foreach delay {max min} {
-        set scene [expr {[llength $corners] > 1 ? "-scenes $slack_corner" : ""}]
-        set path [lindex [find_timing_paths $side [get_ports $ports] -path_delay $delay {*}$scene] 0]
+        set path [lindex [find_timing_paths $side [get_ports $ports] -path_delay $delay] 0]
         if {$path eq ""} {
             lappend slacks none
         } else {
@@ -127,6 +115,7 @@ dict for {key ports} $groups {
     dict set measured $key $slacks
     puts $figures [list group {*}$key {*}$slacks]
 }
+puts $figures [list corner $corner]
 close $figures
 
 # written constraints against the committed ones
@@ -137,12 +126,21 @@ if {![info exists ::env(CHECK_AGAINST)] || $::env(CHECK_AGAINST) eq ""} {
 set tolerance [setting CHECK_TOLERANCE_PS]
 set committed {}
 set handle [open [need $::env(CHECK_AGAINST)]]
+set committed_corner {}
 while {[gets $handle line] >= 0} {
-    if {[lindex $line 0] eq "group"} {
-        dict set committed [lrange $line 1 2] [lrange $line 3 4]
+    switch -- [lindex $line 0] {
+        group {
+            dict set committed [lrange $line 1 2] [lrange $line 3 4]
+        }
+        corner {
+            set committed_corner [lindex $line 1]
+        }
     }
 }
 close $handle
+if {$committed_corner ne $corner} {
+    fail "the committed constraints' figures are of corner '$committed_corner', the session of $corner"
+}
 
 set findings 0
 foreach figure {sources variables procedures added} {
@@ -179,7 +177,7 @@ puts [format "FIGURE largest_setup_gap_ps %.3f" [dict get $largest setup]]
 puts [format "FIGURE largest_hold_gap_ps %.3f" [dict get $largest hold]]
 puts "FIGURE port_groups [dict size $measured]"
 if {$findings > 0 || $failures > 0} {
-    fail "$findings kinds of text that need the sign-off procedures, and $failures slacks that differ at $slack_corner"
+    fail "$findings kinds of text that need the sign-off procedures, and $failures slacks that differ at $corner"
 }
 puts "PASS handoff_sdc: $sdc reads without the sign-off procedures and gives every port group's slack at\
-    $slack_corner within $tolerance ps of the committed constraints"
+    $corner within $tolerance ps of the committed constraints"

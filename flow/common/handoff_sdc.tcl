@@ -3,23 +3,21 @@ read_db $::env(IN)
 source $platform/setRC.tcl
 file mkdir $::env(OUT)
 
-# extracted parasitics of the final stage at every corner
-if {[llength $corners] > 1} {
-    foreach spef_corner $corners {
-        read_spef -corner $spef_corner $::env(SPEF)
-    }
-} else {
-    read_spef $::env(SPEF)
+# extracted parasitics of the final stage at one corner
+# Sign-off chooses each corner's reference register in a session of that corner alone. With several corners loaded,
+# at_mean_arrival would take the one register nearest the mean at all of them, whose shared clock path with the
+# ports' registers differs from that of sign-off's register at some corner.
+if {[llength $corners] != 1} {
+    error "handoff_sdc: load one corner, not $corners"
 }
+read_spef $::env(SPEF)
 
 # committed constraints on the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# reference register of each clock that the budgets measure, and its arrivals at every corner
-# With every corner loaded, at_mean_arrival takes the one register that stays nearest the mean at all of them, so
-# one file serves each corner. Sign-off, which loads one corner a session, may pick a neighbour at each corner.
+# reference register of each clock that the budgets measure, and its arrival
 set source [open $::env(SDC)]
 set lines [split [read $source] \n]
 close $source
@@ -36,17 +34,12 @@ foreach line $lines {
     }
     set reference [get_full_name [dict get $words -reference_pin]]
     dict set options $variable "-clock $clock -reference_pin \[get_pins {$reference}\]"
-    set arrivals {}
-    foreach arrival_corner $corners {
-        set scene [expr {[llength $corners] > 1 ? "-scene $arrival_corner" : ""}]
-        with_output_to_variable text {report_arrival {*}$scene -digits 3 [get_pins $reference]}
-        if {![regexp "\\($clock \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $text -> early late]} {
-            error "handoff_sdc: no rising $clock arrival at $reference at $arrival_corner"
-        }
-        lappend arrivals [format "%s %.1f (%.1f to %.1f)" $arrival_corner [mean_clock_arrival $clock $arrival_corner] \
-            $early $late]
+    with_output_to_variable text {report_arrival -digits 3 [get_pins $reference]}
+    if {![regexp "\\($clock \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $text -> early late]} {
+        error "handoff_sdc: no rising $clock arrival at $reference at $corner"
     }
-    lappend notes "# $clock: $reference, [join $arrivals {, }]"
+    lappend notes [format "# %s: %s, mean %.1f, register %.1f to %.1f" $clock $reference \
+        [mean_clock_arrival $clock] $early $late]
 }
 
 # committed lines with every variable written out
@@ -61,12 +54,11 @@ foreach line $lines {
     }
     if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+\w+\]\s*$} $line -> variable]} {
         if {!$noted && [llength $notes] > 0} {
-            set listed "[join [lrange $corners 0 end-1] {, }] and [lindex $corners end]"
             lappend text "# clocks of the built tree" "set_propagated_clock \[all_clocks\]" "" \
-                "# reference registers of the port budgets" \
-                "# Each is the register nearest the mean clock arrival at the registers at $listed." \
-                "# That mean and the register's early and late arrival are in ps after the clock edge, which" \
-                "# reaches the clock port through the driving cell above." \
+                "# reference registers of the port budgets at $corner" \
+                "# Each is the register nearest the mean clock arrival at the registers at $corner alone, and the" \
+                "# budgets hold for this corner only. The mean and the register's early and late arrival are in" \
+                "# ps after the clock edge, which reaches the clock port through the driving cell above." \
                 {*}$notes
             set noted 1
         }
@@ -84,6 +76,6 @@ foreach line $lines {
     }
     lappend text $line
 }
-set target [open $::env(OUT)/[file tail $::env(SDC)] w]
+set target [open $::env(OUT)/[file rootname [file tail $::env(SDC)]]_$corner.sdc w]
 puts -nonewline $target [join $text \n]
 close $target
