@@ -37,10 +37,13 @@ File                                     Corner        Contents
 ``vfma_lane_SS.spef``, ``_TT``, ``_FF``  SS, TT, FF    lane parasitics
 ``vfma_cluster_SS.spef``, ``_TT``,       SS, TT, FF    parasitics of the top's own nets
 ``_FF``
-``vfma_lane.sdc``,                       all           self-contained constraints of both levels in
-``vfma_lane_shift.sdc``,                               ``func`` and ``shift``, written from the final
-``vfma_cluster.sdc``,                                  databases
-``vfma_cluster_shift.sdc``
+``vfma_lane_SS.sdc``, ``_TT``, ``_FF``   SS, TT, FF    self-contained constraints of both levels in
+``vfma_lane_shift_SS.sdc``, ``_TT``,                   ``func`` and ``shift``, written from the final
+``_FF``                                                databases, one file for each corner
+``vfma_cluster_SS.sdc``, ``_TT``,
+``_FF``
+``vfma_cluster_shift_SS.sdc``,
+``_TT``, ``_FF``
 ``power_TT.txt``, ``power_SS.txt``       TT, SS        power of the idle, partial-load and full-load runs
 ``SHA256SUMS``                           none          checksums of the files above
 =======================================  ============  ====================================================
@@ -113,42 +116,63 @@ Constraints
 ~~~~~~~~~~~
 
 The hand-off constraints are the committed constraints of each level and
-mode, written again from the extracted final database so that any timer
-can read them.
+mode, written again from the extracted final database for each corner so
+that any timer can read them.
 Every port budget counts from the register nearest the mean clock
 arrival at the registers.
-The hand-off files name that register in each ``set_input_delay`` and
+Sign-off chooses that register in a session of each corner alone, and
+the register differs from one corner to the next, so each hand-off file
+is written by a router session that has only its own corner loaded.
+A file holds for its own corner only: ``vfma_cluster_FF.sdc`` must not
+be used to time the top at SS.
+The files name the register in each ``set_input_delay`` and
 ``set_output_delay`` with ``-reference_pin``, and contain no ``source``
 command, no Tcl variable and no procedure of the sign-off command.
-The register is chosen with SS, TT and FF loaded together, so one
-register serves every corner, and a comment above the port budgets gives
-the mean arrival and the register's early and late arrival at each
-corner.
+A comment above the port budgets gives the corner, the mean arrival and
+the register's early and late arrival.
 The files set every clock propagated, because they describe the built
 tree.
-Read on each level's final netlist and SPEF, they give the same slack
-for every port group as the committed files within 0.1 ps at SS
-(``make check-handoff-sdc``).
 
-===================  ===========  ============  ==========================================================
-Level                Release      Clock         Reference register
-===================  ===========  ============  ==========================================================
-``vfma_lane``        1.0, 1.1     ``core_clk``  ``u_product.l2_digit_two[14]$_DFF_P_/CLK``
-``vfma_cluster``     1.0          ``core_clk``  ``g_column[3].u_column.g_lane[0].feeder_c[1]$_DFF_P_/CLK``
-``vfma_cluster``     1.0, 1.1     ``ctrl_clk``  ``u_control_port.ctl_rdata[22]$_DFF_P_/CLK``
-``vfma_cluster``     1.1          ``core_clk``  ``g_column[3].u_column.g_lane[0].feeder_b[47]$_DFF_P_/CLK``
-===================  ===========  ============  ==========================================================
+Read on each level's final netlist and SPEF at its own corner, each file
+gives the same slack for every port group as the committed file at that
+corner within 0.1 ps (``make check-handoff-sdc``).
+``make check-view-budgets`` times each of the top's views with the file
+of the view's corner, and ``make port-groups`` times each corner with
+its own file.
+
+The registers are the same in ``func`` and ``shift``.
+
+================  =========  ======  ============  ===========================================================
+Level             Release    Corner  Clock         Reference register
+================  =========  ======  ============  ===========================================================
+``vfma_lane``     1.0, 1.1   SS      ``core_clk``  ``u_addend.l5_addend_sig[21]$_DFF_P_/CLK``
+``vfma_lane``     1.0, 1.1   TT      ``core_clk``  ``u_product.l3_pair_sum[142]$_DFF_P_/CLK``
+``vfma_lane``     1.0, 1.1   FF      ``core_clk``  ``u_product.l3_tail_sum[45]$_DFF_P_/CLK``
+``vfma_cluster``  1.0        SS      ``core_clk``  ``u_queue.g_lane[6].g_entry[0].entry_c[44]$_DFF_P_/CLK``
+``vfma_cluster``  1.0        TT      ``core_clk``  ``u_queue.g_lane[0].lane_c[25]$_DFF_P_/CLK``
+``vfma_cluster``  1.0        FF      ``core_clk``  ``u_queue.g_lane[2].lane_b[23]$_DFF_P_/CLK``
+``vfma_cluster``  1.1        SS      ``core_clk``  ``g_column[3].u_column.g_lane[0].feeder_b[12]$_DFF_P_/CLK``
+``vfma_cluster``  1.1        TT      ``core_clk``  ``u_queue.g_lane[6].g_entry[0].entry_b[47]$_DFF_P_/CLK``
+``vfma_cluster``  1.1        FF      ``core_clk``  ``u_queue.g_lane[6].g_entry[0].entry_b[11]$_DFF_P_/CLK``
+``vfma_cluster``  1.0, 1.1   SS, FF  ``ctrl_clk``  ``u_control_port.ctl_rdata[22]$_DFF_P_/CLK``
+``vfma_cluster``  1.0, 1.1   TT      ``ctrl_clk``  ``u_control_port.ctl_rdata[28]$_DFF_P_/CLK``
+================  =========  ======  ============  ===========================================================
+
+Sign-off's own timer, on its own extraction, can choose a neighbour of
+the register in the table, because more than 70 registers lie within
+0.1 ps of the mean at each corner.
+For release 1.0 it chose another register for each clock at every
+corner of both levels.
+Timed the way sign-off times them, the hand-off files of ``func`` give
+every port group's slack within 1.6 ps of sign-off's figures
+(``runs/handoff_sdc.rst``).
 
 A timer that reads the top through its timing view can't see the
 reference register, which lies inside the view.
 There each budget counts from the clock pin, with the register's arrival
 at that corner added: the late arrival to an input's setup budget and an
 output's hold budget, and the early arrival to the other two.
-Note that sign-off picks its reference register in each corner's own
-session.
-At the outputs the slack then differs by the credit for the clock path
-that a register shares with the reference register, which was up to
-7.4 ps at the lane at SS and 15.7 ps at the top at FF.
+The arrival is that of the register in the file of the view's corner.
 
 Power reports
 ~~~~~~~~~~~~~
