@@ -115,12 +115,16 @@ check-handoff-sdc-fail-case: $(HANDOFF_SDC_CASE_FIGURES) $(HANDOFF_SDC)/$(notdir
 # the top's timing views against the port budgets of its layout, each corner with its own constraints
 VIEW_BUDGET_TOLERANCE_PS := 2
 
+# The operand inputs must meet hold through the views, whose edge is ideal, at every corner.
+VIEW_HOLD_GROUPS := operand
+
 # $(call view_budgets,LEVEL FOLDER,CORNER OF THE VIEW,CORNER OF THE LAYOUT'S FIGURES,FOLDER)
 view_budgets = CHECK_TOP=vfma_cluster CHECK_LIB=$(1)/views/vfma_cluster_$(2).lib \
 	CHECK_PORTS=$(1)/views/vfma_cluster_$(3).ports.txt CHECK_NETLIST=$(1)/final/vfma_cluster.v \
 	CHECK_SDC=$(HANDOFF_SDC)/$(notdir $(1))/vfma_cluster_$(2).sdc CHECK_CORNER=$(2) \
 	CHECK_REFERENCE=$(HANDOFF_SDC)/$(notdir $(1))/vfma_cluster_$(2).view/figures.txt \
-	CHECK_TOLERANCE_PS=$(VIEW_BUDGET_TOLERANCE_PS) CHECK_OUT=$(4) $(PNR_RUN) scripts/view_budgets.tcl
+	CHECK_TOLERANCE_PS=$(VIEW_BUDGET_TOLERANCE_PS) CHECK_HOLD_GROUPS="$(VIEW_HOLD_GROUPS)" CHECK_OUT=$(4) \
+	$(PNR_RUN) scripts/view_budgets.tcl
 
 # $(call view_budget_inputs,LEVEL FOLDER)
 view_budget_inputs = $(foreach corner,$(HANDOFF_CORNERS),$(1)/views/vfma_cluster_$(corner).lib \

@@ -137,6 +137,8 @@ dict for {clock pin} $references {
 # for an input's setup and an output's hold, early for the other two. The view can't give the credit for the clock
 # path that a register shares with the reference register, so it is compared with the layout's slack without that
 # credit, and the credit is reported.
+# port groups that must meet hold through the view with an ideal edge
+set hold_groups [expr {[info exists ::env(CHECK_HOLD_GROUPS)] ? $::env(CHECK_HOLD_GROUPS) : ""}]
 set failures 0
 foreach group $groups {
     lassign $group name clock direction layout_setup layout_hold plain_setup plain_hold ports
@@ -163,6 +165,10 @@ foreach group $groups {
     }
     puts [format "FIGURE %s_setup_slack_ps %.1f %.1f %.1f" $name $setup $plain_setup $layout_setup]
     puts [format "FIGURE %s_hold_slack_ps %.1f %.1f %.1f" $name $hold $plain_hold $layout_hold]
+    if {$name in $hold_groups && $hold < 0} {
+        puts [format "mismatch %s: hold %.1f ps through the view, which must meet it with an ideal edge" $name $hold]
+        incr failures
+    }
     set setup_gap [expr {$setup - $plain_setup}]
     set hold_gap [expr {$hold - $plain_hold}]
     if {abs($setup_gap) > $tolerance || abs($hold_gap) > $tolerance} {
@@ -171,6 +177,6 @@ foreach group $groups {
     }
 }
 if {$failures > 0} {
-    fail "$failures port groups differ from the layout's slack by more than $tolerance ps"
+    fail "$failures port groups differ from the layout's slack by more than $tolerance ps or miss hold"
 }
 puts "PASS view_budgets: the view gives every port group's slack within $tolerance ps of the layout's"

@@ -3,7 +3,8 @@
 # about 27 ps at FF, since the reference is nearest the mean arrival and the capture registers are half the spine's
 # registers. Each port that misses takes one of the kit's hold cells on the net into its two registers, the
 # smallest that covers its own miss, where buffer repair put two to four buffers on each end. The aim keeps hold
-# with an ideal edge, as the views see it, and setup keeps a floor well inside the port's budget.
+# with an ideal edge, as the views see it, and setup keeps a floor well inside the port's budget. The cells are
+# dont_touch, so that setup repair does not size them back into buffers.
 set delay_cells {HB1xp67_ASAP7_75t_L 12 HB1xp67_ASAP7_75t_R 14 HB2xp67_ASAP7_75t_L 18 HB2xp67_ASAP7_75t_R 21
     HB3xp67_ASAP7_75t_L 24 HB3xp67_ASAP7_75t_R 28 HB4xp67_ASAP7_75t_L 31 HB4xp67_ASAP7_75t_R 37}
 set delay_aim [expr {$hold_margin + 5}]
@@ -70,7 +71,9 @@ foreach port [get_ports {op_a* op_b* op_c*}] {
 
     # a cell from an earlier round grows, so that each port keeps one
     if {$earlier ne ""} {
+        $earlier setDoNotTouch 0
         replace_cell [get_cells [$earlier getName]] [lindex [get_lib_cells */$chosen] 0]
+        $earlier setDoNotTouch 1
         incr padded
         continue
     }
@@ -88,6 +91,11 @@ foreach port [get_ports {op_a* op_b* op_c*}] {
     insert_buffer -buffer_cell $chosen -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] \
         -buffer_name operand_delay -net_name operand_delayed \
         -location [list [expr {double($x) / $loads / $dbu}] [expr {double($y) / $loads / $dbu}]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [string match operand_delay* [[$iterm getInst] getName]]} {
+            [$iterm getInst] setDoNotTouch 1
+        }
+    }
     incr padded
 }
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
