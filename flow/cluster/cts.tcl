@@ -160,7 +160,7 @@ foreach lane [get_cells -filter "ref_name == vfma_lane" *] {
 # repair against the tree: slew and load with scan_en free, then setup at SS
 # The operand ports are padded ahead of setup repair, which would otherwise pad their hold ends with buffers of its
 # own. Hold is repaired on the global routes alone, since the tree's estimates put the operand ends up to 20 ps off.
-set hold_margin 5
+set hold_margin 6
 repair_design
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/cluster/operand_delay.tcl

@@ -17,10 +17,10 @@ source $::env(FLOW_DIR)/common/route_checks.tcl
 estimate_parasitics -global_routing
 source $::env(FLOW_DIR)/common/clocked_sdc.tcl
 global_route -start_incremental
-# The extracted hold of the routed stage came within 0.4 ps of sign-off's, so a margin of 5 ps over the constraints'
-# hold uncertainty is kept. The operand ports take their delay cells on these wires before setup repair, and hold
+# The extracted hold of the routed stage came within 0.4 ps of sign-off's. A margin of 6 ps over the constraints'
+# hold uncertainty is kept, since the top's own paths set the cluster's flat hold, which must stay over 5.1 ps. The operand ports take their delay cells on these wires before setup repair, and hold
 # repair then has the kit's hold cells as well as buffers.
-set hold_margin 5
+set hold_margin 6
 source $::env(FLOW_DIR)/cluster/operand_delay.tcl
 repair_timing -setup
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
