@@ -45,7 +45,8 @@ CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
 
 .PHONY: checks checks-lane checks-fail-cases check-reset-xprop check-reset-xprop-netlist check-gating-share \
 	check-gating-share-lane check-vt-mix check-vt-mix-lane check-scan-shift check-scan-shift-lane \
-	check-power-ratios check-power-ratios-ss check-cell-budget check-cell-budget-fail-case
+	check-power-ratios check-power-ratios-ss check-cell-budget check-cell-budget-fail-case check-loadless \
+	check-loadless-fail-case
 
 checks: check-reset-xprop check-reset-xprop-netlist check-gating-share check-vt-mix check-scan-shift \
 	check-power-ratios check-power-ratios-ss check-flat-timing check-cell-budget prove-mutants prove-queue
@@ -155,9 +156,29 @@ check-power-ratios-ss:
 	PNR_RUN="$(PNR_RUN)" scripts/power_ratios.sh --out $(CHECKS)/power_ratios_ss --corner SS $(POWER_RATIOS_ARGS) \
 		--full-max $(FULL_POWER_MAX_MW_SS) --leakage-max $(LEAKAGE_MAX_MW_SS)
 
+# standard cells without a load in the final databases
+LOADLESS_LANE_DB ?= $(LANE)/final/vfma_lane.odb
+LOADLESS_CLUSTER_DB ?= $(CLUSTER)/final/vfma_cluster.odb
+
+check-loadless:
+	@( $(call router_check,scripts/check_loadless.tcl,$(CHECKS)/loadless/lane,CHECK_DB=$(LOADLESS_LANE_DB)) ); \
+	lane=$$?; \
+	( $(call router_check,scripts/check_loadless.tcl,$(CHECKS)/loadless/cluster,CHECK_DB=$(LOADLESS_CLUSTER_DB)) ); \
+	cluster=$$?; \
+	[ $$lane -eq 0 ] && [ $$cluster -eq 0 ]
+
+# The case holds six loadless cells among a spare, a flop loaded only by a scan input and a full adder with one
+# output open, so any other count means that the check judged one of them wrongly.
+check-loadless-fail-case:
+	@$(call expect_fail,CHECK_TOP=loadless_cells CHECK_NETLISTS=$(CHECK_CASES)/loadless_cells.v \
+		$(PNR_RUN) scripts/check_loadless.tcl,$(CHECKS)/cases/loadless.log)
+	@grep -qx 'FIGURE loadless_cells 6' $(CHECKS)/cases/loadless.log \
+		|| { echo "FAIL $(CHECKS)/cases/loadless.log: not the six loadless cells of the case"; exit 1; }
+
 # each check once on a bad input
 
-checks-fail-cases: $(CELL_MODELS) check-flat-timing-fail-case check-view-budgets-fail-case check-cell-budget-fail-case
+checks-fail-cases: $(CELL_MODELS) check-flat-timing-fail-case check-view-budgets-fail-case check-cell-budget-fail-case \
+	check-loadless-fail-case
 	@$(call expect_fail,SIM_RUN="$(SIM_RUN)" SIM_FLAGS="$(SIM_FLAGS)" scripts/reset_xprop.sh \
 		$(CHECKS)/cases/reset_xprop $(CHECK_CASES)/unreset_ready.sv,$(CHECKS)/cases/reset_xprop.log)
 	@$(call expect_fail,CHECK_TOP=ungated_flops CHECK_NETLISTS=$(CHECK_CASES)/ungated_flops.v \
