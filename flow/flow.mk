@@ -31,10 +31,10 @@ $(LANE)/pdn/vfma_lane.odb: $(LANE)/scan/vfma_lane.odb flow/lane/pdn.tcl
 	$(call layout_stage,flow/lane/pdn.tcl,$(@D),IN=$< SDC=$(LANE_SDC))
 
 $(LANE)/global_place/vfma_lane.odb: $(LANE)/pdn/vfma_lane.odb flow/lane/global_place.tcl \
-		flow/common/scan_stitch.tcl flow/common/split_clock_gates.tcl flow/common/clock_root.tcl
+		flow/common/scan_stitch.tcl flow/common/split_clock_gates.tcl flow/common/clock_root.tcl flow/common/loadless.tcl
 	$(call layout_stage,flow/lane/global_place.tcl,$(@D),IN=$< SDC=$(LANE_SDC))
 
-$(LANE)/place/vfma_lane.odb: $(LANE)/global_place/vfma_lane.odb flow/common/place.tcl
+$(LANE)/place/vfma_lane.odb: $(LANE)/global_place/vfma_lane.odb flow/common/place.tcl flow/common/loadless.tcl
 	$(call layout_stage,flow/common/place.tcl,$(@D),IN=$< SDC=$(LANE_SDC))
 
 $(LANE)/views/vfma_lane.lef $(LANE)/views/vfma_lane_SS.arrival: $(LANE)/views/vfma_lane_SS.lib
@@ -70,10 +70,11 @@ $(CLUSTER)/pdn/vfma_cluster.odb: $(CLUSTER)/scan/vfma_cluster.odb flow/cluster/p
 	$(call layout_stage,flow/cluster/pdn.tcl,$(@D),IN=$< SDC=$(CLUSTER_SDC) $(CLUSTER_BLOCKS))
 
 $(CLUSTER)/global_place/vfma_cluster.odb: $(CLUSTER)/pdn/vfma_cluster.odb flow/cluster/global_place.tcl \
-		flow/common/scan_stitch.tcl flow/common/clock_root.tcl
+		flow/common/scan_stitch.tcl flow/common/clock_root.tcl flow/common/loadless.tcl
 	$(call layout_stage,flow/cluster/global_place.tcl,$(@D),IN=$< SDC=$(CLUSTER_SDC) $(CLUSTER_BLOCKS))
 
-$(CLUSTER)/place/vfma_cluster.odb: $(CLUSTER)/global_place/vfma_cluster.odb flow/common/place.tcl
+$(CLUSTER)/place/vfma_cluster.odb: $(CLUSTER)/global_place/vfma_cluster.odb flow/common/place.tcl \
+		flow/common/loadless.tcl
 	$(call layout_stage,flow/common/place.tcl,$(@D),IN=$< SDC=$(CLUSTER_SDC) $(CLUSTER_BLOCKS))
 
 # every stage writes its DEF and netlist beside its database

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common/clock_root.tcl
+source $::env(FLOW_DIR)/common/loadless.tcl
 set block [ord::get_db_block]
 
 # flops behind a pin, through a few levels of logic
@@ -355,28 +356,15 @@ dict for {clock clock_groups} $groups {
             set net [term_net $block_out "scan_chain${chain}_[$inst getName]"]
         }
 
-        # the tie that held the output low
-        set old [$scan_out getNet]
-        if {$old ne "NULL"} {
-            foreach iterm [$old getITerms] {
-                set tie [$iterm getInst]
-                $iterm disconnect
-                if {[string match TIE* [[$tie getMaster] getName]]} {
-                    set used 0
-                    foreach term [$tie getITerms] {
-                        if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "SIGNAL"} {
-                            set used 1
-                        }
-                    }
-                    if {!$used} {
-                        odb::dbInst_destroy $tie
-                    }
-                }
-            }
+        # The output's old net keeps its driver, a tie or the buffer behind one, which the removal below takes out.
+        if {[$scan_out getNet] ne "NULL"} {
             $scan_out disconnect
-            odb::dbNet_destroy $old
         }
         $scan_out connect $net
         puts "scan chain $chain on $clock: [llength $order] flops, $changes changes of clock net, and [llength $blocks_here] blocks"
     }
 }
+
+# cells that the stitching left without a load
+set removed [remove_loadless_cells $block]
+puts "scan stitch: removed [llength $removed] cells without a load: [join $removed { }]"
