@@ -46,4 +46,8 @@ if {[file size $::env(OUT)/drc.rpt] > 0} {
     error "route: detailed routing left violations, see $::env(OUT)/drc.rpt"
 }
 
+# cells without a load
+source $::env(FLOW_DIR)/common/loadless.tcl
+check_loadless
+
 source $::env(FLOW_DIR)/common/save.tcl

@@ -332,6 +332,10 @@ if {$slvt_share > 32.0} {
     error [format "eco: SLVT share %.2f%% over the limit of 32%%" $slvt_share]
 }
 
+# cells without a load
+source $::env(FLOW_DIR)/common/loadless.tcl
+check_loadless
+
 # The final stage fills the rows and extracts again.
 source $::env(FLOW_DIR)/common/save.tcl
 puts [format "eco end: setup %.2f ps, hold %.2f ps, SLVT %.2f%%" [sta::worst_slack -max] [sta::worst_slack -min] $slvt_share]

@@ -12,6 +12,10 @@ if {[file size $::env(OUT)/drc.rpt] > 0} {
     error "finish: the filled layout breaks the routing rules, see $::env(OUT)/drc.rpt"
 }
 
+# cells without a load
+source $::env(FLOW_DIR)/common/loadless.tcl
+check_loadless
+
 # The final database is written before extraction, which drops the router's patches.
 source $::env(FLOW_DIR)/common/save.tcl
 

@@ -74,4 +74,8 @@ report_tns
 report_worst_slack -min
 report_design_area
 
+# cells without a load
+source $::env(FLOW_DIR)/common/loadless.tcl
+check_loadless
+
 source $::env(FLOW_DIR)/common/save.tcl
