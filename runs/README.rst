@@ -201,6 +201,24 @@ None of these is a sign-off figure.
      - 3 gcells in the incremental route
      - 0
      - 87,360.5 um2 die, 191 cells added, 6 removed
+   * - `loadless`_ (lane)
+     - vfma_lane
+     - final, after the ECO stage, from the grid of release 1.1
+     - -10.03
+     - -176
+     - +10.46
+     - 0
+     - 0
+     - 4,517 um2, 61%, no cell without a load
+   * - `loadless`_ (top)
+     - vfma_cluster
+     - final, from the grid of release 1.1
+     - +84.75
+     - 0
+     - +5.04
+     - 5 gcells
+     - 0
+     - 68,038 um2 with the blocks, 79%, no cell without a load
 
 The whole sign-off runs are recorded in `lane_signoff_1`_,
 `lane_signoff_2`_ and `top_signoff_1`_, the top's first partial run in
@@ -213,6 +231,8 @@ records where the top's added cells come from.
 `lane_budgets`_ sets four lane budgets from the cluster timed flat,
 `flat_hold`_ brings the lanes' registers level with the spine's, and
 `signoff_of_record`_ is the one clean run that signs off both levels.
+`loadless`_ removes the cells that the scan stitching and the top's tree
+stage left without a load, and stops the stages on any that remain.
 
 The cell counts of the first synthesis against the estimates, and the
 choice of the queue depth, are in `first_synthesis`_.
@@ -245,3 +265,4 @@ the flow's report, alone on the die with the blocks.
 .. _flat_hold: flat_hold.rst
 .. _signoff_of_record: signoff_of_record.rst
 .. _eco_1_1: eco_1_1.rst
+.. _loadless: loadless.rst
