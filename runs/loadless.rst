@@ -70,6 +70,12 @@ These are the final lane, the final top of release 1.0 and the final top
 of release 1.1, in that order.
 The eleventh cell of the top is ``clkbuf_leaf_30_core_clk``
 (BUFx12f).
+The placement stage of HEAD, run on the lane's global placement of
+release 1.1, stopped with exit status 1 and wrote no database:
+
+.. code-block:: text
+
+   Error: place.tcl, 79 loadless: 5 cells without a load: _60005_ (TIELOx1_ASAP7_75t_L), _60006_ (BUFx2_ASAP7_75t_L), _60007_ (BUFx2_ASAP7_75t_L), _60008_ (BUFx2_ASAP7_75t_L), _60009_ (BUFx2_ASAP7_75t_L)
 
 Causes
 ------
