@@ -87,9 +87,9 @@ a tie only where it sat on the output's own net, so the buffers were left
 with open outputs.
 At the top the tie drove nothing else.
 In the lane the tie also holds the D input of 228 registers whose value
-is constant, so it kept a load until the placement stage gave each of
-those registers a tie of its own and left it with the four buffers
-(``RSZ-9912 ... added 228, moved 0``).
+is constant, so it kept a load until the repair of the placement stage
+gave each of those registers a new tie of its own and left it with the
+four buffers.
 Each of those 228 ties drives exactly one D pin of an SDFHx1, so none of
 them is without a load.
 
@@ -121,12 +121,13 @@ threads:
 .. code-block:: text
 
    scan stitch: removed 4 cells without a load: _60006_ _60007_ _60008_ _60009_
-   [INFO RSZ-9912] Tie cells held too many pins or too much wire: added 227, moved 1, removed 0 buffers behind them.
    scan stitch: removed 6 cells without a load: _27262_ _27264_ _27265_ _27266_ _27267_ _27268_
    cts: removed cells without a load: clkbuf_9_3__f_core_clk clkbuf_9_5__f_core_clk clkbuf_leaf_26_core_clk clkbuf_leaf_28_core_clk clkbuf_leaf_30_core_clk
 
 Every stage of both levels then reported ``loadless: no cell without a
 load``.
+In the lane the placement repair gave 227 of the constant registers new
+ties and kept the old tie, moved beside the last one.
 The global placements differ from those of release 1.1 only in the
 removed cells and their pins, and the chains run through the same flops
 in the same order at global placement and in the final databases.
