@@ -127,7 +127,7 @@ threads:
 Every stage of both levels then reported ``loadless: no cell without a
 load``.
 In the lane the placement repair gave 227 of the constant registers new
-ties and kept the old tie, moved beside the last one.
+ties and moved the old tie beside the remaining one.
 The global placements differ from those of release 1.1 only in the
 removed cells and their pins, and the chains run through the same flops
 in the same order at global placement and in the final databases.
