@@ -124,8 +124,8 @@ threads:
    scan stitch: removed 6 cells without a load: _27262_ _27264_ _27265_ _27266_ _27267_ _27268_
    cts: removed cells without a load: clkbuf_9_3__f_core_clk clkbuf_9_5__f_core_clk clkbuf_leaf_26_core_clk clkbuf_leaf_28_core_clk clkbuf_leaf_30_core_clk
 
-Every stage of both levels then reported ``loadless: no cell without a
-load``.
+Every later stage of both levels, from placement to the final stage,
+then reported ``loadless: no cell without a load``.
 In the lane the placement repair gave 227 of the constant registers new
 ties and moved the old tie beside the remaining one.
 The global placements differ from those of release 1.1 only in the
