@@ -117,6 +117,12 @@ dict for {gate iterm} $memory_gates {
 }
 estimate_parasitics -placement
 
+# clock buffers that the tree left without sinks
+# The SRAM gates' taps can empty a leaf that the tree builder gave a gate of its own.
+source $::env(FLOW_DIR)/common/loadless.tcl
+puts "cts: removed cells without a load: [remove_loadless_cells]"
+estimate_parasitics -placement
+
 # lanes' registers level with the spine's
 # The tree builder balances a lane's clock pin by the latest register in the lane's view, so the lane's registers
 # on average see the clock earlier than the spine's, and data that a port budget times from the spine's mean arrives
@@ -195,5 +201,8 @@ set lane_pins [get_pins -of_objects [get_cells -filter "ref_name == vfma_lane" *
 report_checks -path_delay max -corner SS -to $lane_pins -group_path_count 8 -endpoint_path_count 1 \
     -format full_clock_expanded >> $::env(OUT)/enable.rpt
 report_checks -path_delay max -corner SS -through [get_ports res_stall] -format end
+
+# cells without a load
+check_loadless
 
 source $::env(FLOW_DIR)/common/save.tcl

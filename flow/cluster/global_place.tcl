@@ -9,4 +9,8 @@ set scan_blocks {vfma_lane core_clk}
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
 global_connect
 
+# cells without a load
+source $::env(FLOW_DIR)/common/loadless.tcl
+check_loadless
+
 source $::env(FLOW_DIR)/common/save.tcl

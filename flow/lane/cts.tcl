@@ -22,6 +22,10 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -max_skew 15
 
+# clock buffers that the tree left without sinks
+source $::env(FLOW_DIR)/common/loadless.tcl
+puts "cts: removed cells without a load: [remove_loadless_cells]"
+
 # repair against the tree: slew and load with scan_en free, setup at SS, hold at SS and FF
 # The hold margin covers the few picoseconds that the lane loses in flat timing at the top. Hold repair pads only
 # the ends under it, and takes the kit's hold cells as well as buffers, one cell where buffers took a chain.
@@ -56,5 +60,8 @@ report_checks -path_delay max -corner SS -through [get_ports stall] -to $enable_
 report_checks -path_delay max -corner SS -through [get_ports in_valid] -to $enable_pin -format full_clock_expanded \
     >> $::env(OUT)/enable.rpt
 report_checks -path_delay max -corner SS -to $enable_pin -format end
+
+# cells without a load
+check_loadless
 
 source $::env(FLOW_DIR)/common/save.tcl

@@ -11,4 +11,8 @@ set scan_chains {core_clk {0 1 2 3}}
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
 global_connect
 
+# cells without a load
+source $::env(FLOW_DIR)/common/loadless.tcl
+check_loadless
+
 source $::env(FLOW_DIR)/common/save.tcl
