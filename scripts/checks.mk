@@ -126,11 +126,11 @@ check-scan-shift-lane: $(CELL_MODELS)
 		$(CHECK_LANE_NETLIST)
 
 # standard cells of the cluster and of the top alone, spares aside, and the top's hold cells
-CELL_BUDGET = python3 scripts/cell_budget.py $(1) $(2) 8 $(CLUSTER_CELLS_MAX) $(TOP_CELLS_MAX) $(TOP_HOLD_CELLS_MAX)
+CELL_BUDGET = python3 scripts/cell_budget.py $(1) $(2) 8 $(CLUSTER_CELLS_MAX) $(TOP_CELLS_MAX) $(TOP_HOLD_CELLS_MAX) $(3)
 
 check-cell-budget:
 	@mkdir -p $(CHECKS)/cell_budget
-	@$(call CELL_BUDGET,$(LANE),$(CLUSTER)) > $(CHECKS)/cell_budget/report.txt; status=$$?; \
+	@$(call CELL_BUDGET,$(LANE),$(CLUSTER),tb/pending) > $(CHECKS)/cell_budget/report.txt; status=$$?; \
 		cat $(CHECKS)/cell_budget/report.txt; exit $$status
 
 # a top with 601 hold buffers added to its final cells

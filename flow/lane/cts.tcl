@@ -27,12 +27,17 @@ source $::env(FLOW_DIR)/common/loadless.tcl
 puts "cts: removed cells without a load: [remove_loadless_cells]"
 
 # repair against the tree: slew and load with scan_en free, setup at SS, hold at SS and FF
+# Setup repair runs at high effort, which rebuilds the loop's cones where normal effort left the lane 0.4 to 17 ps
+# short, whichever small change the netlist had seen before. It keeps 10 ps in hand and gives the slack beyond that
+# back as area and power, and the logic that its rebuilt cones leave without a load is removed.
 # The hold margin covers the few picoseconds that the lane loses in flat timing at the top. Hold repair pads only
 # the ends under it, and takes the kit's hold cells as well as buffers, one cell where buffers took a chain.
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/common/clocked_sdc.tcl
 repair_design
-repair_timing -setup
+set_opt_config -effort high -spend_slack 1
+repair_timing -setup -setup_margin 10
+puts "cts: removed cells without a load: [remove_loadless_cells]"
 set hold_margin 10
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
