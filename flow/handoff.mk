@@ -22,15 +22,26 @@ $(LANE)/views/vfma_lane_%.spef: $(LANE)/views/vfma_lane_%.lib
 $(CLUSTER)/views/vfma_cluster_%.spef: $(CLUSTER)/views/vfma_cluster_%.lib
 	@test -f $@
 
-# self-contained constraints of each level's final database, one file for each mode and corner
+# self-contained constraints of each level's final layout, one file for each mode and corner
 # The committed constraints take their port budgets' reference registers from procedures of the sign-off command,
-# which chooses them in each corner's own session. A router session with one corner loaded evaluates them on the
-# extracted final database and writes the constraints again with each register named, so that any timer reads them.
-# Two more sessions of that corner time the committed and the written constraints on the same database, and a third
-# times the written ones as the views were made, which gives the reference registers' arrivals for the check of the
-# views.
+# which chooses them in each corner's own session on its own extraction. The router chose other registers, because
+# the procedures count the SRAMs' clock pins there and its extraction differs, so the timer that sign-off runs
+# evaluates them instead, on the final DEF with sign-off's extraction and libraries of the corner, and writes the
+# constraints again with each register named, so that any timer reads them. Two more sessions of that corner, on
+# sign-off's database, time the committed and the written constraints, and a router session times the written ones
+# as the views were made, which gives the reference registers' arrivals for the check of the views.
 HANDOFF_SDC := build/handoff_sdc
 HANDOFF_SDC_TOLERANCE_PS := 0.1
+SIGNOFF_RESULTS := build/signoff
+SIGNOFF_TIMER_RUN = openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# sign-off's database and extraction of each corner, which make signoff writes
+# $(call signoff_timing_files,DESIGN)
+signoff_timing_files = $(SIGNOFF_RESULTS)/$(1)/layout/final.odb \
+	$(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_RESULTS)/$(1)/parasitics/$(corner).spef)
+
+$(call signoff_timing_files,vfma_lane) $(call signoff_timing_files,vfma_cluster):
+	@test -f $@ || { echo "FAIL handoff_sdc: $@ is missing; make signoff writes it"; exit 1; }
 
 # $(call handoff_sdc_corner_files,LEVEL FOLDER,DESIGN,CORNER)
 handoff_sdc_corner_files = $(HANDOFF_SDC)/$(notdir $(1))/$(2)_$(3).sdc $(HANDOFF_SDC)/$(notdir $(1))/$(2)_shift_$(3).sdc
@@ -38,13 +49,19 @@ handoff_sdc_corner_files = $(HANDOFF_SDC)/$(notdir $(1))/$(2)_$(3).sdc $(HANDOFF
 # $(call handoff_sdc_files,LEVEL FOLDER,DESIGN)
 handoff_sdc_files = $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc_corner_files,$(1),$(2),$(corner)))
 
-# $(call final_timing,LEVEL FOLDER,DESIGN,BLOCK VARIABLES,CORNER)
-final_timing = IN=$(1)/final/$(2).odb SPEF=$(1)/final/$(2).spef CORNER=$(4) $(3)
+# $(call signoff_timing,DESIGN,BLOCK VARIABLES,CORNER,LAYOUT)
+signoff_timing = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) IN=$(4) SPEF=$(SIGNOFF_RESULTS)/$(1)/parasitics/$(3).spef \
+	SIGNOFF_DIR=$(SIGNOFF_RESULTS)/$(1) CORNER=$(3) $(2)
 
-# $(call handoff_sdc_session,LEVEL FOLDER,DESIGN,BLOCK VARIABLES,CORNER,SDC,FOLDER[,COMMITTED FIGURES[,VIEW CONSTRAINTS]])
-handoff_sdc_session = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) $(call final_timing,$(1),$(2),$(3),$(4)) \
-	CHECK_SDC=$(5) CHECK_OUT=$(6) CHECK_AGAINST=$(7) CHECK_VIEW_CONSTRAINTS=$(8) \
-	CHECK_TOLERANCE_PS=$(HANDOFF_SDC_TOLERANCE_PS) $(PNR_RUN) scripts/handoff_sdc.tcl
+# $(call handoff_sdc_session,DESIGN,BLOCK VARIABLES,CORNER,SDC,FOLDER[,COMMITTED FIGURES])
+handoff_sdc_session = $(call signoff_timing,$(1),$(2),$(3),$(SIGNOFF_RESULTS)/$(1)/layout/final.odb) \
+	CHECK_SDC=$(4) CHECK_OUT=$(5) CHECK_AGAINST=$(6) CHECK_TOLERANCE_PS=$(HANDOFF_SDC_TOLERANCE_PS) \
+	$(SIGNOFF_TIMER_RUN) scripts/handoff_sdc.tcl
+
+# $(call handoff_sdc_view_session,LEVEL FOLDER,DESIGN,BLOCK VARIABLES,CORNER,SDC,FOLDER)
+handoff_sdc_view_session = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) IN=$(1)/final/$(2).odb \
+	SPEF=$(1)/final/$(2).spef CORNER=$(4) $(3) CHECK_SDC=$(5) CHECK_OUT=$(6) CHECK_VIEW_CONSTRAINTS=1 \
+	$(PNR_RUN) scripts/handoff_sdc.tcl
 
 # $(call check_handoff_sdc,LEVEL FOLDER,DESIGN,BLOCK VARIABLES)
 check_handoff_sdc = status=0; \
@@ -54,7 +71,7 @@ check_handoff_sdc = status=0; \
 			level=$(HANDOFF_SDC)/$(notdir $(1)); \
 			folder=$$level/$$name.check; \
 			mkdir -p $$folder; \
-			$(call handoff_sdc_session,$(1),$(2),$(3),$$corner,$$level/$$name.sdc,$$folder,$$level/$$name.committed/figures.txt) \
+			$(call handoff_sdc_session,$(2),$(3),$$corner,$$level/$$name.sdc,$$folder,$$level/$$name.committed/figures.txt) \
 				> $$folder/check.log 2>&1; result=$$?; \
 			echo "$(notdir $(1)) $$name"; \
 			grep -E '^(FIGURE|PASS|FAIL|mismatch) ' $$folder/check.log || tail -5 $$folder/check.log; \
@@ -66,18 +83,22 @@ check_handoff_sdc = status=0; \
 # $(call handoff_sdc_corner_rules,LEVEL FOLDER,DESIGN,BLOCK VARIABLES,BLOCK VIEWS,CORNER)
 define handoff_sdc_corner_rules
 $(call handoff_sdc_corner_files,$(1),$(2),$(5)): $(HANDOFF_SDC)/$(notdir $(1))/%_$(5).sdc: constraints/%.sdc \
-		$(1)/final/$(2).odb $(1)/final/$(2).spef $(4) flow/common/handoff_sdc.tcl
-	$$(call layout_stage,flow/common/handoff_sdc.tcl,$$(@D),$(call final_timing,$(1),$(2),$(3),$(5)) SDC=$$<,$$*_$(5))
-
-$(HANDOFF_SDC)/$(notdir $(1))/%_$(5).committed/figures.txt: constraints/%.sdc $(1)/final/$(2).odb \
-		$(1)/final/$(2).spef $(4) scripts/handoff_sdc.tcl
+		$(1)/final/$(2).def $(SIGNOFF_RESULTS)/$(2)/parasitics/$(5).spef $(4) flow/common/handoff_sdc.tcl \
+		flow/common/signoff_timing.tcl
 	@mkdir -p $$(@D)
-	$$(call handoff_sdc_session,$(1),$(2),$(3),$(5),$$<,$$(@D)) > $$(@D)/check.log 2>&1 \
+	OUT=$$(@D) SDC=$$< $(call signoff_timing,$(2),$(3),$(5),$(1)/final/$(2).def) \
+		$(SIGNOFF_TIMER_RUN) flow/common/handoff_sdc.tcl > $$(@D)/$$*_$(5).log 2>&1 \
+		|| { tail -30 $$(@D)/$$*_$(5).log; exit 1; }
+
+$(HANDOFF_SDC)/$(notdir $(1))/%_$(5).committed/figures.txt: constraints/%.sdc \
+		$(call signoff_timing_files,$(2)) $(4) scripts/handoff_sdc.tcl flow/common/signoff_timing.tcl
+	@mkdir -p $$(@D)
+	$$(call handoff_sdc_session,$(2),$(3),$(5),$$<,$$(@D)) > $$(@D)/check.log 2>&1 \
 		|| { tail -5 $$(@D)/check.log; exit 1; }
 
 $(HANDOFF_SDC)/$(notdir $(1))/%_$(5).view/figures.txt: $(HANDOFF_SDC)/$(notdir $(1))/%_$(5).sdc scripts/handoff_sdc.tcl
 	@mkdir -p $$(@D)
-	$$(call handoff_sdc_session,$(1),$(2),$(3),$(5),$$<,$$(@D),,1) > $$(@D)/check.log 2>&1 \
+	$$(call handoff_sdc_view_session,$(1),$(2),$(3),$(5),$$<,$$(@D)) > $$(@D)/check.log 2>&1 \
 		|| { tail -5 $$(@D)/check.log; exit 1; }
 endef
 
@@ -99,16 +120,18 @@ $(eval $(call handoff_sdc_rules,$(CLUSTER),vfma_cluster,$(CLUSTER_BLOCKS),$(CLUS
 
 check-handoff-sdc: check-handoff-sdc-$(notdir $(LANE)) check-handoff-sdc-$(notdir $(CLUSTER))
 
-# on bad inputs at SS: the lane's constraints with a late register as reference, the committed ones, and the lane's
-# written constraints of FF, whose reference register is that of another corner
+# on bad inputs at SS: the lane's constraints with a late register as reference, the same with a register that lies
+# within 0.1 ps of the mean but is not sign-off's, the committed ones, and the lane's written constraints of FF, whose
+# reference register is that of another corner
 HANDOFF_SDC_CASES := $(HANDOFF_SDC)/cases
 HANDOFF_SDC_CASE_FIGURES := $(HANDOFF_SDC)/$(notdir $(LANE))/vfma_lane_SS.committed/figures.txt
 
 # $(call handoff_sdc_case,SDC,FOLDER)
-handoff_sdc_case = $(call expect_fail,$(call handoff_sdc_session,$(LANE),vfma_lane,,SS,$(1),$(2),$(HANDOFF_SDC_CASE_FIGURES)),$(2).log)
+handoff_sdc_case = $(call expect_fail,$(call handoff_sdc_session,vfma_lane,,SS,$(1),$(2),$(HANDOFF_SDC_CASE_FIGURES)),$(2).log)
 
 check-handoff-sdc-fail-case: $(HANDOFF_SDC_CASE_FIGURES) $(HANDOFF_SDC)/$(notdir $(LANE))/vfma_lane_FF.sdc
 	@$(call handoff_sdc_case,$(CHECK_CASES)/lane_late_reference.sdc,$(HANDOFF_SDC_CASES)/late_reference)
+	@$(call handoff_sdc_case,$(CHECK_CASES)/lane_near_reference.sdc,$(HANDOFF_SDC_CASES)/near_reference)
 	@$(call handoff_sdc_case,constraints/vfma_lane.sdc,$(HANDOFF_SDC_CASES)/committed)
 	@$(call handoff_sdc_case,$(HANDOFF_SDC)/$(notdir $(LANE))/vfma_lane_FF.sdc,$(HANDOFF_SDC_CASES)/other_corner)
 
@@ -165,7 +188,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(CLUSTER)/views/vfma_cluster_$(corner).port
 # With make handoff, no view is written before sign-off has passed.
 ifneq ($(filter handoff,$(MAKECMDGOALS)),)
 $(CLUSTER_VIEWS) $(call handoff_sdc_files,$(LANE),vfma_lane) $(call handoff_sdc_files,$(CLUSTER),vfma_cluster) \
-	handoff-views: | signoff
+	$(call signoff_timing_files,vfma_lane) $(call signoff_timing_files,vfma_cluster) handoff-views: | signoff
 endif
 
 # views, netlists, parasitics, constraints and power reports of both levels in one folder, with their checksums

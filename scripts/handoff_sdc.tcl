@@ -58,25 +58,49 @@ foreach command $commands {
     }
 }
 
-# final layout, extracted, at the one corner of the constraints
-source $::env(FLOW_DIR)/common/platform.tcl
-if {[llength $corners] != 1} {
-    fail "load one corner, not $corners"
+# layout at the one corner of the constraints, as sign-off times it or as the views were written
+if {[info exists ::env(SIGNOFF_DIR)] && $::env(SIGNOFF_DIR) ne ""} {
+    source $::env(FLOW_DIR)/common/signoff_timing.tcl
+} else {
+    source $::env(FLOW_DIR)/common/platform.tcl
+    if {[llength $corners] != 1} {
+        fail "load one corner, not $corners"
+    }
+    read_db [need [setting IN]]
+    source $platform/setRC.tcl
+    read_spef [need [setting SPEF]]
+    set ::clock_tree_built 1
 }
-read_db [need [setting IN]]
-source $platform/setRC.tcl
-read_spef [need [setting SPEF]]
 
 # constraints on the built tree, in a session that has no sign-off procedure
-set ::clock_tree_built 1
-set known [info commands]
+# The timer defines some of its own commands on first use, so the procedures are looked for by name.
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 set added [namespace exists ::clock_arrival]
-foreach command [info commands] {
-    if {$command ni $known} {
-        incr added
+foreach command {at_mean_arrival mean_clock_arrival} {
+    incr added [llength [info commands ::$command]]
+}
+
+# register that the sign-off procedures chose for each clock
+if {[array exists ::clock_arrival::chosen]} {
+    foreach key [array names ::clock_arrival::chosen] {
+        set clock [lindex [split $key ,] 0]
+        set pin [get_full_name $::clock_arrival::chosen($key)]
+        if {[dict exists $references $clock] && [dict get $references $clock] ne $pin} {
+            fail "$clock counts from two reference registers, [dict get $references $clock] and $pin"
+        }
+        dict set references $clock $pin
     }
+}
+
+# checks and parasitics as sign-off times them
+# The extraction is read again, because the timer keeps the reduced nets from the arrivals that the constraints
+# asked for, and sign-off reads it again at this point too.
+if {[info exists ::env(SIGNOFF_DIR)] && $::env(SIGNOFF_DIR) ne ""} {
+    set_operating_conditions -analysis_type on_chip_variation
+    set ::sta_recovery_removal_checks_enabled 1
+    set ::sta_gated_clock_checks_enabled 1
+    read_spef $::env(SPEF)
 }
 
 # early and late arrival of each reference register
@@ -86,7 +110,13 @@ dict for {clock pin} $references {
     if {[llength $found] != 1} {
         fail "the reference register $pin of $clock is not in the layout"
     }
-    with_output_to_variable text {report_arrival -digits 3 $found}
+    if {[info commands sta::redirect_string_begin] ne ""} {
+        sta::redirect_string_begin
+        report_arrival -digits 3 $found
+        set text [sta::redirect_string_end]
+    } else {
+        with_output_to_variable text {report_arrival -digits 3 $found}
+    }
     if {![regexp "\\($clock \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $text -> early late]} {
         fail "no rising $clock arrival at $pin at $corner"
     }
@@ -115,6 +145,9 @@ dict for {key ports} $groups {
     dict set measured $key $slacks
     puts $figures [list group {*}$key {*}$slacks]
 }
+if {[info exists ::env(SIGNOFF_DIR)] && $::env(SIGNOFF_DIR) ne ""} {
+    puts $figures [list worst [format %.3f [worst_slack -max]] [format %.3f [worst_slack -min]]]
+}
 puts $figures [list corner $corner]
 close $figures
 
@@ -125,12 +158,16 @@ if {![info exists ::env(CHECK_AGAINST)] || $::env(CHECK_AGAINST) eq ""} {
 }
 set tolerance [setting CHECK_TOLERANCE_PS]
 set committed {}
+set chosen {}
 set handle [open [need $::env(CHECK_AGAINST)]]
 set committed_corner {}
 while {[gets $handle line] >= 0} {
     switch -- [lindex $line 0] {
         group {
             dict set committed [lrange $line 1 2] [lrange $line 3 4]
+        }
+        reference {
+            dict set chosen [lindex $line 1] [lindex $line 5]
         }
         corner {
             set committed_corner [lindex $line 1]
@@ -152,7 +189,21 @@ foreach figure {sources variables procedures added} {
 if {[lsort [dict keys $measured]] ne [lsort [dict keys $committed]]} {
     fail "the port groups differ from the committed constraints' figures"
 }
+if {[dict size $chosen] == 0} {
+    fail "the committed constraints' figures name no reference register"
+}
 set failures 0
+dict for {clock pin} $chosen {
+    set named [expr {[dict exists $references $clock] ? [dict get $references $clock] : "none"}]
+    puts "FIGURE reference $clock $named"
+    if {$named ne $pin} {
+        puts "mismatch $clock: the constraints name $named, and the committed ones choose $pin at $corner"
+        incr failures
+    }
+}
+if {[lsort [dict keys $references]] ne [lsort [dict keys $chosen]]} {
+    fail "the constraints name reference registers of [dict keys $references], the committed ones of [dict keys $chosen]"
+}
 set largest {setup 0.0 hold 0.0}
 dict for {key slacks} $measured {
     foreach check {setup hold} written $slacks expected [dict get $committed $key] {
@@ -177,7 +228,8 @@ puts [format "FIGURE largest_setup_gap_ps %.3f" [dict get $largest setup]]
 puts [format "FIGURE largest_hold_gap_ps %.3f" [dict get $largest hold]]
 puts "FIGURE port_groups [dict size $measured]"
 if {$findings > 0 || $failures > 0} {
-    fail "$findings kinds of text that need the sign-off procedures, and $failures slacks that differ at $corner"
+    fail "$findings kinds of text that need the sign-off procedures, and $failures registers or slacks that differ\
+        at $corner"
 }
-puts "PASS handoff_sdc: $sdc reads without the sign-off procedures and gives every port group's slack at\
-    $corner within $tolerance ps of the committed constraints"
+puts "PASS handoff_sdc: $sdc reads without the sign-off procedures, names the reference registers that the committed\
+    constraints choose at $corner, and gives every port group's slack within $tolerance ps of theirs"

@@ -1,23 +1,11 @@
-source $::env(FLOW_DIR)/common/platform.tcl
-read_db $::env(IN)
-source $platform/setRC.tcl
+source $::env(FLOW_DIR)/common/signoff_timing.tcl
 file mkdir $::env(OUT)
 
-# extracted parasitics of the final stage at one corner
-# Sign-off chooses each corner's reference register in a session of that corner alone. With several corners loaded,
-# at_mean_arrival would take the one register nearest the mean at all of them, whose shared clock path with the
-# ports' registers differs from that of sign-off's register at some corner.
-if {[llength $corners] != 1} {
-    error "handoff_sdc: load one corner, not $corners"
-}
-read_spef $::env(SPEF)
-
-# committed constraints on the built tree
-set ::clock_tree_built 1
+# committed constraints as sign-off evaluates them
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# reference register of each clock that the budgets measure, and its arrival
+# reference register that the constraints chose for each clock, and its arrival
 set source [open $::env(SDC)]
 set lines [split [read $source] \n]
 close $source
@@ -27,14 +15,19 @@ foreach line $lines {
     if {![regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> variable clock]} {
         continue
     }
-    set words [at_mean_arrival $clock]
-    if {![dict exists $words -reference_pin]} {
+    set chosen [array names ::clock_arrival::chosen $clock,*]
+    if {[llength $chosen] == 0} {
         dict set options $variable "-clock $clock"
         continue
     }
-    set reference [get_full_name [dict get $words -reference_pin]]
+    if {[llength $chosen] > 1} {
+        error "handoff_sdc: the constraints chose [llength $chosen] reference registers for $clock"
+    }
+    set reference [get_full_name $::clock_arrival::chosen([lindex $chosen 0])]
     dict set options $variable "-clock $clock -reference_pin \[get_pins {$reference}\]"
-    with_output_to_variable text {report_arrival -digits 3 [get_pins $reference]}
+    sta::redirect_string_begin
+    report_arrival -digits 3 [get_pins $reference]
+    set text [sta::redirect_string_end]
     if {![regexp "\\($clock \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $text -> early late]} {
         error "handoff_sdc: no rising $clock arrival at $reference at $corner"
     }
@@ -56,9 +49,10 @@ foreach line $lines {
         if {!$noted && [llength $notes] > 0} {
             lappend text "# clocks of the built tree" "set_propagated_clock \[all_clocks\]" "" \
                 "# reference registers of the port budgets at $corner" \
-                "# Each is the register nearest the mean clock arrival at the registers at $corner alone, and the" \
-                "# budgets hold for this corner only. The mean and the register's early and late arrival are in" \
-                "# ps after the clock edge, which reaches the clock port through the driving cell above." \
+                "# Each is the register that sign-off takes as nearest the mean clock arrival at the registers, timed" \
+                "# on sign-off's extraction of $corner alone, and the budgets hold for this corner only. The mean and" \
+                "# the register's early and late arrival are in ps after the clock edge, which reaches the clock port" \
+                "# through the driving cell above." \
                 {*}$notes
             set noted 1
         }
