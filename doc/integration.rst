@@ -116,13 +116,25 @@ Constraints
 ~~~~~~~~~~~
 
 The hand-off constraints are the committed constraints of each level and
-mode, written again from the extracted final database for each corner so
-that any timer can read them.
+mode, written again for each corner so that any timer can read them.
 Every port budget counts from the register nearest the mean clock
 arrival at the registers.
-Sign-off chooses that register in a session of each corner alone, and
-the register differs from one corner to the next, so each hand-off file
-is written by a router session that has only its own corner loaded.
+The committed constraints find that register with procedures of the
+sign-off command, and sign-off evaluates them in a session of each
+corner alone, on its own extraction of the final layout.
+Each hand-off file names the register that sign-off chooses at its
+corner.
+It is written by the timer that sign-off runs (OpenSTA in OpenROAD), on
+the final DEF with sign-off's SPEF and libraries of that corner alone,
+which is why ``make handoff`` runs the hand-off after ``make signoff``.
+The rules read ``build/signoff/LEVEL/layout/final.odb`` and
+``build/signoff/LEVEL/parasitics/CORNER.spef``, and fail when either is
+missing.
+Chosen in the router, the register differed from sign-off's for every
+clock and corner of release 1.0, because the procedures count the SRAMs'
+clock pins as registers there and the router's extraction differs from
+sign-off's, while more than 70 registers lie within 0.1 ps of the mean.
+
 A file holds for its own corner only: ``vfma_cluster_FF.sdc`` must not
 be used to time the top at SS.
 The files name the register in each ``set_input_delay`` and
@@ -133,9 +145,11 @@ the register's early and late arrival.
 The files set every clock propagated, because they describe the built
 tree.
 
-Read on each level's final netlist and SPEF at its own corner, each file
-gives the same slack for every port group as the committed file at that
-corner within 0.1 ps (``make check-handoff-sdc``).
+``make check-handoff-sdc`` times each file and the committed constraints
+in two sessions of that timer on sign-off's database, SPEF and libraries
+of the file's corner.
+The file must name the register that the committed constraints choose
+there, and give every port group's slack within 0.1 ps of theirs.
 ``make check-view-budgets`` times each of the top's views with the file
 of the view's corner, and ``make port-groups`` times each corner with
 its own file.
@@ -145,27 +159,24 @@ The registers are the same in ``func`` and ``shift``.
 ================  =========  ======  ============  ===========================================================
 Level             Release    Corner  Clock         Reference register
 ================  =========  ======  ============  ===========================================================
-``vfma_lane``     1.0, 1.1   SS      ``core_clk``  ``u_addend.l5_addend_sig[21]$_DFF_P_/CLK``
-``vfma_lane``     1.0, 1.1   TT      ``core_clk``  ``u_product.l3_pair_sum[142]$_DFF_P_/CLK``
-``vfma_lane``     1.0, 1.1   FF      ``core_clk``  ``u_product.l3_tail_sum[45]$_DFF_P_/CLK``
-``vfma_cluster``  1.0        SS      ``core_clk``  ``u_queue.g_lane[6].g_entry[0].entry_c[44]$_DFF_P_/CLK``
-``vfma_cluster``  1.0        TT      ``core_clk``  ``u_queue.g_lane[0].lane_c[25]$_DFF_P_/CLK``
-``vfma_cluster``  1.0        FF      ``core_clk``  ``u_queue.g_lane[2].lane_b[23]$_DFF_P_/CLK``
-``vfma_cluster``  1.1        SS      ``core_clk``  ``g_column[3].u_column.g_lane[0].feeder_b[12]$_DFF_P_/CLK``
-``vfma_cluster``  1.1        TT      ``core_clk``  ``u_queue.g_lane[6].g_entry[0].entry_b[47]$_DFF_P_/CLK``
-``vfma_cluster``  1.1        FF      ``core_clk``  ``u_queue.g_lane[6].g_entry[0].entry_b[11]$_DFF_P_/CLK``
-``vfma_cluster``  1.0, 1.1   SS, FF  ``ctrl_clk``  ``u_control_port.ctl_rdata[22]$_DFF_P_/CLK``
-``vfma_cluster``  1.0, 1.1   TT      ``ctrl_clk``  ``u_control_port.ctl_rdata[28]$_DFF_P_/CLK``
+``vfma_lane``     1.0, 1.1   SS      ``core_clk``  ``u_product.l5_dot_correction[57]$_DFF_P_/CLK``
+``vfma_lane``     1.0, 1.1   TT      ``core_clk``  ``u_round.l7_sig[11]$_DFF_P_/CLK``
+``vfma_lane``     1.0, 1.1   FF      ``core_clk``  ``u_product.l5_dot_correction[23]$_DFF_P_/CLK``
+``vfma_cluster``  1.0        SS      ``core_clk``  ``g_column[0].u_column.g_lane[0].feeder_a[56]$_DFF_P_/CLK``
+``vfma_cluster``  1.0        TT      ``core_clk``  ``g_column[3].u_column.g_lane[1].feeder_a[60]$_DFF_P_/CLK``
+``vfma_cluster``  1.0        FF      ``core_clk``  ``u_queue.g_lane[3].lane_c[16]$_DFF_P_/CLK``
+``vfma_cluster``  1.1        SS      ``core_clk``  ``g_column[0].u_column.g_lane[1].result_data[26]$_DFF_P_/CLK``
+``vfma_cluster``  1.1        TT      ``core_clk``  ``u_queue.g_lane[6].g_entry[0].entry_a[43]$_DFF_P_/CLK``
+``vfma_cluster``  1.1        FF      ``core_clk``  ``u_queue.g_lane[2].lane_b[35]$_DFF_P_/CLK``
+``vfma_cluster``  1.0        SS      ``ctrl_clk``  ``u_control_port.request_write$_DFF_P_/CLK``
+``vfma_cluster``  1.1        SS      ``ctrl_clk``  ``u_control_port.ctl_rdata[25]$_DFF_P_/CLK``
+``vfma_cluster``  1.0, 1.1   TT      ``ctrl_clk``  ``u_control_port.ctl_rdata[25]$_DFF_P_/CLK``
+``vfma_cluster``  1.0, 1.1   FF      ``ctrl_clk``  ``u_control_port.ctl_rdata[23]$_DFF_P_/CLK``
 ================  =========  ======  ============  ===========================================================
 
-Sign-off's own timer, on its own extraction, can choose a neighbour of
-the register in the table, because more than 70 registers lie within
-0.1 ps of the mean at each corner.
-For release 1.0 it chose another register for each clock at every
-corner of both levels.
-Timed the way sign-off times them, the hand-off files of ``func`` give
-every port group's slack within 1.6 ps of sign-off's figures
-(``runs/handoff_sdc.rst``).
+The registers of release 1.1's top are those of its sign-off report.
+Its files have not yet been written again in this way, because its ECO
+flow is kept in its own commit (``runs/handoff_sdc.rst``).
 
 A timer that reads the top through its timing view can't see the
 reference register, which lies inside the view.
