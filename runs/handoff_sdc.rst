@@ -139,17 +139,122 @@ timer does.
 The two timers also differ with the same constraints: the result group's
 setup at SS is +184.6 ps in the router and +232.9 ps at sign-off.
 
+Sign-off's registers
+--------------------
+
+The files now name the register that sign-off chooses.
+They are written by the timer that sign-off runs, on the final DEF with
+sign-off's SPEF and libraries of the file's corner alone, after
+``make signoff``.
+Sign-off's own copies of the sequential libraries, in
+``build/signoff/LEVEL/liberty``, are read in place of the kit's.
+``make check-handoff-sdc`` now runs two sessions of that timer for each
+file, on sign-off's database, SPEF and libraries of the corner: one with
+the committed constraints and one with the file.
+It fails where the file names another register than the committed
+constraints choose, or where a port group's slack differs by more than
+0.1 ps.
+Without sign-off's folder, the rules stop at once::
+
+   FAIL handoff_sdc: build/nosignoff/vfma_lane/parasitics/SS.spef is missing; make signoff writes it
+
+The run took the ``final`` and ``views`` folders of both levels of
+release 1.0 and the ``layout``, ``liberty``, ``parasitics`` and
+``timing`` folders of their sign-off, from the clean run of release 1.1
+(commit ``732934d``), again with make told not to rebuild the final
+databases::
+
+   O="-o build/vfma_lane/final/vfma_lane.odb -o build/vfma_cluster/final/vfma_cluster.odb \
+      -o build/vfma_lane/final/vfma_lane.def -o build/vfma_cluster/final/vfma_cluster.def"
+   make -k THREADS=4 $O check-handoff-sdc-vfma_lane check-handoff-sdc-fail-case \
+       check-handoff-sdc-vfma_cluster check-view-budgets check-view-budgets-fail-case
+
+It ran from 01:49 to 02:31 UTC on 2026-12-21 (41 min, one session at a
+time, about a minute each).
+The lane's checks and bad cases ran again from 02:33, after a fix to the
+check: the timer defines some of its own commands on first use, which
+the check had counted as procedures read from the constraints.
+
+With the committed constraints, the session gave sign-off's worst setup
+and hold slack of every level, mode and corner to the last digit of
+``report.json``, and chose sign-off's register for every clock.
+Every file names that register and passed:
+
+.. code-block:: text
+
+   vfma_cluster vfma_cluster_FF
+   FIGURE reference ctrl_clk u_control_port.ctl_rdata[23]$_DFF_P_/CLK
+   FIGURE reference core_clk u_queue.g_lane[3].lane_c[16]$_DFF_P_/CLK
+   FIGURE largest_setup_gap_ps 0.000
+   FIGURE largest_hold_gap_ps 0.000
+   FIGURE port_groups 23
+   PASS handoff_sdc: build/handoff_sdc/vfma_cluster/vfma_cluster_FF.sdc reads without the sign-off procedures, ...
+
+The registers are the same in ``func`` and ``shift``.
+The last column is the largest gap between the file's output slack and
+sign-off's own figure for the same port (``sta.tsv`` in
+``timing/MODE/CORNER`` of the sign-off folder, read by a short script
+outside the repository), over both modes, in ps.
+Input groups are not compared there, because sign-off keeps only the
+worst path of each end point, behind which an input's path can hide.
+
+============  ======  ============  ==================================================  =====================
+Level         Corner  Clock         Sign-off and file                                   Output gap
+============  ======  ============  ==================================================  =====================
+vfma_lane     SS      ``core_clk``  ``u_product.l5_dot_correction[57]``                 0.001
+vfma_lane     TT      ``core_clk``  ``u_round.l7_sig[11]``                              0.000
+vfma_lane     FF      ``core_clk``  ``u_product.l5_dot_correction[23]``                 0.001
+vfma_cluster  SS      ``core_clk``  ``g_column[0].u_column.g_lane[0].feeder_a[56]``     0.001 (``ctl_ack``)
+vfma_cluster  TT      ``core_clk``  ``g_column[3].u_column.g_lane[1].feeder_a[60]``     0.000
+vfma_cluster  FF      ``core_clk``  ``u_queue.g_lane[3].lane_c[16]``                    0.000
+vfma_cluster  SS      ``ctrl_clk``  ``u_control_port.request_write``                    (with ``core_clk``)
+vfma_cluster  TT      ``ctrl_clk``  ``u_control_port.ctl_rdata[25]``                    (with ``core_clk``)
+vfma_cluster  FF      ``ctrl_clk``  ``u_control_port.ctl_rdata[23]``                    (with ``core_clk``)
+============  ======  ============  ==================================================  =====================
+
+The top's ``scan_out`` group is left out of that column.
+Its bits 0 to 3 are on ``core_clk`` and bit 4 on ``ctrl_clk``, and the
+check's figure for a group takes the worst path of the first clock that
+the timer returns, so it gave hold +423.2 ps at SS where sign-off's
+worst is +136.4 ps (``scan_out[4]``).
+The file and the committed constraints are measured the same way, so
+the check still compares like with like.
+
+The bad cases failed as they must, each read at SS against the committed
+constraints' figures:
+
+=========================================  ========================  =============================
+Case                                       Reference register        Failing figures
+=========================================  ========================  =============================
+lane with a late register                  another register          46 slacks, up to 30.5 ps
+lane with the router's register            another register          23 hold slacks, up to 0.30 ps
+committed constraints                      sign-off's register       4 kinds of sign-off text
+lane's FF file                             FF's register             46 slacks, up to 1.8 ps
+=========================================  ========================  =============================
+
+The router's register (``tests/cases/checks/lane_near_reference.sdc``)
+gives setup within 0.06 ps and hold within 0.30 ps of the committed
+constraints, so only its hold slacks exceed the tolerance, while the
+comparison of registers names the fault directly.
+
+The views' check agreed within 2 ps at every corner, with largest gaps
+of 0.9, 0.7 and 0.2 ps at SS, TT and FF, against 0.6, 0.3 and 0.3 ps
+with the router's registers.
+It failed at TT and FF, because the operand group misses hold through
+the view with an ideal edge (-0.6 and -4.0 ps), the rule that came in
+with the operand delay cells of release 1.2.
+Release 1.0's layout misses it on its own figures too (-1.3 and
+-4.1 ps in ``ports.txt``), so this failure belongs to the database and
+not to the files.
+
 Not run
 -------
 
 ``make handoff-views`` was not run whole, because its power checks need
 the bench's activity runs, which the copied folders lack.
-Its file list was checked to name the 12 SDC files, and every one of its
-33 sources exists.
-``make port-groups`` was not run as a rule, because it starts six router
-sessions at once; its commands ran one after the other instead.
-Sign-off was not run again, and ``shift`` was not compared with
-sign-off.
-The top of release 1.1, which ``doc/integration.rst`` lists, had its
-files written by the same script from its final database outside the
-make rules, because its ECO flow is kept in its own commit.
+``make port-groups`` was not run, because it starts six router sessions
+at once, and the files of this change were not timed through it.
+Sign-off was not run again.
+The top of release 1.1 (``vfma_cluster_eco``) had no files written by
+the new rules, because its ECO flow is kept in its own commit, and its
+registers in ``doc/integration.rst`` are taken from its sign-off report.
