@@ -2,12 +2,13 @@
 # An operand end misses hold by the derates on the whole insertion of the reference and the capturing register,
 # about 27 ps at FF, since the reference is nearest the mean arrival and the capture registers are half the spine's
 # registers. Each port that misses takes one of the kit's hold cells on the net into its two registers, the
-# smallest that covers its own miss, where buffer repair put two to four buffers on each end. The aim keeps hold
-# with an ideal edge, as the views see it, and setup keeps a floor well inside the port's budget. The cells are
+# smallest that covers its own miss, where buffer repair put two to four buffers on each end. The aim lies 12 ps past
+# the margin, for the driving cell that the views leave out and for what the extracted wires take, so that hold is
+# met with an ideal edge as the views see it. Setup keeps a floor well inside the port's budget. The cells are
 # dont_touch, so that setup repair does not size them back into buffers.
 set delay_cells {HB1xp67_ASAP7_75t_L 12 HB1xp67_ASAP7_75t_R 14 HB2xp67_ASAP7_75t_L 18 HB2xp67_ASAP7_75t_R 21
     HB3xp67_ASAP7_75t_L 24 HB3xp67_ASAP7_75t_R 28 HB4xp67_ASAP7_75t_L 31 HB4xp67_ASAP7_75t_R 37}
-set delay_aim [expr {$hold_margin + 5}]
+set delay_aim [expr {$hold_margin + 12}]
 set delay_setup_floor 40
 
 proc port_slack {port kind} {
@@ -45,7 +46,10 @@ proc register_net {net} {
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set padded 0
 set left 0
-foreach port [get_ports {op_a* op_b* op_c*}] {
+if {![info exists operand_ports]} {
+    set operand_ports {op_a* op_b* op_c*}
+}
+foreach port [get_ports $operand_ports] {
     set hold [port_slack $port min]
     if {$hold eq "" || $hold >= $delay_aim} {
         continue
@@ -64,13 +68,26 @@ foreach port [get_ports {op_a* op_b* op_c*}] {
             break
         }
     }
-    if {$chosen eq "" || $setup eq "" || $setup - 2 * $need < $delay_setup_floor} {
+
+    # a miss beyond what the largest cell covers takes a second cell in series
+    set grow [expr {$earlier ne ""}]
+    if {$chosen eq ""} {
+        set grow 0
+        set chosen [lindex $delay_cells end-1]
+        foreach {cell delay} $delay_cells {
+            if {$delay >= $need} {
+                set chosen $cell
+                break
+            }
+        }
+    }
+    if {$setup eq "" || $setup - 2 * $need < $delay_setup_floor} {
         incr left
         continue
     }
 
-    # a cell from an earlier round grows, so that each port keeps one
-    if {$earlier ne ""} {
+    # a cell from an earlier round grows, so that a port keeps one where one is enough
+    if {$grow} {
         $earlier setDoNotTouch 0
         replace_cell [get_cells [$earlier getName]] [lindex [get_lib_cells */$chosen] 0]
         $earlier setDoNotTouch 1

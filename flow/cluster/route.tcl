@@ -18,13 +18,15 @@ estimate_parasitics -global_routing
 source $::env(FLOW_DIR)/common/clocked_sdc.tcl
 global_route -start_incremental
 # The extracted hold of the routed stage came within 0.4 ps of sign-off's. A margin of 6 ps over the constraints'
-# hold uncertainty is kept, since the top's own paths set the cluster's flat hold, which must stay over 5.1 ps. The operand ports take their delay cells on these wires before setup repair, and hold
-# repair then has the kit's hold cells as well as buffers.
+# hold uncertainty is kept, since the top's own paths set the cluster's flat hold, which must stay over 5.1 ps. The
+# operand ports take their delay cells on these wires before setup repair, and hold repair then has the kit's hold
+# cells as well as buffers. Those cells are slow at SS, so hold repair keeps 50 ps of setup: without that it put
+# 143 ps of them on the operation ports' path to op_ready, which kept 6.8 ps at sign-off.
 set hold_margin 6
 source $::env(FLOW_DIR)/cluster/operand_delay.tcl
 repair_timing -setup
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50 -hold_missed_only
+repair_timing -hold -hold_margin $hold_margin -setup_margin 50 -max_buffer_percent 50 -hold_missed_only
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 source $::env(FLOW_DIR)/common/hold_ends.tcl
 detailed_placement
@@ -40,6 +42,10 @@ if {$antenna_violations > 0} {
 
 # detailed route
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $::env(OUT)/drc.rpt -verbose 1
+# The operand ports that the extracted wires leave short take a larger delay cell, or a first one, and so do the
+# operation's opcode and lane enables, which hold repair met with the driving cell alone.
+set operand_ports {op_a* op_b* op_c* op_opcode* op_lane_en*}
+set extracted_repair $::env(FLOW_DIR)/cluster/operand_delay.tcl
 source $::env(FLOW_DIR)/common/routed_hold.tcl
 check_antennas
 if {[file size $::env(OUT)/drc.rpt] > 0} {

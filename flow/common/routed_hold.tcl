@@ -8,6 +8,9 @@ write_spef $::env(OUT)/routed.spef
 read_spef $::env(OUT)/routed.spef
 source $::env(FLOW_DIR)/common/clocked_sdc.tcl
 global_route -start_incremental
+if {[info exists extracted_repair]} {
+    source $extracted_repair
+}
 source $::env(FLOW_DIR)/common/hold_ends.tcl
 detailed_placement
 check_placement -verbose
