@@ -136,7 +136,9 @@ dict for {clock pin} $references {
 # The layout's budgets start at the reference register's clock arrival, where the view's start at its clock pin: late
 # for an input's setup and an output's hold, early for the other two. The view can't give the credit for the clock
 # path that a register shares with the reference register, so it is compared with the layout's slack without that
-# credit, and the credit is reported.
+# credit, and the credit is reported. The layout's figures count from the register of the session that wrote the
+# view, so they are moved by the difference between its arrival and the constraints' register's before they are
+# compared and printed.
 # port groups that must meet hold through the view with an ideal edge
 set hold_groups [expr {[info exists ::env(CHECK_HOLD_GROUPS)] ? $::env(CHECK_HOLD_GROUPS) : ""}]
 set failures 0
@@ -156,12 +158,17 @@ foreach group $groups {
         lappend view_slacks [get_property $path slack]
     }
     lassign $view_slacks view_setup view_hold
+    lassign [dict get $clocks $clock] figure_early figure_late
     if {$direction eq "input"} {
         set setup [expr {$view_setup - $late}]
         set hold [expr {$view_hold + $early}]
+        set plain_setup [expr {$plain_setup + $figure_late - $late}]
+        set plain_hold [expr {$plain_hold + $early - $figure_early}]
     } else {
         set setup [expr {$view_setup + $early}]
         set hold [expr {$view_hold - $late}]
+        set plain_setup [expr {$plain_setup + $early - $figure_early}]
+        set plain_hold [expr {$plain_hold + $figure_late - $late}]
     }
     puts [format "FIGURE %s_setup_slack_ps %.1f %.1f %.1f" $name $setup $plain_setup $layout_setup]
     puts [format "FIGURE %s_hold_slack_ps %.1f %.1f %.1f" $name $hold $plain_hold $layout_hold]
