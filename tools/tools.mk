@@ -14,8 +14,9 @@ synth_summary = awk '/^(cells|registers|worst slack)/' $(1)/results.txt; \
 	awk '$$3 ~ /_ASAP7_75t_/ { n = $$1; if ($$3 ~ /_SL$$/) s += n; else if ($$3 ~ /_L$$/) l += n; else r += n } \
 	END { t = s + l + r; printf "LVT %.1f%%, SLVT %.1f%%, RVT %.1f%% of %d cells\n", 100*l/t, 100*s/t, 100*r/t, t }' $(1)/cells.txt
 
-# router
+# router, and its own options for the layout scripts' repair steps
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
+PNR_OPTIONS := tools/pnr_options.tcl
 
 # A saved stage fails on a constraint that matches nothing, an illegal placement, a supply pin off the grid, or an
 # unclocked or untimed endpoint. LOAD_SCRIPT reads the stage with its constraints.

@@ -1,0 +1,8 @@
+# The router's own options for the layout scripts' repair steps. Another router gives its own equivalents here, or
+# empty lists where it has none.
+
+# hold repair pads only the ends under the margin, and keeps nothing in hand at ends that meet it
+set hold_repair_options {-hold_missed_only}
+
+# setup repair of the lane's tree stage: high effort, with the slack past the margin spent on area and power
+set setup_effort_settings {set_opt_config -effort high -spend_slack 1}
