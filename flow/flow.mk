@@ -4,7 +4,8 @@ LANE_VIEW_CORNERS := SS TT FF
 # $(call layout_stage,SCRIPT,OUTPUT FOLDER,VARIABLES[,LOG NAME])
 define layout_stage
 	@mkdir -p $(2)
-	FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) OUT=$(2) $(3) $(PNR_RUN) $(1) > $(2)/$(or $(4),stage).log 2>&1 \
+	FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) PNR_OPTIONS=$(PNR_OPTIONS) OUT=$(2) $(3) $(PNR_RUN) $(1) \
+		> $(2)/$(or $(4),stage).log 2>&1 \
 		|| { tail -30 $(2)/$(or $(4),stage).log; exit 1; }
 endef
 

@@ -3,7 +3,7 @@
 # Setup is repaired at SS and hold at SS and FF in one session.
 TREE_CORNERS := CORNERS="SS FF"
 TREE_COMMON := flow/common/clocked_sdc.tcl flow/common/hold_ends.tcl flow/common/timing_report.tcl \
-	flow/common/loadless.tcl
+	flow/common/loadless.tcl $(PNR_OPTIONS)
 ROUTE_COMMON := flow/common/load_clocked.tcl flow/common/route_checks.tcl flow/common/routed_hold.tcl \
 	flow/common/vt_recovery.tcl \
 	$(TREE_COMMON)

@@ -26,7 +26,8 @@ set hold_margin 6
 source $::env(FLOW_DIR)/cluster/operand_delay.tcl
 repair_timing -setup
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $hold_margin -setup_margin 50 -max_buffer_percent 50 -hold_missed_only
+source $::env(PNR_OPTIONS)
+repair_timing -hold -hold_margin $hold_margin -setup_margin 50 -max_buffer_percent 50 {*}$hold_repair_options
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 source $::env(FLOW_DIR)/common/hold_ends.tcl
 detailed_placement

@@ -288,7 +288,8 @@ if {[sta::worst_slack -min] < $hold_margin} {
 }
 if {[sta::worst_slack -min] < $hold_margin} {
     unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+    source $::env(PNR_OPTIONS)
+    repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
     set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
     source $::env(FLOW_DIR)/common/hold_ends.tcl
 }

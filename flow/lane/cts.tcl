@@ -35,12 +35,13 @@ puts "cts: removed cells without a load: [remove_loadless_cells]"
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/common/clocked_sdc.tcl
 repair_design
-set_opt_config -effort high -spend_slack 1
+source $::env(PNR_OPTIONS)
+{*}$setup_effort_settings
 repair_timing -setup -setup_margin 10
 puts "cts: removed cells without a load: [remove_loadless_cells]"
 set hold_margin 10
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 source $::env(FLOW_DIR)/common/hold_ends.tcl
 

@@ -18,7 +18,8 @@ global_route -start_incremental
 repair_timing -setup
 set hold_margin 10
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+source $::env(PNR_OPTIONS)
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 source $::env(FLOW_DIR)/common/hold_ends.tcl
 detailed_placement
