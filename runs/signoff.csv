@@ -5,19 +5,19 @@ vfma_cluster,bench_load_end_ns,2198.17
 vfma_cluster,bench_load_start_ns,64.892
 vfma_cluster,bench_ops_per_cycle,1
 vfma_cluster,bench_stall_slots_per_cycle,1
-vfma_cluster,cell_area_um2,4128.82
+vfma_cluster,cell_area_um2,3995.46
 vfma_cluster,core_area_um2,14397.2
 vfma_cluster,die_area_um2,87360.5
 vfma_cluster,excepted_endpoints,316
 vfma_cluster,exceptions,22
-vfma_cluster,hold_slack_ns,0.003871
+vfma_cluster,hold_slack_ns,0.004567
 vfma_cluster,max_delays_ns,1.0718
 vfma_cluster,period_ns,1.0718
-vfma_cluster,power_mw,203.556
-vfma_cluster,setup_slack_ns,0.085259
-vfma_cluster,synth_cells,16622
-vfma_cluster,timed_endpoints,33732
-vfma_cluster,wire_length_um,427586
+vfma_cluster,power_mw,194.507
+vfma_cluster,setup_slack_ns,0.056438
+vfma_cluster,synth_cells,16745
+vfma_cluster,timed_endpoints,33862
+vfma_cluster,wire_length_um,412505
 vfma_cluster_eco,bench_cycles,2011
 vfma_cluster_eco,bench_fp8_products_per_cycle,64
 vfma_cluster_eco,bench_load_end_ns,2198.17
@@ -43,15 +43,15 @@ vfma_lane,bench_load_end_ns,2198.17
 vfma_lane,bench_load_start_ns,64.892
 vfma_lane,bench_ops_per_cycle,1
 vfma_lane,bench_stall_slots_per_cycle,1
-vfma_lane,cell_area_um2,4547.04
+vfma_lane,cell_area_um2,4454.34
 vfma_lane,core_area_um2,7365.52
 vfma_lane,die_area_um2,7748.45
 vfma_lane,excepted_endpoints,0
 vfma_lane,exceptions,2
-vfma_lane,hold_slack_ns,0.009946
+vfma_lane,hold_slack_ns,0.008496
 vfma_lane,period_ns,1.0718
-vfma_lane,power_mw,18.1026
-vfma_lane,setup_slack_ns,0.009936
+vfma_lane,power_mw,17.1177
+vfma_lane,setup_slack_ns,0.021814
 vfma_lane,synth_cells,30419
 vfma_lane,timed_endpoints,10042
-vfma_lane,wire_length_um,171294
+vfma_lane,wire_length_um,165161
