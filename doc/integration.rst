@@ -100,6 +100,11 @@ figures in ``ports.txt``.
 They must agree within 2 ps once the layout's credit for the clock path
 that a register shares with the reference register is left out, because
 a view can't carry that credit.
+The figures count from the register that the session writing the view
+chose, so the check first moves them to the register that the hand-off
+constraints name, by the difference of the two registers' arrivals.
+The operand group must also meet hold through each view with an ideal
+edge, which the check fails otherwise.
 Through the view, the output ports therefore lose that credit, which
 ``ports.txt`` gives as the difference between its two pairs of slack.
 The views must be timed with propagated clocks.
@@ -172,6 +177,15 @@ Level             Release    Corner  Clock         Reference register
 ``vfma_cluster``  1.1        SS      ``ctrl_clk``  ``u_control_port.ctl_rdata[25]$_DFF_P_/CLK``
 ``vfma_cluster``  1.0, 1.1   TT      ``ctrl_clk``  ``u_control_port.ctl_rdata[25]$_DFF_P_/CLK``
 ``vfma_cluster``  1.0, 1.1   FF      ``ctrl_clk``  ``u_control_port.ctl_rdata[23]$_DFF_P_/CLK``
+``vfma_lane``     1.2        SS      ``core_clk``  ``u_product.l3_pair_carry[137]$_DFF_P_/CLK``
+``vfma_lane``     1.2        TT      ``core_clk``  ``u_product.l3_pair_sum[149]$_DFF_P_/CLK``
+``vfma_lane``     1.2        FF      ``core_clk``  ``u_product.l3_tail_carry[26]$_DFF_P_/CLK``
+``vfma_cluster``  1.2        SS      ``core_clk``  ``u_queue.g_lane[2].g_entry[0].entry_c[12]$_DFF_P_/CLK``
+``vfma_cluster``  1.2        TT      ``core_clk``  ``u_queue.g_lane[1].g_entry[0].entry_b[29]$_DFF_P_/CLK``
+``vfma_cluster``  1.2        FF      ``core_clk``  ``g_column[1].u_column.g_lane[0].select_l1[0]$_DFF_P_/CLK``
+``vfma_cluster``  1.2        SS      ``ctrl_clk``  ``u_control_port.request_data[13]$_DFF_P_/CLK``
+``vfma_cluster``  1.2        TT      ``ctrl_clk``  ``u_control_port.u_busy_sync.stage1$_DFF_P_/CLK``
+``vfma_cluster``  1.2        FF      ``ctrl_clk``  ``u_control_port.request_data[22]$_DFF_P_/CLK``
 ================  =========  ======  ============  ===========================================================
 
 The registers of release 1.1's top are those of its sign-off report.
@@ -224,11 +238,14 @@ Clocks and resets
 ``ctrl_clk`` at 100 MHz in both modes, asynchronous to ``core_clk``.
 Both clocks enter on the west edge.
 The port budgets count from the mean clock arrival at the top's
-registers, 401 ps after the ``core_clk`` pin at SS and 247 ps at
-FF, so the chip's tree should deliver ``core_clk`` to the pin early by
-the insertion delay that the top's Liberty view gives.
-Inside the block, the lanes' registers are brought within 8.5 ps of the
-spine's mean at SS by one or two buffers at each lane's clock pin.
+registers, 334 ps after the ``core_clk`` pin at SS and 213 ps at FF in
+release 1.2 (401 and 247 ps in release 1.1), so the chip's tree should
+deliver ``core_clk`` to the pin early by the insertion delay that the
+top's Liberty view gives.
+Inside the block, the lanes' registers are brought near the spine's mean
+at SS by delay buffers at each lane's clock pin where they fall more
+than half a buffer early: in release 1.2 they lie 4.5 to 12.7 ps before
+it with none (release 1.1: within 8.5 ps, with one or two each).
 ``core_rst_n`` and ``ctrl_rst_n`` may be asserted at any time and are
 released through the top's own two-flop synchronizers.
 Each reset may be applied alone; the interface document states the
@@ -247,8 +264,9 @@ at the points that the top's grid script writes beside the database and
 that the sign-off configuration copies.
 Of the 3% static drop allowed per rail, the lane takes 1.0% and the
 top's grid 2.0%.
-The lane drops 0.57% on VDD and 0.55% on VSS, and the top 0.90% and
-0.77% with every lane at its own power and each SRAM at 3 mW.
+In release 1.2 the lane drops 0.56% on VDD and 0.55% on VSS, and the
+top 0.85% and 0.71% with every lane at its own power and each SRAM at
+3 mW (release 1.1: 0.57% and 0.55%, 0.90% and 0.77%).
 
 Test
 ----
@@ -258,21 +276,81 @@ Every flop but the reset synchronizers' is a scan flop, and
 Shift holds ``scan_en`` and ``test_mode`` high, at 100 MHz on both
 clocks.
 
-=========  ==============  ============  ============================
-Chain      Ports           Clock         Flops
-=========  ==============  ============  ============================
-0          ``scan_in[0]``  ``core_clk``  6,714 (6,746 in release 1.1)
-1          ``scan_in[1]``  ``core_clk``  6,722
-2          ``scan_in[2]``  ``core_clk``  6,714
-3          ``scan_in[3]``  ``core_clk``  6,722
-4          ``scan_in[4]``  ``ctrl_clk``  79
-=========  ==============  ============  ============================
+=========  ==============  ============  ============  ============  ============
+Chain      Ports           Clock         Release 1.0   Release 1.1   Release 1.2
+=========  ==============  ============  ============  ============  ============
+0          ``scan_in[0]``  ``core_clk``  6,714         6,746         6,722
+1          ``scan_in[1]``  ``core_clk``  6,722         6,722         6,730
+2          ``scan_in[2]``  ``core_clk``  6,714         6,714         6,722
+3          ``scan_in[3]``  ``core_clk``  6,722         6,722         6,730
+4          ``scan_in[4]``  ``ctrl_clk``  79            79            79
+=========  ==============  ============  ============  ============  ============
 
 Each lane has four chains of its own, and each of chains 0 to 3 passes
 through one of them in every lane, so the five chains reach every scan
 flop of the block.
 The kit's scan flop has only an inverted output, so the data is
 inverted along a chain wherever such a flop stands.
+
+Spare cells
+-----------
+
+Both levels hold spare cells for metal-only ECOs, placed by the clock
+tree stage once the tree and its repair stand.
+Each level has eight groups of 20 LVT cells, and every group has a
+``TIELOx1`` and a ``TIEHIx1`` of its own.
+Every input of a spare cell is tied to one of its group's ties and every
+output is left open.
+The flop's clock is tied low, and the flop is in no scan chain.
+The gates, the ties and the tie nets are dont_touch and the flop is not.
+A script finds the spares by the instance prefix ``spare_``.
+An ECO must clear the dont_touch of the cell and of its tie net before
+it rewires a spare, because the database refuses to change the pins of a
+dont_touch net (ODB-0372, ODB-0373).
+
+==============================  =================================  =====  =================================================
+Level                           Groups                             Cells  Places
+==============================  =================================  =====  =================================================
+``vfma_lane`` (each copy)       ``g0`` to ``g7``                   160    x = 14, 40, 67 and 93 um, y = 18 and 54 um
+``vfma_cluster``                ``control0``, ``control1``,        160    centres of the control registers, the control
+                                ``queue0``, ``queue1``,                   port, the queue's issue registers, the whole
+                                ``result0`` to ``result3``                queue and each column's result registers
+==============================  =================================  =====  =================================================
+
+Each group holds four ``INVx2``, a ``BUFx2``, a ``BUFx4``, three
+``NAND2x1``, two ``NOR2x1``, an ``AND2x2``, an ``OR2x2``, an
+``AOI21x1``, an ``OAI21x1``, an ``AO22x1``, an ``XOR2x2`` and an
+``SDFHx1``.
+The specification's floorplan section gives the reasons for the places.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of both levels from the RTL of release 1.1.
+The function, ports, pins, outlines and abstracts' shapes are those of
+release 1.1, and the files of ``build/handoff/`` keep their names.
+Against release 1.1 the chip sees these changes:
+
+* The hand-off carries an SDC for each level, mode and corner, twelve
+  files in place of four, each naming the reference register that
+  sign-off chooses at its corner (see `Constraints`_).
+* The operand inputs meet hold through the top's views with an ideal
+  edge at every corner, so the chip's drivers on ``op_*`` need not be
+  slow (+7.1 ps at FF and +11.1 ps at TT through the views).
+  Each operand port that needed it has one delay cell beside its
+  registers (``operand_delay*``), where release 1.1 had up to five
+  buffers on each end.
+* Both levels hold spare cells (see `Spare cells`_).
+* The mean clock arrival at the top's registers is 334 ps
+  after the ``core_clk`` pin at SS and 213 ps at FF
+  (401 and 247 ps in release 1.1).
+* Full-load standard-cell power is 157.96 mW at TT and 134.68 mW at SS
+  (167.28 and 146.32 mW), with leakage of 0.619 and 4.406 mW (0.973 and
+  6.478 mW), and the idle and partial-load ratios are 1.44% and 22.17%
+  at TT and 4.60% and 24.67% at SS.
+* The scan chains keep their ports and clocks, and the 32 counter flops
+  of release 1.1 are stitched by place, eight into each of chains 0 to 3
+  (see `Test`_).
 
 Release 1.1
 -----------
@@ -310,18 +388,19 @@ Limits of this release
 
 Both levels pass the sign-off command, and ``README.rst`` lists the
 figures with their runs.
-Hold is +3.9 ps at the top's sign-off and +5.1 ps at FF when the
+Hold is +4.6 ps at the top's sign-off and +6.0 ps at FF when the
 cluster is timed flat across both levels, so the chip's tree has little
 room to skew ``core_clk`` against the port budgets.
-The operand inputs meet hold only with the driving cell of the
-constraints (``BUFx4_ASAP7_75t_L``).
-With an ideal edge they miss it by 1.3 ps at TT and 4.1 ps at FF, so the
-chip's drivers on ``op_*`` and ``res_stall`` must be at least that slow.
-Counted from the reference register of release 1.1, the same paths miss
-by 1.8 ps at TT and 4.6 ps at FF.
-The control port's inputs keep +2.3 ps of hold at FF with an ideal edge.
+The operand inputs meet hold through the views with an ideal edge, by
+7.1 ps at FF and 11.1 ps at TT.
+The control port's inputs keep little hold at FF with an ideal edge
+(+1.4 ps through the view).
 Through the top's timing view, outputs lose the credit for the clock
-path that they share with the reference register (13 ps of setup and
-16 ps of hold on the result bus at SS).
+path that they share with the reference register.
 The SRAM has only a typical timing view, so every figure of its paths at
 SS or FF is an estimate under a 10% derate.
+Releases 1.0 and 1.1 met the operand inputs' hold only with the
+constraints' driving cell (``BUFx4_ASAP7_75t_L``), and missed it with an
+ideal edge by 1.3 ps at TT and 4.1 ps at FF (4.6 ps counted from the
+reference register of release 1.1), so their drivers on ``op_*`` had to
+be at least that slow.

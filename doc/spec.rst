@@ -403,21 +403,27 @@ Size
 ----
 
 The estimates are those of the requirements, and the measured counts
-come from the run of record (``runs/signoff_of_record.rst``).
-Placed counts hold every standard cell of the final layout but fill and
-decap, taps included.
+come from the run of record of release 1.0
+(``runs/signoff_of_record.rst``) and from that of release 1.2
+(``runs/release_1_2.rst``).
+Placed counts hold every standard cell of the final layout but fill,
+decap, taps and spare cells.
 
-============  ==================  ===========  =============================
-Level         Estimate            Synthesized  Placed
-============  ==================  ===========  =============================
-lane          27,000              30,419       34,921 each
-top's own     15,000              16,622       27,201 with its 16 macros
-cluster       231,000 placed      --           306,569 standard cells
-============  ==================  ===========  =============================
+============  ==================  ===========  =============  =============
+Level         Estimate            Synthesized  Placed, 1.0    Placed, 1.2
+============  ==================  ===========  =============  =============
+lane          27,000              30,419       34,921 each    33,545 each
+top's own     15,000              16,622 [1]   27,201         25,390
+cluster       231,000 placed      --           306,569        293,750
+============  ==================  ===========  =============  =============
+
+[1] 16,745 in release 1.2, with the register of release 1.1.
+Each level of release 1.2 also holds 160 spare cells, 1,440 in the
+cluster.
 
 The layout adds clock tree, hold and repair buffers and taps to the
-synthesized cells, and ``runs/top_hold.rst`` counts them by kind at the
-top.
+synthesized cells, and ``runs/release_1_2.rst`` counts them by kind at
+both levels.
 
 Floorplan
 ---------
@@ -506,24 +512,24 @@ Each group holds 20 LVT cells of the functions that the design already
 uses most, and each level has eight groups, 160 cells in all.
 That is under 0.5% of the lane's cells and under 0.7% of the top's own.
 
-============  ===============  =====  ==============
-Function      Cell             Count  Inputs tied to
-============  ===============  =====  ==============
-inverter      ``INVx2``        4      low
-buffer        ``BUFx2``        1      low
-buffer        ``BUFx4``        1      low
-NAND          ``NAND2x1``      3      high
-NOR           ``NOR2x1``       2      low
-AND           ``AND2x2``       1      high
-OR            ``OR2x2``        1      low
-AND-OR-invert ``AOI21x1``      1      high
-OR-AND-invert ``OAI21x1``      1      high
-AND-OR (mux)  ``AO22x1``       1      high
-XOR           ``XOR2x2``       1      low
-scan flop     ``SDFHx1``       1      low
-tie low       ``TIELOx1``      1      --
-tie high      ``TIEHIx1``      1      --
-============  ===============  =====  ==============
+==============  ===============  =====  ==============
+Function        Cell             Count  Inputs tied to
+==============  ===============  =====  ==============
+inverter        ``INVx2``        4      low
+buffer          ``BUFx2``        1      low
+buffer          ``BUFx4``        1      low
+NAND            ``NAND2x1``      3      high
+NOR             ``NOR2x1``       2      low
+AND             ``AND2x2``       1      high
+OR              ``OR2x2``        1      low
+AND-OR-invert   ``AOI21x1``      1      high
+OR-AND-invert   ``OAI21x1``      1      high
+AND-OR (mux)    ``AO22x1``       1      high
+XOR             ``XOR2x2``       1      low
+scan flop       ``SDFHx1``       1      low
+tie low         ``TIELOx1``      1      --
+tie high        ``TIEHIx1``      1      --
+==============  ===============  =====  ==============
 
 Every input of a group's cells is tied to one of the group's two tie
 cells and every output is left open.

@@ -219,6 +219,24 @@ None of these is a sign-off figure.
      - 5 gcells
      - 0
      - 68,038 um2 with the blocks, 79%, no cell without a load
+   * - `release_1_2`_ (lane)
+     - vfma_lane
+     - final, after the ECO stage, release 1.2
+     - +12.74
+     - 0
+     - +10.07
+     - 1 gcell
+     - 0
+     - 4,485 um2, 61%, 33,545 cells and 160 spares, 16.4% SLVT
+   * - `release_1_2`_ (top)
+     - vfma_cluster
+     - final, release 1.2
+     - +51.39
+     - 0
+     - +6.05
+     - 16 gcells
+     - 0
+     - 67,930 um2 with the blocks, 79%, 25,390 cells and 160 spares
 
 The whole sign-off runs are recorded in `lane_signoff_1`_,
 `lane_signoff_2`_ and `top_signoff_1`_, the top's first partial run in
@@ -233,6 +251,13 @@ records where the top's added cells come from.
 `signoff_of_record`_ is the one clean run that signs off both levels.
 `loadless`_ removes the cells that the scan stitching and the top's tree
 stage left without a load, and stops the stages on any that remain.
+`cell_recovery`_ counts the cells of release 1.1 by stage and kind, with
+the slack of the paths that they sit on, and tries the first changes
+toward fewer cells and less leakage.
+`operand_hold`_ records the top's clock plan and three attempts at fewer
+hold cells on the operand inputs, `handoff_sdc`_ the hand-off
+constraints for each corner, and `release_1_2`_ the run of record of
+release 1.2 with the trials that decided its layout.
 
 The cell counts of the first synthesis against the estimates, and the
 choice of the queue depth, are in `first_synthesis`_.
@@ -266,3 +291,7 @@ the flow's report, alone on the die with the blocks.
 .. _signoff_of_record: signoff_of_record.rst
 .. _eco_1_1: eco_1_1.rst
 .. _loadless: loadless.rst
+.. _cell_recovery: cell_recovery.rst
+.. _operand_hold: operand_hold.rst
+.. _handoff_sdc: handoff_sdc.rst
+.. _release_1_2: release_1_2.rst

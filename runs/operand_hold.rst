@@ -71,7 +71,7 @@ Layout                                                  Hold cells  Own cells   
 ======================================================  ==========  ============  ==============  =============
 flow of release 1.1                                     3,016       26,459        +44.8 ps        +5.02 ps
 1. capture gates 40 ps earlier at SS                    4,365       27,883        +28.7 ps        +5.06 ps
-2. one delay cell a port (release 1.2)                  1,909       25,452        +55.1 ps        +5.04 ps
+2. one delay cell a port                                1,909       25,452        +55.1 ps        +5.04 ps
 3. as 2, with capture and feeder gates 40 ps earlier    1,745       25,377        +23.6 ps        +5.06 ps
 ======================================================  ==========  ============  ==============  =============
 
@@ -113,9 +113,16 @@ It saved 164 cells, and it was not taken.
 Result
 ------
 
-Release 1.2 keeps attempt 2.
-Its top carries 1,909 hold cells against the aim of at most 600, and the
-aim stays open.
+Release 1.2 keeps attempt 2, with the changes that its first clean run
+called for (``runs/release_1_2.rst``): hold repair keeps 50 ps of setup,
+the delay cells aim 12 ps past the margin, a port that needs more than
+the largest cell takes a second, and a last round on the extracted
+wires also pads the opcode and lane enables.
+Its top carries 1,800 hold cells against the aim of at most 600,
+and the aim stays open.
+Of those, 1,382 are delay cells on the operand ports (and a few opcode
+and lane-enable ports), and 194 of the 418 buffers pad IR's path to the
+feeders.
 A register that is to capture ahead of the reference must be ahead of
 the mean, while the capture registers and the registers behind them make
 up three quarters of the registers that the mean is taken over.
