@@ -72,6 +72,7 @@ $(LOOP)/synth/vfma_lane_loop.v: $(LOOP)/synth/inputs.sha256
 -include scripts/checks.mk
 -include scripts/activity.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 
 LANE_PLACED_DEF ?= $(LANE)/place/vfma_lane.def
 LANE_PLACED_ODB ?= $(LANE)/place/vfma_lane.odb

@@ -229,7 +229,8 @@ one has fallen.
 Address  Register          Access  Function
 =======  ================  ======  ========================================================
 0x00     ``ID``            RO      0x56464D41
-0x01     ``LANE_DISABLE``  RW      bits 7:0: a set bit disables that lane; bits 31:8 read 0
+0x01     ``LANE_DISABLE``  RW      bits 7:0: a set bit disables that lane; bit 8:
+                                   ``COUNT_FREEZE`` (release 1.3); bits 31:9 read 0
 0x02     ``FLAGS``         W1C     sticky ``res_flags``: each taken result ORs its flags in
 0x03     ``OP_COUNT``      RO      operations accepted, modulo 2^32
 0x04     ``STALL_COUNT``   RO      cycles in which the stall register was set, modulo 2^32
@@ -238,6 +239,8 @@ other    --                --      read as 0, writes ignored
 =======  ================  ======  ========================================================
 
 Release 1.0 has no ``RESULT_COUNT`` and reads 0 at address 0x05.
+Releases 1.0 to 1.2 have no ``COUNT_FREEZE``: bit 8 of ``LANE_DISABLE``
+reads 0 there, and writing it has no effect.
 
 ``FLAGS`` collects the flags of each result in the cycle in which
 writeback takes it, so a result that a stall holds on the bus enters
@@ -260,6 +263,32 @@ Every accepted operation returns exactly one result, also when
 equals ``OP_COUNT`` whenever the cluster is empty: no operation is in the
 queue, in IR or in a pipeline rank up to the result register, and no result
 is held on the bus.
+
+``COUNT_FREEZE`` (bit 8 of ``LANE_DISABLE``, from release 1.3) stops the
+three counters, so that software reads them as one consistent set during
+traffic: it sets the bit, reads ``OP_COUNT``, ``STALL_COUNT`` and
+``RESULT_COUNT``, and clears the bit.
+
+* The bit is read and written with bits 7:0 of ``LANE_DISABLE``, so a
+  write sets the lane disables and the bit together; a write that only
+  changes the bit writes the lane disables back as they were.
+* It takes effect from the cycle after the core performs the write, as
+  the lane disables do.
+  In every cycle in which it is set, the three counters hold their values,
+  and an event of that cycle (an operation accepted, a cycle with the stall
+  register set, a result taken by writeback) is never counted, neither then
+  nor later.
+  Events of the cycle in which the core performs the write that sets the
+  bit are counted, and those of the cycle of the write that clears it are
+  not.
+* The core reset clears the bit, and it clears the three counters also
+  while the bit is set.
+* The bit changes nothing else: ``FLAGS``, the lane disables, every other
+  register and every port behave as with the bit clear.
+* After frozen windows that began and ended with the cluster empty,
+  ``RESULT_COUNT`` still equals ``OP_COUNT`` whenever the cluster is
+  empty. A window that begins or ends during traffic can leave them apart,
+  since an operation and its result may fall on either side of its edge.
 
 Resets
 ------
