@@ -1,0 +1,577 @@
+Release notes
+=============
+
+Each release of the cluster is named by its commit on the main branch,
+and the repository carries no tag.
+A figure belongs to the release that its row names, and comes from the
+run that its last column names.
+The run of record is that of release 1.0, a ``make signoff`` of commit
+``eb70ab8`` (``runs/signoff_of_record.rst``), and the clean run of a
+later release is the clean ``make handoff`` that named it.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of both levels from the RTL of release 1.1,
+with the same function, ports, outlines and floorplans.
+It recovers cells and power that the closure of release 1.0 spent,
+removes cells without a load, pads the operand inputs with one delay
+cell a port, and places spare cells for metal-only ECOs.
+Release 1.2 is commit ``d015066``.
+The layout changed against release 1.1 as follows:
+
+* The lane's tree stage repairs setup at high effort with 10 ps in hand
+  and spends the slack beyond that on area and power, and every SLVT
+  cell that keeps 20 ps goes back to LVT.
+* Hold repair at both levels pads only the ends under the margin and
+  takes the kit's hold cells as well as buffers.
+  The top's margin is 6 ps, since its own ends set the cluster's flat
+  hold.
+* Each operand port of the top that misses hold takes one delay cell
+  beside its two registers, aimed so that the operand group meets hold
+  through the views with an ideal edge (``runs/operand_hold.rst``).
+  Hold repair keeps 50 ps of setup, because the kit's hold cells are
+  slow at SS.
+* The scan stitch removes the tie cell and buffers that it leaves
+  without a load, the tree stages remove the leaf buffers that the tree
+  leaves without sinks, and every stage stops on a cell without a load
+  (``runs/loadless.rst``).
+* Eight groups of 20 spare cells at each level (``doc/spec.rst``,
+  ``doc/integration.rst``).
+* The hand-off writes an SDC for each level, mode and corner with the
+  register that sign-off chooses there (``runs/handoff_sdc.rst``).
+
+Its run of record is a clean ``make handoff SIGNOFF_FLAGS=--record`` of
+commit ``ccdb23e`` into an empty build folder, which renewed
+``runs/signoff.csv``, followed by ``make handoff-views`` on that build
+folder with the views' check of ``d015066``, the one file in which the
+two commits differ (``runs/release_1_2.rst``).
+The hand-off gave SIGNOFF PASS on the lane (27 checks) and the top
+(29), and passed every own check but the top's hold cells, which stay
+over their aim and are listed in ``tb/pending``.
+It wrote all twelve constraint files and passed their check, but the
+views' check of ``ccdb23e`` stopped ``make handoff`` on the register
+difference that ``d015066`` then took out of the comparison.
+``make handoff-views`` with that check, on the same build folder, then
+passed and wrote ``build/handoff/`` (``runs/release_1_2.rst``).
+Later commits move the router's own repair options into
+``tools/pnr_options.tcl``, and their layout stages write the same DEF
+files from the same inputs.
+
+Release 1.2 is the current release, and its targets stand against its
+figures in the table of ``README.rst``, with its open points.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``732934d``.
+It adds the read-only register ``RESULT_COUNT`` at address 0x05, the
+number of results that writeback has taken, modulo 2^32, which equals
+``OP_COUNT`` whenever the cluster is empty.
+Release 1.0's RTL, bench, constraints and layout scripts are unchanged.
+The RTL and bench changes were patches in ``eco/`` of its commit, which
+make applied to a copy, and HEAD holds them folded into ``rtl/`` and
+``tb/``.
+The top of release 1.1 is made by an ECO stage on the routed top of
+release 1.0 (``flow/cluster/eco.tcl``), with the lane of release 1.0
+(``runs/eco_1_1.rst``).
+The stage adds 191 cells and removes six (a tie cell and its five
+buffers, which drove nothing), moves and resizes no start cell, and
+reroutes 263 nets.
+Its own sign-off configuration, ``signoff/vfma_cluster_eco.toml``,
+includes the same locked limits, freezes ports, pins, pin order,
+outline, placement and clock tree against the top of release 1.0, and
+sets the ECO's targets as goals.
+The record of the stage, its trials and every port group's slack in
+both releases is ``runs/eco_1_1.rst``, with the layout picture of the
+release 1.1 top (``runs/vfma_cluster_eco.png``) and a picture of the
+changed window.
+
+The clean ``make handoff`` of ``732934d`` (22:37 to 00:05 UTC), with
+the release bars and into an empty build folder, rebuilt the final DEF
+of release 1.0's lane and top with the checksums of
+``runs/release_1_0.rst``, gave the ECO top the DEF of the development
+build, and wrote the views of release 1.1 into ``build/handoff_1_1/``,
+with the lane's files equal to those of release 1.0.
+It passed the sign-off command's release bars at all three levels, with
+SIGNOFF PASS on the lane (28 checks), the top of release 1.0 (30) and
+the top of release 1.1 (31), and every own check on both tops, in 87
+minutes (``runs/eco_1_1.rst``).
+A clean clone of ``732934d`` passed CI (``.ci/run``) with 9 passed, the
+patched bench of release 1.1 among them, in 1,085 s.
+
+Release 1.1 listed two misses against the aim that no port's slack get
+worse, with their figures and causes, as open rows of its commit, and
+they stand among the open points below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release
+     - Limit
+     - Measured
+     - Run
+   * - setup at SS, 0.63 V, 100 C, 5% OCV, 933 MHz
+     - 1.1
+     - 0 ps
+     - lane +9.9 ps, top +69.4 ps (the new counter's carry chain, the path of
+       release 1.0 keeps +85.3 ps), +2.6 ps flat across both levels
+     - clean run of release 1.1 (sign-off ``slack``, ``make checks-eco``)
+   * - hold at SS and FF
+     - 1.1
+     - 0 ps
+     - lane +9.9 ps, top +3.9 ps (both at FF), +5.1 ps flat at FF
+     - clean run of release 1.1
+   * - uncertainty
+     - 1.0 to 1.2
+     - setup 32 ps, hold 10 ps
+     - as constrained in both modes of both levels
+     - run of record (sign-off ``sdc``)
+   * - operand bus input delay
+     - 1.1
+     - 480 ps
+     - ``make eco-port-groups``: setup +81.9 ps at SS, hold -4.6 ps at FF
+       and -1.8 ps at TT with an ideal edge (release 1.0 there: +82.1,
+       -4.1 and -1.3 ps), the same as release 1.0 with its reference
+       register held
+     - ``runs/eco_1_1.rst``
+   * - result bus output delay
+     - 1.1
+     - 430 ps
+     - ``make eco-port-groups``: setup +184.7 ps at SS, hold +35.2 ps at FF
+       (release 1.0 there: +184.6 and +36.0 ps)
+     - ``runs/eco_1_1.rst``
+   * - control port
+     - 1.1
+     - 5 ns each way
+     - ``make eco-port-groups``: setup +4,740.4 ps in and +4,746.3 ps out
+       at SS (release 1.0 there: +4,740.4 and +4,751.2 ps), hold +2.3 ps
+       in with an ideal edge at FF
+     - ``runs/eco_1_1.rst``
+   * - lane latency, pins to pins
+     - 1.0 to 1.2
+     - at most 7 cycles
+     - 7 cycles
+     - bench, every result's cycle
+   * - dependent operation takes the rounded result on the next cycle
+     - 1.0 to 1.2
+     - distance 1
+     - at distance 1 to 4 in every lane
+     - bench ``chains``, ``window``
+   * - operations per cycle, sustained FMA64
+     - 1.0 to 1.2
+     - 1.0
+     - 1.0 at ``QUEUE_DEPTH`` 1 and 2
+     - bench ``workload``
+   * - FP8 products per cycle, sustained DOT8
+     - 1.0 to 1.2
+     - 64
+     - 64
+     - bench ``dot8``
+   * - sender slots lost per stalled cycle
+     - 1.0 to 1.2
+     - 1 (interface document)
+     - 1.0 at ``QUEUE_DEPTH`` 1 and 2
+     - bench ``stalls``
+   * - stall register to every lane's clock-gate enables
+     - 1.1
+     - within one cycle
+     - met: every path into the lanes has at least +222 ps flat at SS
+     - clean run of release 1.1 (``make checks-eco``)
+   * - idle standard-cell power
+     - 1.1
+     - at most 15% of full load
+     - 1.55% at TT, 5.77% at SS
+     - clean run of release 1.1 (``make checks-eco``)
+   * - partial load, two lanes of DOT8
+     - 1.1
+     - at most 35% of full load
+     - 22.81% at TT, 26.07% at SS
+     - clean run of release 1.1 (``make checks-eco``)
+   * - flops behind clock gates
+     - 1.1
+     - at least 90%
+     - 99.81% of 26,987 flops
+     - clean run of release 1.1 (``make checks-eco``)
+   * - SLVT cells
+     - 1.1
+     - at most 32%
+     - 27.43% of 306,754 standard cells
+     - clean run of release 1.1 (``make checks-eco``)
+   * - lane starting utilization
+     - 1.0 to 1.2
+     - 54%
+     - 53.5% in the outline frozen at 54%
+     - CI of ``eb70ab8`` (``make check-floorplan``)
+   * - lane outline and pins
+     - 1.0 to 1.2
+     - about 3:2, pins on the long edge facing the spine
+     - 107.082 x 72.36 um (1.48:1), every signal pin on M5 on the north
+       edge
+     - CI of ``eb70ab8`` (``make check-floorplan``)
+   * - free M6 over each lane
+     - 1.0 to 1.2
+     - one third of the tracks
+     - the middle third of M6 is free and open in the abstract
+     - CI of ``eb70ab8`` (``make check-floorplan``)
+   * - channels between tiles
+     - 1.0 to 1.2
+     - at most 10 um
+     - 6.10 um
+     - CI of ``eb70ab8`` (``make check-floorplan``)
+   * - top layers
+     - 1.0 to 1.2
+     - signals up to M7, power on M8 and M9
+     - no signal net above M7, no supply above M9
+     - run of record (sign-off ``routing``)
+   * - static IR drop, lane share
+     - 1.0 and 1.1
+     - 1.0% of each rail
+     - VDD 0.57%, VSS 0.55%
+     - run of record (sign-off ``ir``)
+   * - static IR drop, top share
+     - 1.1
+     - 2.0% of each rail
+     - VDD 0.90%, VSS 0.77%
+     - clean run of release 1.1 (sign-off ``ir``)
+   * - die area at RTL freeze
+     - 1.0 to 1.2
+     - lane 7,749 um2, top 87,361 um2
+     - lane 7,748.5 um2, top 87,360.5 um2
+     - run of record (sign-off ``goals``)
+   * - lane cells
+     - 1.0 and 1.1
+     - about 27,000 (estimate)
+     - 30,419 synthesized, 34,921 placed
+     - run of record
+   * - top's own cells
+     - 1.1
+     - about 15,000 (estimate)
+     - 16,742 synthesized from the patched RTL, 27,386 placed
+     - clean run of release 1.1
+   * - whole cluster
+     - 1.1
+     - about 231,000 placed (estimate)
+     - 306,754 standard cells placed
+     - clean run of release 1.1 (``make checks-eco``)
+   * - mutants caught, all / control
+     - 1.1
+     - 85% / 70%
+     - top 90% / 90% with the patched bench
+     - clean run of release 1.1 (sign-off ``mutants``)
+   * - coverage, lines / branches
+     - 1.1
+     - 90% / 90%
+     - top 99.4% / 99.5% with the patched bench
+     - clean run of release 1.1 (sign-off ``coverage``)
+   * - scan shift and reset
+     - 1.1
+     - every chain shifts, no unknown control output after reset
+     - 5 chains of 26,983 scan flops shift 64 bits clean, no unknown
+       output
+     - clean run of release 1.1 (``make checks-eco``)
+   * - sign-off verdict
+     - 1.1
+     - SIGNOFF PASS at each level
+     - SIGNOFF PASS on the lane (28 checks) and the top of release 1.1
+       (31 checks)
+     - clean run of release 1.1
+   * - ECO: start cells moved or resized
+     - 1.1
+     - none
+     - 0 moved, 0 resized, and ports, pins, pin order, outline, placement
+       and clock tree as in release 1.0 but for the listed changes
+     - clean run of release 1.1 (sign-off ``frozen``, ``goals``)
+   * - ECO: cells added
+     - 1.1
+     - at most 240, twice the 120 cells that the patch adds in synthesis
+     - 191 added, 6 removed
+     - clean run of release 1.1 (sign-off ``goals``)
+   * - ECO: nets rerouted
+     - 1.1
+     - at most 360, three for each cell that the patch adds in synthesis
+     - 263
+     - clean run of release 1.1 (sign-off ``goals``)
+   * - ECO: no port slack worse than in release 1.0
+     - 1.1
+     - none worse
+     - missed: control response setup -4.9 ps at SS, result setup -0.2 ps,
+       control request setup -0.1 ps, with release 1.0's reference
+       register held (open rows of ``732934d``)
+     - ``runs/eco_1_1.rst``
+
+Open points of releases 1.0 and 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The lane meets setup by 9.9 ps alone and the cluster by 2.6 ps flat.
+  The gap lies inside the lanes (the final stage's extraction and gates
+  timed as switching together), not at a port budget.
+* Hold at the top is +3.9 ps at sign-off with a 5 ps repair margin, and
+  3,248 of the top's 3,844 hold buffers sit on operand inputs, whose zero
+  minimum input delay at the mean arrival meets the 5% derate on about
+  250 ps of clock at FF (``runs/cell_recovery.rst``).
+  The README of release 1.0 gave 2,168 of 2,288, the counts of the
+  earlier layout of ``runs/top_hold.rst``.
+* The operand inputs meet hold only with the constraints' driving cell,
+  and miss by 1.3 ps at TT and 4.1 ps at FF with an ideal edge, as the
+  top's timing views give it (``runs/handoff_views.rst``).
+* The first global route of the top overflows 10 gcells by one track;
+  detailed routing clears them.
+* Four kinds of mutant survive in some draws and are argued invisible in
+  ``tb/README.rst``; two more are proved unchanged for one step of the
+  loop under conditions that stay argued, and the equivalence checker
+  left both undecided in the whole lane.
+* The top's grid puts an M7 pair on each lane's centre line partly
+  because the drop analysis feeds a lane at the middle of each supply
+  pin.
+* The committed constraints use procedures that the sign-off command
+  installs.
+  The hand-off writes self-contained constraints that name one reference
+  register, chosen with all three corners loaded, where sign-off chooses
+  one in each corner's session, so output slack read with them differs
+  by the shared clock path's credit, up to 15.7 ps at the top at FF.
+  Release 1.2 writes a file for each corner with sign-off's register
+  (``runs/handoff_sdc.rst``).
+* The scan outputs are tied low in the RTL and were buffered before the
+  chains were stitched, which left a tie cell with five dead buffers at
+  the top and four dead buffers in every lane, and the clock tree builder
+  left three leaf buffers without sinks at the top.
+  Release 1.1 removes the top's tie cell and its buffers.
+  The lanes' buffers stay with the lane of release 1.0, and the top's
+  clock buffers stay because removing them reroutes two branches of the
+  tree.
+  Release 1.2 has no cell without a load at either level
+  (``runs/loadless.rst``).
+* In release 1.1 the ECO's new wires cost the control response 4.9 ps of
+  setup at SS, and the result and control request groups 0.1 to 0.2 ps,
+  with release 1.0's reference register held.
+  Through the views, release 1.1 counts from another reference register,
+  so the operand hold with an ideal edge reads -4.6 ps at FF and -1.8 ps
+  at TT, while the paths are those of release 1.0 (open rows of
+  ``732934d``).
+* The bench can't see in which cycle ``RESULT_COUNT`` counts a result,
+  only bound a read between request and acknowledge, and its ``random``
+  run has no stalls.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``c84a215``.
+It contains the RTL of both levels and its testbench, the reference
+model, the constraints of ``func`` and ``shift``, the synthesis and layout
+scripts with the lane's ECO stage, the sign-off configurations and the
+documents in ``doc/``.
+``make handoff`` builds from it the GDS, abstract, netlist, Liberty and
+SPEF at SS, TT and FF of each level, the constraints, and the power
+reports of the idle, partial-load and full-load runs at TT and SS, as
+``doc/integration.rst`` lists them.
+
+Both levels are signed off in one run of record: ``make signoff`` from
+a fresh clone of commit ``eb70ab8`` into an empty build folder gave
+SIGNOFF PASS on the lane and on the top, with the ``record`` check
+comparing both levels' figures against ``runs/signoff.csv``, and every
+one of the project's own checks passed (``runs/signoff_of_record.rst``,
+90 minutes).
+Both levels pass the sign-off command's release bars.
+The release was named after a clean ``make handoff`` of ``c84a215``
+with those bars rebuilt the same layouts and gave every figure of
+release 1.0 in the table below (``runs/release_1_0.rst``,
+``runs/handoff_views.rst``).
+Later commits keep its RTL, constraints, layout scripts and make
+targets, so ``make signoff`` still rebuilds its databases, and the clean
+run of release 1.1 rebuilt both levels with the same final DEF files
+(``8e11d78e1bbd`` and ``16229fdf94d8``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release
+     - Limit
+     - Measured
+     - Run
+   * - setup at SS, 0.63 V, 100 C, 5% OCV, 933 MHz
+     - 1.0
+     - 0 ps
+     - lane +9.9 ps, top +85.3 ps; +2.6 ps flat across both levels
+     - run of record (sign-off ``slack``, ``make check-flat-timing``)
+   * - hold at SS and FF
+     - 1.0
+     - 0 ps
+     - lane +9.9 ps, top +3.9 ps (both at FF); +5.1 ps flat at FF
+     - run of record
+   * - uncertainty
+     - 1.0 to 1.2
+     - setup 32 ps, hold 10 ps
+     - as constrained in both modes of both levels
+     - run of record (sign-off ``sdc``)
+   * - operand bus input delay
+     - 1.0
+     - 480 ps
+     - setup +85.3 ps at SS (``op_opcode[17]`` to the issue wait, the
+       top's worst path); hold +4.1 ps at SS and -4.1 ps at FF with an
+       ideal edge
+     - run of record (sign-off ``slack``; ``runs/handoff_views.rst``)
+   * - result bus output delay
+     - 1.0
+     - 430 ps
+     - setup +232.9 ps and hold +116.6 ps at SS; at FF no output holds
+       less than +56.1 ps
+     - run of record (sign-off ``slack``)
+   * - control port
+     - 1.0
+     - 5 ns each way
+     - setup +4,753 ps in and +4,740 ps out at SS; hold +2.3 ps in with
+       an ideal edge and +56.1 ps out at FF
+     - run of record (sign-off ``slack``; ``runs/handoff_views.rst``)
+   * - lane latency, pins to pins
+     - 1.0 to 1.2
+     - at most 7 cycles
+     - 7 cycles
+     - bench, every result's cycle
+   * - dependent operation takes the rounded result on the next cycle
+     - 1.0 to 1.2
+     - distance 1
+     - at distance 1 to 4 in every lane
+     - bench ``chains``, ``window``
+   * - operations per cycle, sustained FMA64
+     - 1.0 to 1.2
+     - 1.0
+     - 1.0 at ``QUEUE_DEPTH`` 1 and 2
+     - bench ``workload``
+   * - FP8 products per cycle, sustained DOT8
+     - 1.0 to 1.2
+     - 64
+     - 64
+     - bench ``dot8``
+   * - sender slots lost per stalled cycle
+     - 1.0 to 1.2
+     - 1 (interface document)
+     - 1.0 at ``QUEUE_DEPTH`` 1 and 2
+     - bench ``stalls``
+   * - stall register to every lane's clock-gate enables
+     - 1.0
+     - within one cycle
+     - met: every path into the lanes has at least +222 ps flat at SS
+     - run of record (``make check-flat-timing``)
+   * - idle standard-cell power
+     - 1.0
+     - at most 15% of full load
+     - 1.55% at TT, 5.77% at SS
+     - run of record (``make check-power-ratios``, ``-ss``)
+   * - partial load, two lanes of DOT8
+     - 1.0
+     - at most 35% of full load
+     - 22.77% at TT, 26.04% at SS
+     - run of record (``make check-power-ratios``, ``-ss``)
+   * - flops behind clock gates
+     - 1.0
+     - at least 90%
+     - 99.81% of 26,955 flops
+     - run of record (``make check-gating-share``)
+   * - SLVT cells
+     - 1.0
+     - at most 32%
+     - 27.44% of 306,569 standard cells
+     - run of record (``make check-vt-mix``)
+   * - lane starting utilization
+     - 1.0 to 1.2
+     - 54%
+     - 53.5% in the outline frozen at 54%
+     - CI of ``eb70ab8`` (``make check-floorplan``)
+   * - lane outline and pins
+     - 1.0 to 1.2
+     - about 3:2, pins on the long edge facing the spine
+     - 107.082 x 72.36 um (1.48:1), every signal pin on M5 on the north
+       edge
+     - CI of ``eb70ab8`` (``make check-floorplan``)
+   * - free M6 over each lane
+     - 1.0 to 1.2
+     - one third of the tracks
+     - the middle third of M6 is free and open in the abstract
+     - CI of ``eb70ab8`` (``make check-floorplan``)
+   * - channels between tiles
+     - 1.0 to 1.2
+     - at most 10 um
+     - 6.10 um
+     - CI of ``eb70ab8`` (``make check-floorplan``)
+   * - top layers
+     - 1.0 to 1.2
+     - signals up to M7, power on M8 and M9
+     - no signal net above M7, no supply above M9
+     - run of record (sign-off ``routing``)
+   * - static IR drop, lane share
+     - 1.0 and 1.1
+     - 1.0% of each rail
+     - VDD 0.57%, VSS 0.55%
+     - run of record (sign-off ``ir``)
+   * - static IR drop, top share
+     - 1.0
+     - 2.0% of each rail
+     - VDD 0.90%, VSS 0.77%, SRAMs at 3 mW and lanes at their own power
+     - run of record (sign-off ``ir``)
+   * - die area at RTL freeze
+     - 1.0 to 1.2
+     - lane 7,749 um2, top 87,361 um2
+     - lane 7,748.5 um2, top 87,360.5 um2
+     - run of record (sign-off ``goals``)
+   * - lane cells
+     - 1.0 and 1.1
+     - about 27,000 (estimate)
+     - 30,419 synthesized, 34,921 placed
+     - run of record
+   * - top's own cells
+     - 1.0
+     - about 15,000 (estimate)
+     - 16,622 synthesized, 27,201 placed
+     - run of record
+   * - whole cluster
+     - 1.0
+     - about 231,000 placed (estimate)
+     - 306,569 standard cells placed
+     - run of record (``make check-vt-mix``)
+   * - mutants caught, all / control
+     - 1.0
+     - 85% / 70%
+     - lane 93.3% / 100%, top 90% / 90%; top at ``QUEUE_DEPTH`` 2 90% /
+       90%
+     - run of record (sign-off ``mutants``); ``runs/depth2_bench.rst``
+   * - coverage, lines / branches
+     - 1.0
+     - 90% / 90%
+     - lane 99.1% / 99.2%, top 99.4% / 99.5%; top at ``QUEUE_DEPTH`` 2
+       99.4% / 99.5%
+     - run of record (sign-off ``coverage``); ``runs/depth2_bench.rst``
+   * - scan shift and reset
+     - 1.0
+     - every chain shifts, no unknown control output after reset
+     - 5 chains of 26,951 scan flops shift 64 bits clean; no unknown
+       output
+     - run of record (``make check-scan-shift``, ``check-reset-xprop``)
+   * - sign-off verdict
+     - 1.0
+     - SIGNOFF PASS at each level
+     - SIGNOFF PASS on the lane (28 checks) and the top (30 checks)
+     - run of record
+
+The review findings DR-31 to DR-34 of ``doc/design_review.rst`` cover
+the top's hold buffers (``runs/top_hold.rst``), the lane budgets against
+flat timing (``runs/lane_budgets.rst``), the untested settings and the
+two argued mutants, and ``runs/flat_hold.rst`` records the clock-pin
+delays that brought the lanes level with the spine.
+The open points of release 1.0 are listed with those of release 1.1.
+
+Building releases 1.0 and 1.1
+-----------------------------
+
+HEAD holds the RTL and bench of release 1.1, with the register of
+release 1.1 in ``rtl/`` and ``tb/``, and builds release 1.2.
+Each earlier release is built from its own commit, in a worktree of its
+own, and the clean run of ``732934d`` rebuilt both from that one commit:
+
+.. code-block:: sh
+
+   git worktree add ../vfma-1.1 732934d      # or c84a215 for release 1.0
+   cd ../vfma-1.1
+   make signoff                               # make handoff for the views
