@@ -387,7 +387,8 @@ Limits of this release
 ----------------------
 
 Both levels pass the sign-off command, and ``README.rst`` lists the
-figures with their runs.
+figures of release 1.2 with their runs (``doc/release_notes.rst`` those
+of releases 1.0 and 1.1).
 Hold is +4.6 ps at the top's sign-off and +6.0 ps at FF when the
 cluster is timed flat across both levels, so the chip's tree has little
 room to skew ``core_clk`` against the port budgets.

@@ -69,10 +69,13 @@ The queue proof passed at both depths, the two mutant proofs passed, and
 the changed patch of each of the three proofs failed as it must.
 Both final DEFs and both synthesis netlists have the checksums of the
 run of record above, so the run rebuilt the same layouts.
-Every figure of the README's table was compared with this run's reports
-and own checks (the sign-off ``slack`` and ``ir`` items, the figures of
-both ``report.json`` files, and the own checks' lines above), and each
-one matched.
+Every figure of the README's table of that time was compared with this
+run's reports and own checks (the sign-off ``slack`` and ``ir`` items,
+the figures of both ``report.json`` files, and the own checks' lines
+above), and each one matched.
+The table of release 1.0 in ``doc/release_notes.rst`` holds those rows,
+and adds the top's mutant and coverage figures at ``QUEUE_DEPTH`` 2,
+which came later (``runs/depth2_bench.rst``).
 The rows that CI gives (utilization, outline and pins, the free M6 band
 and the channels) were compared after ``make check-floorplan`` on this
 run's build, which passed with the same figures (53.5%, 107.082 x
