@@ -1,9 +1,18 @@
 # cells judged by the check
 # Taps, fill, decap, blocks and SRAMs drive nothing by design or are judged in their own layout. Spare cells have
-# tied inputs and open outputs on purpose.
+# tied inputs and open outputs on purpose, until an ECO takes one off its group's ties.
 proc loadless_judged {inst} {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match spare_* [$inst getName]]} {
+    if {[$master isBlock]} {
+        return 0
+    }
+    if {[regexp {^spare_([a-z]+[0-9]+)_} [$inst getName] -> group]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal] && $net ne "NULL" && ![string match spare_${group}_* [$net getName]]} {
+                return 1
+            }
+        }
         return 0
     }
     set type [$master getType]
