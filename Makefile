@@ -256,11 +256,11 @@ test-floorplan:
 	$(MAKE) --no-print-directory $(FLOORPLAN_CHECK)
 
 
-# sign-off of every level, lane first
+# sign-off of every level, lane first, then the release 1.3 top
 
 # the own checks read the final netlists, so they follow the sign-off runs
-signoff: signoff-lane signoff-cluster
-	$(MAKE) --no-print-directory $(OWN_CHECKS) signoff-depth2
+signoff: signoff-lane signoff-cluster signoff-eco
+	$(MAKE) --no-print-directory $(OWN_CHECKS) checks-eco check-gds-compare signoff-depth2
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, or from one level's run with SIGNOFF_FLAGS_LANE or
 # SIGNOFF_FLAGS_CLUSTER
@@ -280,11 +280,12 @@ signoff-depth2:
 	$(SIGNOFF) run signoff/vfma_cluster.toml -D queue=_depth2 --only lock,design,bench,coverage,mutants \
 		-j $(SIGNOFF_THREADS) --out build/signoff-depth2
 
-# hand-off: sign-off of every level, then the views and power reports of both levels from their final databases
-handoff: signoff handoff-views
+# hand-off: sign-off of every level, then the views and power reports of both releases from their final databases,
+# and the slack of every port group of both tops
+handoff: signoff handoff-views handoff-views-eco port-groups-eco
 
 clean:
 	rm -rf $(LANE) $(CLUSTER) $(LOOP) $(MUTANTS) $(QUEUE_PROOF) build/test build/handoff build/handoff_sdc \
-		build/port_groups
+		build/port_groups build/vfma_cluster_eco build/checks_eco build/handoff_1_3
 
 FORCE:

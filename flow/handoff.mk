@@ -63,7 +63,7 @@ handoff_sdc_view_session = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) IN=$(1)/fi
 	SPEF=$(1)/final/$(2).spef CORNER=$(4) $(3) CHECK_SDC=$(5) CHECK_OUT=$(6) CHECK_VIEW_CONSTRAINTS=1 \
 	$(PNR_RUN) scripts/handoff_sdc.tcl
 
-# $(call check_handoff_sdc,LEVEL FOLDER,DESIGN,BLOCK VARIABLES)
+# $(call check_handoff_sdc,LEVEL FOLDER,DESIGN,BLOCK VARIABLES[,SIGN-OFF NAME])
 check_handoff_sdc = status=0; \
 	for corner in $(HANDOFF_CORNERS); do \
 		for mode in $(2) $(2)_shift; do \
@@ -71,7 +71,7 @@ check_handoff_sdc = status=0; \
 			level=$(HANDOFF_SDC)/$(notdir $(1)); \
 			folder=$$level/$$name.check; \
 			mkdir -p $$folder; \
-			$(call handoff_sdc_session,$(2),$(3),$$corner,$$level/$$name.sdc,$$folder,$$level/$$name.committed/figures.txt) \
+			$(call handoff_sdc_session,$(or $(4),$(2)),$(3),$$corner,$$level/$$name.sdc,$$folder,$$level/$$name.committed/figures.txt) \
 				> $$folder/check.log 2>&1; result=$$?; \
 			echo "$(notdir $(1)) $$name"; \
 			grep -E '^(FIGURE|PASS|FAIL|mismatch) ' $$folder/check.log || tail -5 $$folder/check.log; \
@@ -80,20 +80,20 @@ check_handoff_sdc = status=0; \
 	done; \
 	exit $$status
 
-# $(call handoff_sdc_corner_rules,LEVEL FOLDER,DESIGN,BLOCK VARIABLES,BLOCK VIEWS,CORNER)
+# $(call handoff_sdc_corner_rules,LEVEL FOLDER,DESIGN,BLOCK VARIABLES,BLOCK VIEWS,CORNER,SIGN-OFF NAME)
 define handoff_sdc_corner_rules
 $(call handoff_sdc_corner_files,$(1),$(2),$(5)): $(HANDOFF_SDC)/$(notdir $(1))/%_$(5).sdc: constraints/%.sdc \
-		$(1)/final/$(2).def $(SIGNOFF_RESULTS)/$(2)/parasitics/$(5).spef $(4) flow/common/handoff_sdc.tcl \
+		$(1)/final/$(2).def $(SIGNOFF_RESULTS)/$(6)/parasitics/$(5).spef $(4) flow/common/handoff_sdc.tcl \
 		flow/common/signoff_timing.tcl
 	@mkdir -p $$(@D)
-	OUT=$$(@D) SDC=$$< $(call signoff_timing,$(2),$(3),$(5),$(1)/final/$(2).def) \
+	OUT=$$(@D) SDC=$$< $(call signoff_timing,$(6),$(3),$(5),$(1)/final/$(2).def) \
 		$(SIGNOFF_TIMER_RUN) flow/common/handoff_sdc.tcl > $$(@D)/$$*_$(5).log 2>&1 \
 		|| { tail -30 $$(@D)/$$*_$(5).log; exit 1; }
 
 $(HANDOFF_SDC)/$(notdir $(1))/%_$(5).committed/figures.txt: constraints/%.sdc \
-		$(call signoff_timing_files,$(2)) $(4) scripts/handoff_sdc.tcl flow/common/signoff_timing.tcl
+		$(call signoff_timing_files,$(6)) $(4) scripts/handoff_sdc.tcl flow/common/signoff_timing.tcl
 	@mkdir -p $$(@D)
-	$$(call handoff_sdc_session,$(2),$(3),$(5),$$<,$$(@D)) > $$(@D)/check.log 2>&1 \
+	$$(call handoff_sdc_session,$(6),$(3),$(5),$$<,$$(@D)) > $$(@D)/check.log 2>&1 \
 		|| { tail -5 $$(@D)/check.log; exit 1; }
 
 $(HANDOFF_SDC)/$(notdir $(1))/%_$(5).view/figures.txt: $(HANDOFF_SDC)/$(notdir $(1))/%_$(5).sdc scripts/handoff_sdc.tcl
@@ -102,14 +102,15 @@ $(HANDOFF_SDC)/$(notdir $(1))/%_$(5).view/figures.txt: $(HANDOFF_SDC)/$(notdir $
 		|| { tail -5 $$(@D)/check.log; exit 1; }
 endef
 
-# $(call handoff_sdc_rules,LEVEL FOLDER,DESIGN[,BLOCK VARIABLES,BLOCK VIEWS])
+# A layout signed off under another configuration's name, such as an ECO of the top, gives that name last.
+# $(call handoff_sdc_rules,LEVEL FOLDER,DESIGN[,BLOCK VARIABLES,BLOCK VIEWS,SIGN-OFF NAME])
 define handoff_sdc_rules
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_corner_rules,$(1),$(2),$(3),$(4),$(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_corner_rules,$(1),$(2),$(3),$(4),$(corner),$(or $(5),$(2)))))
 
 .PHONY: check-handoff-sdc-$(notdir $(1))
 check-handoff-sdc-$(notdir $(1)): $(call handoff_sdc_files,$(1),$(2)) \
 		$(patsubst %.sdc,%.committed/figures.txt,$(call handoff_sdc_files,$(1),$(2)))
-	@$$(call check_handoff_sdc,$(1),$(2),$(3))
+	@$$(call check_handoff_sdc,$(1),$(2),$(3),$(5))
 endef
 
 CLUSTER_BLOCK_VIEWS := $(LANE)/views/vfma_lane.lef \
