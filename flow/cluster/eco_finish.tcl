@@ -22,3 +22,7 @@ write_spef $::env(OUT)/$design.spef
 read_spef $::env(OUT)/$design.spef
 source $::env(FLOW_DIR)/common/clocked_sdc.tcl
 source $::env(FLOW_DIR)/common/timing_report.tcl
+if {[regexp {VIOLATED} [read [set report [open $::env(OUT)/electrical.rpt]]]]} {
+    error "eco: slew, capacitance or fanout limits are broken, see $::env(OUT)/electrical.rpt"
+}
+close $report

@@ -51,14 +51,17 @@ set eco_connections {
     {spare_control0_inv_2 Y eco_stall_enable}
     {u_control_registers.u_stall_count_gate.u_icg ENA eco_stall_enable}
 
+    {spare_control0_buf4_1 A eco_count_open}
+    {spare_control0_buf4_1 Y eco_count_open_far}
     {spare_result1_and2_1 A _10602_}
-    {spare_result1_and2_1 B eco_count_open}
+    {spare_result1_and2_1 B eco_count_open_far}
     {spare_result1_and2_1 Y eco_op_enable}
     {load_slew10206 A eco_op_enable}
 }
 
 # The operation counter's enable is cut near the queue end of its long wire, where the wire still runs on M4 and
-# below; nearer the counter it climbs to M6.
+# below; nearer the counter it climbs to M6. The freeze reaches it over 130 um of M2 to M4 through a buffer, which
+# the NAND alone drove too slowly (427 ps against the 320 ps limit at SS).
 
 # scan: the freeze register joins the chain between these two registers of the access clock's leaf, whose clock
 # and scan enable it takes
