@@ -260,7 +260,8 @@ test-floorplan:
 
 # the own checks read the final netlists, so they follow the sign-off runs
 signoff: signoff-lane signoff-cluster signoff-eco
-	$(MAKE) --no-print-directory $(OWN_CHECKS) checks-eco check-gds-compare signoff-depth2
+	$(MAKE) --no-print-directory $(OWN_CHECKS) checks-eco check-release-1-2 check-gds-compare check-gds-compare-fails \
+		check-release-1-2-fails signoff-depth2
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, or from one level's run with SIGNOFF_FLAGS_LANE or
 # SIGNOFF_FLAGS_CLUSTER

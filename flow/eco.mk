@@ -163,3 +163,19 @@ port-groups-eco: $(ECO)/final/vfma_cluster.spef \
 		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SDC)/vfma_cluster_eco/vfma_cluster_$(corner).sdc)
 	$(MAKE) --no-print-directory port-groups \
 		PORT_GROUP_CASES="1.2:$(CLUSTER):$(HANDOFF_SDC)/vfma_cluster/vfma_cluster 1.3:$(ECO):$(HANDOFF_SDC)/vfma_cluster_eco/vfma_cluster"
+
+# the release 1.2 layouts that the ECO starts from, against the checksums of their run of record
+RELEASE_1_2_RECORD := runs/release_1_2.rst
+release_1_2_sums = grep -E '^   [0-9a-f]{64}  build/' $(RELEASE_1_2_RECORD) | sed 's/^   //'
+
+.PHONY: check-release-1-2 check-release-1-2-fails
+
+check-release-1-2: $(LANE)/final/vfma_lane.def $(CLUSTER)/final/vfma_cluster.def
+	@test $$($(release_1_2_sums) | wc -l) -eq 2 || { echo "FAIL release_1_2: no two checksums in $(RELEASE_1_2_RECORD)"; exit 1; }
+	@$(release_1_2_sums) | sha256sum --check --strict && echo "PASS release_1_2: both final DEF files are those of the run of record"
+
+# on a bad input: the release 1.3 top in place of release 1.2's
+check-release-1-2-fails: $(ECO)/final/vfma_cluster.def
+	@if $(release_1_2_sums) | sed 's|$(CLUSTER)/final|$(ECO)/final|' | sha256sum --check --strict; then \
+		echo "FAIL release_1_2: the release 1.3 top passed as release 1.2's"; exit 1; fi
+	@echo "PASS release_1_2: the release 1.3 top fails the comparison, as it must"

@@ -73,6 +73,19 @@ The layout changes against release 1.1, and the trials that decided them:
   command (it changed nothing), and the operand capture registers on an
   earlier branch of the tree (``runs/operand_hold.rst``).
 
+Final layouts
+-------------
+
+The SHA-256 sums of the final DEF files of the run of record, read from
+its build folder.
+Release 1.3 starts from these layouts, and ``make check-release-1-2``
+compares a build's files with them.
+
+::
+
+   b962d22054bcbb448e718ec6a4e4318e9488639c4dac0c93f7e5305912a6782c  build/vfma_lane/final/vfma_lane.def
+   d3bed8b39c0f6116f0e570a579cacc505d2ad423b569707b5abd65ec404a236e  build/vfma_cluster/final/vfma_cluster.def
+
 Cells by kind
 -------------
 
