@@ -20,6 +20,11 @@ It is made as an ECO on the signed-off top, and the lane is that of
 release 1.0.
 Every accepted operation returns exactly one result, so ``RESULT_COUNT``
 equals ``OP_COUNT`` whenever the cluster is empty.
+Release 1.3 adds ``COUNT_FREEZE``, bit 8 of ``LANE_DISABLE``, which holds
+the three counters so that software can read them as one set during
+traffic.
+It is made in metal alone on the spare cells of the release 1.2 top, and
+the lane is that of release 1.2.
 
 Numerics
 --------
@@ -575,6 +580,55 @@ An ECO that takes a spare cell clears the dont_touch of the cell and of
 its tie net, because the database refuses to change the pins of a
 dont_touch net (ODB-0372, ODB-0373), and then moves the cell's inputs to the new
 logic.
+
+Counter freeze (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``COUNT_FREEZE`` sits in bit 8 of ``LANE_DISABLE`` rather than at a new
+address, because there it reuses logic that the top already holds.
+The lane disables' write decode and their gated clock load it, their
+reset term clears it, and the read multiplexer's term for address 0x01
+returns it.
+A new address would have needed its own address compare for the write
+and for the read, and a read term in each data bit that it returns, on
+top of the register and the counters' gating, which is more than one
+group of spare cells holds.
+Bits 31:9 were free, and software that writes the lane disables already
+writes a whole word.
+
+The bit costs 14 spare cells: the scan flop, ten gates and a buffer of
+the control registers' group, the OR of the control port's group and the
+AND of column 1's result group.
+
+=====================  ==================================  =================================
+Function               Spare cells                         Reads
+=====================  ==================================  =================================
+register               ``SDFHx1`` (control0)               access clock's leaf, scan chain
+load, hold and reset   ``NOR2``, ``NAND2``, ``OAI21``      write select, bit 8 of the command
+                       (control0)                          held, core reset
+read back              ``OR2``, ``NOR2`` (control0),       access strobe, address 0x01 match,
+                       ``OR2`` (control1)                  old bit 8 of the read value
+counter gating         ``INV``, ``NAND2`` (control0)       the bit and the core reset
+``RESULT_COUNT`` gate  ``AND2`` (control0)                 old enable
+``STALL_COUNT`` gate   ``NAND2``, ``INV`` (control0)       old enable
+``OP_COUNT`` gate      ``BUFx4`` (control0), ``AND2``       old enable, at the queue end
+                       (result1)
+=====================  ==================================  =================================
+
+The register stores the bit through its data input, ``D = rst_n &
+(write ? command[8] : bit)``, since the kit's scan flop has no reset,
+and is clocked by the leaf of the access clock that the lane disables
+use.
+It joins the scan chain between ``read_data[19]`` and ``read_data[15]``,
+which sit on the same leaf, so full scan holds.
+Each counter's clock gate enable becomes ``old enable & (!bit | !rst_n)``,
+so the core reset still clears the counters while the bit is set.
+The ``OP_COUNT`` enable is gated near the queue, where its wire still
+runs on M4 and below, so that no wire above M4 changes, and the freeze
+reaches that gate through the buffer over 130 um.
+After release 1.3 the control registers' group holds 6 cells (two
+inverters, the ``BUFx2``, the AOI21, AO22 and XOR), the control port's
+group and column 1's group 17 each, and the other five groups all 18.
 
 Power targets
 -------------

@@ -41,14 +41,18 @@ if {$block eq "NULL"} {
 set flow [file join [file dirname [info script]] .. flow]
 source $flow/common/loadless.tcl
 
-# cells judged and set aside
+# cells judged and set aside, a spare that an ECO took among the judged
 set judged 0
 set spares 0
+set taken 0
 foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} {
-        incr spares
-    } elseif {[loadless_judged $inst]} {
+    if {[loadless_judged $inst]} {
         incr judged
+        if {[string match spare_* [$inst getName]]} {
+            incr taken
+        }
+    } elseif {[string match spare_* [$inst getName]]} {
+        incr spares
     }
 }
 if {$judged == 0} {
@@ -58,6 +62,7 @@ if {$judged == 0} {
 set found [loadless_cells $block]
 puts "FIGURE judged_cells $judged"
 puts "FIGURE spare_cells $spares"
+puts "FIGURE taken_spare_cells $taken"
 puts "FIGURE loadless_cells [llength $found]"
 foreach inst $found {
     puts "loadless [$inst getName] [[$inst getMaster] getName]"
@@ -66,4 +71,5 @@ if {[catch {check_loadless} message]} {
     puts "FAIL $message"
     exit 1
 }
-puts "PASS loadless: none of $judged standard cells is without a load, $spares spare cells set aside"
+puts "PASS loadless: none of $judged standard cells ($taken of them spares in use) is without a load, $spares unused spare\
+    cells set aside"

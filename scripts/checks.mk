@@ -167,13 +167,14 @@ check-loadless:
 	cluster=$$?; \
 	[ $$lane -eq 0 ] && [ $$cluster -eq 0 ]
 
-# The case holds six loadless cells among a spare, a flop loaded only by a scan input and a full adder with one
-# output open, so any other count means that the check judged one of them wrongly.
+# The case holds seven loadless cells, one of them a spare that an ECO took, among an unused spare, a flop loaded
+# only by a scan input and a full adder with one output open, so any other count means that the check judged one of
+# them wrongly.
 check-loadless-fail-case:
 	@$(call expect_fail,CHECK_TOP=loadless_cells CHECK_NETLISTS=$(CHECK_CASES)/loadless_cells.v \
 		$(PNR_RUN) scripts/check_loadless.tcl,$(CHECKS)/cases/loadless.log)
-	@grep -qx 'FIGURE loadless_cells 6' $(CHECKS)/cases/loadless.log \
-		|| { echo "FAIL $(CHECKS)/cases/loadless.log: not the six loadless cells of the case"; exit 1; }
+	@grep -qx 'FIGURE loadless_cells 7' $(CHECKS)/cases/loadless.log \
+		|| { echo "FAIL $(CHECKS)/cases/loadless.log: not the seven loadless cells of the case"; exit 1; }
 
 # a metal-only revision of the top against the top that it revises
 # Only the top's own shapes and vias may change, and only on routing layers. Every placement, every cell and the

@@ -1,15 +1,27 @@
 # cells judged by the check
 # Taps, fill, decap, blocks and SRAMs drive nothing by design or are judged in their own layout. Spare cells have
-# tied inputs and open outputs on purpose, until an ECO takes one off its group's ties.
+# tied inputs and open outputs on purpose, until an ECO moves an input off the ties.
+proc loadless_tied {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 1
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc loadless_judged {inst} {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         return 0
     }
-    if {[regexp {^spare_([a-z]+[0-9]+)_} [$inst getName] -> group]} {
+    if {[string match spare_* [$inst getName]]} {
         foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {[$iterm isInputSignal] && $net ne "NULL" && ![string match spare_${group}_* [$net getName]]} {
+            if {[$iterm isInputSignal] && ![loadless_tied $iterm]} {
                 return 1
             }
         }

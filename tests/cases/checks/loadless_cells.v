@@ -38,9 +38,10 @@ module loadless_cells (clock, scan_en, scan_in, data, result, scan_out);
   DFFHQNx1_ASAP7_75t_L toggle (.CLK(leaf0), .D(toggle_n), .QN(toggle_q));
   INVx1_ASAP7_75t_L toggle_inverter (.A(toggle_q), .Y(toggle_n));
 
-  // spare cell with tied inputs and an open output
+  // spare cell with tied inputs and an open output, and one that an ECO took and left without a load
   TIEHIx1_ASAP7_75t_L tie_high (.H(tied_high));
   NAND2xp5_ASAP7_75t_L spare_nand0 (.A(tied_high), .B(tied_high), .Y());
+  NAND2xp5_ASAP7_75t_L spare_nand1 (.A(data[0]), .B(tied_high), .Y());
 
   // physical cells
   DECAPx2_ASAP7_75t_L decap ();
