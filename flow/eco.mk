@@ -109,7 +109,7 @@ checks-eco: $(ECO_SRC)/patched $(ECO)/final/vfma_cluster.v $(ECO)/final/vfma_clu
 	$(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) $(ECO_OWN_CHECKS)
 
 # pictures of the release 1.3 top, and of the window of the control registers with the spare cells that the ECO took
-# highlighted, in um: left, bottom, right, top
+# and the nets that it routed highlighted, in um: left, bottom, right, top
 ECO_PICTURE_AREA := 20 82 60 100
 
 pictures-eco: runs/vfma_cluster_eco.png runs/vfma_cluster_eco_window.png
@@ -121,7 +121,8 @@ runs/vfma_cluster_eco_window.png: $(ECO)/final/vfma_cluster.def $(ECO)/edit/edit
 		scripts/picture.tcl
 	awk '$$1 == "spare" { print $$2 }' $(ECO)/edit/changes.rpt > $(ECO)/final/taken_cells.txt
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< LEFS=$(LANE)/views/vfma_lane.lef PNG=$@ \
-		HIGHLIGHT=$(ECO)/final/taken_cells.txt AREA="$(ECO_PICTURE_AREA)" openroad -gui -no_init -no_splash \
+		HIGHLIGHT=$(ECO)/final/taken_cells.txt HIGHLIGHT_NETS=$(ECO)/edit/routed.txt AREA="$(ECO_PICTURE_AREA)" \
+		openroad -gui -no_init -no_splash \
 		scripts/picture.tcl > $(ECO)/final/window_picture.log 2>&1 || { tail -5 $(ECO)/final/window_picture.log; exit 1; }
 
 # hand-off of release 1.3: the ECO top with the lane of release 1.2

@@ -68,6 +68,15 @@ if {[info exists ::env(HIGHLIGHT)] && $::env(HIGHLIGHT) ne ""} {
     lappend options -display_option {Layers/* false}
     puts "picture: [llength $names] cells highlighted"
 }
+if {[info exists ::env(HIGHLIGHT_NETS)] && $::env(HIGHLIGHT_NETS) ne ""} {
+    set source [open $::env(HIGHLIGHT_NETS)]
+    set names [split [string trim [read $source]] \n]
+    close $source
+    foreach name $names {
+        select -type Net -name $name -highlight 1
+    }
+    puts "picture: [llength $names] nets highlighted"
+}
 if {[info exists ::env(AREA)] && $::env(AREA) ne ""} {
     lappend options -area $::env(AREA)
 }
