@@ -1,3 +1,96 @@
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -120,6 +120,14 @@
+                 holds a result with flags in the result register, writes with
+                 ``ctl_req`` held high for 16 cycles after ``ctl_ack``, and an
+                 access at rest.
++                Next comes ``COUNT_FREEZE`` (see `Counter freeze`_). It is set
++                at rest for ``stalls`` and then ``workload`` with lanes 2 to 5
++                off, cleared by a write that changes only the bit, and set and
++                cleared under streams of FMA64 operations, three times at full
++                rate and four times with ``res_stall`` high in every other
++                cycle. Then the core reset alone is given twice in mid-traffic
++                with the bit set, followed by a read of ``LANE_DISABLE`` and then
++                of ``OP_COUNT`` in the first ``ctrl_clk`` cycle.
+                 Then the control reset alone, five times in a write of
+                 ``LANE_DISABLE`` while ``partial`` and then FMA64 traffic on the
+                 same lanes are checked, each followed by a read raised in the
+@@ -242,6 +250,56 @@
+ before the request reaches the core and for one after the core's part of
+ the access.
+ 
++Counter freeze
++~~~~~~~~~~~~~~
++
++``COUNT_FREEZE`` is judged against the bench's own events, which it totals
++for every core cycle whatever the bit says.
++An operation counts in the cycle in which it is sent, a stall in the
++cycle after ``res_stall`` is high, when the stall register holds it, and
++a result in the cycle in which writeback takes it.
++``LANE_DISABLE`` must read back bit 8 with bits 7:0, and results must
++show the lane disables as they were written, whatever the bit.
++
++While the bit is set at rest, the counters must read as they did before
++the frozen cases, with ``RESULT_COUNT`` equal to ``OP_COUNT``, and once it
++is clear they must count the next traffic exactly.
++Under traffic, each counter is read twice while the bit is set, and the
++two reads must agree.
++The three values must be the bench's totals of one and the same core
++cycle between the request and the acknowledge of the write that set the
++bit.
++The counts at rest after the window must be those values plus every
++event after one cycle of the write that cleared it.
++
++Each of these writes also turns lanes 3 to 0 off or on again.
++At full rate an operation leaves IR in the cycle after it is sent, so
++the first operation that shows the new lanes was sent in the cycle in
++which the core performed the write, and the counters must fit exactly
++that cycle.
++With stalls the results do not show that cycle, so the three counters
++must fit one cycle together.
++``control`` fails unless, for each counter, some window has one of its
++events in the cycle of the write and some in the cycle after it, both
++for the write that sets the bit and for the one that clears it.
++A counter whose hold starts or ends a cycle early or late then shows.
++
++The patched bench fails on the RTL of release 1.2, where ``LANE_DISABLE``
++reads ``0x5A`` after the write of ``0xFFFFFF5A`` in ``control``.
++It was also run on copies of the patched RTL with the freeze changed in
++``vfma_control_registers``, and ``control`` failed on each:
++
++=====================================  =========================================================
++Change                                 First failure
++=====================================  =========================================================
++only ``OP_COUNT`` held                 ``RESULT_COUNT`` after the frozen cases
++all three held one cycle late          the held counts against the cycle that the lanes show
++all three held one cycle early         the held counts against the cycle that the lanes show
++``STALL_COUNT`` held one cycle late    no single cycle fits the three held counts
++``RESULT_COUNT`` held one cycle late   no single cycle fits the three held counts
++the bit kept through the core reset    ``LANE_DISABLE`` read after the core reset
++=====================================  =========================================================
++
+ Faults
+ ------
+ 
+@@ -273,6 +331,8 @@
+ ``stall_cost``   ``stalls``       the stalled cycles of one measured stall counted one short
+ ``split_wait``   ``interlock``    the first reader after a ``LANE_DISABLE`` write whose writer
+                                   came before it expected not to wait
++``freeze_late``  ``control``      counters held under traffic expected one cycle after the write
++                                  that set ``COUNT_FREEZE``
+ ===============  ===============  ================================================================
+ 
+ Limits
+@@ -286,7 +346,8 @@
+ The cycle in which ``RESULT_COUNT`` counts a result can't be seen at the
+ ports, because the core performs a read several core cycles after the
+ request and the bench only bounds it.
+-A counter that counts each result taken a few cycles late still passes.
++Only the ``COUNT_FREEZE`` windows at full rate pin it, through the cycle
++that the lanes show.
+ The range seen is printed at the end of the run.
+ The coverage and mutants of the depth-2 build are counted apart from
+ those of the default build, since each is a sign-off run of its own.
 --- a/tb/vfma_cluster_bench.sv
 +++ b/tb/vfma_cluster_bench.sv
 @@ -99,6 +99,19 @@
@@ -252,7 +345,7 @@
          ctl_expect(ADDR_LANE_DISABLE, 32'h0000_00A5, "LANE_DISABLE");
          ctl_write_expect(ADDR_LANE_DISABLE, 32'h0000_003C, 32'h0000_00A5, "LANE_DISABLE");
          ctl_busy = 1'b0;
-@@ -2057,9 +2139,346 @@
+@@ -2057,9 +2139,349 @@
      ctl_final_checks();
    endtask
  
@@ -377,6 +470,7 @@
 +    bit running;
 +    bit found;
 +    bit lanes_fit;
++    bit late;
 +    bit off;
 +
 +    base = '{ops_accepted, stall_cycles, result_count};
@@ -468,6 +562,7 @@
 +    end
 +
 +    // the cycles at which the three counters stopped and started again as one
++    late = !with_stalls && inject("freeze_late");
 +    for (int write = 0; write < 2; write++) begin
 +      fits = 0;
 +      write_cycle[write] = -1;
@@ -476,7 +571,7 @@
 +        found = 1'b1;
 +        for (int counter = 0; counter < 3; counter++) begin
 +          if (write == 0)
-+            found &= frozen[0][counter] == base[counter] + events_through(counter, c) - base_events[counter];
++            found &= frozen[0][counter] == base[counter] + events_through(counter, c + late) - base_events[counter];
 +          else
 +            found &= after[counter] == frozen[0][counter] + now_events[counter] - events_through(counter, c);
 +        end
@@ -577,6 +672,7 @@
 +
 +  task automatic count_freeze();
 +    string what;
++    freeze_edges = '{default: '{default: 1'b0}};
 +    freeze_at_rest();
 +    for (int trial = 0; trial < 3; trial++)
 +      freeze_window(1'b0, trial + 1);
@@ -599,3 +695,12 @@
      control_resets();
    endtask
  
+@@ -2069,7 +2491,7 @@
+         fault != "unsent" && fault != "first_send" && fault != "ack_mask" && fault != "lanes" && fault != "pending" &&
+         fault != "rdata" && fault != "late_sweep" && fault != "short_sweep" && fault != "core_bypass" &&
+         fault != "ctrl_bypass" && fault != "stall_cost" &&
+-        fault != "split_wait")
++        fault != "split_wait" && fault != "freeze_late")
+       fail($sformatf("unknown fault '%s'", fault));
+     reset_both();
+     case (test_name)
