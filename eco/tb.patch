@@ -15,7 +15,7 @@
                  Then the control reset alone, five times in a write of
                  ``LANE_DISABLE`` while ``partial`` and then FMA64 traffic on the
                  same lanes are checked, each followed by a read raised in the
-@@ -242,6 +250,56 @@
+@@ -242,6 +250,63 @@
  before the request reaches the core and for one after the core's part of
  the access.
  
@@ -62,17 +62,24 @@
 +Change                                 First failure
 +=====================================  =========================================================
 +only ``OP_COUNT`` held                 ``RESULT_COUNT`` after the frozen cases
++``OP_COUNT`` not held                  ``OP_COUNT`` after the frozen cases
++``STALL_COUNT`` not held               ``STALL_COUNT`` after the frozen cases
++``RESULT_COUNT`` not held              ``RESULT_COUNT`` after the frozen cases
++``RESULT_COUNT`` held while clear      ``RESULT_COUNT`` read under ``workload``
++the counters held whatever the bit     ``OP_COUNT`` read under ``workload``
 +all three held one cycle late          the held counts against the cycle that the lanes show
 +all three held one cycle early         the held counts against the cycle that the lanes show
 +``STALL_COUNT`` held one cycle late    no single cycle fits the three held counts
 +``RESULT_COUNT`` held one cycle late   no single cycle fits the three held counts
++bit 8 read as 0                        ``LANE_DISABLE`` after the write of ``0xFFFFFF5A``
++the bit loaded by every access         the write after the one of ``0xFFFFFF5A``
 +the bit kept through the core reset    ``LANE_DISABLE`` read after the core reset
 +=====================================  =========================================================
 +
  Faults
  ------
  
-@@ -273,6 +331,8 @@
+@@ -273,6 +338,8 @@
  ``stall_cost``   ``stalls``       the stalled cycles of one measured stall counted one short
  ``split_wait``   ``interlock``    the first reader after a ``LANE_DISABLE`` write whose writer
                                    came before it expected not to wait
@@ -81,7 +88,7 @@
  ===============  ===============  ================================================================
  
  Limits
-@@ -286,7 +346,8 @@
+@@ -286,7 +353,8 @@
  The cycle in which ``RESULT_COUNT`` counts a result can't be seen at the
  ports, because the core performs a read several core cycles after the
  request and the bench only bounds it.
