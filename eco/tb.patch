@@ -449,7 +449,7 @@
 +    join
 +  endtask
 +
-+  // Set and cleared under a stream of FMA64 operations, each write with a change of lanes 3:0. Two reads of each
++  // set and cleared under a stream of FMA64 operations, each write with a change of lanes 3:0. Two reads of each
 +  // counter in the window must agree, and the three values must be the bench's own totals at one cycle between the
 +  // request and the acknowledge of the write, as must the counts after the clear. Without stalls an operation leaves
 +  // IR in the cycle after it is sent, so the first one under the new lanes was sent in the cycle of the write, and
