@@ -190,7 +190,7 @@ $(QUEUE_PROOF)/ready_without_stall/refuted: $(QUEUE_FILES) tests/formal/ready_wi
 # The benches and the layout steps run side by side, each group on its own share of the threads, and every sign-off
 # run writes into a folder of its own. The cluster's mutants take longest, so its group gets the most threads.
 TEST_GROUPS := bench-lane bench-cluster layout
-TEST_STEPS_bench-lane := bench-lane bench-depth2
+TEST_STEPS_bench-lane := bench-lane bench-depth2 bench-eco
 TEST_STEPS_bench-cluster := bench-cluster
 TEST_STEPS_layout := place-lane equiv-lane early-lane floorplan early-cluster
 TEST_STEPS := $(foreach group,$(TEST_GROUPS),$(TEST_STEPS_$(group)))

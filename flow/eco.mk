@@ -38,9 +38,9 @@ $(ECO)/synth/vfma_cluster.v: $(ECO)/synth/inputs.sha256
 		-- $(ECO_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@$(call synth_summary,$(@D))
 
-# the patched bench, with its coverage and mutants
+# the patched bench with its coverage, whose mutants make signoff runs, since CI would take too long with them
 test-bench-eco: $(ECO_SRC)/patched
-	$(SIGNOFF) run signoff/vfma_cluster_eco.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	$(SIGNOFF) run signoff/vfma_cluster_eco.toml --only lock,design,bench,coverage -j $(THREADS) \
 		--out build/test/signoff-bench-eco
 
 # metal-only ECO on the routed top of release 1.2

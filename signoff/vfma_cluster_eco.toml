@@ -39,6 +39,17 @@ max = 0
 figure = "nets_rerouted"
 max = 60
 
+# the patched bench on wrong copies of the freeze, planted in the patched copy of the RTL
+[[fault]]
+name = "freeze_late"
+build = "make eco-src && patch -s -p1 -d build/vfma_cluster_eco/src < tests/faults/freeze_late.diff"
+fails = "bench"
+
+[[fault]]
+name = "release_1_2_registers"
+build = "make eco-src && patch -R -s -p1 -d build/vfma_cluster_eco/src < eco/rtl.patch"
+fails = "bench"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vfma_cluster.sdc"]
