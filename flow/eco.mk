@@ -159,11 +159,13 @@ handoff-views-eco: $(HANDOFF_ECO_SOURCES) check-handoff-sdc-$(notdir $(ECO)) che
 	@ls -l $(HANDOFF_ECO)
 
 # every port group of both releases at each corner, each release timed against sign-off's reference register of its
-# own layout at that corner
+# own layout at that corner, and release 1.3 also against release 1.2's register, which shows the wires' own effect
+# apart from a change of register
 port-groups-eco: $(ECO)/final/vfma_cluster.spef \
 		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SDC)/vfma_cluster_eco/vfma_cluster_$(corner).sdc)
 	$(MAKE) --no-print-directory port-groups \
-		PORT_GROUP_CASES="1.2:$(CLUSTER):$(HANDOFF_SDC)/vfma_cluster/vfma_cluster 1.3:$(ECO):$(HANDOFF_SDC)/vfma_cluster_eco/vfma_cluster"
+		PORT_GROUP_CASES="1.2:$(CLUSTER):$(HANDOFF_SDC)/vfma_cluster/vfma_cluster \
+		1.3:$(ECO):$(HANDOFF_SDC)/vfma_cluster_eco/vfma_cluster 1.3held:$(ECO):$(HANDOFF_SDC)/vfma_cluster/vfma_cluster"
 
 # the release 1.2 layouts that the ECO starts from, against the checksums of their run of record
 RELEASE_1_2_RECORD := runs/release_1_2.rst
