@@ -112,12 +112,12 @@ checks-eco: $(ECO_SRC)/patched $(ECO)/final/vfma_cluster.v $(ECO)/final/vfma_clu
 # and the nets that it routed highlighted, in um: left, bottom, right, top
 ECO_PICTURE_AREA := 20 82 60 100
 
-pictures-eco: runs/vfma_cluster_eco.png runs/vfma_cluster_eco_window.png
+pictures-eco: runs/vfma_cluster_1_3.png runs/vfma_cluster_1_3_window.png
 
-runs/vfma_cluster_eco.png: $(ECO)/final/vfma_cluster.def $(LANE)/views/vfma_lane.lef scripts/picture.tcl
+runs/vfma_cluster_1_3.png: $(ECO)/final/vfma_cluster.def $(LANE)/views/vfma_lane.lef scripts/picture.tcl
 	$(call picture,$<,$@)
 
-runs/vfma_cluster_eco_window.png: $(ECO)/final/vfma_cluster.def $(ECO)/edit/edited.def $(LANE)/views/vfma_lane.lef \
+runs/vfma_cluster_1_3_window.png: $(ECO)/final/vfma_cluster.def $(ECO)/edit/edited.def $(LANE)/views/vfma_lane.lef \
 		scripts/picture.tcl
 	awk '$$1 == "spare" { print $$2 }' $(ECO)/edit/changes.rpt > $(ECO)/final/taken_cells.txt
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< LEFS=$(LANE)/views/vfma_lane.lef PNG=$@ \
