@@ -24,19 +24,19 @@ vfma_cluster_eco,bench_load_end_ns,2198.17
 vfma_cluster_eco,bench_load_start_ns,64.892
 vfma_cluster_eco,bench_ops_per_cycle,1
 vfma_cluster_eco,bench_stall_slots_per_cycle,1
-vfma_cluster_eco,cell_area_um2,4159.35
+vfma_cluster_eco,cell_area_um2,3995.46
 vfma_cluster_eco,core_area_um2,14397.2
 vfma_cluster_eco,die_area_um2,87360.5
 vfma_cluster_eco,excepted_endpoints,316
 vfma_cluster_eco,exceptions,22
-vfma_cluster_eco,hold_slack_ns,0.003871
+vfma_cluster_eco,hold_slack_ns,0.005179
 vfma_cluster_eco,max_delays_ns,1.0718
 vfma_cluster_eco,period_ns,1.0718
-vfma_cluster_eco,power_mw,203.627
-vfma_cluster_eco,setup_slack_ns,0.069403
+vfma_cluster_eco,power_mw,194.509
+vfma_cluster_eco,setup_slack_ns,0.05607
 vfma_cluster_eco,synth_cells,16742
-vfma_cluster_eco,timed_endpoints,33862
-vfma_cluster_eco,wire_length_um,430008
+vfma_cluster_eco,timed_endpoints,33866
+vfma_cluster_eco,wire_length_um,412808
 vfma_lane,bench_cycles,2011
 vfma_lane,bench_fp8_products_per_cycle,64
 vfma_lane,bench_load_end_ns,2198.17
