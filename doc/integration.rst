@@ -9,8 +9,9 @@ The chip sees only the top's ports, which the interface document lists.
 Hand-off views
 --------------
 
-``make handoff`` signs off both levels and then writes the views below
-into ``build/handoff/``.
+``make handoff`` signs off both levels and the release 1.3 top, and then
+writes the views below into ``build/handoff/`` (release 1.2) and
+``build/handoff_1_3/`` (release 1.3, see `Release 1.3`_).
 ``make handoff-views`` writes the same files from the final databases
 that are already built (``build/vfma_lane/final`` and
 ``build/vfma_cluster/final``), without a sign-off run, and runs the
@@ -186,6 +187,12 @@ Level             Release    Corner  Clock         Reference register
 ``vfma_cluster``  1.2        SS      ``ctrl_clk``  ``u_control_port.request_data[13]$_DFF_P_/CLK``
 ``vfma_cluster``  1.2        TT      ``ctrl_clk``  ``u_control_port.u_busy_sync.stage1$_DFF_P_/CLK``
 ``vfma_cluster``  1.2        FF      ``ctrl_clk``  ``u_control_port.request_data[22]$_DFF_P_/CLK``
+``vfma_cluster``  1.3        SS      ``core_clk``  ``u_queue.g_lane[0].lane_b[25]$_DFF_P_/CLK``
+``vfma_cluster``  1.3        TT      ``core_clk``  ``g_column[2].u_column.g_lane[1].held_data[35]$_DFF_P_/CLK``
+``vfma_cluster``  1.3        FF      ``core_clk``  ``u_queue.g_lane[3].g_entry[0].entry_a[55]$_DFF_P_/CLK``
+``vfma_cluster``  1.3        SS      ``ctrl_clk``  ``u_control_port.request_data[10]$_DFF_P_/CLK``
+``vfma_cluster``  1.3        TT      ``ctrl_clk``  ``u_control_port.u_busy_sync.stage1$_DFF_P_/CLK``
+``vfma_cluster``  1.3        FF      ``ctrl_clk``  ``u_control_port.u_busy_sync.stage1$_DFF_P_/CLK``
 ================  =========  ======  ============  ===========================================================
 
 The registers of release 1.1's top are those of its sign-off report.
@@ -276,15 +283,15 @@ Every flop but the reset synchronizers' is a scan flop, and
 Shift holds ``scan_en`` and ``test_mode`` high, at 100 MHz on both
 clocks.
 
-=========  ==============  ============  ============  ============  ============
-Chain      Ports           Clock         Release 1.0   Release 1.1   Release 1.2
-=========  ==============  ============  ============  ============  ============
-0          ``scan_in[0]``  ``core_clk``  6,714         6,746         6,722
-1          ``scan_in[1]``  ``core_clk``  6,722         6,722         6,730
-2          ``scan_in[2]``  ``core_clk``  6,714         6,714         6,722
-3          ``scan_in[3]``  ``core_clk``  6,722         6,722         6,730
-4          ``scan_in[4]``  ``ctrl_clk``  79            79            79
-=========  ==============  ============  ============  ============  ============
+=========  ==============  ============  ============  ============  ============  ============
+Chain      Ports           Clock         Release 1.0   Release 1.1   Release 1.2   Release 1.3
+=========  ==============  ============  ============  ============  ============  ============
+0          ``scan_in[0]``  ``core_clk``  6,714         6,746         6,722         6,723
+1          ``scan_in[1]``  ``core_clk``  6,722         6,722         6,730         6,730
+2          ``scan_in[2]``  ``core_clk``  6,714         6,714         6,722         6,722
+3          ``scan_in[3]``  ``core_clk``  6,722         6,722         6,730         6,730
+4          ``scan_in[4]``  ``ctrl_clk``  79            79            79            79
+=========  ==============  ============  ============  ============  ============  ============
 
 Each lane has four chains of its own, and each of chains 0 to 3 passes
 through one of them in every lane, so the five chains reach every scan
@@ -301,7 +308,8 @@ Each level has eight groups of 20 LVT cells, and every group has a
 ``TIELOx1`` and a ``TIEHIx1`` of its own.
 Every input of a spare cell is tied to one of its group's ties and every
 output is left open.
-The flop's clock is tied low, and the flop is in no scan chain.
+The flop's clock is tied low, and the flop is in no scan chain until an
+ECO takes it.
 The gates, the ties and the tie nets are dont_touch and the flop is not.
 A script finds the spares by the instance prefix ``spare_``.
 An ECO must clear the dont_touch of the cell and of its tie net before
@@ -322,6 +330,50 @@ Each group holds four ``INVx2``, a ``BUFx2``, a ``BUFx4``, three
 ``AOI21x1``, an ``OAI21x1``, an ``AO22x1``, an ``XOR2x2`` and an
 ``SDFHx1``.
 The specification's floorplan section gives the reasons for the places.
+
+Release 1.3
+-----------
+
+Release 1.3 adds ``COUNT_FREEZE``, bit 8 of ``LANE_DISABLE``, which the
+interface document describes.
+The top is that of release 1.2 changed in metal alone, on its spare
+cells, and the lane is that of release 1.2 with its GDS, netlist and
+views.
+``make handoff`` writes the files of release 1.3 into
+``build/handoff_1_3/``, with the same names as above, beside those of
+release 1.2 in ``build/handoff/``.
+Against release 1.2 the chip sees these changes:
+
+* Every cell keeps its master, place, orientation and Vt, and the fill
+  is unchanged, so the base layers of release 1.2 serve.
+  The masks of the revision are those of the layers that differ between
+  the two tops' GDS files: M1, V1, M2, V2, M3, V3 and M4
+  (``make check-gds-compare``).
+  V4 and every layer above it are unchanged.
+* The ports, pins, pin order, outline and abstract shapes are those of
+  release 1.2, and the clock tree gains one sink, the freeze register, on
+  the leaf of the access clock.
+* The freeze register is the spare flop of the control registers' group.
+  It joins scan chain 0 between ``read_data[19]`` and ``read_data[15]``,
+  which makes that chain one flop longer (6,723).
+* 14 spare cells are taken: 12 of ``control0``, the ``OR2`` of
+  ``control1`` and the ``AND2`` of ``result1``.
+  ``control0`` keeps 6 cells (two ``INVx2``, the ``BUFx2``, ``AOI21x1``,
+  ``AO22x1`` and ``XOR2x2``), ``control1`` and ``result1`` 17 each, and
+  the other five groups all 18.
+  The specification's floorplan section lists the cells by function.
+* 30 nets are routed again, every one on M2 to M4, and the access
+  clock's leaf gains a branch on M2 to M4 to the freeze register; the
+  sign-off count of rerouted nets, 31, includes that leaf.
+* The port budgets of ``core_clk`` count from other reference registers
+  at every corner, and that of ``ctrl_clk`` at SS and FF, because the
+  ECO moves the mean clock arrival by about 0.1 ps (see `Constraints`_).
+  Timed against release 1.2's registers, no port group moves by more
+  than 0.5 ps; against each release's own, the result group's setup at
+  TT reads 15.8 ps less and its hold 5.6 ps more, with the layout's
+  paths unchanged.
+* Full-load standard-cell power is 157.97 mW at TT and 134.68 mW at SS,
+  within 0.01% of release 1.2.
 
 Release 1.2
 -----------
@@ -386,14 +438,19 @@ Against release 1.0 the chip sees these changes:
 Limits of this release
 ----------------------
 
-Both levels pass the sign-off command, and ``README.rst`` lists the
-figures of release 1.2 with their runs (``doc/release_notes.rst`` those
-of releases 1.0 and 1.1).
-Hold is +4.6 ps at the top's sign-off and +6.0 ps at FF when the
-cluster is timed flat across both levels, so the chip's tree has little
-room to skew ``core_clk`` against the port budgets.
+The lane and both tops pass the sign-off command, and ``README.rst``
+lists the figures of release 1.3 with their runs
+(``doc/release_notes.rst`` those of releases 1.0 to 1.2).
+Hold is +5.2 ps at the release 1.3 top's sign-off (+4.6 ps in release
+1.2) and +6.0 ps at FF when the cluster is timed flat across both
+levels, so the chip's tree has little room to skew ``core_clk`` against
+the port budgets.
 The operand inputs meet hold through the views with an ideal edge, by
-7.1 ps at FF and 11.1 ps at TT.
+6.6 ps at FF and 10.5 ps at TT in release 1.3 (7.1 and 11.1 ps in
+release 1.2).
+The result group's setup at TT, timed from sign-off's register, is
+317.5 ps in release 1.3 against 333.3 ps in release 1.2; both leave
+ample room, and the change comes from the reference register alone.
 The control port's inputs keep little hold at FF with an ideal edge
 (+1.4 ps through the view).
 Through the top's timing view, outputs lose the credit for the clock

@@ -9,6 +9,19 @@ The run of record is that of release 1.0, a ``make signoff`` of commit
 ``eb70ab8`` (``runs/signoff_of_record.rst``), and the clean run of a
 later release is the clean ``make handoff`` that named it.
 
+Release 1.3
+-----------
+
+Release 1.3 adds ``COUNT_FREEZE``, bit 8 of ``LANE_DISABLE``, which
+holds the three counters while it is set.
+It is a metal-only ECO on the spare cells of the routed release 1.2 top,
+with the lane of release 1.2: no cell is added, removed, moved or
+resized, and only M1 to M4 and V1 to V3 change.
+Release 1.3 is commit ``1acedf6``, and its targets stand against its
+figures in the table of ``README.rst``, with its open points.
+Its run of record is a clean ``make handoff SIGNOFF_FLAGS=--record`` of
+that commit into an empty build folder (``runs/release_1_3.rst``).
+
 Release 1.2
 -----------
 
@@ -58,8 +71,247 @@ Later commits move the router's own repair options into
 ``tools/pnr_options.tcl``, and their layout stages write the same DEF
 files from the same inputs.
 
-Release 1.2 is the current release, and its targets stand against its
-figures in the table of ``README.rst``, with its open points.
+Targets of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the targets of release 1.2, commit ``d015066``, against
+its figures, as the README gave them while it was the current release.
+A figure below belongs to the release that its row names, and comes from
+the run that its last column names.
+The clean run of release 1.2 is the clean ``make handoff`` of commit
+``ccdb23e`` above.
+A row that release 1.2 shares with earlier releases may name the run of
+record, the ``make signoff`` of commit ``eb70ab8`` that signed off
+release 1.0, or CI of that commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release
+     - Limit
+     - Measured
+     - Run
+   * - setup at SS, 0.63 V, 100 C, 5% OCV, 933 MHz
+     - 1.2
+     - 0 ps
+     - lane +21.8 ps, top +56.4 ps; +10.4 ps flat across both levels
+     - clean run of release 1.2 (sign-off ``slack``, ``make check-flat-timing``)
+   * - hold at SS and FF
+     - 1.2
+     - 0 ps
+     - lane +8.5 ps, top +4.6 ps (both at FF); +6.0 ps flat at FF
+     - clean run of release 1.2
+   * - uncertainty
+     - 1.0 to 1.2
+     - setup 32 ps, hold 10 ps
+     - as constrained in both modes of both levels
+     - run of record (sign-off ``sdc``)
+   * - operand bus input delay
+     - 1.2
+     - 480 ps
+     - setup +51.4 ps at SS; hold +37.4 ps at SS and +13.8 ps at FF with
+       the driving cell, +6.6 ps at FF and +10.1 ps at TT with an ideal
+       edge
+     - clean run of release 1.2 (``scripts/port_groups.tcl`` on its final
+       top; ``make check-view-budgets``)
+   * - result bus output delay
+     - 1.2
+     - 430 ps
+     - setup +187.7 ps and hold +68.9 ps at SS; hold +33.0 ps at FF
+     - clean run of release 1.2 (``scripts/port_groups.tcl`` on its final
+       top)
+   * - control port
+     - 1.2
+     - 5 ns each way
+     - setup +4,738 ps in and +4,750 ps out at SS; hold +2.5 ps in with an
+       ideal edge and +56.0 ps out at FF
+     - clean run of release 1.2 (``scripts/port_groups.tcl`` on its final
+       top)
+   * - lane latency, pins to pins
+     - 1.0 to 1.2
+     - at most 7 cycles
+     - 7 cycles
+     - bench, every result's cycle
+   * - dependent operation takes the rounded result on the next cycle
+     - 1.0 to 1.2
+     - distance 1
+     - at distance 1 to 4 in every lane
+     - bench ``chains``, ``window``
+   * - operations per cycle, sustained FMA64
+     - 1.0 to 1.2
+     - 1.0
+     - 1.0 at ``QUEUE_DEPTH`` 1 and 2
+     - bench ``workload``
+   * - FP8 products per cycle, sustained DOT8
+     - 1.0 to 1.2
+     - 64
+     - 64
+     - bench ``dot8``
+   * - sender slots lost per stalled cycle
+     - 1.0 to 1.2
+     - 1 (interface document)
+     - 1.0 at ``QUEUE_DEPTH`` 1 and 2
+     - bench ``stalls``
+   * - stall register to every lane's clock-gate enables
+     - 1.2
+     - within one cycle
+     - met: every path into the lanes has at least +277.3 ps flat at SS
+     - clean run of release 1.2 (``make check-flat-timing``)
+   * - idle standard-cell power
+     - 1.2
+     - at most 15% of full load
+     - 1.44% at TT, 4.60% at SS
+     - clean run of release 1.2 (``make check-power-ratios``, ``-ss``)
+   * - partial load, two lanes of DOT8
+     - 1.2
+     - at most 35% of full load
+     - 22.17% at TT, 24.67% at SS
+     - clean run of release 1.2 (``make check-power-ratios``, ``-ss``)
+   * - flops behind clock gates
+     - 1.2
+     - at least 90%
+     - 99.55% of 27,059 flops, the eight spare flops of each level among the ungated
+     - clean run of release 1.2 (``make check-gating-share``)
+   * - SLVT cells
+     - 1.2
+     - at most 32%
+     - 15.08% of 295,190 standard cells, spares included
+     - clean run of release 1.2 (``make check-vt-mix``)
+   * - lane starting utilization
+     - 1.0 to 1.2
+     - 54%
+     - 53.5% in the outline frozen at 54%
+     - CI of ``eb70ab8`` (``make check-floorplan``)
+   * - lane outline and pins
+     - 1.0 to 1.2
+     - about 3:2, pins on the long edge facing the spine
+     - 107.082 x 72.36 um (1.48:1), every signal pin on M5 on the north
+       edge
+     - CI of ``eb70ab8`` (``make check-floorplan``)
+   * - free M6 over each lane
+     - 1.0 to 1.2
+     - one third of the tracks
+     - the middle third of M6 is free and open in the abstract
+     - CI of ``eb70ab8`` (``make check-floorplan``)
+   * - channels between tiles
+     - 1.0 to 1.2
+     - at most 10 um
+     - 6.10 um
+     - CI of ``eb70ab8`` (``make check-floorplan``)
+   * - top layers
+     - 1.0 to 1.2
+     - signals up to M7, power on M8 and M9
+     - no signal net above M7, no supply above M9
+     - run of record (sign-off ``routing``)
+   * - static IR drop, lane share
+     - 1.2
+     - 1.0% of each rail
+     - VDD 0.56%, VSS 0.55%
+     - clean run of release 1.2 (sign-off ``ir``)
+   * - static IR drop, top share
+     - 1.2
+     - 2.0% of each rail
+     - VDD 0.85%, VSS 0.71%
+     - clean run of release 1.2 (sign-off ``ir``)
+   * - die area at RTL freeze
+     - 1.0 to 1.2
+     - lane 7,749 um2, top 87,361 um2
+     - lane 7,748.5 um2, top 87,360.5 um2
+     - run of record (sign-off ``goals``)
+   * - lane cells
+     - 1.2
+     - about 27,000 (estimate)
+     - 30,419 synthesized, 33,545 placed, and 160 spare cells
+     - clean run of release 1.2
+   * - top's own cells
+     - 1.2
+     - about 15,000 (estimate)
+     - 16,745 synthesized, 25,390 placed, and 160 spare cells
+     - clean run of release 1.2
+   * - whole cluster
+     - 1.2
+     - about 231,000 placed (estimate)
+     - 293,750 standard cells placed, and 1,440 spare cells
+     - clean run of release 1.2 (``make check-cell-budget``)
+   * - mutants caught, all / control
+     - 1.2
+     - 85% / 70%
+     - lane 93.3% / 100%, top 90% / 90%
+     - clean run of release 1.2 (sign-off ``mutants``)
+   * - coverage, lines / branches
+     - 1.2
+     - 90% / 90%
+     - lane 99.1% / 99.2%, top 99.4% / 99.5%
+     - clean run of release 1.2 (sign-off ``coverage``)
+   * - scan shift and reset
+     - 1.2
+     - every chain shifts, no unknown control output after reset
+     - 5 chains of 26,983 scan flops shift 64 bits clean; no unknown output
+     - clean run of release 1.2 (``make check-scan-shift``, ``check-reset-xprop``)
+   * - sign-off verdict
+     - 1.2
+     - SIGNOFF PASS at each level
+     - SIGNOFF PASS on the lane (27 checks) and the top (29 checks), with ``--record`` renewing ``runs/signoff.csv``
+     - clean run of release 1.2
+   * - full-load standard-cell power and leakage
+     - 1.2
+     - at most release 1.1 (167.28 mW TT, 146.32 mW SS), less leakage
+     - 157.96 mW at TT and 134.68 mW at SS; leakage 0.619 mW and 4.406 mW (release 1.1: 0.973 and 6.478 mW)
+     - clean run of release 1.2 (``make check-power-ratios``, ``-ss``)
+   * - top's own cells and the cluster, spares aside
+     - 1.2
+     - 25,500 and 300,000
+     - top 25,390, cluster 293,750; the top's ``placed_cells`` 25,550 with its spares, against a goal of 25,660
+     - clean run of release 1.2 (``make check-cell-budget``, sign-off ``goals``)
+   * - top's hold buffers and delay cells
+     - 1.2
+     - at most 600
+     - missed: 1,800, of them 1,382 delay cells on operand ports (``tb/pending``, ``runs/operand_hold.rst``)
+     - clean run of release 1.2 (``make check-cell-budget``; ``tb/pending``)
+   * - operand hold through the views with an ideal edge
+     - 1.2
+     - met at FF and TT
+     - met: +7.1 ps at FF, +11.1 ps at TT and +13.7 ps at SS through the
+       views
+     - clean run of release 1.2 (``make check-view-budgets``)
+   * - cells without a load, spares aside
+     - 1.2
+     - none
+     - none at any stage of either level; release 1.1 has 5 in the lane and 5 in its top (``runs/loadless.rst``)
+     - clean run of release 1.2 (every stage stops on one)
+   * - spare cells
+     - 1.2
+     - at most 1% of each level
+     - 160 at each level, 0.47% of the lane's cells and 0.63% of the top's
+     - clean run of release 1.2
+
+Open points of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Open rows are kept in ``tb/pending``, the one list that the sign-off
+command reads.
+None of the points below is a sign-off item.
+
+* The top carries 1,800 hold cells against the aim of at most 600
+  (``tb/pending``): 1,382 delay cells on operand ports and 418 buffers,
+  194 of them on IR's path to the column's feeders.
+  The operand capture registers and the feeders behind them are three
+  quarters of the registers that the mean clock arrival is taken over,
+  so an earlier branch of the tree moves the reference register with
+  them (``runs/operand_hold.rst``).
+* The lane's repair at normal effort was chaotic: removing four dead
+  buffers at the stitch moved its closure after the tree from -0.4 to
+  -16.8 ps.
+  High effort closes it with margin, but rebuilds 13,659 cones of logic,
+  and sign-off's equivalence checks of the lane take about 500 s.
+* The top's own cells are 25,390 against the aim of 25,500, and small
+  changes of its flow moved the count by up to 140 cells in the trials.
+* The lane keeps 8.5 ps of hold at FF at sign-off (9.9 ps in release
+  1.0), with the flow's margin of 10 ps.
+* The hand-off constraints are written after sign-off, from its
+  extraction, by the open timer that sign-off runs, because the router
+  chose other reference registers (``tools/README.rst``).
 
 Release 1.1
 -----------

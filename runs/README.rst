@@ -237,6 +237,15 @@ None of these is a sign-off figure.
      - 16 gcells
      - 0
      - 67,930 um2 with the blocks, 79%, 25,390 cells and 160 spares
+   * - `release_1_3`_ (top)
+     - vfma_cluster
+     - final, after the metal-only ECO of release 1.3
+     - +51.36
+     - 0
+     - +6.05
+     - none: the ECO routes 30 nets in a scratch session
+     - 0
+     - as release 1.2, with 14 of the 160 spares taken
 
 The whole sign-off runs are recorded in `lane_signoff_1`_,
 `lane_signoff_2`_ and `top_signoff_1`_, the top's first partial run in
@@ -256,8 +265,9 @@ the slack of the paths that they sit on, and tries the first changes
 toward fewer cells and less leakage.
 `operand_hold`_ records the top's clock plan and three attempts at fewer
 hold cells on the operand inputs, `handoff_sdc`_ the hand-off
-constraints for each corner, and `release_1_2`_ the run of record of
-release 1.2 with the trials that decided its layout.
+constraints for each corner, `release_1_2`_ the run of record of
+release 1.2 with the trials that decided its layout, and `release_1_3`_
+the run of record of release 1.3, the metal-only ECO of ``COUNT_FREEZE``.
 
 The cell counts of the first synthesis against the estimates, and the
 choice of the queue depth, are in `first_synthesis`_.
@@ -269,8 +279,13 @@ edge it failed as it should, with
 ``FAIL pins  354 signal pins, 1 off the north edge or off M5 {in_a[5]}``
 and exit status 1.
 
+``vfma_cluster_1_3.png`` shows the release 1.3 top and
+``vfma_cluster_1_3_window.png`` the window of its ECO, both from the run
+of record of release 1.3; ``vfma_cluster_eco.png`` and
+``vfma_cluster_eco_window.png`` are those of the ECO of release 1.1.
 The pictures ``vfma_lane.png`` and ``vfma_cluster.png`` show the final
-levels of the newest run, and ``vfma_lane_path.png`` and
+levels of the first clean run of release 1.2, of commit ``83833d1``
+(``release_1_2.rst``), and ``vfma_lane_path.png`` and
 ``vfma_cluster_path.png`` the cells of each level's worst path at SS in
 the flow's report, alone on the die with the blocks.
 
@@ -295,3 +310,4 @@ the flow's report, alone on the die with the blocks.
 .. _operand_hold: operand_hold.rst
 .. _handoff_sdc: handoff_sdc.rst
 .. _release_1_2: release_1_2.rst
+.. _release_1_3: release_1_3.rst
