@@ -65,7 +65,8 @@ The layout changes in four steps, all on the routed release 1.2 top:
    touched nets on M2 to M4.
    The router rips up and reroutes neighbours of the nets it routes,
    fixed wires included, so only special wiring keeps them still.
-   The 30 nets routed in a few seconds with no violation.
+   The 30 nets routed in a few seconds; the router's first pass left
+   four violations, which its later passes cleared.
 3. ``flow/cluster/eco_splice.py`` puts those routes into the edited DEF.
    The access clock's leaf keeps its wires, which climb to M6, and gains
    a branch on M2 to M4 from its nearest sink (``read_data[20]``) to the
