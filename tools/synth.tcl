@@ -47,4 +47,5 @@ write_register_record $out/$top.registers.tsv
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cells.txt
 report_checks -path_count 20 > $out/paths.txt
+report_estimate -path_count 4 > $out/estimate.txt
 report_self_check > $out/self_check.txt
