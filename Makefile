@@ -72,7 +72,6 @@ $(LOOP)/synth/vfma_lane_loop.v: $(LOOP)/synth/inputs.sha256
 -include scripts/checks.mk
 -include scripts/activity.mk
 -include flow/handoff.mk
--include flow/eco.mk
 
 LANE_PLACED_DEF ?= $(LANE)/place/vfma_lane.def
 LANE_PLACED_ODB ?= $(LANE)/place/vfma_lane.odb
@@ -190,7 +189,7 @@ $(QUEUE_PROOF)/ready_without_stall/refuted: $(QUEUE_FILES) tests/formal/ready_wi
 # The benches and the layout steps run side by side, each group on its own share of the threads, and every sign-off
 # run writes into a folder of its own. The cluster's mutants take longest, so its group gets the most threads.
 TEST_GROUPS := bench-lane bench-cluster layout
-TEST_STEPS_bench-lane := bench-lane bench-depth2 bench-eco
+TEST_STEPS_bench-lane := bench-lane bench-depth2
 TEST_STEPS_bench-cluster := bench-cluster
 TEST_STEPS_layout := place-lane equiv-lane early-lane floorplan early-cluster
 TEST_STEPS := $(foreach group,$(TEST_GROUPS),$(TEST_STEPS_$(group)))
@@ -256,12 +255,11 @@ test-floorplan:
 	$(MAKE) --no-print-directory $(FLOORPLAN_CHECK)
 
 
-# sign-off of every level, lane first, then the release 1.3 top
+# sign-off of both levels, lane first
 
 # the own checks read the final netlists, so they follow the sign-off runs
-signoff: signoff-lane signoff-cluster signoff-eco
-	$(MAKE) --no-print-directory $(OWN_CHECKS) checks-eco check-release-1-2 check-gds-compare check-gds-compare-fails \
-		check-release-1-2-fails signoff-depth2
+signoff: signoff-lane signoff-cluster
+	$(MAKE) --no-print-directory $(OWN_CHECKS) signoff-depth2
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, or from one level's run with SIGNOFF_FLAGS_LANE or
 # SIGNOFF_FLAGS_CLUSTER
@@ -281,12 +279,12 @@ signoff-depth2:
 	$(SIGNOFF) run signoff/vfma_cluster.toml -D queue=_depth2 --only lock,design,bench,coverage,mutants \
 		-j $(SIGNOFF_THREADS) --out build/signoff-depth2
 
-# hand-off: sign-off of every level, then the views and power reports of both releases from their final databases,
-# and the slack of every port group of both tops
-handoff: signoff handoff-views handoff-views-eco port-groups-eco
+# hand-off: sign-off of both levels, then the views and power reports from the final databases, and the slack of
+# every port group
+handoff: signoff handoff-views port-groups
 
 clean:
 	rm -rf $(LANE) $(CLUSTER) $(LOOP) $(MUTANTS) $(QUEUE_PROOF) build/test build/handoff build/handoff_sdc \
-		build/port_groups build/vfma_cluster_eco build/checks_eco build/handoff_1_3
+		build/port_groups build/checks
 
 FORCE:

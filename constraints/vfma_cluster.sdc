@@ -1,4 +1,6 @@
-create_clock -name core_clk -period 1071.8 [get_ports core_clk]
+# 1000 MHz, one third of the 3.0 GHz clock of DDR5-6000
+set core_period 1000.0
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 32 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
@@ -30,15 +32,19 @@ set core [at_mean_arrival core_clk]
 set ctrl [at_mean_arrival ctrl_clk]
 
 # operand port
-set_input_delay {*}$core -max 480 [get_ports {op_valid op_lane_en op_opcode op_a op_b op_c}]
+# The register file closes at the same grade and keeps its shares of the period: 44.8% for the operands in and 40.1%
+# for op_ready out, 480 and 430 ps of 1071.8 ps at 933 MHz.
+set_input_delay {*}$core -max [expr {0.448 * $core_period}] [get_ports {op_valid op_lane_en op_opcode op_a op_b op_c}]
 set_input_delay {*}$core -min 0 [get_ports {op_valid op_lane_en op_opcode op_a op_b op_c}]
-set_output_delay {*}$core -max 430 [get_ports op_ready]
+set_output_delay {*}$core -max [expr {0.401 * $core_period}] [get_ports op_ready]
 set_output_delay {*}$core -min 0 [get_ports op_ready]
 
 # result port
-set_output_delay {*}$core -max 430 [get_ports {res_valid res_data res_flags}]
+# Writeback closes at the same grade and keeps its shares of the period: 40.1% for the results out and 44.8% for
+# res_stall in.
+set_output_delay {*}$core -max [expr {0.401 * $core_period}] [get_ports {res_valid res_data res_flags}]
 set_output_delay {*}$core -min 0 [get_ports {res_valid res_data res_flags}]
-set_input_delay {*}$core -max 480 [get_ports res_stall]
+set_input_delay {*}$core -max [expr {0.448 * $core_period}] [get_ports res_stall]
 set_input_delay {*}$core -min 0 [get_ports res_stall]
 
 # control port
@@ -64,13 +70,13 @@ set_output_delay {*}$ctrl -min 0 [get_ports {scan_out[4]}]
 # resets
 # Both resets are asserted asynchronously and reach only the synchronizers' clear pins here, so their wires are
 # bounded to one core period and have no hold check.
-set_max_delay 1071.8 -ignore_clock_latency -from [get_ports {core_rst_n ctrl_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n ctrl_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ctrl_rst_n}]
 
 # control request into the core
 # The registered request enters a two-flop synchronizer, so its path from the control clock is bounded to one core
 # period and has no hold check. The stage's scan input stays timed on its own clock.
-set_max_delay 1071.8 -ignore_clock_latency -from [get_clocks ctrl_clk] -to [get_cells {u_control_registers.u_request_sync.stage1*}]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ctrl_clk] -to [get_cells {u_control_registers.u_request_sync.stage1*}]
 set_false_path -hold -from [get_clocks ctrl_clk] -to [get_cells {u_control_registers.u_request_sync.stage1*}]
 
 # held command into the core
@@ -78,17 +84,17 @@ set_false_path -hold -from [get_clocks ctrl_clk] -to [get_cells {u_control_regis
 # two core cycles after the request reaches its synchronizer, so they are bounded to one core period and have no
 # hold check.
 set held_command [get_cells {u_control_port.request_write* u_control_port.request_address* u_control_port.request_data*}]
-set_max_delay 1071.8 -ignore_clock_latency -from $held_command -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from $held_command -to [get_clocks core_clk]
 set_false_path -hold -from $held_command -to [get_clocks core_clk]
 
 # acknowledge and busy level into the control port
 # Both enter two-flop synchronizers, so their paths from the core clock are bounded to one core period and have no
 # hold check. The stages' scan inputs stay timed on their own clock.
-set_max_delay 1071.8 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells {u_control_port.u_ack_sync.stage1* u_control_port.u_busy_sync.stage1*}]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells {u_control_port.u_ack_sync.stage1* u_control_port.u_busy_sync.stage1*}]
 set_false_path -hold -from [get_clocks core_clk] -to [get_cells {u_control_port.u_ack_sync.stage1* u_control_port.u_busy_sync.stage1*}]
 
 # held read data into the control port
 # The core holds the value until the synchronized acknowledge loads the port's read register, so the path is
 # bounded to one core period and has no hold check.
-set_max_delay 1071.8 -ignore_clock_latency -from [get_cells {u_control_registers.read_data*}] -to [get_clocks ctrl_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells {u_control_registers.read_data*}] -to [get_clocks ctrl_clk]
 set_false_path -hold -from [get_cells {u_control_registers.read_data*}] -to [get_clocks ctrl_clk]

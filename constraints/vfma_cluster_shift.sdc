@@ -1,3 +1,6 @@
+# the functional core period, 1000 MHz, which bounds the crossings in this mode too
+set core_period 1000.0
+
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 set_clock_uncertainty -setup 32 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
@@ -48,7 +51,7 @@ set_output_delay {*}$ctrl -min 0 $ctrl_outputs
 # control request into the core
 # The registered request enters a two-flop synchronizer, so its path from the control clock is bounded to one core
 # period and has no hold check. The stage's scan input stays timed on its own clock.
-set_max_delay 1071.8 -ignore_clock_latency -from [get_clocks ctrl_clk] -to [get_cells {u_control_registers.u_request_sync.stage1*}]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ctrl_clk] -to [get_cells {u_control_registers.u_request_sync.stage1*}]
 set_false_path -hold -from [get_clocks ctrl_clk] -to [get_cells {u_control_registers.u_request_sync.stage1*}]
 
 # held command into the core
@@ -56,17 +59,17 @@ set_false_path -hold -from [get_clocks ctrl_clk] -to [get_cells {u_control_regis
 # two core cycles after the request reaches its synchronizer, so they are bounded to one core period and have no
 # hold check.
 set held_command [get_cells {u_control_port.request_write* u_control_port.request_address* u_control_port.request_data*}]
-set_max_delay 1071.8 -ignore_clock_latency -from $held_command -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from $held_command -to [get_clocks core_clk]
 set_false_path -hold -from $held_command -to [get_clocks core_clk]
 
 # acknowledge and busy level into the control port
 # Both enter two-flop synchronizers, so their paths from the core clock are bounded to one core period and have no
 # hold check. The stages' scan inputs stay timed on their own clock.
-set_max_delay 1071.8 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells {u_control_port.u_ack_sync.stage1* u_control_port.u_busy_sync.stage1*}]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells {u_control_port.u_ack_sync.stage1* u_control_port.u_busy_sync.stage1*}]
 set_false_path -hold -from [get_clocks core_clk] -to [get_cells {u_control_port.u_ack_sync.stage1* u_control_port.u_busy_sync.stage1*}]
 
 # held read data into the control port
 # The core holds the value until the synchronized acknowledge loads the port's read register, so the path is
 # bounded to one core period and has no hold check.
-set_max_delay 1071.8 -ignore_clock_latency -from [get_cells {u_control_registers.read_data*}] -to [get_clocks ctrl_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells {u_control_registers.read_data*}] -to [get_clocks ctrl_clk]
 set_false_path -hold -from [get_cells {u_control_registers.read_data*}] -to [get_clocks ctrl_clk]

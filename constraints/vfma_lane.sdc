@@ -1,4 +1,6 @@
-create_clock -name core_clk -period 1071.8 [get_ports core_clk]
+# 1000 MHz, one third of the 3.0 GHz clock of DDR5-6000
+set core_period 1000.0
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 32 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 

@@ -1,5 +1,9 @@
-create_clock -name clk_l6 -period 1071.8 [get_ports clk_l6]
-set_clock_uncertainty -setup 32 [get_clocks clk_l6]
+# The loop alone, against the core period less the setup uncertainty of 32 ps and about 38 ps of wire that placement
+# adds, about 930 ps at SS in all.
+set core_period 1000.0
+set placement_wire 38
+create_clock -name clk_l6 -period $core_period [get_ports clk_l6]
+set_clock_uncertainty -setup [expr {32 + $placement_wire}] [get_clocks clk_l6]
 set_clock_uncertainty -hold 10 [get_clocks clk_l6]
 
 # on-chip variation

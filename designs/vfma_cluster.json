@@ -40,8 +40,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 1.0718,
-      "target_ns": 1.0718
+      "period_ns": 1.0,
+      "target_ns": 1.0
     },
     {
       "port": "ctrl_clk",

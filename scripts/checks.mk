@@ -46,7 +46,7 @@ CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
 .PHONY: checks checks-lane checks-fail-cases check-reset-xprop check-reset-xprop-netlist check-gating-share \
 	check-gating-share-lane check-vt-mix check-vt-mix-lane check-scan-shift check-scan-shift-lane \
 	check-power-ratios check-power-ratios-ss check-cell-budget check-cell-budget-fail-case check-loadless \
-	check-loadless-fail-case check-gds-compare check-gds-compare-fails check-gds-compare-cases
+	check-loadless-fail-case
 
 checks: check-reset-xprop check-reset-xprop-netlist check-gating-share check-vt-mix check-scan-shift \
 	check-power-ratios check-power-ratios-ss check-flat-timing check-cell-budget prove-mutants prove-queue
@@ -176,56 +176,10 @@ check-loadless-fail-case:
 	@grep -qx 'FIGURE loadless_cells 7' $(CHECKS)/cases/loadless.log \
 		|| { echo "FAIL $(CHECKS)/cases/loadless.log: not the seven loadless cells of the case"; exit 1; }
 
-# a metal-only revision of the top against the top that it revises
-# Only the top's own shapes and vias may change, and only on routing layers. Every placement, every cell and the
-# lane must be as before.
-GDS_COMPARE_OLD ?= $(CLUSTER)/final/vfma_cluster.gds
-GDS_COMPARE_NEW ?= $(ECO)/final/vfma_cluster.gds
-GDS_COMPARE_SECONDS := 300
-GDS_COMPARE_CASES := $(CHECKS)/cases/gds_compare
-
-# $(call gds_compare,OLD,NEW,REPORT)
-gds_compare = timeout $(GDS_COMPARE_SECONDS) python3 scripts/gds_compare.py $(1) $(2) \
-	--layer-properties $(ASAP7)/KLayout/asap7.lyp --technology $(ASAP7)/KLayout/asap7.lyt --report $(3)
-
-check-gds-compare:
-	@mkdir -p $(CHECKS)/gds_compare
-	@$(call gds_compare,$(GDS_COMPARE_OLD),$(GDS_COMPARE_NEW),$(CHECKS)/gds_compare/layers.txt) \
-		> $(CHECKS)/gds_compare/check.log 2>&1; status=$$?; cat $(CHECKS)/gds_compare/check.log; \
-	[ $$status -ne 124 ] || echo "FAIL gds_compare: no result within $(GDS_COMPARE_SECONDS) s"; \
-	[ $$status -eq 0 ] && grep -q '^PASS ' $(CHECKS)/gds_compare/check.log
-
-# the old top with its first logic cell by name moved by one placement site
-MOVED_CELL := $(GDS_COMPARE_CASES)/moved_cell
-
-check-gds-compare-fails:
-	@rm -rf $(GDS_COMPARE_CASES) && mkdir -p $(GDS_COMPARE_CASES)
-	@python3 scripts/gds_variant.py $(GDS_COMPARE_OLD) $(MOVED_CELL).gds --move 0.054 0
-	@$(call expect_fail,$(call gds_compare,$(GDS_COMPARE_OLD),$(MOVED_CELL).gds,$(MOVED_CELL).txt),$(MOVED_CELL).log)
-	@grep -qx 'FIGURE changed_instances 1' $(MOVED_CELL).log \
-		&& grep -q '^FAIL gds_compare: instance .* is moved ' $(MOVED_CELL).log \
-		|| { echo "FAIL $(MOVED_CELL).log: not the one moved cell of the case"; exit 1; }
-
-# the old top against itself, and against a copy with one M2 box added to the top
-check-gds-compare-cases: check-gds-compare-fails
-	@$(call gds_compare,$(GDS_COMPARE_OLD),$(GDS_COMPARE_OLD),$(GDS_COMPARE_CASES)/same.txt) \
-		> $(GDS_COMPARE_CASES)/same.log 2>&1; status=$$?; \
-	grep -E '^(LAYER|FIGURE|PASS|FAIL) ' $(GDS_COMPARE_CASES)/same.log; \
-	[ $$status -eq 0 ] && grep -qx 'FIGURE changed_layers 0' $(GDS_COMPARE_CASES)/same.log \
-		&& [ ! -s $(GDS_COMPARE_CASES)/same.txt ] \
-		|| { echo "FAIL $(GDS_COMPARE_CASES)/same.log: a top differs from itself"; exit 1; }
-	@python3 scripts/gds_variant.py $(GDS_COMPARE_OLD) $(GDS_COMPARE_CASES)/extra_m2.gds --add 20/0 100 100 100.072 100.5
-	@$(call gds_compare,$(GDS_COMPARE_OLD),$(GDS_COMPARE_CASES)/extra_m2.gds,$(GDS_COMPARE_CASES)/extra_m2.txt) \
-		> $(GDS_COMPARE_CASES)/extra_m2.log 2>&1; status=$$?; \
-	grep -E '^(LAYER|FIGURE|PASS|FAIL) ' $(GDS_COMPARE_CASES)/extra_m2.log; \
-	[ $$status -eq 0 ] && [ "$$(cat $(GDS_COMPARE_CASES)/extra_m2.txt)" = "20/0 M2 drawing, 1 added, 0 removed" ] \
-		|| { echo "FAIL $(GDS_COMPARE_CASES)/extra_m2.log: not the one M2 box of the case"; exit 1; }
-	@echo "PASS $(GDS_COMPARE_CASES): a top equals itself, and one M2 box is one M2 change"
-
 # each check once on a bad input
 
 checks-fail-cases: $(CELL_MODELS) check-flat-timing-fail-case check-view-budgets-fail-case check-cell-budget-fail-case \
-	check-loadless-fail-case check-gds-compare-fails
+	check-loadless-fail-case
 	@$(call expect_fail,SIM_RUN="$(SIM_RUN)" SIM_FLAGS="$(SIM_FLAGS)" scripts/reset_xprop.sh \
 		$(CHECKS)/cases/reset_xprop $(CHECK_CASES)/unreset_ready.sv,$(CHECKS)/cases/reset_xprop.log)
 	@$(call expect_fail,CHECK_TOP=ungated_flops CHECK_NETLISTS=$(CHECK_CASES)/ungated_flops.v \

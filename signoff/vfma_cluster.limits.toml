@@ -17,10 +17,11 @@ top_supply_layer = "M9"
 [power]
 macro_mw.fakeregfile_64x64 = 3.0
 
+# 1000 MHz grade: one third of the 3.0 GHz DDR5-6000 clock
 [[timing.clock]]
 name = ["core_clk"]
 modes = ["func"]
-period_ns = 1.0718
+period_ns = 1.000
 uncertainty_ns = [0.010, 0.032]
 
 [[timing.clock]]
@@ -35,15 +36,27 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.032]
 
+# the register file and writeback close at the same grade and keep their shares of the period,
+# 480 and 430 ps of 1071.8 ps at 933 MHz; op_ready goes to the register file and res_stall comes from writeback
+[[timing.port]]
+name = ["op_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.401]
+
+[[timing.port]]
+name = ["res_stall"]
+modes = ["func"]
+input_ns = [0.0, 0.448]
+
 [[timing.port]]
 name = ["op_*"]
 modes = ["func"]
-input_ns = [0.0, 0.480]
+input_ns = [0.0, 0.448]
 
 [[timing.port]]
 name = ["res_*"]
 modes = ["func"]
-output_ns = [0.0, 0.430]
+output_ns = [0.0, 0.401]
 
 [[timing.port]]
 name = ["ctl_*"]

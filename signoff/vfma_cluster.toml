@@ -34,17 +34,16 @@ lib = { slow = "build/vfma_lane/views/vfma_lane_SS.lib", typical = "build/vfma_l
 figure = "placed_cells"
 max = 25660
 
+# the bench on wrong copies of the counter freeze
+[[fault]]
+patch = "tests/faults/freeze_late.diff"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/freeze_missing.diff"
+fails = "bench"
+
 # budgets that the locked limits leave open, given in the specification's interface section
-[[timing.port]]
-name = ["op_ready"]
-modes = ["func"]
-output_ns = [0.0, 0.430]
-
-[[timing.port]]
-name = ["res_stall"]
-modes = ["func"]
-input_ns = [0.0, 0.480]
-
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]

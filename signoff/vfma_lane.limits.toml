@@ -13,10 +13,11 @@ ir_drop_pct = 1.0
 top_layer = "M6"
 top_supply_layer = "M6"
 
+# 1000 MHz grade: one third of the 3.0 GHz DDR5-6000 clock
 [[timing.clock]]
 name = ["core_clk"]
 modes = ["func"]
-period_ns = 1.0718
+period_ns = 1.000
 uncertainty_ns = [0.010, 0.032]
 
 [[timing.clock]]
