@@ -20,6 +20,9 @@ column names the test that now covers it.
 DR-31 to DR-34 come from reading the design as it was first signed off,
 at commit ``384e3a1``; the last column names the run record or check
 that covers each.
+SG-1 to SG-5 are the findings on the plan of the 1000 MHz grade
+(release 2.0), and DR-35 was found when the top-level bench first ran at
+that grade's period.
 
 .. list-table::
    :header-rows: 1
@@ -341,3 +344,72 @@ that covers each.
        the whole lane within its budget of 1800 s.
      - ``make prove-mutants``, with a changed patch beside each that must
        fail
+   * - DR-35
+     - At 1000 MHz the control clock is exactly ten core cycles, and
+       ``core_reset`` failed: an access acknowledged by the core 6 ns
+       before a core reset showed ``ctl_ack`` 25.3 ns after the reset
+       pin fell, against the 2.5 control cycles that the interface
+       allows. The core's acknowledge register clears only at the first
+       core edge of the reset, and a control edge between the pin and
+       that edge took it as crossing. The run failed the same way at a
+       core period of 0.9969 ns, so the gap was the design's and not the
+       clock ratio's.
+     - minor
+     - The acknowledge leaves the control registers ANDed with the
+       synchronized core reset, which the reset pin clears at once. The
+       crossing's entry names the reset synchronizer's last stage as the
+       clear that gates it.
+     - ``core_reset`` at 1.000 ns in sign-off's bench, and at core
+       periods from 0.95 to 1.2 ns
+   * - SG-1
+     - With 300 ps of insertion delay allowed below the lane gate, the
+       gate's enable window at 1000 MHz is 1000 - 300 - 32 - 50 = 618 ps,
+       while the 340 ps ``stall`` budget and about 284 ps inside the lane
+       need about 624 ps.
+     - serious
+     - The allowance is taken from the lane's tree as built, measured
+       again on the release 1.2 lane, and the specification gives the
+       lane's remainder of the stall path from it.
+     - the gating check at SS on the 1000 MHz lane; the stall paths of
+       ``make check-flat-timing``
+   * - SG-2
+     - Scaled by the period, the lane budgets of ``acc_word`` (610 to
+       569 ps), ``rst_n`` (500 to 467 ps) and ``scan_out`` (500 to
+       467 ps) fall below what the top delivers (575, 494 and 468 ps),
+       so closing the lane alone would no longer cover the top.
+     - serious
+     - The lane's budgets are flop, wire and fan-out delays and stay as
+       they are. Only the lane's remainders shrink, and the arrivals are
+       measured again on the 1000 MHz top by the same rule, the top's
+       arrival plus 30 ps rounded up to 10 ps.
+     - the lane budget run on the 1000 MHz top; ``make
+       check-flat-timing``
+   * - SG-3
+     - ``op_ready`` and ``res_stall`` had budgets only in the project's
+       own sign-off configuration, since the locked ``op_*`` and
+       ``res_*`` entries give only input and only output delays. A
+       ``res_stall`` budget of 300 ps would have timed the stall
+       registers' paths with 668 ps where 520 ps exist.
+     - minor
+     - Both pins have locked entries at the grade's shares, 401 ps out
+       for ``op_ready`` and 448 ps in for ``res_stall``, and the
+       constraints write every share from the period.
+     - sign-off's ``sdc`` check against the locked limits
+   * - SG-4
+     - The lane starts at 53.5% of its 7,365.5 um2 core, so the floorplan
+       check's 55% leaves about 110 um2, or about 860 cells, while the
+       last restructure of the loop added 2,856 cells.
+     - serious
+     - The outline stays, and an RTL change of the grade recovers area
+       elsewhere in the lane before it spends any.
+     - the floorplan check's starting utilization (``make
+       check-floorplan``); the die-area goals
+   * - SG-5
+     - 194 of the 226 flat endpoints within 15 ps of the worst are paths
+       that start and end in the L6 rank, which moving work into L5 or L7
+       cannot shorten, and their cells are already SLVT.
+     - serious
+     - The loop gets fewer logic levels first, synthesized alone against
+       about 930 ps at SS, before the lane is laid out again.
+     - ``make synth-loop`` (``runs/loop_2_0.rst``); the lane's placed
+       timing at SS

@@ -15,7 +15,7 @@ Top ports
 =================  =====  ========  ==========  ==================================================
 Port               Dir    Width     Clock       Function
 =================  =====  ========  ==========  ==================================================
-``core_clk``       in     1         --          core clock, 933 MHz in ``func``
+``core_clk``       in     1         --          core clock, 1000 MHz in ``func``
 ``core_rst_n``     in     1         async       core reset, active low
 ``ctrl_clk``       in     1         --          control port clock, 100 MHz
 ``ctrl_rst_n``     in     1         async       control reset, active low

@@ -7,7 +7,7 @@ returns one 512-bit result a cycle.
 Each of eight 64-bit lanes computes an FP64 fused multiply-add (FMA64), a
 four-term FP16 dot product (DOT16) or an eight-term FP8 dot product
 (DOT8), with an FP64 or FP32 addend.
-The cluster is hardened in ASAP7 at 933 MHz as two levels: the lane tile
+The cluster is hardened in ASAP7 at 1000 MHz as two levels: the lane tile
 ``vfma_lane``, placed eight times, and the top ``vfma_cluster``, which
 holds the tiles, a spine of shared logic and eight accumulator SRAMs.
 Ports, registers and the outcome of colliding requests are given in the
@@ -318,13 +318,17 @@ Clocks and modes
 ==========  ==========  =======================================  ==========================
 Clock       Port        Period                                   Domain
 ==========  ==========  =======================================  ==========================
-core_clk    core_clk    1071.8 ps (933 MHz) in ``func``,         lanes, spine, SRAMs
+core_clk    core_clk    1000 ps (1000 MHz) in ``func``,          lanes, spine, SRAMs
                         10 ns in ``shift``
 ctrl_clk    ctrl_clk    10 ns in both modes                      control port
 ==========  ==========  =======================================  ==========================
 
-933 MHz is one third of the 2.8 GHz clock of DDR5-5600, to which the
+1000 MHz is one third of the 3.0 GHz clock of DDR5-6000, to which the
 fabric locks.
+Releases 1.0 to 1.3 were signed off at 933 MHz, one third of DDR5-5600's
+2.8 GHz.
+Every budget of the 1000 MHz grade is tighter than its 933 MHz value, so a
+part of this grade also serves every 933 MHz socket.
 ``ctrl_clk`` is asynchronous to ``core_clk``.
 In ``shift`` the flops shift their chains at 100 MHz with ``scan_en``
 high.
@@ -336,17 +340,20 @@ Port budgets
 ------------
 
 Budgets count from the mean clock arrival at the registers.
+The register file and writeback partitions close at the same grade as
+the cluster, so the operand and result budgets keep their shares of the
+period: 44.8% in and 40.1% out (480 and 430 ps of 1071.8 ps at 933 MHz).
 
 ==============================  ============  ===============================================
 Ports                           Budget        Source
 ==============================  ============  ===============================================
-``op_valid``, ``op_lane_en``,   480 ps in     register file partition
+``op_valid``, ``op_lane_en``,   448 ps in     register file partition
 ``op_opcode``, ``op_a/b/c``
-``res_stall``                   480 ps in     writeback's registered stall, as for the
+``res_stall``                   448 ps in     writeback's registered stall, as for the
                                               operand bus
-``res_valid``, ``res_data``,    430 ps out    writeback
+``res_valid``, ``res_data``,    401 ps out    writeback
 ``res_flags``
-``op_ready``                    430 ps out    the register file samples it as it samples
+``op_ready``                    401 ps out    the register file samples it as it samples
                                               ``res_data``
 ``ctl_*``                       5 ns each     on ``ctrl_clk``
                                 way
@@ -356,15 +363,15 @@ Ports                           Budget        Source
 
 ``res_stall`` has the operand bus's budget because writeback drives it
 from a flop at the same distance as the register file's.
-It leaves 1071.8 - 480 - 32 = 560 ps, less the 5% derate, to reach the
+It leaves 1000 - 448 - 32 = 520 ps, less the 5% derate, to reach the
 four column stall registers, the ``op_ready`` register and the queue's
 write enable across the spine, which is about 200 um of buffered wire.
 ``op_valid``, ``op_lane_en`` and ``op_opcode`` also reach the
 ``op_ready`` register and the wait register of IR, through an address
 compare against IR and F and a reduction over the lanes, in the same
-560 ps, so those pins lie near the queue control in the middle of the
+520 ps, so those pins lie near the queue control in the middle of the
 spine.
-``op_ready`` is a register beside the operand pins, so 430 ps of output
+``op_ready`` is a register beside the operand pins, so 401 ps of output
 budget leaves more than 500 ps for its clock-to-output and the pin's
 buffer.
 

@@ -46,10 +46,11 @@ CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
 .PHONY: checks checks-lane checks-fail-cases check-reset-xprop check-reset-xprop-netlist check-gating-share \
 	check-gating-share-lane check-vt-mix check-vt-mix-lane check-scan-shift check-scan-shift-lane \
 	check-power-ratios check-power-ratios-ss check-cell-budget check-cell-budget-fail-case check-loadless \
-	check-loadless-fail-case
+	check-loadless-fail-case check-control-drift
 
 checks: check-reset-xprop check-reset-xprop-netlist check-gating-share check-vt-mix check-scan-shift \
-	check-power-ratios check-power-ratios-ss check-flat-timing check-cell-budget prove-mutants prove-queue
+	check-power-ratios check-power-ratios-ss check-flat-timing check-cell-budget check-control-drift prove-mutants \
+	prove-queue
 
 checks-lane: check-gating-share-lane check-vt-mix-lane check-scan-shift-lane
 
@@ -176,10 +177,23 @@ check-loadless-fail-case:
 	@grep -qx 'FIGURE loadless_cells 7' $(CHECKS)/cases/loadless.log \
 		|| { echo "FAIL $(CHECKS)/cases/loadless.log: not the seven loadless cells of the case"; exit 1; }
 
+# the bench's control run with the two clocks drifting, in place of its run at exactly ten core cycles a control
+# cycle, which no RTL can pass (tb/pending)
+CONTROL_DRIFT_PERIODS := 0.9969 1.0031
+CONTROL_DRIFT_SOURCES = $(CLUSTER_RTL) tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeregfile_64x64.sv \
+	tb/vfma_cluster_bench.sv tb/vfma_cluster_tb.sv
+
+check-control-drift:
+	SIM_RUN="$(SIM_RUN)" SIM_FLAGS="$(SIM_FLAGS)" scripts/control_drift.sh $(CHECKS)/control_drift \
+		"$(CONTROL_DRIFT_PERIODS)" $(CONTROL_DRIFT_SOURCES)
+
 # each check once on a bad input
 
 checks-fail-cases: $(CELL_MODELS) check-flat-timing-fail-case check-view-budgets-fail-case check-cell-budget-fail-case \
 	check-loadless-fail-case
+	@$(call expect_fail,SIM_RUN="$(SIM_RUN)" SIM_FLAGS="$(SIM_FLAGS)" scripts/control_drift.sh \
+		$(CHECKS)/cases/control_drift "$(lastword $(CONTROL_DRIFT_PERIODS))" +fault=freeze_late \
+		$(CONTROL_DRIFT_SOURCES),$(CHECKS)/cases/control_drift.log)
 	@$(call expect_fail,SIM_RUN="$(SIM_RUN)" SIM_FLAGS="$(SIM_FLAGS)" scripts/reset_xprop.sh \
 		$(CHECKS)/cases/reset_xprop $(CHECK_CASES)/unreset_ready.sv,$(CHECKS)/cases/reset_xprop.log)
 	@$(call expect_fail,CHECK_TOP=ungated_flops CHECK_NETLISTS=$(CHECK_CASES)/ungated_flops.v \

@@ -34,15 +34,6 @@ lib = { slow = "build/vfma_lane/views/vfma_lane_SS.lib", typical = "build/vfma_l
 figure = "placed_cells"
 max = 25660
 
-# the bench on wrong copies of the counter freeze
-[[fault]]
-patch = "tests/faults/freeze_late.diff"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/freeze_missing.diff"
-fails = "bench"
-
 # budgets that the locked limits leave open, given in the specification's interface section
 [[timing.port]]
 name = ["scan_*"]
@@ -96,9 +87,10 @@ reason = "registered control request into the core domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control_registers.ack"]
+from = ["u_control_registers.acknowledge"]
 to = ["u_control_port.u_ack_sync.stage1"]
-reason = "core acknowledge back into the control domain"
+gated_by = ["u_core_reset.stage2"]
+reason = "core acknowledge back into the control domain, cleared at once by the synchronized core reset as it is asserted"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -28,6 +28,7 @@ module vfma_control_registers (
   logic        request_seen;
   logic        take;
   logic        access;
+  logic        acknowledge;
   logic [4:0]  hold_count;
   logic        command_write;
   logic [7:0]  command_address;
@@ -81,12 +82,16 @@ module vfma_control_registers (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access <= 1'b0;
-      ack <= 1'b0;
+      acknowledge <= 1'b0;
     end else begin
       access <= take;
-      ack <= request_sync & (ack | access);
+      acknowledge <= request_sync & (acknowledge | access);
     end
   end
+
+  // The acknowledge is dropped as soon as the core reset is asserted. The reset reaches the register only at the
+  // next core edge, and a control edge in between would take the acknowledge as already crossing.
+  assign ack = acknowledge & rst_n;
 
   vfma_clock_gate u_command_gate (
     .clk         (clk),
