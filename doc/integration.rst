@@ -139,7 +139,7 @@ missing.
 Chosen in the router, the register differed from sign-off's for every
 clock and corner of release 1.0, because the procedures count the SRAMs'
 clock pins as registers there and the router's extraction differs from
-sign-off's, while more than 70 registers lie within 0.1 ps of the mean.
+sign-off's, and a move of the mean by 0.1 ps is enough to take another register.
 
 A file holds for its own corner only: ``vfma_cluster_FF.sdc`` must not
 be used to time the top at SS.

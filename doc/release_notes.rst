@@ -18,9 +18,170 @@ It is a metal-only ECO on the spare cells of the routed release 1.2 top,
 with the lane of release 1.2: no cell is added, removed, moved or
 resized, and only M1 to M4 and V1 to V3 change.
 Release 1.3 is commit ``1acedf6``, and its targets stand against its
-figures in the table of ``README.rst``, with its open points.
+figures in the table below, with its open points.
 Its run of record is a clean ``make handoff SIGNOFF_FLAGS=--record`` of
 that commit into an empty build folder (``runs/release_1_3.rst``).
+
+Targets of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the targets of release 1.3, commit ``1acedf6``,
+against its figures, as the README gave them while it was the current
+release.
+Every figure comes from its clean run, the clean ``make handoff`` of that
+commit (``runs/release_1_3.rst``), unless its last column names another
+run.
+The lane of release 1.3 is that of release 1.2, rebuilt in the same run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Run or check
+   * - sign-off verdict
+     - SIGNOFF PASS on the lane and top of release 1.2 and the top of
+       release 1.3 in one clean run
+     - SIGNOFF PASS on the lane (27 checks), the release 1.2 top (29) and
+       the release 1.3 top (31), with ``--record`` renewing
+       ``runs/signoff.csv``
+     - sign-off command
+   * - ECO netlist against the patched RTL
+     - proved equal
+     - proved (``equiv`` passes)
+     - sign-off ``equiv`` of the release 1.3 top
+   * - metal only
+     - no cell added, removed, moved or resized; at most 60 nets
+       rerouted
+     - 0, 0, 0 and 0 cells; 31 nets rerouted
+     - sign-off ``frozen`` and ``goals``
+   * - base layers and layers above M4
+     - as release 1.2
+     - unchanged: ports, pins, pin order, outline, base layers, clock
+       tree and the layers V4 to M9 (17 of 17 items)
+     - sign-off ``frozen``
+   * - changed layers, by GDS
+     - listed; no base layer and no lane changed
+     - M1, V1, M2, V2, M3, V3 and M4 differ; every cell definition and
+       placement is unchanged
+     - ``make check-gds-compare``
+   * - release 1.2 layouts rebuilt
+     - final DEFs equal to the record of release 1.2
+     - lane ``b962d220...``, top ``d3bed8b3...``, both equal
+     - ``make check-release-1-2``
+   * - port groups, every corner, against sign-off's register there
+     - release 1.2's slack, less 1 ps at most
+     - missed: 23 of 24 figures within 1 ps or better (the closest,
+       operand setup at SS, 0.99 ps less), but the result group's setup
+       at TT reads +317.5 ps against +333.3 ps (``tb/pending``); against
+       release 1.2's registers every figure is within 0.5 ps
+     - ``make port-groups-eco``
+   * - flat timing across both levels
+     - release 1.2's +10.4 ps setup at SS, +6.0 ps hold at FF and
+       +277.3 ps into the lanes, less 1 ps at most
+     - setup +10.4 ps at SS, hold +6.0 ps at FF, into the lanes +277.3 ps: all as release 1.2
+     - ``make checks-eco`` (flat timing)
+   * - full-load standard-cell power
+     - within 1% of release 1.2's
+     - 157.97 mW at TT and 134.68 mW at SS, against 157.96 and 134.68 mW
+     - ``make checks-eco`` (power)
+   * - spare cells used
+     - spare cells and existing nets only
+     - 14 of the top's 160 spare cells, ties included: 12 of
+       ``control0``, which keeps 6 besides its ties, and one each of
+       ``control1`` and ``result1``, which keep 17; the other five
+       groups keep 18 each
+     - ``build/vfma_cluster_eco/edit/changes.rpt``
+   * - setup at SS, 0.63 V, 100 C, 5% OCV, 933 MHz
+     - 0 ps
+     - lane +21.8 ps, top +56.1 ps
+     - sign-off ``slack``
+   * - hold at SS and FF
+     - 0 ps
+     - lane +8.5 ps, top +5.2 ps (both at FF)
+     - sign-off ``slack``
+   * - scan shift and reset
+     - every chain shifts with the new flop in; no unknown control output
+       after reset
+     - 5 chains of 26,984 scan flops shift 64 bits clean, chain 0 with the freeze register (6,723); no unknown output
+     - ``make checks-eco``
+   * - idle and partial-load power
+     - at most 15% and 35% of full load
+     - idle 1.44% at TT and 4.60% at SS; two lanes of DOT8 22.17% and
+       24.67%
+     - ``make checks-eco``
+   * - flops behind clock gates
+     - at least 90%
+     - 99.55% of 27,059 flops
+     - ``make checks-eco``
+   * - SLVT cells
+     - at most 32%
+     - 15.08% of 295,190 standard cells, spares included
+     - ``make checks-eco``
+   * - view budgets
+     - every port group through the views at every corner
+     - every group within 2 ps of the layout at SS, TT and FF; operand hold with an ideal edge +6.6 ps at FF and +10.5 ps at TT
+     - ``make check-view-budgets-eco``
+   * - cells without a load, unused spares aside
+     - none
+     - none: 25,404 cells judged, the 14 taken spares among them, and 146 unused spares set aside
+     - ``make checks-eco``
+   * - static IR drop, top share
+     - 2.0% of each rail
+     - VDD 0.85%, VSS 0.71%
+     - sign-off ``ir``
+   * - mutants caught, all / control, patched copy
+     - 85% / 70%, and none surviving in the new logic
+     - 90% / 90%; no survivor in the freeze logic
+     - sign-off ``mutants`` of the release 1.3 top
+   * - coverage, lines / branches, patched copy
+     - 90% / 90%
+     - 99.38% / 99.47%
+     - sign-off ``coverage`` of the release 1.3 top
+   * - CI time
+     - under 20 minutes, the patched bench included
+     - 9 passed, 0 failed in 951 s, beside an earlier try of the run
+     - ``.ci/run``
+   * - top's hold buffers and delay cells
+     - at most 600 (release 1.2)
+     - missed, as in release 1.2: 1,800 (``tb/pending``)
+     - ``make checks-eco`` (cell budget)
+
+Open points of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Open rows are kept in ``tb/pending``, the one list that the sign-off
+command reads.
+None of the points below is a sign-off item.
+
+* The result group's setup at TT reads +317.5 ps against the reference
+  register that sign-off takes in the release 1.3 top, 15.8 ps less than
+  release 1.2's +333.3 ps against its own, where the target allows 1 ps
+  (``tb/pending``).
+  The freeze register and its branch add load to the access clock's
+  leaf, which moves the mean clock arrival by 0.1 ps at every corner,
+  and sign-off takes another register at each corner.
+  The new register at TT shares less of the tree with the result
+  registers, and the timer's credit for the shared clock path falls.
+  Timed against release 1.2's registers, the group reads +333.3 ps, the
+  same as release 1.2, and no group moves by more than 0.5 ps at any
+  corner.
+  No attempt was made: every cell, its place and the tree above M4 are
+  frozen, and no metal-only change can keep one register nearest the
+  mean.
+* The paths out of the lanes keep +282.6 ps of setup flat at SS,
+  against +308.1 ps in release 1.2, for the same reason: the worst of
+  them ends at ``scan_out[0]``, whose budget counts from the reference
+  register.
+  No target names this figure.
+* The top carries 1,800 hold cells against the aim of at most 600, as
+  in release 1.2 (``tb/pending``, ``runs/operand_hold.rst``).
+* ``control0``, the spare group beside the control registers, keeps 6
+  of its 20 cells, and no second spare flop: a later ECO there needs the
+  group of ``control1`` or ``result1`` (``doc/integration.rst``).
+* The open points of release 1.2 stand for the lane and the base layers
+  (``doc/release_notes.rst``).
 
 Release 1.2
 -----------

@@ -233,10 +233,8 @@ The views' check shows the same swing the other way: its layout
 figures count from the register that the session writing each view
 takes, and there the result group's setup at TT reads 317.4 ps for
 release 1.2 and 332.4 ps for release 1.3.
-A probe that was run once and not kept counted, on the flow's own
-extraction at TT, 58 registers of release 1.2 and 70 of release 1.3
-within 0.1 ps of the mean, so that almost any change of the tree's load
-changes the register.
+A move of the mean by 0.1 ps took another register at every corner,
+so that almost any change of the tree's load changes the register.
 No attempt was made: every cell and its place, the tree and every wire
 above M4 are frozen, and no metal-only change can keep one of those
 registers nearest the mean.
