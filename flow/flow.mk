@@ -35,8 +35,12 @@ $(LANE)/global_place/vfma_lane.odb: $(LANE)/pdn/vfma_lane.odb flow/lane/global_p
 		flow/common/scan_stitch.tcl flow/common/split_clock_gates.tcl flow/common/clock_root.tcl flow/common/loadless.tcl
 	$(call layout_stage,flow/lane/global_place.tcl,$(@D),IN=$< SDC=$(LANE_SDC))
 
-$(LANE)/place/vfma_lane.odb: $(LANE)/global_place/vfma_lane.odb flow/common/place.tcl flow/common/loadless.tcl
-	$(call layout_stage,flow/common/place.tcl,$(@D),IN=$< SDC=$(LANE_SDC))
+# The L6 accumulate loop's ends take SLVT last, since no layout setting closes them.
+LANE_LOOP_ENDS := u_loop.l6_*
+
+$(LANE)/place/vfma_lane.odb: $(LANE)/global_place/vfma_lane.odb flow/common/place.tcl flow/common/vt_recovery.tcl \
+		flow/common/vt_upgrade.tcl flow/common/loadless.tcl
+	$(call layout_stage,flow/common/place.tcl,$(@D),IN=$< SDC=$(LANE_SDC) LAST_ENDS='$(LANE_LOOP_ENDS)')
 
 $(LANE)/views/vfma_lane.lef $(LANE)/views/vfma_lane_SS.arrival: $(LANE)/views/vfma_lane_SS.lib
 	@test -f $@
@@ -75,7 +79,7 @@ $(CLUSTER)/global_place/vfma_cluster.odb: $(CLUSTER)/pdn/vfma_cluster.odb flow/c
 	$(call layout_stage,flow/cluster/global_place.tcl,$(@D),IN=$< SDC=$(CLUSTER_SDC) $(CLUSTER_BLOCKS))
 
 $(CLUSTER)/place/vfma_cluster.odb: $(CLUSTER)/global_place/vfma_cluster.odb flow/common/place.tcl \
-		flow/common/loadless.tcl
+		flow/common/vt_recovery.tcl flow/common/vt_upgrade.tcl flow/common/loadless.tcl
 	$(call layout_stage,flow/common/place.tcl,$(@D),IN=$< SDC=$(CLUSTER_SDC) $(CLUSTER_BLOCKS))
 
 # every stage writes its DEF and netlist beside its database

@@ -28,8 +28,9 @@ route-lane: $(LANE)/route/vfma_lane.odb
 eco-lane: $(LANE)/eco/vfma_lane.odb
 final-lane: $(LANE)/final/vfma_lane.def $(LANE)/final/vfma_lane.gds
 
-$(LANE)/cts/vfma_lane.odb: $(LANE)/place/vfma_lane.odb flow/lane/cts.tcl flow/common/spares.tcl $(TREE_COMMON)
-	$(call layout_stage,flow/lane/cts.tcl,$(@D),IN=$< SDC=$(LANE_SDC) $(TREE_CORNERS))
+$(LANE)/cts/vfma_lane.odb: $(LANE)/place/vfma_lane.odb flow/lane/cts.tcl flow/common/spares.tcl \
+		flow/common/vt_upgrade.tcl $(TREE_COMMON)
+	$(call layout_stage,flow/lane/cts.tcl,$(@D),IN=$< SDC=$(LANE_SDC) $(TREE_CORNERS) LAST_ENDS='$(LANE_LOOP_ENDS)')
 
 $(LANE)/route/vfma_lane.odb: $(LANE)/cts/vfma_lane.odb flow/lane/route.tcl $(ROUTE_COMMON)
 	$(call layout_stage,flow/lane/route.tcl,$(@D),IN=$< SDC=$(LANE_SDC) $(TREE_CORNERS))

@@ -296,6 +296,7 @@ if {[sta::worst_slack -min] < $hold_margin} {
 set_case_analysis 0 [get_ports scan_en]
 route_changes $block $records "repair"
 
+set recovery_floor 20
 source $::env(FLOW_DIR)/common/vt_recovery.tcl
 
 # record of the changes against the routed stage

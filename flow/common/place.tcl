@@ -55,10 +55,28 @@ foreach port [get_ports -quiet [all_inputs -no_clocks]] {
 
 # repair and legalization
 # Setup is repaired here on ideal clocks so that the tree starts from a placement that meets the period; the
-# clock stage repairs again once latencies are real.
+# clock stage repairs again once latencies are real. The repair also swaps threshold voltages, which keep every
+# footprint and wire, and the routed stage's recovery takes back the swaps that end with slack to spare.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
+
+# SLVT from paths with time to spare to the late paths, ahead of the repair
+# Synthesis spends SLVT on paths that do not need it, and the SLVT share is capped, so those cells go back to LVT
+# first. The tree margin stands for the derate between the launch and capture branches of the tree to come, which
+# ideal clocks do not show (14 to 22 ps at SS on the lane's tree of 200 ps), and the recovery floor adds the routed
+# stage's own floor to it. LAST_ENDS names ends that go last.
+set tree_margin 20
+set recovery_floor [expr {$tree_margin + 20}]
+source $::env(FLOW_DIR)/common/vt_recovery.tcl
+set slvt_ceiling 32
+source $::env(FLOW_DIR)/common/vt_upgrade.tcl
+set last_ends [expr {[info exists ::env(LAST_ENDS)] ? $::env(LAST_ENDS) : ""}]
+puts "place: [upgrade_late_paths $block $tree_margin $last_ends $slvt_ceiling] on late paths"
+repair_timing -setup -setup_margin $tree_margin -sequence "vt_swap,unbuffer,sizeup,swap,buffer"
+
+# The repair follows the worst end and buffers the wide selects for it, which can leave other paths late, so those
+# get their faster flavours again.
+puts "place: [upgrade_late_paths $block $tree_margin $last_ends $slvt_ceiling] on late paths after the repair"
 detailed_placement
 check_placement -verbose
 global_connect

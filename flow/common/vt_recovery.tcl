@@ -2,7 +2,7 @@
 # Synthesis and repair spend SLVT cells freely where they win a little time. Every SLVT cell whose worst path keeps
 # the floor goes back to its LVT twin, which has the same footprint and pins, so no wire moves and the leakage falls.
 # Cells are taken in order of falling slack, and a swap is undone at once where the cell's own worst path then keeps
-# less than the floor, so that many swaps on one path cannot add up to a miss.
+# less than the floor, so that many swaps on one path cannot add up to a miss. The caller sets recovery_floor.
 proc logic_cell {inst} {
     set master [$inst getMaster]
     return [expr {![regexp {^(TAPCELL|DECAP|FILLER)} [$master getName]] && ![$master isBlock]}]
@@ -27,7 +27,6 @@ proc worst_output_slack {inst} {
     return $worst
 }
 
-set recovery_floor 20
 set candidates {}
 foreach inst [$block getInsts] {
     if {![logic_cell $inst] || ![string match *_SL [[$inst getMaster] getName]]} {

@@ -35,10 +35,19 @@ puts "cts: removed cells without a load: [remove_loadless_cells]"
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/common/clocked_sdc.tcl
 repair_design
+
+set setup_margin 10
 source $::env(PNR_OPTIONS)
 {*}$setup_effort_settings
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin $setup_margin
 puts "cts: removed cells without a load: [remove_loadless_cells]"
+
+# faster flavours on the late paths that the repair left, the loop's last
+# The repair follows the loop's worst end, which no setting closes, and gives the slack of other paths back as
+# power, so the ends that it leaves under the margin get their faster flavours after it.
+source $::env(FLOW_DIR)/common/vt_upgrade.tcl
+puts "cts: [upgrade_late_paths $block $setup_margin $::env(LAST_ENDS) 32] on late paths"
+
 set hold_margin 10
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
