@@ -1,4 +1,4 @@
-.PHONY: cts-lane route-lane eco-lane final-lane cts-cluster route-cluster final-cluster
+.PHONY: cts-lane route-lane eco-lane final-lane lane-gate-lane end-groups-lane cts-cluster route-cluster final-cluster
 
 # Setup is repaired at SS and hold at SS and FF in one session.
 TREE_CORNERS := CORNERS="SS FF"
@@ -44,6 +44,27 @@ $(LANE)/final/vfma_lane.odb: $(LANE)/eco/vfma_lane.odb flow/common/finish.tcl $(
 
 $(LANE)/final/vfma_lane.gds: $(LANE)/final/vfma_lane.odb scripts/gds_merge.py
 	$(call gds_merge,$(LANE)/final/vfma_lane.def,$@,$(CELL_LEFS),$(CELL_GDS))
+
+# lane gate at SS: its clock arrival, the registers' insertion below it and the stall pin's path to its enable, on
+# the tree stage's estimate or on the final extraction
+lane-gate-lane: $(LANE)/cts/lane_gate.txt $(if $(wildcard $(LANE)/final/vfma_lane.spef),$(LANE)/final/lane_gate.txt)
+
+$(LANE)/cts/lane_gate.txt: $(LANE)/cts/vfma_lane.odb flow/lane/lane_gate.tcl
+	$(call layout_stage,flow/lane/lane_gate.tcl,$(@D),IN=$< SDC=$(LANE_SDC),lane_gate)
+
+$(LANE)/final/lane_gate.txt: $(LANE)/final/vfma_lane.odb $(LANE)/final/vfma_lane.spef flow/lane/lane_gate.tcl
+	$(call layout_stage,flow/lane/lane_gate.tcl,$(@D),IN=$< SPEF=$(LANE)/final/vfma_lane.spef SDC=$(LANE_SDC),lane_gate)
+
+# failing setup ends at SS by register group, the L6 loop's apart, on the placed lane and on its tree
+end-groups-lane: $(LANE)/place/end_groups.rpt $(LANE)/cts/end_groups.rpt
+
+$(LANE)/place/end_groups.rpt: $(LANE)/place/vfma_lane.odb flow/lane/end_groups.tcl
+	$(call layout_stage,flow/lane/end_groups.tcl,$(@D),IN=$< SDC=$(LANE_SDC) CLOCKS=ideal \
+		LOOP_ENDS='$(LANE_LOOP_ENDS)',end_groups)
+
+$(LANE)/cts/end_groups.rpt: $(LANE)/cts/vfma_lane.odb flow/lane/end_groups.tcl
+	$(call layout_stage,flow/lane/end_groups.tcl,$(@D),IN=$< SDC=$(LANE_SDC) CLOCKS=propagated LOOP_ENDS='$(LANE_LOOP_ENDS)' \
+		$(TREE_CORNERS),end_groups)
 
 # top, with the routed lanes
 
