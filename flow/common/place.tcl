@@ -53,14 +53,14 @@ foreach port [get_ports -quiet [all_inputs -no_clocks]] {
         -buffer_name port_buffer -net_name port_buffered
 }
 
-# repair and legalization
+# repair
 # Setup is repaired here on ideal clocks so that the tree starts from a placement that meets the period; the
 # clock stage repairs again once latencies are real. The repair also swaps threshold voltages, which keep every
 # footprint and wire, and the routed stage's recovery takes back the swaps that end with slack to spare.
 estimate_parasitics -placement
 repair_design
 
-# SLVT from paths with time to spare to the late paths, ahead of the repair
+# SLVT moved to late paths
 # Synthesis spends SLVT on paths that do not need it, and the SLVT share is capped, so those cells go back to LVT
 # first. The tree margin stands for the derate between the launch and capture branches of the tree to come, which
 # ideal clocks do not show (14 to 22 ps at SS on the lane's tree of 200 ps), and the recovery floor adds the routed
@@ -77,6 +77,8 @@ repair_timing -setup -setup_margin $tree_margin -sequence "vt_swap,unbuffer,size
 # The repair follows the worst end and buffers the wide selects for it, which can leave other paths late, so those
 # get their faster flavours again.
 puts "place: [upgrade_late_paths $block $tree_margin $last_ends $slvt_ceiling] on late paths after the repair"
+
+# legalization
 detailed_placement
 check_placement -verbose
 global_connect

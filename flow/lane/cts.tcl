@@ -42,9 +42,9 @@ source $::env(PNR_OPTIONS)
 repair_timing -setup -setup_margin $setup_margin
 puts "cts: removed cells without a load: [remove_loadless_cells]"
 
-# faster flavours on the late paths that the repair left, the loop's last
+# faster cells on late paths
 # The repair follows the loop's worst end, which no setting closes, and gives the slack of other paths back as
-# power, so the ends that it leaves under the margin get their faster flavours after it.
+# power, so the ends that it leaves under the margin get their faster flavours after it, the loop's last.
 source $::env(FLOW_DIR)/common/vt_upgrade.tcl
 puts "cts: [upgrade_late_paths $block $setup_margin $::env(LAST_ENDS) 32] on late paths"
 
