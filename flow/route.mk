@@ -53,18 +53,24 @@ $(LANE)/cts/lane_gate.txt: $(LANE)/cts/vfma_lane.odb flow/lane/lane_gate.tcl
 	$(call layout_stage,flow/lane/lane_gate.tcl,$(@D),IN=$< SDC=$(LANE_SDC),lane_gate)
 
 $(LANE)/final/lane_gate.txt: $(LANE)/final/vfma_lane.odb $(LANE)/final/vfma_lane.spef flow/lane/lane_gate.tcl
-	$(call layout_stage,flow/lane/lane_gate.tcl,$(@D),IN=$< SPEF=$(LANE)/final/vfma_lane.spef SDC=$(LANE_SDC),lane_gate)
+	$(call layout_stage,flow/lane/lane_gate.tcl,$(@D),IN=$< SPEF=$(LANE)/final/vfma_lane.spef \
+		SDC=$(LANE_SDC),lane_gate)
 
-# failing setup ends at SS by register group, the L6 loop's apart, on the placed lane and on its tree
-end-groups-lane: $(LANE)/place/end_groups.rpt $(LANE)/cts/end_groups.rpt
+# failing setup ends at SS by register group, the L6 loop's apart, on the placed lane, on its tree and once final
+end-groups-lane: $(LANE)/place/end_groups.rpt $(LANE)/cts/end_groups.rpt \
+	$(if $(wildcard $(LANE)/final/vfma_lane.spef),$(LANE)/final/end_groups.rpt)
 
 $(LANE)/place/end_groups.rpt: $(LANE)/place/vfma_lane.odb flow/lane/end_groups.tcl
 	$(call layout_stage,flow/lane/end_groups.tcl,$(@D),IN=$< SDC=$(LANE_SDC) CLOCKS=ideal \
 		LOOP_ENDS='$(LANE_LOOP_ENDS)',end_groups)
 
 $(LANE)/cts/end_groups.rpt: $(LANE)/cts/vfma_lane.odb flow/lane/end_groups.tcl
-	$(call layout_stage,flow/lane/end_groups.tcl,$(@D),IN=$< SDC=$(LANE_SDC) CLOCKS=propagated LOOP_ENDS='$(LANE_LOOP_ENDS)' \
-		$(TREE_CORNERS),end_groups)
+	$(call layout_stage,flow/lane/end_groups.tcl,$(@D),IN=$< SDC=$(LANE_SDC) CLOCKS=propagated \
+		LOOP_ENDS='$(LANE_LOOP_ENDS)' $(TREE_CORNERS),end_groups)
+
+$(LANE)/final/end_groups.rpt: $(LANE)/final/vfma_lane.odb $(LANE)/final/vfma_lane.spef flow/lane/end_groups.tcl
+	$(call layout_stage,flow/lane/end_groups.tcl,$(@D),IN=$< SPEF=$(LANE)/final/vfma_lane.spef SDC=$(LANE_SDC) \
+		CLOCKS=propagated LOOP_ENDS='$(LANE_LOOP_ENDS)' $(TREE_CORNERS),end_groups)
 
 # top, with the routed lanes
 

@@ -3,8 +3,13 @@ read_db $::env(IN)
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 
-# ideal clocks on a placed stage, the built tree after it
-if {$::env(CLOCKS) eq "propagated"} {
+# ideal clocks on a placed stage, the built tree after it, and the final extraction where it is given
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    read_spef $::env(SPEF)
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+} elseif {$::env(CLOCKS) eq "propagated"} {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
     set ::clock_tree_built 1
