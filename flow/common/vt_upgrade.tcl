@@ -22,9 +22,37 @@ proc slvt_share {block} {
     return [list $slvt $logic]
 }
 
+# one flavour to the next on the cells of one path, at most room of them
+proc swap_path_cells {block path from to room} {
+    set db [ord::get_db]
+    set swapped 0
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        set inst [$block findInst [get_full_name [get_property $pin instance]]]
+        if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+            continue
+        }
+        if {![regexp "^(.*_ASAP7_75t_)${from}\$" [[$inst getMaster] getName] -> stem]} {
+            continue
+        }
+        set twin [$db findMaster ${stem}${to}]
+        if {$twin eq "NULL" || [llength [get_lib_cells -quiet */${stem}${to}]] == 0} {
+            continue
+        }
+        if {$room ne "" && $swapped >= $room} {
+            break
+        }
+        $inst swapMaster $twin
+        incr swapped
+    }
+    return $swapped
+}
+
 # one flavour to the next on the paths into the chosen ends, until a round swaps nothing or the limit is reached
 proc swap_late_paths {block margin from to last_ends ends limit} {
-    set db [ord::get_db]
     set swapped 0
     for {set round 0} {$round < 8} {incr round} {
         set round_swaps 0
@@ -40,28 +68,12 @@ proc swap_late_paths {block margin from to last_ends ends limit} {
             if {($ends eq "first" && $late) || ($ends eq "last" && !$late)} {
                 continue
             }
-            foreach point [get_property $path points] {
-                set pin [get_property $point pin]
-                if {[get_property $pin is_port]} {
-                    continue
-                }
-                set inst [$block findInst [get_full_name [get_property $pin instance]]]
-                if {$inst eq "NULL" || [$inst isDoNotTouch]} {
-                    continue
-                }
-                if {![regexp "^(.*_ASAP7_75t_)${from}\$" [[$inst getMaster] getName] -> stem]} {
-                    continue
-                }
-                set twin [$db findMaster ${stem}${to}]
-                if {$twin eq "NULL" || [llength [get_lib_cells -quiet */${stem}${to}]] == 0} {
-                    continue
-                }
-                if {$limit ne "" && $swapped >= $limit} {
-                    return $swapped
-                }
-                $inst swapMaster $twin
-                incr swapped
-                incr round_swaps
+            set room [expr {$limit eq "" ? "" : $limit - $swapped}]
+            set path_swaps [swap_path_cells $block $path $from $to $room]
+            incr swapped $path_swaps
+            incr round_swaps $path_swaps
+            if {$limit ne "" && $swapped >= $limit} {
+                return $swapped
             }
         }
         if {$round_swaps == 0} {

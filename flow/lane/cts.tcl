@@ -48,6 +48,16 @@ puts "cts: removed cells without a load: [remove_loadless_cells]"
 source $::env(FLOW_DIR)/common/vt_upgrade.tcl
 puts "cts: [upgrade_late_paths $block $setup_margin $::env(LAST_ENDS) 32] on late paths"
 
+# stall paths of the lane gate in LVT
+# The lane alone leaves these paths slack to spare, but at the top the stall register's wire, these paths and the
+# tree's insertion share one cycle, so their RVT cells take their LVT twins.
+set stall_swaps 0
+foreach path [find_timing_paths -path_delay max -through [get_ports stall] -to [get_pins $lane_gate/ENA] \
+        -endpoint_path_count 8] {
+    incr stall_swaps [swap_path_cells $block $path R L ""]
+}
+puts "cts: $stall_swaps RVT cells to LVT on the lane gate's stall paths"
+
 set hold_margin 10
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
