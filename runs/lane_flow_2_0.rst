@@ -37,7 +37,8 @@ ran through RVT full adders:
                                     -30.8   slack (VIOLATED)
 
 Synthesis maps 35.4% of its 30,197 cells to SLVT and 38.7% to RVT, and
-global placement's own repair leaves 24.9% SLVT on the placed lane.
+global placement's timing-driven repair takes the SLVT cells from 10,679
+to 7,968, so that release 1.3's flow placed the lane at 24.9% SLVT.
 The paths outside the loop are logic alone: wire is 30 to 80 ps of each,
 against 4 to 19 ps on the best wires, and the tree's derate between
 launch and capture branches costs 14 to 22 ps more.
@@ -105,9 +106,10 @@ layer, and detailed routing with no violation.
 ``PASS vt_mix: 27.30% of 33192 standard cells are SLVT (at most 32%)``.
 The ECO stage's recovery at 20 ps returned only 524 cells, since most
 SLVT cells now sit on paths within 20 ps of the period.
-``make equiv-lane`` proved the placed netlist equal to the RTL, and
+``make equiv-lane`` proved the placed netlist equal to the RTL,
 ``signoff run signoff/vfma_lane.toml --early`` on the placed DEF passed
-its five checks.
+its five checks, and ``make check-floorplan`` passed every item on the
+placed lane and on the top placed with its views.
 
 Trials on the way, each from the same global placement:
 
