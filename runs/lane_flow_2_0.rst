@@ -175,7 +175,13 @@ The eight spare flops have no clock and are left out.
 The insertion below the gate is the registers' mean arrival less the
 gate's, each midway.
 The release 1.2 lane is the final stage of its clean build, read with
-its own SPEF.
+its own SPEF, with ``PNR_RUN`` as ``tools/tools.mk`` sets it:
+
+.. code-block:: sh
+
+   FLOW_DIR=flow PLATFORM_DIR=$FLOW_HOME/platforms/asap7 SDC=constraints/vfma_lane.sdc \
+       IN=$RELEASE/vfma_lane/final/vfma_lane.odb SPEF=$RELEASE/vfma_lane/final/vfma_lane.spef \
+       OUT=build/lane_gate_1_2 $PNR_RUN flow/lane/lane_gate.tcl
 
 =============================================  ===================  ===================  ===================
 Figure (ps)                                    Release 1.2 lane,    1000 MHz lane, tree  1000 MHz lane,
