@@ -277,11 +277,16 @@ The synchronized reset is ORed into every gate enable.
 The spine's feeder and result slices are gated by the operation's valid
 bit and their lane's enable.
 
-The lane gate sees the clock earliest, some 300 ps (the lane's planned
-insertion delay) before the flops, so its enable path has
-1071.8 - 300 - 32 - 50 = 690 ps from the stall register's clock pin.
-The built lane tree has about 200 ps of insertion at SS, which leaves
-the enable more time than planned.
+The lane gate sees the clock earliest, by the insertion delay of the
+lane's tree below it, before the flops.
+The allowance comes from the tree as built: the release 1.2 lane, timed
+again at SS on its own extraction with the 1000 MHz constraints, has
+157 ps between the gate's clock pin and the mean clock arrival of its
+2,566 flops (``make lane-gate-lane``, run ``lane_flow_2_0``).
+With 160 ps allowed, the enable path has 1000 - 160 - 32 - 50 = 758 ps
+from the stall register's clock pin, where 50 ps is the gate's setup.
+The ``stall`` budget of 340 ps leaves 418 ps of that inside the lane,
+where the release 1.2 lane spends 187 ps.
 
 Resets
 ------
@@ -397,7 +402,7 @@ Lane ports                              Budget  Derivation
                                                 planned at 400 ps from its 240 ps clock-to-output with the
                                                 10% derate, was measured at 365 ps)
 ``stall``                               340 ps  column stall register, measured at 302 ps, which leaves
-                                                350 ps of the lane gate's 690 ps inside the lane
+                                                418 ps of the lane gate's 758 ps inside the lane
 ``rst_n``                               500 ps  synchronized reset from the spine across up to 300 um of
                                                 buffered wire, registered at the pin, measured at 494 ps
 ``out_*``                               300 ps  out, leaving the wire, the enable gate and the setup of the
