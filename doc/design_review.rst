@@ -21,8 +21,9 @@ DR-31 to DR-34 come from reading the design as it was first signed off,
 at commit ``384e3a1``; the last column names the run record or check
 that covers each.
 SG-1 to SG-5 are the findings on the plan of the 1000 MHz grade
-(release 2.0), and DR-35 was found when the top-level bench first ran at
-that grade's period.
+(release 2.0), DR-35 was found when the top-level bench first ran at
+that grade's period, and DR-36 comes from the loop's synthesis at that
+grade.
 
 .. list-table::
    :header-rows: 1
@@ -413,3 +414,23 @@ that grade's period.
        about 930 ps at SS, before the lane is laid out again.
      - ``make synth-loop`` (``runs/loop_2_0.rst``); the lane's placed
        timing at SS
+   * - DR-36
+     - At 1.000 ns the loop synthesized alone missed the clock by 92 ps.
+       Its latest path spent about 115 ps choosing the addend among
+       stage 4 and the L6 and L7 forwards, with a fan-out of 37 into the
+       alignment shifters, before the first shift level, and every path
+       that starts and ends in L6 began with that choice.
+     - serious
+     - The choice moves to the end of the cycle before, when the
+       operation is in L4 and its select is known. The loop loads the
+       alignment, the frame and the effective subtraction of the
+       operation entering L5 from the stage-4 set-up, from its own next
+       set-up or from a set-up of its L6 result, which moves out of
+       stage 6, so the shifters' controls come straight from registers.
+       The forwarded significand and class bits are loaded from the L6
+       or L7 result in the same way, leaving one 2:1 choice against
+       stage 4. The stage-4 set-up gains that choice at the end of its
+       cycle.
+     - ``runs/loop_2_0.rst`` (the loop and the lane synthesized, the lane
+       placed); ``chains``, ``interlock`` and ``random``; the equivalence
+       of the placed lane
