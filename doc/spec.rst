@@ -156,9 +156,9 @@ L4     t + 4                  the last FP64 compressor levels; in dot mode each
 L5     t + 5                  the 106-bit product add, or in dot mode the products' sum
                               ``X`` with its correction table; addend select from
                               stage 4 sources, classification and alignment set-up
-L6     t + 6                  the loop: addend select, then the far, near and dot paths
-                              side by side, each with its add, normalization and round
-                              decision, chosen at the end
+L6     t + 6                  the loop: the far, near and dot paths side by side, each
+                              with its add, normalization and round decision, chosen at
+                              the end, then the next operation's addend and alignment
 L7     t + 7                  round increment, special values, pack, flags, result mux
 RR     t + 8                  the spine's result register at the result pins
 =====  =====================  ===========================================================
@@ -174,10 +174,16 @@ The near path serves an effective subtraction whose exponents lie within
 two places, aligns by 0 to 2 places and normalizes fully from
 leading zeros anticipated beside the add.
 A subnormal addend never takes the near path.
-The alignment that L6 and L7 carry for the next operation is formed for
-every exponent that each path can give and chosen last, and it is valid
-only for an operation of the same shape, which is all that the distance
-rule lets use it.
+The loop chooses the addend of the operation entering L5 at the end of
+the cycle before, among the stage-4 addend, the result that it is
+forming (the forward from L6) and the result in L6 (the forward from
+L7), so that L5 holds that operation's alignment and effective
+subtraction and no select lies ahead of the shifters.
+The alignment against the result being formed is worked out for every
+exponent that each path can give and chosen last, and that against the
+result in L6 from its registers.
+Both are valid only for an operation of the same shape, which is all
+that the distance rule lets use them.
 
 In dot mode each product enters the sum as a 33-bit term at the window
 of ``Ep``, a negative product as the ones' complement of its magnitude,
@@ -195,8 +201,7 @@ L6 as an all-ones significand with its round-up bit and the exponent
 before the carry.
 An FMA64 operation adds both exactly, and a dot operation takes the
 exponent after the carry for its window, since the loop forms the next
-operation's set-up for both exponents and chooses by the carry, as
-stage 6 does for L7.
+operation's set-up for both exponents and chooses by the carry.
 
 An operation sent at the pins in cycle ``t - 2`` is in IR in ``t - 1``
 and shows its result in ``t + 8``, ten cycles after it was sent.
@@ -205,10 +210,11 @@ to its output pins (L7) is seven cycles.
 
 Rank L6 holds a result in the loop's form: sign, exponent, significand
 truncated to the result's precision, a round-up bit and class bits
-(zero, subnormal, infinity, NaN, overflowed), with its flags and the
-exponent difference against the operation then in rank L4.
-Rank L7 holds the same form with a new exponent difference, and also the
-packed, rounded result word.
+(zero, subnormal, infinity, NaN, overflowed), with its flags.
+Rank L5 holds, beside the stage-4 addend, the forwarded addend in the
+same form and the alignment of its operation against the addend that
+it takes.
+Rank L7 holds the packed, rounded result word and its flags.
 The held result H7 is loaded from L7 whenever L7 holds a result, and
 keeps the lane's newest packed result.
 

@@ -184,6 +184,7 @@ module vfma_lane (
   // stages 1 to 4, product side
   logic signed [12:0] l4_exp;
   logic               l4_none;
+  logic               l4_sign_fixed;
   logic               l5_sign;
   logic       [105:0] l5_sig;
   logic   [28:0][3:0] l5_dot_correction;
@@ -207,6 +208,7 @@ module vfma_lane (
     .l1_neg_prod       (l1_neg_prod),
     .l4_exp            (l4_exp),
     .l4_none           (l4_none),
+    .l4_sign_fixed     (l4_sign_fixed),
     .l5_sign           (l5_sign),
     .l5_exp            (),
     .l5_sig            (l5_sig),
@@ -228,58 +230,55 @@ module vfma_lane (
   logic               l5_addend_inf;
   logic               l5_addend_nan;
   logic               l5_addend_snan;
-  logic               l5_addend_big;
-  logic               l5_near;
-  logic        [7:0]  l5_product_amount;
-  logic        [6:0]  l5_addend_amount;
-  logic signed [12:0] l5_frame_exp;
+  logic               stage4_addend_sign;
+  logic               stage4_addend_big;
+  logic               stage4_near;
+  logic        [7:0]  stage4_product_amount;
+  logic        [6:0]  stage4_addend_amount;
+  logic signed [12:0] stage4_frame_exp;
 
   vfma_lane_addend u_addend (
-    .clk_l5              (stage_clk[5]),
-    .l4_c                (l4_c),
-    .acc_word            (l4_acc_word),
-    .l7_word             (l7_result),
-    .h7_word             (held),
-    .l4_add_sel_lo       (l4_add_sel_lo),
-    .l4_add_sel_hi       (l4_add_sel_hi),
-    .l4_dot              (l4_dot),
-    .l4_half             (l4_half),
-    .l4_neg_add          (l4_neg_add),
-    .l4_exp              (l4_exp),
-    .l4_none             (l4_none),
-    .l5_addend_sign      (l5_addend_sign),
-    .l5_addend_sig       (l5_addend_sig),
-    .l5_addend_zero      (l5_addend_zero),
-    .l5_addend_subnormal (l5_addend_subnormal),
-    .l5_addend_inf       (l5_addend_inf),
-    .l5_addend_nan       (l5_addend_nan),
-    .l5_addend_snan      (l5_addend_snan),
-    .l5_addend_big       (l5_addend_big),
-    .l5_near             (l5_near),
-    .l5_product_amount   (l5_product_amount),
-    .l5_addend_amount    (l5_addend_amount),
-    .l5_frame_exp        (l5_frame_exp)
+    .clk_l5                (stage_clk[5]),
+    .l4_c                  (l4_c),
+    .acc_word              (l4_acc_word),
+    .l7_word               (l7_result),
+    .h7_word               (held),
+    .l4_add_sel_lo         (l4_add_sel_lo),
+    .l4_add_sel_hi         (l4_add_sel_hi),
+    .l4_dot                (l4_dot),
+    .l4_half               (l4_half),
+    .l4_neg_add            (l4_neg_add),
+    .l4_exp                (l4_exp),
+    .l4_none               (l4_none),
+    .l5_addend_sign        (l5_addend_sign),
+    .l5_addend_sig         (l5_addend_sig),
+    .l5_addend_zero        (l5_addend_zero),
+    .l5_addend_subnormal   (l5_addend_subnormal),
+    .l5_addend_inf         (l5_addend_inf),
+    .l5_addend_nan         (l5_addend_nan),
+    .l5_addend_snan        (l5_addend_snan),
+    .stage4_addend_sign    (stage4_addend_sign),
+    .stage4_addend_big     (stage4_addend_big),
+    .stage4_near           (stage4_near),
+    .stage4_product_amount (stage4_product_amount),
+    .stage4_addend_amount  (stage4_addend_amount),
+    .stage4_frame_exp      (stage4_frame_exp)
   );
 
   // rank L5 and L6 control
-  // the loop's select is registered nine times over, to keep its fan-out short, and a product
-  // below the minimum exponent is flagged for the loop.
-  logic            l5_dot;
-  logic [2:0]      l5_rm;
-  logic            l5_neg_add;
-  logic            l5_half;
-  logic [8:0][2:0] l5_loop_sel;
-  logic            l5_tiny;
-  logic            l6_dot;
-  logic [2:0]      l6_rm;
-  logic            l6_half;
+  // a product below the minimum exponent is flagged for the loop.
+  logic       l5_dot;
+  logic [2:0] l5_rm;
+  logic       l5_half;
+  logic       l5_tiny;
+  logic       l6_dot;
+  logic [2:0] l6_rm;
+  logic       l6_half;
 
   always_ff @(posedge stage_clk[5]) begin
     l5_dot <= l4_dot;
     l5_rm <= l4_rm;
-    l5_neg_add <= l4_neg_add;
     l5_half <= l4_half;
-    l5_loop_sel <= {9{l4_loop_sel == 2'd2, l4_loop_sel == 2'd1, l4_loop_sel == 2'd0 || l4_loop_sel == 2'd3}};
     l5_tiny <= !l4_dot && l4_exp < -13'sd1022;
   end
 
@@ -303,74 +302,55 @@ module vfma_lane (
   logic               l6_sticky;
   logic               l6_overflow;
   logic               l6_invalid;
-  logic               l7_sign;
-  logic        [52:0] l7_sig;
-  logic               l7_up;
-  logic               l7_subnormal;
-  logic               l7_zero;
-  logic               l7_inf;
-  logic               l7_nan;
-  logic               l7_addend_big;
-  logic               l7_near;
-  logic        [7:0]  l7_product_amount;
-  logic        [6:0]  l7_addend_amount;
-  logic signed [12:0] l7_frame_exp;
   logic [3:0]         l7_flags;
 
   vfma_lane_loop u_loop (
-    .clk_l6              (stage_clk[6]),
-    .l5_dot              (l5_dot),
-    .l5_rm               (l5_rm),
-    .l5_neg_add          (l5_neg_add),
-    .l5_loop_sel         (l5_loop_sel),
-    .l5_sign             (l5_sign),
-    .l5_sig              (l5_sig),
-    .l5_dot_correction   (l5_dot_correction),
-    .l5_tiny             (l5_tiny),
-    .l5_none             (l5_none),
-    .l5_zero_neg         (l5_zero_neg),
-    .l5_inf              (l5_inf),
-    .l5_nan              (l5_nan),
-    .l5_invalid          (l5_invalid),
-    .l5_addend_sign      (l5_addend_sign),
-    .l5_addend_sig       (l5_addend_sig),
-    .l5_addend_zero      (l5_addend_zero),
-    .l5_addend_subnormal (l5_addend_subnormal),
-    .l5_addend_inf       (l5_addend_inf),
-    .l5_addend_nan       (l5_addend_nan),
-    .l5_addend_snan      (l5_addend_snan),
-    .l5_addend_big       (l5_addend_big),
-    .l5_near             (l5_near),
-    .l5_product_amount   (l5_product_amount),
-    .l5_addend_amount    (l5_addend_amount),
-    .l5_frame_exp        (l5_frame_exp),
-    .l7_sign             (l7_sign),
-    .l7_sig              (l7_sig),
-    .l7_up               (l7_up),
-    .l7_subnormal        (l7_subnormal),
-    .l7_zero             (l7_zero),
-    .l7_inf              (l7_inf),
-    .l7_nan              (l7_nan),
-    .l7_addend_big       (l7_addend_big),
-    .l7_near             (l7_near),
-    .l7_product_amount   (l7_product_amount),
-    .l7_addend_amount    (l7_addend_amount),
-    .l7_frame_exp        (l7_frame_exp),
-    .l4_exp              (l4_exp),
-    .l4_none             (l4_none),
-    .l6_sign             (l6_sign),
-    .l6_sig              (l6_sig),
-    .l6_up               (l6_up),
-    .l6_exp              (l6_exp),
-    .l6_subnormal        (l6_subnormal),
-    .l6_zero             (l6_zero),
-    .l6_inf              (l6_inf),
-    .l6_nan              (l6_nan),
-    .l6_guard            (l6_guard),
-    .l6_round            (l6_round),
-    .l6_sticky           (l6_sticky),
-    .l6_overflow         (l6_overflow),
-    .l6_invalid          (l6_invalid)
+    .clk_l5                (stage_clk[5]),
+    .clk_l6                (stage_clk[6]),
+    .l4_loop_sel           (l4_loop_sel),
+    .l4_dot                (l4_dot),
+    .l4_neg_add            (l4_neg_add),
+    .l4_sign               (l4_sign_fixed),
+    .l4_exp                (l4_exp),
+    .l4_none               (l4_none),
+    .stage4_addend_sign    (stage4_addend_sign),
+    .stage4_addend_big     (stage4_addend_big),
+    .stage4_near           (stage4_near),
+    .stage4_product_amount (stage4_product_amount),
+    .stage4_addend_amount  (stage4_addend_amount),
+    .stage4_frame_exp      (stage4_frame_exp),
+    .l5_dot                (l5_dot),
+    .l5_rm                 (l5_rm),
+    .l5_sign               (l5_sign),
+    .l5_sig                (l5_sig),
+    .l5_dot_correction     (l5_dot_correction),
+    .l5_tiny               (l5_tiny),
+    .l5_none               (l5_none),
+    .l5_zero_neg           (l5_zero_neg),
+    .l5_inf                (l5_inf),
+    .l5_nan                (l5_nan),
+    .l5_invalid            (l5_invalid),
+    .l5_addend_sign        (l5_addend_sign),
+    .l5_addend_sig         (l5_addend_sig),
+    .l5_addend_zero        (l5_addend_zero),
+    .l5_addend_subnormal   (l5_addend_subnormal),
+    .l5_addend_inf         (l5_addend_inf),
+    .l5_addend_nan         (l5_addend_nan),
+    .l5_addend_snan        (l5_addend_snan),
+    .l6_dot                (l6_dot),
+    .l6_sign               (l6_sign),
+    .l6_sig                (l6_sig),
+    .l6_up                 (l6_up),
+    .l6_exp                (l6_exp),
+    .l6_subnormal          (l6_subnormal),
+    .l6_zero               (l6_zero),
+    .l6_inf                (l6_inf),
+    .l6_nan                (l6_nan),
+    .l6_guard              (l6_guard),
+    .l6_round              (l6_round),
+    .l6_sticky             (l6_sticky),
+    .l6_overflow           (l6_overflow),
+    .l6_invalid            (l6_invalid)
   );
 
   // stage 6, round and pack
@@ -392,23 +372,8 @@ module vfma_lane (
     .l6_sticky         (l6_sticky),
     .l6_overflow       (l6_overflow),
     .l6_invalid        (l6_invalid),
-    .l4_dot            (l4_dot),
-    .l4_exp            (l4_exp),
-    .l4_none           (l4_none),
     .l7_result         (l7_result),
-    .l7_flags          (l7_flags),
-    .l7_sign           (l7_sign),
-    .l7_sig            (l7_sig),
-    .l7_up             (l7_up),
-    .l7_subnormal      (l7_subnormal),
-    .l7_zero           (l7_zero),
-    .l7_inf            (l7_inf),
-    .l7_nan            (l7_nan),
-    .l7_addend_big     (l7_addend_big),
-    .l7_near           (l7_near),
-    .l7_product_amount (l7_product_amount),
-    .l7_addend_amount  (l7_addend_amount),
-    .l7_frame_exp      (l7_frame_exp)
+    .l7_flags          (l7_flags)
   );
 
   // held result H7

@@ -18,11 +18,12 @@ module vfma_lane_addend (
   output logic               l5_addend_inf,
   output logic               l5_addend_nan,
   output logic               l5_addend_snan,
-  output logic               l5_addend_big,
-  output logic               l5_near,
-  output logic        [7:0]  l5_product_amount,
-  output logic        [6:0]  l5_addend_amount,
-  output logic signed [12:0] l5_frame_exp
+  output logic               stage4_addend_sign,
+  output logic               stage4_addend_big,
+  output logic               stage4_near,
+  output logic        [7:0]  stage4_product_amount,
+  output logic        [6:0]  stage4_addend_amount,
+  output logic signed [12:0] stage4_frame_exp
 );
 
   // source of each half
@@ -87,12 +88,9 @@ module vfma_lane_addend (
   assign infinite = exp_ones & frac_zero;
   assign nan = exp_ones & !frac_zero;
 
-  // alignment against the product of the same operation
-  logic               addend_big;
-  logic               near;
-  logic        [7:0]  product_amount;
-  logic        [6:0]  addend_amount;
-  logic signed [12:0] frame_exp;
+  // alignment against the product of the same operation, which the loop registers with the
+  // forwards' set-ups
+  assign stage4_addend_sign = sign ^ l4_neg_add;
 
   vfma_loop_setup u_setup (
     .dot              (l4_dot),
@@ -102,27 +100,22 @@ module vfma_lane_addend (
     .addend_subnormal (subnormal),
     .addend_none      (zero | exp_ones),
     .addend_carried   (1'b0),
-    .addend_big       (addend_big),
-    .near             (near),
-    .product_amount   (product_amount),
-    .addend_amount    (addend_amount),
-    .frame_exp        (frame_exp)
+    .addend_big       (stage4_addend_big),
+    .near             (stage4_near),
+    .product_amount   (stage4_product_amount),
+    .addend_amount    (stage4_addend_amount),
+    .frame_exp        (stage4_frame_exp)
   );
 
   // rank L5
   always_ff @(posedge clk_l5) begin
-    l5_addend_sign <= sign ^ l4_neg_add;
+    l5_addend_sign <= stage4_addend_sign;
     l5_addend_sig <= exp_ones ? 53'd0 : significand;
     l5_addend_zero <= zero;
     l5_addend_subnormal <= subnormal;
     l5_addend_inf <= infinite;
     l5_addend_nan <= nan;
     l5_addend_snan <= nan & !quiet;
-    l5_addend_big <= addend_big;
-    l5_near <= near;
-    l5_product_amount <= product_amount;
-    l5_addend_amount <= addend_amount;
-    l5_frame_exp <= frame_exp;
   end
 
 endmodule

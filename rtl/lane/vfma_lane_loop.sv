@@ -1,9 +1,20 @@
 module vfma_lane_loop (
+  input  logic               clk_l5,
   input  logic               clk_l6,
+  input  logic        [1:0]  l4_loop_sel,
+  input  logic               l4_dot,
+  input  logic               l4_neg_add,
+  input  logic               l4_sign,
+  input  logic signed [12:0] l4_exp,
+  input  logic               l4_none,
+  input  logic               stage4_addend_sign,
+  input  logic               stage4_addend_big,
+  input  logic               stage4_near,
+  input  logic        [7:0]  stage4_product_amount,
+  input  logic        [6:0]  stage4_addend_amount,
+  input  logic signed [12:0] stage4_frame_exp,
   input  logic               l5_dot,
   input  logic        [2:0]  l5_rm,
-  input  logic               l5_neg_add,
-  input  logic   [8:0][2:0]  l5_loop_sel,
   input  logic               l5_sign,
   input  logic       [105:0] l5_sig,
   input  logic   [28:0][3:0] l5_dot_correction,
@@ -20,25 +31,7 @@ module vfma_lane_loop (
   input  logic               l5_addend_inf,
   input  logic               l5_addend_nan,
   input  logic               l5_addend_snan,
-  input  logic               l5_addend_big,
-  input  logic               l5_near,
-  input  logic        [7:0]  l5_product_amount,
-  input  logic        [6:0]  l5_addend_amount,
-  input  logic signed [12:0] l5_frame_exp,
-  input  logic               l7_sign,
-  input  logic        [52:0] l7_sig,
-  input  logic               l7_up,
-  input  logic               l7_subnormal,
-  input  logic               l7_zero,
-  input  logic               l7_inf,
-  input  logic               l7_nan,
-  input  logic               l7_addend_big,
-  input  logic               l7_near,
-  input  logic        [7:0]  l7_product_amount,
-  input  logic        [6:0]  l7_addend_amount,
-  input  logic signed [12:0] l7_frame_exp,
-  input  logic signed [12:0] l4_exp,
-  input  logic               l4_none,
+  input  logic               l6_dot,
   output logic               l6_sign,
   output logic        [52:0] l6_sig,
   output logic               l6_up,
@@ -70,14 +63,31 @@ module vfma_lane_loop (
     endcase
   endfunction
 
-  // L6 alignment, for the operation then in L5
+  // alignment of the operation in L5 against its own addend
+  // the set-up registers keep the names of rank L6, since the L6 step writes them, but they load
+  // with the operation that enters L5. The amounts are registered in copies for the far path's
+  // shifter quarters, the sticky bits and the near and dot paths, so that no select and no long
+  // fan-out lies ahead of the first shift level.
+  logic               l5_subtract;
   logic               l6_addend_big;
   logic               l6_near;
-  logic        [7:0]  l6_product_amount;
-  logic        [6:0]  l6_addend_amount;
+  logic   [4:0][7:0]  l6_product_amount;
+  logic   [5:0][6:0]  l6_addend_amount;
+  logic   [1:0][1:0]  l6_near_product_amount;
+  logic        [1:0]  l6_near_addend_amount;
+  logic   [1:0][7:0]  l6_dot_product_amount;
   logic signed [12:0] l6_frame_exp;
 
-  // addend select, one-hot: stage 4, the L6 forward, the L7 forward
+  // forwarded addend, the L6 or L7 result, beside the stage-4 addend
+  logic [4:0]         l5_take_forward;
+  logic               l5_forward_sign;
+  logic        [52:0] l5_forward_sig;
+  logic               l5_forward_up;
+  logic               l5_forward_zero;
+  logic               l5_forward_subnormal;
+  logic               l5_forward_inf;
+  logic               l5_forward_nan;
+
   logic               addend_sign;
   logic        [52:0] addend_sig;
   logic               addend_up;
@@ -88,98 +98,51 @@ module vfma_lane_loop (
   logic               addend_snan;
   logic               addend_big;
   logic               near;
-  logic        [7:0]  product_amount;
-  logic        [7:0]  dot_amount;
-  logic        [6:0]  addend_amount;
   logic signed [12:0] frame_exp;
 
-  // the select is registered nine times over, to keep its fan-out short: for each quarter of
-  // the significand, for the product and addend amounts, for the frame, for the rest and for the
-  // dot path's product amount
-  logic [2:0] select_sig [4];
-  logic [2:0] select_product;
-  logic [2:0] select_addend;
-  logic [2:0] select_align;
-  logic [2:0] select;
-  logic [2:0] select_dot;
+  for (genvar q = 0; q < 4; q++) begin : g_addend_sig
+    localparam int LOW = q == 3 ? 0 : 40 - 13 * q;
+    localparam int HIGH = q == 0 ? 52 : 52 - 13 * q;
 
-  for (genvar q = 0; q < 4; q++) begin : g_select_sig
-    assign select_sig[q] = l5_loop_sel[q];
+    assign addend_sig[HIGH:LOW] = l5_take_forward[q] ? l5_forward_sig[HIGH:LOW] : l5_addend_sig[HIGH:LOW];
   end
 
-  assign select_product = l5_loop_sel[4];
-  assign select_addend = l5_loop_sel[5];
-  assign select_align = l5_loop_sel[6];
-  assign select = l5_loop_sel[7];
-  assign select_dot = l5_loop_sel[8];
+  assign addend_up = l5_forward_up;
+  assign addend_sign = l5_take_forward[4] ? l5_forward_sign : l5_addend_sign;
+  assign addend_zero = l5_take_forward[4] ? l5_forward_zero : l5_addend_zero;
+  assign addend_subnormal = l5_take_forward[4] ? l5_forward_subnormal : l5_addend_subnormal;
+  assign addend_inf = l5_take_forward[4] ? l5_forward_inf : l5_addend_inf;
+  assign addend_nan = l5_take_forward[4] ? l5_forward_nan : l5_addend_nan;
+  assign addend_snan = !l5_take_forward[4] & l5_addend_snan;
+  assign addend_big = l6_addend_big;
+  assign near = l6_near;
+  assign frame_exp = l6_frame_exp;
 
-  assign addend_sig[52:40] = ({13{select_sig[0][0]}} & l5_addend_sig[52:40])
-                           | ({13{select_sig[0][1]}} & l6_sig[52:40]) | ({13{select_sig[0][2]}} & l7_sig[52:40]);
-  assign addend_sig[39:27] = ({13{select_sig[1][0]}} & l5_addend_sig[39:27])
-                           | ({13{select_sig[1][1]}} & l6_sig[39:27]) | ({13{select_sig[1][2]}} & l7_sig[39:27]);
-  assign addend_sig[26:14] = ({13{select_sig[2][0]}} & l5_addend_sig[26:14])
-                           | ({13{select_sig[2][1]}} & l6_sig[26:14]) | ({13{select_sig[2][2]}} & l7_sig[26:14]);
-  assign addend_sig[13:0] = ({14{select_sig[3][0]}} & l5_addend_sig[13:0])
-                          | ({14{select_sig[3][1]}} & l6_sig[13:0]) | ({14{select_sig[3][2]}} & l7_sig[13:0]);
-  assign addend_up = (select_sig[3][1] & l6_up) | (select_sig[3][2] & l7_up);
-  assign addend_sign = (select[0] & l5_addend_sign) | (select[1] & (l6_sign ^ l5_neg_add))
-                     | (select[2] & (l7_sign ^ l5_neg_add));
-  assign addend_zero = (select[0] & l5_addend_zero) | (select[1] & l6_zero) | (select[2] & l7_zero);
-  assign addend_subnormal = (select[0] & l5_addend_subnormal) | (select[1] & l6_subnormal)
-                          | (select[2] & l7_subnormal);
-  assign addend_inf = (select[0] & l5_addend_inf) | (select[1] & l6_inf) | (select[2] & l7_inf);
-  assign addend_nan = (select[0] & l5_addend_nan) | (select[1] & l6_nan) | (select[2] & l7_nan);
-  assign addend_snan = select[0] & l5_addend_snan;
-  assign addend_big = (select_align[0] & l5_addend_big) | (select_align[1] & l6_addend_big)
-                    | (select_align[2] & l7_addend_big);
-  assign near = (select_align[0] & l5_near) | (select_align[1] & l6_near) | (select_align[2] & l7_near);
-  assign product_amount = ({8{select_product[0]}} & l5_product_amount)
-                        | ({8{select_product[1]}} & l6_product_amount) | ({8{select_product[2]}} & l7_product_amount);
-  assign dot_amount = ({8{select_dot[0]}} & l5_product_amount) | ({8{select_dot[1]}} & l6_product_amount)
-                    | ({8{select_dot[2]}} & l7_product_amount);
-  assign addend_amount = ({7{select_addend[0]}} & l5_addend_amount) | ({7{select_addend[1]}} & l6_addend_amount)
-                       | ({7{select_addend[2]}} & l7_addend_amount);
-  assign frame_exp = ({13{select_align[0]}} & l5_frame_exp) | ({13{select_align[1]}} & l6_frame_exp)
-                   | ({13{select_align[2]}} & l7_frame_exp);
-
-  // normalization limits, from each source's frame ahead of the select
-  logic signed [13:0] frame_source [3];
-  logic signed [13:0] near_limit_source [3];
-  logic signed [13:0] dot_limit_source [3];
-  logic        [2:0]  frame_least_source;
+  // normalization limits
+  logic signed [13:0] frame_wide;
   logic signed [13:0] near_limit;
   logic signed [13:0] dot_limit;
   logic               frame_least;
 
-  assign frame_source[0] = 14'(l5_frame_exp);
-  assign frame_source[1] = 14'(l6_frame_exp);
-  assign frame_source[2] = 14'(l7_frame_exp);
+  assign frame_wide = 14'(frame_exp);
 
-  for (genvar i = 0; i < 3; i++) begin : g_limit
-    vfma_loop_add u_near_limit (
-      .a        (frame_source[i]),
-      .b        (14'sd1025),
-      .c        ('0),
-      .carry_in (1'b0),
-      .sum      (near_limit_source[i])
-    );
+  vfma_loop_add u_near_limit (
+    .a        (frame_wide),
+    .b        (14'sd1025),
+    .c        ('0),
+    .carry_in (1'b0),
+    .sum      (near_limit)
+  );
 
-    vfma_loop_add u_dot_limit (
-      .a        (frame_source[i]),
-      .b        (14'sd129),
-      .c        ('0),
-      .carry_in (1'b0),
-      .sum      (dot_limit_source[i])
-    );
+  vfma_loop_add u_dot_limit (
+    .a        (frame_wide),
+    .b        (14'sd129),
+    .c        ('0),
+    .carry_in (1'b0),
+    .sum      (dot_limit)
+  );
 
-    assign frame_least_source[i] = frame_source[i] == -14'sd1022;
-  end
-
-  assign near_limit = ({14{select_align[0]}} & near_limit_source[0])
-                    | ({14{select_align[1]}} & near_limit_source[1]) | ({14{select_align[2]}} & near_limit_source[2]);
-  assign dot_limit = ({14{select_align[0]}} & dot_limit_source[0]) | ({14{select_align[1]}} & dot_limit_source[1])
-                   | ({14{select_align[2]}} & dot_limit_source[2]);
-  assign frame_least = |(select_align & frame_least_source);
+  assign frame_least = frame_wide == -14'sd1022;
 
   // path, one-hot
   logic subtract;
@@ -187,67 +150,35 @@ module vfma_lane_loop (
   logic take_near;
   logic take_far;
 
-  assign subtract = l5_sign ^ addend_sign;
+  assign subtract = l5_subtract;
   assign take_dot = l5_dot;
   assign take_near = !l5_dot & subtract & near;
   assign take_far = !l5_dot & !(subtract & near);
 
-  // what falls below the frame, for each source from its registers, ahead of the select
+  // what falls below the frame
   // the round-up bit of a forwarded addend is added at the addend's last place.
-  logic [7:0] product_amount_source [3];
-  logic [2:0] product_sticky_source;
-  logic       stage4_sticky;
-  logic       stage4_carry;
-  logic       l6_below_sticky;
-  logic       l6_below_carry;
-  logic       l7_below_sticky;
-  logic       l7_below_carry;
-
-  assign product_amount_source[0] = l5_product_amount;
-  assign product_amount_source[1] = l6_product_amount;
-  assign product_amount_source[2] = l7_product_amount;
-
-  vfma_loop_product_below u_product_below (
-    .sig    (l5_sig),
-    .amount (product_amount_source),
-    .sticky (product_sticky_source)
-  );
-
-  vfma_loop_addend_below u_stage4_below (
-    .dot    (l5_dot),
-    .sig    (l5_addend_sig),
-    .up     (1'b0),
-    .amount (l5_addend_amount),
-    .sticky (stage4_sticky),
-    .carry  (stage4_carry)
-  );
-
-  vfma_loop_addend_below u_l6_below (
-    .dot    (l5_dot),
-    .sig    (l6_sig),
-    .up     (l6_up),
-    .amount (l6_addend_amount),
-    .sticky (l6_below_sticky),
-    .carry  (l6_below_carry)
-  );
-
-  vfma_loop_addend_below u_l7_below (
-    .dot    (l5_dot),
-    .sig    (l7_sig),
-    .up     (l7_up),
-    .amount (l7_addend_amount),
-    .sticky (l7_below_sticky),
-    .carry  (l7_below_carry)
-  );
-
   logic product_sticky;
+  logic product_below_sticky;
   logic addend_sticky;
   logic addend_carry;
   logic order_unknown;
 
-  assign product_sticky = !l5_none & |(select & product_sticky_source);
-  assign addend_sticky = (select[0] & stage4_sticky) | (select[1] & l6_below_sticky) | (select[2] & l7_below_sticky);
-  assign addend_carry = (select[0] & stage4_carry) | (select[1] & l6_below_carry) | (select[2] & l7_below_carry);
+  vfma_loop_product_below u_product_below (
+    .sig    (l5_sig),
+    .amount (l6_product_amount[4]),
+    .sticky (product_below_sticky)
+  );
+
+  vfma_loop_addend_below u_addend_below (
+    .dot    (l5_dot),
+    .sig    (addend_sig),
+    .up     (addend_up),
+    .amount (l6_addend_amount[4]),
+    .sticky (addend_sticky),
+    .carry  (addend_carry)
+  );
+
+  assign product_sticky = !l5_none & product_below_sticky;
   assign order_unknown = l5_tiny & addend_subnormal;
 
   // far path: full alignment, one-place normalization
@@ -267,11 +198,11 @@ module vfma_lane_loop (
     .frame_least    (frame_least),
     .addend_sig     (addend_sig),
     .addend_up      (addend_up),
-    .addend_amount  (addend_amount),
+    .addend_amount  (l6_addend_amount[3:0]),
     .addend_sticky  (addend_sticky),
     .addend_carry   (addend_carry),
     .product_sig    (l5_sig),
-    .product_amount (product_amount),
+    .product_amount (l6_product_amount[3:0]),
     .product_sticky (product_sticky),
     .sig            (far_sig),
     .guard          (far_guard),
@@ -298,9 +229,9 @@ module vfma_lane_loop (
     .limit          (near_limit),
     .addend_sig     (addend_sig),
     .addend_up      (addend_up),
-    .addend_amount  (addend_amount[0]),
+    .addend_amount  (l6_near_addend_amount),
     .product_sig    (l5_sig),
-    .product_amount (product_amount[1:0]),
+    .product_amount (l6_near_product_amount),
     .sig            (near_sig),
     .guard          (near_guard),
     .round          (near_round),
@@ -327,11 +258,11 @@ module vfma_lane_loop (
     .limit              (dot_limit),
     .addend_sig         (addend_sig[52:29]),
     .addend_up          (addend_up),
-    .addend_amount      (addend_amount),
+    .addend_amount      (l6_addend_amount[5]),
     .addend_carry       (addend_carry),
     .product_sum        (l5_sig[32:0]),
     .product_correction (l5_dot_correction),
-    .product_amount     (dot_amount),
+    .product_amount     (l6_dot_product_amount),
     .sig                (dot_sig),
     .guard              (dot_guard),
     .round              (dot_round),
@@ -747,6 +678,59 @@ module vfma_lane_loop (
     end
   end
 
+  // set-up of the L6 result against the operation now in L4, for the forward from L7
+  logic               previous_carried;
+  logic               previous_big;
+  logic               previous_near;
+  logic        [7:0]  previous_product_amount;
+  logic        [6:0]  previous_addend_amount;
+  logic signed [12:0] previous_frame_exp;
+
+  assign previous_carried = l6_dot & l6_up & (&l6_sig[52:29]);
+
+  vfma_loop_setup u_setup_previous (
+    .dot              (l4_dot),
+    .product_exp      (l4_exp),
+    .product_none     (l4_none),
+    .addend_exp       (l6_exp),
+    .addend_subnormal (l6_subnormal),
+    .addend_none      (l6_nan | l6_zero | l6_inf),
+    .addend_carried   (previous_carried),
+    .addend_big       (previous_big),
+    .near             (previous_near),
+    .product_amount   (previous_product_amount),
+    .addend_amount    (previous_addend_amount),
+    .frame_exp        (previous_frame_exp)
+  );
+
+  // addend source of the operation now in L4, one-hot: stage 4, the L6 forward, the L7 forward
+  logic               from_stage4;
+  logic               from_l6;
+  logic               from_l7;
+  logic               forward_sign;
+  logic               chosen_sign;
+  logic               chosen_big;
+  logic               chosen_near;
+  logic        [7:0]  chosen_product_amount;
+  logic        [6:0]  chosen_addend_amount;
+  logic signed [12:0] chosen_frame_exp;
+
+  assign from_stage4 = l4_loop_sel == 2'd0 || l4_loop_sel == 2'd3;
+  assign from_l6 = l4_loop_sel == 2'd1;
+  assign from_l7 = l4_loop_sel == 2'd2;
+
+  assign forward_sign = (from_l6 ? next_sign : l6_sign) ^ l4_neg_add;
+  assign chosen_sign = from_stage4 ? stage4_addend_sign : forward_sign;
+
+  assign chosen_big = (from_stage4 & stage4_addend_big) | (from_l6 & next_addend_big) | (from_l7 & previous_big);
+  assign chosen_near = (from_stage4 & stage4_near) | (from_l6 & next_near) | (from_l7 & previous_near);
+  assign chosen_product_amount = ({8{from_stage4}} & stage4_product_amount) | ({8{from_l6}} & next_product_amount)
+                               | ({8{from_l7}} & previous_product_amount);
+  assign chosen_addend_amount = ({7{from_stage4}} & stage4_addend_amount) | ({7{from_l6}} & next_addend_amount)
+                              | ({7{from_l7}} & previous_addend_amount);
+  assign chosen_frame_exp = ({13{from_stage4}} & stage4_frame_exp) | ({13{from_l6}} & next_frame_exp)
+                          | ({13{from_l7}} & previous_frame_exp);
+
   // rank L6
   always_ff @(posedge clk_l6) begin
     l6_sign <= next_sign;
@@ -757,16 +741,38 @@ module vfma_lane_loop (
     l6_zero <= next_zero;
     l6_inf <= next_inf;
     l6_nan <= nan;
-    l6_addend_big <= next_addend_big;
-    l6_near <= next_near;
-    l6_product_amount <= next_product_amount;
-    l6_addend_amount <= next_addend_amount;
-    l6_frame_exp <= next_frame_exp;
     l6_guard <= finite & guard;
     l6_round <= finite & round;
     l6_sticky <= finite & sticky;
     l6_overflow <= finite & overflow;
     l6_invalid <= invalid;
+  end
+
+  // rank L5, the addend and its alignment
+  always_ff @(posedge clk_l5) begin
+    l5_subtract <= l4_sign ^ chosen_sign;
+    l6_addend_big <= chosen_big;
+    l6_near <= chosen_near;
+    l6_frame_exp <= chosen_frame_exp;
+    for (int i = 0; i < 5; i++) begin
+      l6_product_amount[i] <= chosen_product_amount;
+      l5_take_forward[i] <= !from_stage4;
+    end
+    for (int i = 0; i < 6; i++) begin
+      l6_addend_amount[i] <= chosen_addend_amount;
+    end
+    for (int i = 0; i < 2; i++) begin
+      l6_near_product_amount[i] <= chosen_product_amount[1:0];
+      l6_near_addend_amount[i] <= chosen_addend_amount[0];
+      l6_dot_product_amount[i] <= chosen_product_amount;
+    end
+    l5_forward_sign <= forward_sign;
+    l5_forward_sig <= from_l6 ? next_sig : l6_sig;
+    l5_forward_up <= (from_l6 & next_up) | (from_l7 & l6_up);
+    l5_forward_zero <= from_l6 ? next_zero : l6_zero;
+    l5_forward_subnormal <= from_l6 ? next_subnormal : l6_subnormal;
+    l5_forward_inf <= from_l6 ? next_inf : l6_inf;
+    l5_forward_nan <= from_l6 ? nan : l6_nan;
   end
 
 endmodule

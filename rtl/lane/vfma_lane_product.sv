@@ -12,6 +12,7 @@ module vfma_lane_product (
   input  logic                l1_neg_prod,
   output logic signed  [12:0] l4_exp,
   output logic                l4_none,
+  output logic                l4_sign_fixed,
   output logic                l5_sign,
   output logic signed  [12:0] l5_exp,
   output logic        [105:0] l5_sig,
@@ -372,7 +373,6 @@ module vfma_lane_product (
   logic             l4_inf;
   logic             l4_nan;
   logic             l4_invalid;
-  logic             l4_sign_fixed;
 
   logic wide_kept;
 

@@ -16,23 +16,8 @@ module vfma_lane_round (
   input  logic               l6_sticky,
   input  logic               l6_overflow,
   input  logic               l6_invalid,
-  input  logic               l4_dot,
-  input  logic signed [12:0] l4_exp,
-  input  logic               l4_none,
   output logic        [63:0] l7_result,
-  output logic        [3:0]  l7_flags,
-  output logic               l7_sign,
-  output logic        [52:0] l7_sig,
-  output logic               l7_up,
-  output logic               l7_subnormal,
-  output logic               l7_zero,
-  output logic               l7_inf,
-  output logic               l7_nan,
-  output logic               l7_addend_big,
-  output logic               l7_near,
-  output logic        [7:0]  l7_product_amount,
-  output logic        [6:0]  l7_addend_amount,
-  output logic signed [12:0] l7_frame_exp
+  output logic        [3:0]  l7_flags
 );
 
   localparam logic [2:0] RNE = 3'd0;
@@ -125,44 +110,10 @@ module vfma_lane_round (
 
   assign underflow = l6_subnormal & inexact & !(lower_ones & l6_guard & unbounded_up);
 
-  // alignment of this result against the operation now in L4
-  logic               next_addend_big;
-  logic               next_near;
-  logic        [7:0]  next_product_amount;
-  logic        [6:0]  next_addend_amount;
-  logic signed [12:0] next_frame_exp;
-
-  vfma_loop_setup u_setup (
-    .dot              (l4_dot),
-    .product_exp      (l4_exp),
-    .product_none     (l4_none),
-    .addend_exp       (l6_exp),
-    .addend_subnormal (l6_subnormal),
-    .addend_none      (l6_nan | l6_zero | l6_inf),
-    .addend_carried   (l6_dot & sum[53]),
-    .addend_big       (next_addend_big),
-    .near             (next_near),
-    .product_amount   (next_product_amount),
-    .addend_amount    (next_addend_amount),
-    .frame_exp        (next_frame_exp)
-  );
-
   // rank L7
   always_ff @(posedge clk_l7) begin
     l7_result <= result;
     l7_flags <= {l6_invalid, l6_overflow, underflow, inexact};
-    l7_sign <= l6_sign;
-    l7_sig <= l6_sig;
-    l7_up <= l6_up;
-    l7_subnormal <= l6_subnormal;
-    l7_zero <= l6_zero;
-    l7_inf <= l6_inf;
-    l7_nan <= l6_nan;
-    l7_addend_big <= next_addend_big;
-    l7_near <= next_near;
-    l7_product_amount <= next_product_amount;
-    l7_addend_amount <= next_addend_amount;
-    l7_frame_exp <= next_frame_exp;
   end
 
 endmodule

@@ -7,7 +7,7 @@ module vfma_loop_dot (
   input  logic               addend_carry,
   input  logic        [32:0] product_sum,
   input  logic   [28:0][3:0] product_correction,
-  input  logic        [7:0]  product_amount,
+  input  logic   [1:0][7:0]  product_amount,
   output logic        [23:0] sig,
   output logic               guard,
   output logic               round,
@@ -26,9 +26,11 @@ module vfma_loop_dot (
   logic [29:0] addend_window;
   logic [7:0]  up_window;
 
-  assign product_kept = product_amount < 8'd29;
-  assign product_window = product_kept ? 34'($signed({product_sum[32], product_sum}) >>> product_amount[4:0]) : '0;
-  assign correction = product_kept ? product_correction[product_amount[4:0]] : 4'd0;
+  // the shift and the correction's look-up take a copy of the amount each
+  assign product_kept = product_amount[1] < 8'd29;
+  assign product_window = product_kept ? 34'($signed({product_sum[32], product_sum}) >>> product_amount[0][4:0])
+                        : '0;
+  assign correction = product_kept ? product_correction[product_amount[1][4:0]] : 4'd0;
   assign addend_window = {addend_sig, 6'd0} >> addend_amount;
 
   always_comb begin

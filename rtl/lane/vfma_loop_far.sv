@@ -5,11 +5,11 @@ module vfma_loop_far (
   input  logic               frame_least,
   input  logic        [52:0] addend_sig,
   input  logic               addend_up,
-  input  logic        [6:0]  addend_amount,
+  input  logic   [3:0][6:0]  addend_amount,
   input  logic               addend_sticky,
   input  logic               addend_carry,
   input  logic       [105:0] product_sig,
-  input  logic        [7:0]  product_amount,
+  input  logic   [3:0][7:0]  product_amount,
   input  logic               product_sticky,
   output logic        [52:0] sig,
   output logic               guard,
@@ -22,7 +22,8 @@ module vfma_loop_far (
 );
 
   // alignment
-  // bit 0 of the frame is a sticky slot, and at most one term fills it.
+  // bit 0 of the frame is a sticky slot, and at most one term fills it. Each quarter of both
+  // shifters takes its own copy of the amounts.
   logic        [105:0] product_shifted;
   logic        [107:0] product_frame;
   logic        [105:0] addend_wide;
@@ -31,12 +32,24 @@ module vfma_loop_far (
   logic signed [8:0]   up_position;
   logic        [109:0] up_frame;
 
-  assign product_shifted = product_sig >> product_amount;
-  assign product_frame = {1'b0, product_shifted, product_sticky};
   assign addend_wide = {addend_sig, 53'd0};
-  assign addend_shifted = addend_wide >> addend_amount;
+
+  for (genvar q = 0; q < 4; q++) begin : g_quarter
+    localparam int LOW = q == 3 ? 0 : 80 - 27 * q;
+    localparam int HIGH = q == 0 ? 105 : 106 - 27 * q;
+
+    logic [105:0] product_quarter;
+    logic [105:0] addend_quarter;
+
+    assign product_quarter = product_sig >> product_amount[q];
+    assign addend_quarter = addend_wide >> addend_amount[q];
+    assign product_shifted[HIGH:LOW] = product_quarter[HIGH:LOW];
+    assign addend_shifted[HIGH:LOW] = addend_quarter[HIGH:LOW];
+  end
+
+  assign product_frame = {1'b0, product_shifted, product_sticky};
   assign addend_frame = {2'd0, addend_shifted[105:1], addend_sticky};
-  assign up_position = 9'sd53 - signed'({2'd0, addend_amount});
+  assign up_position = 9'sd53 - signed'({2'd0, addend_amount[3]});
 
   always_comb begin
     up_frame = '0;

@@ -2,9 +2,9 @@ module vfma_loop_near (
   input  logic signed [13:0] limit,
   input  logic        [52:0] addend_sig,
   input  logic               addend_up,
-  input  logic               addend_amount,
+  input  logic        [1:0]  addend_amount,
   input  logic       [105:0] product_sig,
-  input  logic        [1:0]  product_amount,
+  input  logic   [1:0][1:0]  product_amount,
   output logic        [52:0] sig,
   output logic               guard,
   output logic               round,
@@ -24,14 +24,23 @@ module vfma_loop_near (
   logic [108:0] addend_frame;
   logic [110:0] up_frame;
   logic [1:0]   product_low;
+  logic [108:0] product_upper;
+  logic [108:0] product_lower;
+  logic [108:0] addend_upper;
+  logic [108:0] addend_lower;
 
-  assign product_frame = {1'b0, product_sig, 2'd0} >> product_amount;
-  assign addend_frame = addend_amount ? {3'd0, addend_sig, 53'd0} : {2'd0, addend_sig, 54'd0};
+  // each half of both frames takes its own copy of the amounts
+  assign product_upper = {1'b0, product_sig, 2'd0} >> product_amount[1];
+  assign product_lower = {1'b0, product_sig, 2'd0} >> product_amount[0];
+  assign addend_upper = addend_amount[1] ? {3'd0, addend_sig, 53'd0} : {2'd0, addend_sig, 54'd0};
+  assign addend_lower = addend_amount[0] ? {3'd0, addend_sig, 53'd0} : {2'd0, addend_sig, 54'd0};
+  assign product_frame = {product_upper[108:55], product_lower[54:0]};
+  assign addend_frame = {addend_upper[108:55], addend_lower[54:0]};
   assign product_low = product_frame[1:0];
 
   always_comb begin
     up_frame = '0;
-    up_frame[addend_amount ? 53 : 54] = addend_up;
+    up_frame[addend_amount[0] ? 53 : 54] = addend_up;
   end
 
   // add, with both signs of the difference

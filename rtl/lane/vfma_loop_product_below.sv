@@ -1,11 +1,11 @@
 module vfma_loop_product_below (
   input  logic [105:0] sig,
-  input  logic [7:0]   amount [3],
-  output logic [2:0]   sticky
+  input  logic [7:0]   amount,
+  output logic         sticky
 );
 
-  // product bits that each source's alignment moves below the frame's lowest kept place, from
-  // one count of the product's trailing zeros
+  // product bits that the alignment moves below the frame's lowest kept place, from a count of
+  // the product's trailing zeros
   logic [105:0] reversed;
   logic [6:0]   trailing;
 
@@ -22,8 +22,6 @@ module vfma_loop_product_below (
     .count (trailing)
   );
 
-  for (genvar i = 0; i < 3; i++) begin : g_source
-    assign sticky[i] = (|sig) & (amount[i] > {1'b0, trailing});
-  end
+  assign sticky = (|sig) & (amount > {1'b0, trailing});
 
 endmodule
