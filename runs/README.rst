@@ -246,6 +246,15 @@ None of these is a sign-off figure.
      - none: the ECO routes 30 nets in a scratch session
      - 0
      - as release 1.2, with 14 of the 160 spares taken
+   * - `loop_2_0`_
+     - vfma_lane
+     - placed, at 1.000 ns
+     - -28.2
+     - -2,721
+     - +1.4
+     - not routed
+     - not routed
+     - 4,413 um2, 60%; 3,989.1 um2 synthesized
 
 The whole sign-off runs are recorded in `lane_signoff_1`_,
 `lane_signoff_2`_ and `top_signoff_1`_, the top's first partial run in
@@ -268,6 +277,8 @@ hold cells on the operand inputs, `handoff_sdc`_ the hand-off
 constraints for each corner, `release_1_2`_ the run of record of
 release 1.2 with the trials that decided its layout, and `release_1_3`_
 the run of record of release 1.3, the metal-only ECO of ``COUNT_FREEZE``.
+`loop_2_0`_ restructures the accumulate loop for the 1000 MHz grade and
+places the lane once with it.
 
 The cell counts of the first synthesis against the estimates, and the
 choice of the queue depth, are in `first_synthesis`_.
@@ -311,3 +322,4 @@ the flow's report, alone on the die with the blocks.
 .. _handoff_sdc: handoff_sdc.rst
 .. _release_1_2: release_1_2.rst
 .. _release_1_3: release_1_3.rst
+.. _loop_2_0: loop_2_0.rst
