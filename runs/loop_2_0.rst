@@ -69,7 +69,8 @@ meets the shifter at 189 ps, and ending in the set-up choice:
 Structures tried
 ----------------
 
-Each row is the loop synthesized alone at THREADS=4.
+Each row is the loop synthesized alone at THREADS=4; ``make synth-loop``
+on commit ``2b864bb`` gave the committed row's figures again.
 Cells on the latest path count the logic after the starting register or
 port buffer.
 
@@ -82,6 +83,8 @@ A with copies, committed                13,006  1,465.4     67.6%  34          -
 B: A, flat set-up choice, more copies   13,033  1,467.8     65.9%  40          -52 ps
 C: B, far set-up by its top carry       13,390  1,505.0     65.5%  30          -44 ps
 D: A, forward loaded in stage 4         12,646  1,411.1     62.1%  32          -118 ps
+E: A with copies, C's far pick          13,257  1,484.8     61.6%  33          -73 ps
+F: A with copies, eight select copies   12,988  1,468.9     67.8%  33          -34 ps
 ======================================  ======  ==========  =====  ==========  ==========
 
 B wrote the set-up choice as one AND-OR with the path terms qualified
@@ -108,8 +111,13 @@ those ports missed by 118 ps in the estimate and the register endpoints
 by 105 ps.
 In the lane (below) D met as A did, with 15 um2 more.
 
-None of the four met the period alone; the committed structure is A
-with copies, the best estimate.
+E puts C's far pick alone on the committed structure, and F only the
+eight copies of B's select.
+E fell to -73 ps with much less SLVT, its latest paths running from the
+far shifter's amount copies into ``l6_up``, ``l6_exp`` and the set-up;
+F came within 1 ps of the committed structure.
+None of them met the period alone; the committed structure is A with
+copies, the best estimate.
 Its four latest paths are the significand's choice into the far path
 (-33 ps), the dot path's set-up into its own amount (-28 ps), the near
 path's set-up (-28 ps) and the dot path through the addend's carry
@@ -152,6 +160,9 @@ failing endpoints and a total of -2,721 ps, against -161.0 ps, 347 and
 and 34 are in the product stage (worst -21.0 ps).
 No stage-4 or stage-6 register fails any longer, where the stage-4
 set-up had missed by 63 ps and the L7 forward's by 34 ps.
+The stage-4 set-up now ends in the loop's L5 registers, and its worst
+path there is -0.95 ps (``u_loop.l6_addend_amount[34]``); the set-up of
+the L6 result meets them with 35.0 ps to spare.
 The worst hold at placement is +1.4 ps.
 
 Function and checks
