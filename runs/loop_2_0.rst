@@ -35,7 +35,7 @@ Fix
 ---
 
 The select of an operation is known while it is in L4, so the choice
-moves to the end of the cycle before (DR-35).
+moves to the end of the cycle before (DR-36).
 The loop loads the L5 registers of the operation entering L5 with its
 alignment (``l6_addend_big``, ``l6_near``, the amounts and
 ``l6_frame_exp``) and its effective subtraction (``l5_subtract``),
