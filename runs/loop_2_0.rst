@@ -17,14 +17,15 @@ Its first four cells chose the product amount among stage 4 and the L6
 and L7 forwards and drove it to 37 loads, so that the first level of the
 product shifter started at 189 ps:
 
-.. code-block:: text
-
-   Path from l5_loop_sel[12] to l6_frame_exp[0]$_DFF_P_/D: ... slack -91.764
-     74.057    4.8913    34.015     6  BUFx2_ASAP7_75t_L (what drives the port, or its buffer)
-    102.883    0.7150    15.565     1  AO22x1_ASAP7_75t_SL (_12243_)
-    132.438    3.0842    21.832     2  AO21x2_ASAP7_75t_SL (_12244_)
-    167.293   12.3780    27.649     3  OR2x6_ASAP7_75t_SL (_12245_)
-    189.275   22.0295    35.070    37  INVx8_ASAP7_75t_SL (left to layout)
+=========  ========  =====================  ==========================
+Arrival    Fan-out   Cell                   Note
+=========  ========  =====================  ==========================
+74.1 ps    6         BUFx2_ASAP7_75t_L      the select's input buffer
+102.9 ps   1         AO22x1_ASAP7_75t_SL
+132.4 ps   2         AO21x2_ASAP7_75t_SL
+167.3 ps   3         OR2x6_ASAP7_75t_SL
+189.3 ps   37        INVx8_ASAP7_75t_SL     a buffer tree in layout
+=========  ========  =====================  ==========================
 
 The rest of the path is the shifter, the carry-save row, the 109-bit add,
 the one-place normalization and seven levels of the set-up choice.
@@ -57,14 +58,15 @@ The committed structure (A with copies in the table) shows the new
 latest path starting at the 2:1 choice of the significand, whose output
 meets the shifter at 189 ps, and ending in the set-up choice:
 
-.. code-block:: text
-
-   Path from l5_take_forward[0]$_DFF_P_/QN to l6_frame_exp[5]$_DFF_P_/D: ... slack -32.552
-     86.327    3.5873    42.274     1  DFFHQNx2_ASAP7_75t_L (l5_take_forward[0]$_DFF_P_)
-    169.723    5.1420    31.971     3  OA21x2_ASAP7_75t_SL (_13220_)
-    189.147   17.4772    36.176    17  INVx6_ASAP7_75t_SL (_13221_)
-    838.870   13.3333    29.945    18  AND2x6_ASAP7_75t_SL (_20921_)
-    944.945    0.6662    19.131     0  AO221x1_ASAP7_75t_SL (_24770_)
+=========  ========  =====================  ==========================
+Arrival    Fan-out   Cell                   Note
+=========  ========  =====================  ==========================
+86.3 ps    1         DFFHQNx2_ASAP7_75t_L   ``l5_take_forward[0]``
+169.7 ps   3         OA21x2_ASAP7_75t_SL
+189.1 ps   17        INVx6_ASAP7_75t_SL
+838.9 ps   18        AND2x6_ASAP7_75t_SL
+944.9 ps   0         AO221x1_ASAP7_75t_SL   ``l6_frame_exp[5]``, -32.6 ps
+=========  ========  =====================  ==========================
 
 Structures tried
 ----------------
