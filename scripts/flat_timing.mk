@@ -78,3 +78,49 @@ check-flat-timing: $(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF)
 FLAT_CASE = $(CHECKS)/cases/flat_timing
 check-flat-timing-fail-case: $(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF)
 	@$(call expect_fail,$(call flat_timing_session,func,SS,$(CHECK_CASES)/fast_core_clock.sdc,$(FLAT_CASE)),$(FLAT_CASE).log)
+
+# lane port budgets against the top's arrivals, the lane alone and the cluster flat at SS and FF
+LANE_BUDGETS ?= $(CHECKS)/lane_budgets
+LANE_BUDGETS_SDC ?= constraints/vfma_lane.sdc
+LANE_BUDGET_MARGIN_PS := 30
+LANE_BUDGET_HOLD_PORTS := out_*
+
+.PHONY: lane-budgets lane-budgets-fail-case
+
+# $(call lane_budgets_session,LEVEL,CORNER,LANE_SDC,FOLDER)
+lane_budgets_session = mkdir -p $(4)/$(1)-$(2) && CHECK_LEVEL=$(1) CHECK_CORNER=$(2) CHECK_OUT=$(4)/$(1)-$(2) \
+	$(if $(filter lane,$(1)), \
+		CHECK_TOP=vfma_lane CHECK_NETLISTS="$(FLAT_LANE_NETLIST)" CHECK_SPEFS="$(FLAT_LANE_SPEF)" CHECK_SDC=$(3), \
+		CHECK_TOP=vfma_cluster CHECK_NETLISTS="$(FLAT_TOP_NETLIST) $(FLAT_LANE_NETLIST)" \
+		CHECK_MACROS="$(FLAT_MACROS)" CHECK_SDC=$(FLAT_SDC_func) CHECK_LANE_FIGURES=$(4)/lane-$(2) \
+		CHECK_SPEFS="$(FLAT_TOP_SPEF) $(addprefix $(FLAT_LANE_SPEF)@,$(FLAT_LANE_COPIES))") \
+	$(PNR_RUN) scripts/lane_budgets.tcl > $(4)/$(1)-$(2)/check.log 2>&1; status=$$?; \
+	grep -E '^(FIGURE|PASS|FAIL) ' $(4)/$(1)-$(2)/check.log || tail -20 $(4)/$(1)-$(2)/check.log; \
+	[ $$status -eq 0 ] && grep -q '^PASS ' $(4)/$(1)-$(2)/check.log
+
+# $(call lane_budgets_run,LANE_SDC,FOLDER)
+lane_budgets_run = rm -rf $(2) && \
+	($(call lane_budgets_session,lane,SS,$(1),$(2))) && ($(call lane_budgets_session,lane,FF,$(1),$(2))) && \
+	{ ($(call lane_budgets_session,cluster,SS,$(1),$(2))) > $(2)/cluster-SS.out & slow=$$!; \
+		($(call lane_budgets_session,cluster,FF,$(1),$(2))) > $(2)/cluster-FF.out & fast=$$!; \
+		wait $$slow; slow=$$?; wait $$fast; fast=$$?; cat $(2)/cluster-SS.out $(2)/cluster-FF.out; \
+		[ $$slow -eq 0 ] && [ $$fast -eq 0 ]; } && \
+	tclsh scripts/lane_budgets_table.tcl $(2) $(LANE_BUDGET_MARGIN_PS) '$(LANE_BUDGET_HOLD_PORTS)'
+
+lane-budgets: $(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF)
+	@for pair in "$(FLAT_TOP_SPEF) $(FLAT_TOP_NETLIST)" "$(FLAT_LANE_SPEF) $(FLAT_LANE_NETLIST)"; do \
+		set -- $$pair; \
+		if [ ! -f $$2 ]; then echo "FAIL lane_budgets: missing $$2"; exit 1; fi; \
+		if [ $$1 -ot $$2 ]; then echo "FAIL lane_budgets: $$1 is older than $$2"; exit 1; fi; \
+	done
+	@$(call lane_budgets_run,$(LANE_BUDGETS_SDC),$(LANE_BUDGETS))
+
+# on a bad input: the lane constraints with the acc_word budget lowered to 300 ps
+LANE_BUDGETS_CASE = $(CHECKS)/cases/lane_budgets
+lane-budgets-fail-case: $(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF)
+	@mkdir -p $(LANE_BUDGETS_CASE)
+	@sed 's/-max [0-9.]* \[get_ports acc_word\]/-max 300 [get_ports acc_word]/' $(LANE_BUDGETS_SDC) \
+		> $(LANE_BUDGETS_CASE).sdc
+	@grep -q -- '-max 300 \[get_ports acc_word\]' $(LANE_BUDGETS_CASE).sdc || \
+		{ echo "FAIL lane_budgets: no acc_word budget to lower in $(LANE_BUDGETS_SDC)"; exit 1; }
+	@$(call expect_fail,$(call lane_budgets_run,$(LANE_BUDGETS_CASE).sdc,$(LANE_BUDGETS_CASE)),$(LANE_BUDGETS_CASE).log)
