@@ -42,7 +42,9 @@ foreach corner {SS FF} {
         }
         dict set pins $key [expr {[dict exists $pins $key] ? [dict get $pins $key] + 1 : 1}]
         if {$side eq "none"} {
-            dict lappend untimed $key $pin
+            if {$corner eq "SS"} {
+                dict lappend untimed $key $pin
+            }
             continue
         }
         if {![string is double -strict $delivered]} {
@@ -112,7 +114,7 @@ dict for {key values} $groups {
     }
     if {[dict exists $untimed $key]} {
         set names [dict get $untimed $key]
-        lappend lines "    $label: [llength $names] pins untimed flat, [lrange $names 0 3]"
+        lappend lines "    $label: [llength $names] pins untimed flat at SS, [lrange $names 0 3]"
     }
 }
 
