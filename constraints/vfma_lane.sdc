@@ -39,16 +39,16 @@ set_input_delay {*}$spine -max 340 [get_ports stall]
 set_input_delay {*}$spine -min 0 [get_ports stall]
 
 # synchronized core reset
-set_input_delay {*}$spine -max 500 [get_ports rst_n]
+set_input_delay {*}$spine -max 550 [get_ports rst_n]
 set_input_delay {*}$spine -min 0 [get_ports rst_n]
 
 # scan ports
 set_input_delay {*}$spine -max 500 [get_ports {scan_en scan_in}]
 set_input_delay {*}$spine -min 0 [get_ports {scan_en scan_in}]
-set_output_delay {*}$spine -max 500 [get_ports scan_out]
+set_output_delay {*}$spine -max 510 [get_ports scan_out]
 set_output_delay {*}$spine -min 0 [get_ports scan_out]
 
 # spine's result register
 # The result registers are clocked after the lane's own registers, so the result must be held past the edge.
 set_output_delay {*}$spine -max 300 [get_ports out_*]
-set_output_delay {*}$spine -min -80 [get_ports out_*]
+set_output_delay {*}$spine -min -110 [get_ports out_*]

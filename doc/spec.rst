@@ -387,37 +387,53 @@ budget leaves more than 500 ps for its clock-to-output and the pin's
 buffer.
 
 The lane's own port budgets follow from the top.
+They are flop, wire and fan-out delays, which do not shrink with the
+period, so the 1000 MHz grade keeps them and only the lane's remainders
+shrink.
 A flop's clock-to-output at SS is about 89 ps, and 50 um of buffered
 wire costs 45 to 55 ps.
 The first budgets were planned from these figures.
-Where the cluster timed flat delivered a pin later than its planned
-budget, or needed a result held longer, the budget was set from that
-measurement: the latest arrival over the eight lanes at SS, counted from
-the lane's mean clock arrival as the budget is, plus 30 ps, rounded up
-to 10 ps (run ``lane_budgets``).
+Where the cluster timed flat delivers a pin later than its budget, or
+needs a result held longer, the budget is set from that measurement: the
+latest arrival over the eight lanes at SS, counted from the lane's mean
+clock arrival as the budget is, plus 30 ps, rounded up to 10 ps.
+``make lane-budgets`` measures every group on the final netlists and
+fails where a budget does not cover the top's figure and the 30 ps.
+The figures below come from the trial layout of the 1000 MHz grade in
+run ``lane_budgets_2_0``, and the earlier ones from release 1.0's top
+(run ``lane_budgets``).
 Closing the lane alone against these budgets then covers what the top
-delivered.
+delivers.
 
-======================================  ======  ===========================================================
-Lane ports                              Budget  Derivation
-======================================  ======  ===========================================================
-``in_*`` but the addend selects         250 ps  feeder flop beside the column and about 100 um of wire
-``in_loop_sel``, ``in_add_sel_*``       370 ps  decoded from the feeder's code register, measured at 340 ps
-``acc_word``                            610 ps  the bypass multiplexer's select register, which fans out to
-                                                all 64 bits, measured at 575 ps (the SRAM's own path,
-                                                planned at 400 ps from its 240 ps clock-to-output with the
-                                                10% derate, was measured at 365 ps)
-``stall``                               340 ps  column stall register, measured at 302 ps, which leaves
-                                                418 ps of the lane gate's 758 ps inside the lane
-``rst_n``                               500 ps  synchronized reset from the spine across up to 300 um of
-                                                buffered wire, registered at the pin, measured at 494 ps
-``out_*``                               300 ps  out, leaving the wire, the enable gate and the setup of the
-                                                spine's result register
-``out_*``, minimum                      -80 ps  the result registers are clocked after the lane's own, so
-                                                the result must be held 48 ps past the lane's mean clock
-                                                arrival (measured at SS, 21 ps at FF)
-``scan_en``, ``scan_in``, ``scan_out``  500 ps  scan paths, timed in ``func`` only for hold
-======================================  ======  ===========================================================
+======================================  =======  ===========================================================
+Lane ports                              Budget   Derivation
+======================================  =======  ===========================================================
+``in_*`` but the addend selects         250 ps   feeder flop beside the column and about 100 um of wire,
+                                                 measured at 170 ps
+``in_loop_sel``, ``in_add_sel_*``       370 ps   decoded from the feeder's code register, measured at 340 ps
+                                                 in release 1.0 and 256 ps at 1000 MHz
+``acc_word``                            610 ps   the bypass multiplexer's select register, which fans out to
+                                                 all 64 bits, measured at 575 ps in release 1.0 and 506 ps
+                                                 at 1000 MHz (the SRAM's own path, planned at 400 ps from its
+                                                 240 ps clock-to-output with the 10% derate, was measured at
+                                                 365 ps)
+``stall``                               340 ps   column stall register, measured at 302 ps in release 1.0
+                                                 and 278 ps at 1000 MHz, which leaves 418 ps of the lane
+                                                 gate's 758 ps inside the lane
+``rst_n``                               550 ps   synchronized reset from the spine across up to 300 um of
+                                                 buffered wire, registered at the pin, measured at 494 ps
+                                                 in release 1.0 and 518 ps at 1000 MHz
+``out_*``                               300 ps   out, leaving the wire, the enable gate and the setup of the
+                                                 spine's result register, needed at 246 ps at 1000 MHz
+``out_*``, minimum                      -110 ps  the result registers are clocked after the lane's own, so
+                                                 the result must be held 76 ps past the lane's mean clock
+                                                 arrival at SS and 38 ps at FF at 1000 MHz (48 and 21 ps in
+                                                 release 1.0)
+``scan_out``                            510 ps   the top's chain continues in the spine, needed at 479 ps at
+                                                 1000 MHz
+``scan_en``, ``scan_in``                500 ps   scan paths, timed in ``func`` only for hold, ``scan_in``
+                                                 measured at 455 ps at 1000 MHz
+======================================  =======  ===========================================================
 
 In ``shift`` every port of both levels has 2 ns each way.
 Every other minimum delay is zero.

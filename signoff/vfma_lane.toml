@@ -50,18 +50,22 @@ input_ns = [0.0, 0.340]
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.500]
+input_ns = [0.0, 0.550]
 
 [[timing.port]]
 name = ["out_*"]
 modes = ["func"]
-output_ns = [-0.080, 0.300]
+output_ns = [-0.110, 0.300]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.510]
 
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
 input_ns = [0.0, 0.500]
-output_ns = [0.0, 0.500]
 
 [[timing.port]]
 name = ["*"]
