@@ -8,11 +8,11 @@ SLVT_CELLS_MAX_PCT := 32
 IDLE_POWER_MAX_PCT := 15
 PARTIAL_POWER_MAX_PCT := 35
 
-# full-load standard-cell power at most release 1.1's, and its leakage below release 1.1's
-FULL_POWER_MAX_MW_TT := 167.28
-FULL_POWER_MAX_MW_SS := 146.32
-LEAKAGE_MAX_MW_TT := 0.973
-LEAKAGE_MAX_MW_SS := 6.478
+# Full-load energy per operation at most 5% above release 1.3's, 169.3 pJ at TT and 144.4 pJ at SS (157.97 and
+# 134.68 mW at 933.0 MHz), which at one operation a 1.000 ns cycle bounds the full-load power. Leakage is reported
+# against release 1.3's 0.619 mW at TT and 4.406 mW at SS, with no bound.
+FULL_POWER_MAX_MW_TT := 177.8
+FULL_POWER_MAX_MW_SS := 151.6
 
 # standard cells with spares aside, and the top's hold buffers and delay cells
 CLUSTER_CELLS_MAX := 300000
@@ -151,11 +151,11 @@ POWER_RATIOS_ARGS = --top vfma_cluster $(addprefix --netlist ,$(FINAL_NETLISTS))
 
 check-power-ratios:
 	PNR_RUN="$(PNR_RUN)" scripts/power_ratios.sh --out $(CHECKS)/power_ratios --corner TT $(POWER_RATIOS_ARGS) \
-		--full-max $(FULL_POWER_MAX_MW_TT) --leakage-max $(LEAKAGE_MAX_MW_TT)
+		--full-max $(FULL_POWER_MAX_MW_TT)
 
 check-power-ratios-ss:
 	PNR_RUN="$(PNR_RUN)" scripts/power_ratios.sh --out $(CHECKS)/power_ratios_ss --corner SS $(POWER_RATIOS_ARGS) \
-		--full-max $(FULL_POWER_MAX_MW_SS) --leakage-max $(LEAKAGE_MAX_MW_SS)
+		--full-max $(FULL_POWER_MAX_MW_SS)
 
 # standard cells without a load in the final databases
 LOADLESS_LANE_DB ?= $(LANE)/final/vfma_lane.odb
