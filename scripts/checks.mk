@@ -49,8 +49,8 @@ CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
 	check-loadless-fail-case check-control-drift
 
 checks: check-reset-xprop check-reset-xprop-netlist check-gating-share check-vt-mix check-scan-shift \
-	check-power-ratios check-power-ratios-ss check-flat-timing check-cell-budget check-control-drift prove-mutants \
-	prove-queue
+	check-power-ratios check-power-ratios-ss check-flat-timing lane-budgets check-cell-budget check-loadless \
+	check-floorplan check-control-drift prove-mutants prove-queue
 
 checks-lane: check-gating-share-lane check-vt-mix-lane check-scan-shift-lane
 
