@@ -22,7 +22,7 @@ set spine [at_mean_arrival core_clk]
 
 # operation from the column's feeder registers
 set operation [get_ports {in_valid in_dot in_fp8 in_fmt_a in_fmt_b in_rm in_neg_prod in_neg_add in_half in_a in_b in_c}]
-set_input_delay {*}$spine -max 250 $operation
+set_input_delay {*}$spine -max 270 $operation
 set_input_delay {*}$spine -min 0 $operation
 
 # addend selects, decoded from the feeder's code register
@@ -35,17 +35,17 @@ set_input_delay {*}$spine -max 610 [get_ports acc_word]
 set_input_delay {*}$spine -min 0 [get_ports acc_word]
 
 # column stall register
-set_input_delay {*}$spine -max 340 [get_ports stall]
+set_input_delay {*}$spine -max 380 [get_ports stall]
 set_input_delay {*}$spine -min 0 [get_ports stall]
 
 # synchronized core reset
-set_input_delay {*}$spine -max 550 [get_ports rst_n]
+set_input_delay {*}$spine -max 700 [get_ports rst_n]
 set_input_delay {*}$spine -min 0 [get_ports rst_n]
 
 # scan ports
 set_input_delay {*}$spine -max 500 [get_ports {scan_en scan_in}]
 set_input_delay {*}$spine -min 0 [get_ports {scan_en scan_in}]
-set_output_delay {*}$spine -max 510 [get_ports scan_out]
+set_output_delay {*}$spine -max 600 [get_ports scan_out]
 set_output_delay {*}$spine -min 0 [get_ports scan_out]
 
 # spine's result register

@@ -291,7 +291,7 @@ again at SS on its own extraction with the 1000 MHz constraints, has
 2,566 flops (``make lane-gate-lane``, run ``lane_flow_2_0``).
 With 160 ps allowed, the enable path has 1000 - 160 - 32 - 50 = 758 ps
 from the stall register's clock pin, where 50 ps is the gate's setup.
-The ``stall`` budget of 340 ps leaves 418 ps of that inside the lane,
+The ``stall`` budget of 380 ps leaves 378 ps of that inside the lane,
 where the release 1.2 lane spends 187 ps.
 
 Resets
@@ -399,40 +399,42 @@ latest arrival over the eight lanes at SS, counted from the lane's mean
 clock arrival as the budget is, plus 30 ps, rounded up to 10 ps.
 ``make lane-budgets`` measures every group on the final netlists and
 fails where a budget does not cover the top's figure and the 30 ps.
-The figures below come from the trial layout of the 1000 MHz grade in
-run ``lane_budgets_2_0``, and the earlier ones from release 1.0's top
-(run ``lane_budgets``).
-Closing the lane alone against these budgets then covers what the top
-delivers.
+The top's layout is timed against the lane's views, which carry the
+lane's own slack at each pin, so the top has no reason to deliver a pin
+earlier than the lane can take it, and two layouts of the 1000 MHz top
+delivered ``rst_n`` 74 ps apart.
+The budgets of ``in_*``, ``stall``, ``rst_n`` and ``scan_out`` are
+therefore set above the rule's figure from the first routed 1000 MHz top,
+where the lane has the room (run ``lane_budgets_2_0``).
 
 ======================================  =======  ===========================================================
 Lane ports                              Budget   Derivation
 ======================================  =======  ===========================================================
-``in_*`` but the addend selects         250 ps   feeder flop beside the column and about 100 um of wire,
-                                                 measured at 170 ps
+``in_*`` but the addend selects         270 ps   feeder flop beside the column and about 100 um of wire,
+                                                 rule 260 ps at 1000 MHz
 ``in_loop_sel``, ``in_add_sel_*``       370 ps   decoded from the feeder's code register, measured at 340 ps
-                                                 in release 1.0 and 256 ps at 1000 MHz
+                                                 in release 1.0, rule 310 ps at 1000 MHz
 ``acc_word``                            610 ps   the bypass multiplexer's select register, which fans out to
-                                                 all 64 bits, measured at 575 ps in release 1.0 and 506 ps
+                                                 all 64 bits, measured at 575 ps in release 1.0, rule 560 ps
                                                  at 1000 MHz (the SRAM's own path, planned at 400 ps from its
                                                  240 ps clock-to-output with the 10% derate, was measured at
                                                  365 ps)
-``stall``                               340 ps   column stall register, measured at 302 ps in release 1.0
-                                                 and 278 ps at 1000 MHz, which leaves 418 ps of the lane
+``stall``                               380 ps   column stall register, measured at 302 ps in release 1.0,
+                                                 rule 370 ps at 1000 MHz, which leaves 378 ps of the lane
                                                  gate's 758 ps inside the lane
-``rst_n``                               550 ps   synchronized reset from the spine across up to 300 um of
+``rst_n``                               700 ps   synchronized reset from the spine across up to 300 um of
                                                  buffered wire, registered at the pin, measured at 494 ps
-                                                 in release 1.0 and 518 ps at 1000 MHz
+                                                 in release 1.0, rule 630 ps at 1000 MHz
 ``out_*``                               300 ps   out, leaving the wire, the enable gate and the setup of the
-                                                 spine's result register, needed at 246 ps at 1000 MHz
+                                                 spine's result register, rule 250 ps at 1000 MHz
 ``out_*``, minimum                      -110 ps  the result registers are clocked after the lane's own, so
-                                                 the result must be held 76 ps past the lane's mean clock
-                                                 arrival at SS and 38 ps at FF at 1000 MHz (48 and 21 ps in
-                                                 release 1.0)
-``scan_out``                            510 ps   the top's chain continues in the spine, needed at 479 ps at
+                                                 the result must be held past the lane's mean clock arrival,
+                                                 rule -110 ps at SS on the trial top and -100 ps on the first
+                                                 routed top (48 ps of hold at SS in release 1.0)
+``scan_out``                            600 ps   the top's chain continues in the spine, rule 560 ps at
                                                  1000 MHz
-``scan_en``, ``scan_in``                500 ps   scan paths, timed in ``func`` only for hold, ``scan_in``
-                                                 measured at 455 ps at 1000 MHz
+``scan_en``, ``scan_in``                500 ps   scan paths, timed in ``func`` only for hold, rule 500 ps at
+                                                 1000 MHz
 ======================================  =======  ===========================================================
 
 In ``shift`` every port of both levels has 2 ns each way.

@@ -35,7 +35,7 @@ input_ns = [0.0, 0.370]
 [[timing.port]]
 name = ["in_*"]
 modes = ["func"]
-input_ns = [0.0, 0.250]
+input_ns = [0.0, 0.270]
 
 [[timing.port]]
 name = ["acc_word"]
@@ -45,12 +45,12 @@ input_ns = [0.0, 0.610]
 [[timing.port]]
 name = ["stall"]
 modes = ["func"]
-input_ns = [0.0, 0.340]
+input_ns = [0.0, 0.380]
 
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.550]
+input_ns = [0.0, 0.700]
 
 [[timing.port]]
 name = ["out_*"]
@@ -60,7 +60,7 @@ output_ns = [-0.110, 0.300]
 [[timing.port]]
 name = ["scan_out"]
 modes = ["func"]
-output_ns = [0.0, 0.510]
+output_ns = [0.0, 0.600]
 
 [[timing.port]]
 name = ["scan_*"]

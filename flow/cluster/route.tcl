@@ -48,6 +48,13 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $::env
 set operand_ports {op_a* op_b* op_c* op_opcode* op_lane_en*}
 set extracted_repair $::env(FLOW_DIR)/cluster/operand_delay.tcl
 source $::env(FLOW_DIR)/common/routed_hold.tcl
+
+# The delay cells above sit on the operation's paths to op_ready and the wait register, which then keep little setup
+# at 1000 MHz. Cells on paths under 10 ps take faster threshold voltages, whose twins keep every pin shape, so no
+# wire moves.
+set slvt_ceiling 32
+source $::env(FLOW_DIR)/common/vt_upgrade.tcl
+puts "route: [upgrade_late_paths $block 10 {} $slvt_ceiling] on late paths"
 check_antennas
 if {[file size $::env(OUT)/drc.rpt] > 0} {
     error "route: detailed routing left violations, see $::env(OUT)/drc.rpt"
