@@ -150,7 +150,7 @@ grade.
      - minor
      - The pin edge faces the logic it serves, and its SS figures are
        estimates under sign-off's 10% derate.
-     - the top floorplan picture ``runs/vfma_cluster.png``; sign-off
+     - the top floorplan picture ``runs/vfma_cluster_1_2.png``; sign-off
        timing of the SRAM paths
    * - DR-15
      - A count of clocked flops put two-lane FP8 load at about 33% of full

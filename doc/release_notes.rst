@@ -975,13 +975,37 @@ two argued mutants, and ``runs/flat_hold.rst`` records the clock-pin
 delays that brought the lanes level with the spine.
 The open points of release 1.0 are listed with those of release 1.1.
 
+Building releases 1.2 and 1.3
+-----------------------------
+
+HEAD holds the RTL and bench of release 1.3, with ``COUNT_FREEZE`` in
+``rtl/`` and ``tb/``, and builds release 2.0.
+Releases 1.2 and 1.3 are both built from commit ``1acedf6``: its
+``make handoff`` lays out and signs off the lane and the release 1.2 top,
+makes the release 1.3 top from it by the metal-only ECO, and writes the
+views of both tops (``runs/release_1_3.rst``).
+
+That commit was signed off again against the locked limits of the
+1000 MHz grade, in a clone of ``1acedf6`` with those limits and the
+patched bench copied in, on the build folder of its run of record, with
+``--only lock,design,bench,sdc,slack``.
+Every level failed the ``sdc`` check, since its constraints give
+``core_clk`` a period of 1.0718 ns where the grade allows at most
+1.000 ns.
+The lane and the release 1.2 top also failed the bench's ``control``
+run, whose read of ``LANE_DISABLE`` expects the ``COUNT_FREEZE`` bit
+that their RTL lacks (``expected 0000015a, got 0000005a``).
+The release 1.3 top passed all 16 bench items, and every level passed
+``slack``, which times each level against its own constraints at
+933 MHz.
+Neither release is signed off at 1000 MHz.
+
 Building releases 1.0 and 1.1
 -----------------------------
 
-HEAD holds the RTL and bench of release 1.1, with the register of
-release 1.1 in ``rtl/`` and ``tb/``, and builds release 1.2.
-Each earlier release is built from its own commit, in a worktree of its
-own, and the clean run of ``732934d`` rebuilt both from that one commit:
+Each of releases 1.0 and 1.1 is built from its own commit, in a worktree
+of its own, and the clean run of ``732934d`` rebuilt both from that one
+commit:
 
 .. code-block:: sh
 

@@ -294,11 +294,13 @@ and exit status 1.
 ``vfma_cluster_1_3_window.png`` the window of its ECO, both from the run
 of record of release 1.3; ``vfma_cluster_eco.png`` and
 ``vfma_cluster_eco_window.png`` are those of the ECO of release 1.1.
-The pictures ``vfma_lane.png`` and ``vfma_cluster.png`` show the final
-levels of the first clean run of release 1.2, of commit ``83833d1``
-(``release_1_2.rst``), and ``vfma_lane_path.png`` and
-``vfma_cluster_path.png`` the cells of each level's worst path at SS in
-the flow's report, alone on the die with the blocks.
+The pictures ``vfma_lane_1_2.png`` and ``vfma_cluster_1_2.png`` show
+the final levels of the first clean run of release 1.2, of commit
+``83833d1`` (``release_1_2.rst``), and ``vfma_lane_path_1_2.png`` and
+``vfma_cluster_path_1_2.png`` the cells of each level's worst path at SS
+in the flow's report, alone on the die with the blocks.
+``make pictures`` writes the same four pictures of HEAD's layouts
+without the suffix.
 
 .. _lane_first_placement: lane_first_placement.rst
 .. _first_synthesis: first_synthesis.rst
