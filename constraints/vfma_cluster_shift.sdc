@@ -68,6 +68,12 @@ set_false_path -hold -from $held_command -to [get_clocks core_clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells {u_control_port.u_ack_sync.stage1* u_control_port.u_busy_sync.stage1*}]
 set_false_path -hold -from [get_clocks core_clk] -to [get_cells {u_control_port.u_ack_sync.stage1* u_control_port.u_busy_sync.stage1*}]
 
+# core reset pin into the acknowledge synchronizer
+# The raw pin clears the core's acknowledge as it leaves the control registers, and in this mode it passes the
+# reset synchronizer. The acknowledge synchronizer takes it as the asynchronous input that it is, so the path from
+# the tester's pin has no timing of its own.
+set_false_path -from [get_ports core_rst_n] -to [get_cells {u_control_port.u_ack_sync.stage1*}]
+
 # held read data into the control port
 # The core holds the value until the synchronized acknowledge loads the port's read register, so the path is
 # bounded to one core period and has no hold check.

@@ -93,6 +93,12 @@ gated_by = ["u_core_reset.stage2"]
 reason = "core acknowledge back into the control domain, cleared at once by the synchronized core reset as it is asserted"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2"]
+to = ["u_control_port.u_ack_sync.stage1"]
+reason = "the synchronized core reset clears the core acknowledge at once as it is asserted, so it reaches the acknowledge synchronizer, which takes it as an asynchronous input"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_control_registers.busy"]
 to = ["u_control_port.u_busy_sync.stage1"]

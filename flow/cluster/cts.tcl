@@ -166,6 +166,16 @@ foreach lane [get_cells -filter "ref_name == vfma_lane" *] {
 # repair against the tree: slew and load with scan_en free, then setup at SS
 # The operand ports are padded ahead of setup repair, which would otherwise pad their hold ends with buffers of its
 # own. Hold is repaired on the global routes alone, since the tree's estimates put the operand ends up to 20 ps off.
+# The nets of the data ports are kept as placement buffered them. At 1000 MHz the setup repair of the operation's
+# path to op_ready otherwise hung a gate on the op_valid pin beside its buffer.
+foreach port [get_ports -quiet *] {
+    set bterm [$block findBTerm [get_property $port full_name]]
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {CLOCK POWER GROUND}} {
+        $net setDoNotTouch 1
+    }
+}
+
 set hold_margin 6
 repair_design
 estimate_parasitics -placement
