@@ -9,9 +9,10 @@ The chip sees only the top's ports, which the interface document lists.
 Hand-off views
 --------------
 
-``make handoff`` signs off both levels and the release 1.3 top, and then
-writes the views below into ``build/handoff/`` (release 1.2) and
-``build/handoff_1_3/`` (release 1.3, see `Release 1.3`_).
+``make handoff`` signs off both levels of release 2.0, and then writes
+the views below into ``build/handoff/``.
+The commit of release 1.3 writes those of releases 1.2 and 1.3 (see
+`Release 1.3`_).
 ``make handoff-views`` writes the same files from the final databases
 that are already built (``build/vfma_lane/final`` and
 ``build/vfma_cluster/final``), without a sign-off run, and runs the
@@ -241,8 +242,9 @@ that includes it, is an estimate.
 Clocks and resets
 -----------------
 
-``core_clk`` runs at 933 MHz in ``func`` and 100 MHz in ``shift``, and
-``ctrl_clk`` at 100 MHz in both modes, asynchronous to ``core_clk``.
+``core_clk`` runs at 1000 MHz in ``func`` and 100 MHz in ``shift``, and
+``ctrl_clk`` at 100 MHz in both modes, asynchronous to ``core_clk``
+(releases 1.0 to 1.3: 933 MHz in ``func``).
 Both clocks enter on the west edge.
 The port budgets count from the mean clock arrival at the top's
 registers, 334 ps after the ``core_clk`` pin at SS and 213 ps at FF in
@@ -283,15 +285,15 @@ Every flop but the reset synchronizers' is a scan flop, and
 Shift holds ``scan_en`` and ``test_mode`` high, at 100 MHz on both
 clocks.
 
-=========  ==============  ============  ============  ============  ============  ============
-Chain      Ports           Clock         Release 1.0   Release 1.1   Release 1.2   Release 1.3
-=========  ==============  ============  ============  ============  ============  ============
-0          ``scan_in[0]``  ``core_clk``  6,714         6,746         6,722         6,723
-1          ``scan_in[1]``  ``core_clk``  6,722         6,722         6,730         6,730
-2          ``scan_in[2]``  ``core_clk``  6,714         6,714         6,722         6,722
-3          ``scan_in[3]``  ``core_clk``  6,722         6,722         6,730         6,730
-4          ``scan_in[4]``  ``ctrl_clk``  79            79            79            79
-=========  ==============  ============  ============  ============  ============  ============
+=========  ==============  ============  ============  ============  ============  ============  ============
+Chain      Ports           Clock         Release 1.0   Release 1.1   Release 1.2   Release 1.3   Release 2.0
+=========  ==============  ============  ============  ============  ============  ============  ============
+0          ``scan_in[0]``  ``core_clk``  6,714         6,746         6,722         6,723         6,730
+1          ``scan_in[1]``  ``core_clk``  6,722         6,722         6,730         6,730         6,738
+2          ``scan_in[2]``  ``core_clk``  6,714         6,714         6,722         6,722         6,730
+3          ``scan_in[3]``  ``core_clk``  6,722         6,722         6,730         6,730         6,739
+4          ``scan_in[4]``  ``ctrl_clk``  79            79            79            79            79
+=========  ==============  ============  ============  ============  ============  ============  ============
 
 Each lane has four chains of its own, and each of chains 0 to 3 passes
 through one of them in every lane, so the five chains reach every scan
@@ -330,6 +332,44 @@ Each group holds four ``INVx2``, a ``BUFx2``, a ``BUFx4``, three
 ``AOI21x1``, an ``OAI21x1``, an ``AO22x1``, an ``XOR2x2`` and an
 ``SDFHx1``.
 The specification's floorplan section gives the reasons for the places.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1000 MHz grade: a new layout of both levels from the
+function of release 1.3.
+``make handoff`` writes its files into ``build/handoff/``, with the names
+above.
+Against release 1.3 the chip sees these changes:
+
+* ``core_clk`` runs at 1000 MHz in ``func`` (a period of 1.000 ns), and
+  the crossings between the clocks are bounded to that period.
+  ``ctrl_clk``, ``shift`` and the uncertainties are unchanged.
+* The operand and result budgets keep their shares of the period: 448 ps
+  in on ``op_*`` and ``res_stall``, and 401 ps out on ``res_*`` and
+  ``op_ready`` (480 and 430 ps at 933 MHz).
+  Every budget is tighter than at 933 MHz, so the block also serves a
+  933 MHz socket.
+* The ports, pins, pin order, layers and outline of both levels are
+  those of release 1.3: the final DEF files of both releases give the
+  same die and the same place, layer and orientation for every one of the
+  top's 2,204 pins and the lane's 356.
+* The mean clock arrival at the top's registers is 438.7 ps after the
+  ``core_clk`` pin at SS, 326.9 ps at TT and 263.7 ps at FF (release 1.3: 364.7,
+  275.9 and 226.3 ps).
+* Full-load standard-cell power is 161.42 mW at TT and 139.59 mW at SS, which
+  at one operation a cycle is 161.4 pJ and 139.6 pJ an operation (release
+  1.3: 169.3 and 144.4 pJ at 933 MHz), with leakage of 0.765 and 5.280 mW
+  (0.619 and 4.406 mW), since more of the cells are SLVT.
+  The idle and partial-load ratios are 1.55% and 22.38% at TT and
+  5.14% and 25.21% at SS.
+* ``ctl_ack`` no longer rises for an access whose acknowledge had not
+  begun to cross when the core reset was asserted: the core's
+  acknowledge is cleared as the reset pin falls, as the interface
+  document states (DR-35).
+* The scan chains keep their ports and clocks, with 6,730, 6,738, 6,730 and 6,739 flops in chains 0
+  to 3 and 79 in chain 4.
+* The spare cells keep their groups and places at both levels.
 
 Release 1.3
 -----------
@@ -438,21 +478,19 @@ Against release 1.0 the chip sees these changes:
 Limits of this release
 ----------------------
 
-The lane and both tops pass the sign-off command, and ``README.rst``
-lists the figures of release 1.3 with their runs
-(``doc/release_notes.rst`` those of releases 1.0 to 1.2).
-Hold is +5.2 ps at the release 1.3 top's sign-off (+4.6 ps in release
-1.2) and +6.0 ps at FF when the cluster is timed flat across both
-levels, so the chip's tree has little room to skew ``core_clk`` against
-the port budgets.
-The operand inputs meet hold through the views with an ideal edge, by
-6.6 ps at FF and 10.5 ps at TT in release 1.3 (7.1 and 11.1 ps in
-release 1.2).
-The result group's setup at TT, timed from sign-off's register, is
-317.5 ps in release 1.3 against 333.3 ps in release 1.2; both leave
-ample room, and the change comes from the reference register alone.
-The control port's inputs keep little hold at FF with an ideal edge
-(+1.4 ps through the view).
+Release 2.0 is not signed off: both levels give SIGNOFF OPEN, because
+the bench's ``control`` run can't pass at exactly ten core cycles a
+control cycle, and ``README.rst`` lists its figures with their runs
+(``doc/release_notes.rst`` those of releases 1.0 to 1.3).
+Setup is +9.5 ps at the lane's sign-off and +27.2 ps at the top's, and
++3.7 ps when the cluster is timed flat across both levels, inside a
+lane, so the block has little room at SS at 1000 MHz.
+Hold is +6.0 ps at the top's sign-off and +6.2 ps flat at FF, so the
+chip's tree has little room to skew ``core_clk`` against the port
+budgets.
+The mean clock arrival at the top's registers is 74 ps later at SS than
+in release 1.3, and the chip's tree must deliver ``core_clk`` that much
+earlier for the same budgets.
 Through the top's timing view, outputs lose the credit for the clock
 path that they share with the reference register.
 The SRAM has only a typical timing view, so every figure of its paths at

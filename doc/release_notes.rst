@@ -9,6 +9,22 @@ The run of record is that of release 1.0, a ``make signoff`` of commit
 ``eb70ab8`` (``runs/signoff_of_record.rst``), and the clean run of a
 later release is the clean ``make handoff`` that named it.
 
+Release 2.0
+-----------
+
+Release 2.0 is a faster grade of the same block, at 1000 MHz, for a core
+whose fabric locks to DDR5-6000.
+It is a new layout of both levels from the function of release 1.3, with
+``COUNT_FREEZE`` folded into the RTL and the bench, and with the
+outlines, pin sides, pin order and routing layers of release 1.3.
+The L6 accumulate loop chooses its addend at the end of the cycle before,
+so that its shifters start from registers (DR-36), the core's
+acknowledge is cleared as the core reset is asserted (DR-35), and the
+layout flow moves the late paths outside the loop to faster threshold
+voltages.
+Its targets stand against its figures in ``README.rst`` while it is the
+current release.
+
 Release 1.3
 -----------
 

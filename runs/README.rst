@@ -255,6 +255,33 @@ None of these is a sign-off figure.
      - not routed
      - not routed
      - 4,413 um2, 60%; 3,989.1 um2 synthesized
+   * - `lane_flow_2_0`_
+     - vfma_lane
+     - final, the release 1.3 loop at 1.000 ns
+     - -73.36
+     - -3,762
+     - +9.02
+     - 0
+     - 0
+     - 27.3% SLVT of 33,192 cells
+   * - `release_2_0`_ (lane)
+     - vfma_lane
+     - final, at 1.000 ns
+     - +3.71
+     - 0
+     - +10.22
+     - 2 gcells, resolved
+     - 0
+     - 4,462 um2, 61%, 33,712 cells
+   * - `release_2_0`_ (top)
+     - vfma_cluster
+     - final, at 1.000 ns
+     - +21.18
+     - 0
+     - +6.24
+     - 9 gcells, resolved
+     - 0
+     - 25,228 top cells
 
 The whole sign-off runs are recorded in `lane_signoff_1`_,
 `lane_signoff_2`_ and `top_signoff_1`_, the top's first partial run in
@@ -278,7 +305,10 @@ constraints for each corner, `release_1_2`_ the run of record of
 release 1.2 with the trials that decided its layout, and `release_1_3`_
 the run of record of release 1.3, the metal-only ECO of ``COUNT_FREEZE``.
 `loop_2_0`_ restructures the accumulate loop for the 1000 MHz grade and
-places the lane once with it.
+places the lane once with it, `lane_flow_2_0`_ closes the paths outside
+the loop with threshold-voltage steps in the flow, `lane_budgets_2_0`_
+measures the lane's port budgets on a 1000 MHz top, and `release_2_0`_
+is the first whole run of release 2.0.
 
 The cell counts of the first synthesis against the estimates, and the
 choice of the queue depth, are in `first_synthesis`_.
@@ -325,3 +355,6 @@ without the suffix.
 .. _release_1_2: release_1_2.rst
 .. _release_1_3: release_1_3.rst
 .. _loop_2_0: loop_2_0.rst
+.. _lane_flow_2_0: lane_flow_2_0.rst
+.. _lane_budgets_2_0: lane_budgets_2_0.rst
+.. _release_2_0: release_2_0.rst

@@ -1,0 +1,179 @@
+Release 2.0, first whole run
+============================
+
+Release 2.0 is the 1000 MHz grade, a new layout of both levels from the
+function of release 1.3.
+This record is of ``make -j2 handoff SIGNOFF_FLAGS=--record THREADS=8``
+on commit ``12202bc`` in the development build folder, from 18:00 to
+19:19 UTC on 2026-12-21.
+It stopped at the drift configuration of the top, whose mutants missed
+their bar, so ``make -j2 handoff-views port-groups`` and the depth-2
+drift configuration were run after it on the same folder, and
+``make pictures`` last.
+It is not a clean run: the folder held the layouts of the same commit,
+which were laid out stage by stage while the flow was being closed, and
+the run signed them off, ran the own checks and the drift
+configurations, and wrote the hand-off views.
+The layouts are the flow's deterministic output for these inputs: the
+clean try below laid out the lane of ``b542a2f``, whose lane inputs are
+those of ``12202bc``, and gave the same final figures to the last digit.
+``--record`` renewed ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF OPEN vfma_lane (not signed off): 23 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN vfma_cluster (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, levels; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PARTIAL vfma_lane_drift (not signed off): 4 passed
+   SIGNOFF FAIL vfma_cluster_drift (not signed off): 4 passed; failed: mutants
+
+Every open item comes from the bench's ``control`` run, which fails at
+exactly ten core cycles a control cycle whatever the RTL
+(``tb/README.rst``), and is listed in ``tb/pending``: the run itself, its
+gate-level repeats, and the mutants and coverage, which need every run
+to pass.
+The top's ``levels`` is open because the lane's run is.
+The drift configurations run the same bench with that run's core period
+0.3% off, and judge the bench, mutants, coverage and the bench's faults.
+
+Clean try of ``b542a2f``
+------------------------
+
+A clean ``make -j2 handoff SIGNOFF_FLAGS=--record THREADS=8`` of commit
+``b542a2f`` into an empty build folder, from 16:51 UTC, laid out both
+levels (lane +3.71 ps setup and +10.22 ps hold, top +20.83 and +6.25 ps,
+in the flow's final reports) and stopped at the lane's sign-off, whose
+``gatesim`` check failed on the synthesized and final netlists' repeats
+of the ``control`` run, which ``tb/pending`` did not yet list.
+Its top, signed off apart on the same build folder, then failed three
+items, which commit ``12202bc`` mends:
+
+* ``crossings``: the synchronized core reset reached the control port's
+  acknowledge synchronizer through the acknowledge's clear, with no
+  entry; it is now listed as a reset crossing.
+* ``electrical``: ``op_valid`` drove a gate beside its port buffer,
+  which the tree stage's setup repair had hung there; the data ports'
+  nets now keep their placement buffers.
+* ``slack``: in ``shift`` the raw reset pin reached the acknowledge
+  synchronizer through the same clear, timed against one core period
+  (-2.16 ns at SS); that path is now false in ``shift``, since the
+  synchronizer takes it as asynchronous.
+
+A second clean try, of ``8af230e`` with the gate-level rows, was
+stopped during its lane layout once those faults were found.
+
+Layout and timing
+-----------------
+
+Sign-off figures, against release 1.3's run of record:
+
+=============================  ==============  ==============  ==============  ==============
+Figure                         Lane 2.0        Lane 1.3        Top 2.0         Top 1.3
+=============================  ==============  ==============  ==============  ==============
+period                         1000 ps         1071.8 ps       1000 ps         1071.8 ps
+setup at SS                    +9.5 ps         +21.8 ps        +27.2 ps        +56.1 ps
+setup at TT                    +149.7 ps       --              +164.3 ps       +203.0 ps
+hold at FF                     +8.4 ps         +8.5 ps         +6.0 ps         +5.2 ps
+static drop                    0.58%           0.56%           0.93%           0.85%
+mean clock arrival, SS         214.3 ps        --              438.7 ps        364.7 ps
+mean clock arrival, TT         157.2 ps        --              326.9 ps        275.9 ps
+mean clock arrival, FF         124.9 ps        --              263.7 ps        226.3 ps
+placed cells                   33,712          --              25,228          --
+=============================  ==============  ==============  ==============  ==============
+
+The flow's own reports of the lane: placed -13.2 ps over 716 ps of
+total negative slack, the tree stage -2.0 ps, the final stage +3.7 ps
+setup and +10.2 ps hold, with no overflow and no router violation.
+The top: placed +52.1 ps, final +21.2 ps setup and +6.2 ps hold.
+
+Flat across both levels, both final netlists with their parasitics
+(``make check-flat-timing``), in ps:
+
+==============================  ==========  ==========  ==========
+Figure                          func SS     func FF     release 1.3
+==============================  ==========  ==========  ==========
+worst setup                     +3.7                    +10.4
+worst hold                      +19.6       +6.2        +6.0 at FF
+setup into the lanes            +213.7                  +277.3
+setup out of the lanes          +210.7                  +282.6
+hold into the lanes             +88.5       +32.6
+hold out of the lanes           +174.3      +73.7
+==============================  ==========  ==========  ==========
+
+The worst flat setup path lies inside a lane, as in release 1.3.
+Global routing left 2 gcells of the lane and 9 of the top over capacity,
+which detailed routing resolved with no violation at either level.
+
+Own checks
+----------
+
+==============================  ==========================================================
+Check                           Result
+==============================  ==========================================================
+reset X                         passes on the RTL and on the final netlists
+gating share                    99.55% of 27,092 flops behind a clock gate
+SLVT share                      20.83% of 294,924 cells (release 1.3: 15.08%)
+scan shift                      5 chains of 6,730, 6,738, 6,730, 6,739 and 79 flops
+cells without a load            none of 33,552 lane cells and 25,068 top cells, 160
+                                spares set aside at each level
+floorplan                       every item on both placed levels; the lane starts at
+                                54.2%
+cell budget                     cluster 293,484 and top 25,068 cells; top hold cells
+                                1,734 against 600, open (release 1.3: 1,800)
+lane budgets                    every group covers the top's delivery plus 30 ps
+control run with drift          passes at 0.9969 and 1.0031 ns
+loop mutant proofs              pass
+queue proofs                    pass at both depths
+drift configurations            lane: bench 15 of 15, mutants 26 of 30 and 20 of 20,
+                                lines 99.1%, branches 99.3%; top: bench 16 of 16,
+                                mutants 25 of 30 (missed) and 18 of 20, lines 99.4%,
+                                branches 99.5%, both faults caught
+==============================  ==========================================================
+
+The lane budgets, from ``build/checks/lane_budgets/budgets.txt``, in ps
+from each copy's mean clock arrival at SS, worst of the eight copies:
+
+=================================  ======  =========  =====
+Group                              Budget  Delivered  Rule
+=================================  ======  =========  =====
+``in_*``                           270     194.1      230
+``in_loop_sel``, ``in_add_sel_*``  370     231.5      270
+``acc_word``                       610     514.0      550
+``stall``                          380     313.1      350
+``rst_n``                          700     577.0      610
+``scan_en``, ``scan_in``           500     432.1      470
+``scan_out``, needed               600     495.8      530
+``out_*``, needed                  300     227.7      260
+``out_*`` minimum, SS              -110    -72.0      -110
+``out_*`` minimum, FF              -110    -40.1      -80
+=================================  ======  =========  =====
+
+Power
+-----
+
+Full-load standard-cell power, from the bench's workload run on both
+final netlists with their parasitics (``make check-power-ratios`` and
+``make check-power-ratios-ss``), in mW and in pJ an operation at one
+operation a cycle:
+
+=========================  ==============  ==============  ==============  ==============
+Figure                     TT 2.0          TT 1.3          SS 2.0          SS 1.3
+=========================  ==============  ==============  ==============  ==============
+full load                  161.42 mW       157.97 mW       139.59 mW       134.68 mW
+energy per operation       161.4 pJ        169.3 pJ        139.6 pJ        144.4 pJ
+leakage                    0.765 mW        0.619 mW        5.280 mW        4.406 mW
+idle / full                1.55%           1.44%           5.14%           4.60%
+partial / full             22.38%          22.17%          25.21%          24.67%
+=========================  ==============  ==============  ==============  ==============
+
+Energy per operation falls 4.7% at TT and 3.3% at SS, within the target
+of at most 5% above release 1.3, and leakage rises by about a fifth,
+since 20.8% of the cells are SLVT against 15.1%.
+
+What was not run
+----------------
+
+* No clean ``make handoff`` of release 2.0 into an empty build folder
+  has been completed.
+* The gate-level runs of ``control`` are judged only at 1.000 ns, where
+  they can't pass; the drift configurations run no gate-level
+  simulation.
