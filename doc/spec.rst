@@ -25,6 +25,10 @@ the three counters so that software can read them as one set during
 traffic.
 It is made in metal alone on the spare cells of the release 1.2 top, and
 the lane is that of release 1.2.
+Releases 1.0 to 1.3 run at 933 MHz.
+Release 2.0 is the 1000 MHz grade, a new layout of both levels from the
+function of release 1.3, whose accumulate loop chooses its addend at the
+end of the cycle before (DR-36).
 
 Numerics
 --------

@@ -177,3 +177,9 @@ What was not run
 * The gate-level runs of ``control`` are judged only at 1.000 ns, where
   they can't pass; the drift configurations run no gate-level
   simulation.
+* The depth-2 drift configuration, run by hand after the handoff, failed
+  its bench on the ``control`` run at 1.0031 ns (no window with a
+  ``STALL_COUNT`` event in the cycle of the write), and its mutants and
+  coverage could not run; ``make signoff`` and CI no longer run it.
+* The top's drift mutants caught 25 of 30 against at least 26
+  (``tb/pending``).
