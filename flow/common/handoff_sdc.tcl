@@ -37,7 +37,7 @@ foreach line $lines {
 
 # committed lines with every variable written out
 # The sign-off procedures are left out, and each budget names its reference register directly, so that any timer
-# reads the file. A set that names objects is written into each line that uses it.
+# reads the file. A set that names objects or a number, such as the period, is written into each line that uses it.
 set values {}
 set text {}
 set noted 0
@@ -64,7 +64,7 @@ foreach line $lines {
     dict for {variable value} $values {
         regsub -all "\\\$$variable\\M" $line [string map {\\ \\\\ & \\&} $value] line
     }
-    if {[regexp {^\s*set\s+(\w+)\s+(\[.*\])\s*$} $line -> variable value]} {
+    if {[regexp {^\s*set\s+(\w+)\s+(\[.*\]|-?[0-9.]+)\s*$} $line -> variable value]} {
         dict set values $variable $value
         continue
     }
