@@ -330,7 +330,9 @@ the final levels of the first clean run of release 1.2, of commit
 ``vfma_cluster_path_1_2.png`` the cells of each level's worst path at SS
 in the flow's report, alone on the die with the blocks.
 ``make pictures`` writes the same four pictures of HEAD's layouts
-without the suffix.
+without the suffix: ``vfma_lane.png``, ``vfma_cluster.png``,
+``vfma_lane_path.png`` and ``vfma_cluster_path.png`` show the final
+levels of release 2.0 from the run of `release_2_0`_.
 
 .. _lane_first_placement: lane_first_placement.rst
 .. _first_synthesis: first_synthesis.rst
