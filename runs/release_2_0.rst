@@ -174,6 +174,15 @@ What was not run
 
 * No clean ``make handoff`` of release 2.0 into an empty build folder
   has been completed.
+* ``make -j2 handoff-views port-groups`` did not finish: its first try
+  failed the hand-off constraints' check, because the constraints' new
+  period variable was copied into the written files, and the writer,
+  mended in a later commit, was run again but stopped before the views'
+  check and the port groups ended.
+  The hand-off views, their budgets at each corner and every port
+  group's slack against sign-off's register and with an ideal edge are
+  therefore not yet given for release 2.0.
+* CI has not run the changed steps of ``make test`` on a clean clone.
 * The gate-level runs of ``control`` are judged only at 1.000 ns, where
   they can't pass; the drift configurations run no gate-level
   simulation.
