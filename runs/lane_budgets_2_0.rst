@@ -32,13 +32,13 @@ copy has, counted from the mean clock arrival as the budget is, as in
 the measurement of release 1.0.
 The latest arrival at the same cells from the copy's mean clock arrival
 is printed beside it as a check.
-The two differ by the drive of the port, the budget helper's reference
+The two differ by the drive of the port, the budget procedure's reference
 register and the derate on the copy's longer clock tree, which places the
 copy's registers further from their mean than the lane alone's.
 
 The mean clock arrival is taken over the registers that the budget
-helper averages, and the mean over the whole design must match the
-helper's own figure within 0.5 ps.
+procedure averages, and the mean over the whole design must match the
+procedure's own figure within 0.5 ps.
 
 ==========  ==========  ==============================
 Corner      Lane alone  Lane copies flat

@@ -101,13 +101,13 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 if {[info commands mean_clock_arrival] eq ""} {
-    fail "$sdc does not source the port budgets' helper"
+    fail "$sdc does not source the port budgets' procedure"
 }
 set clock [setting CHECK_CLOCK core_clk]
 
 # mean clock arrival of each copy
-# The registers are those that the budgets' helper averages: rising-edge registers of the clock, without macros and
-# without cells that drive a clock. The mean of all of them must match the helper's own figure.
+# The registers are those that the budgets' procedure averages: rising-edge registers of the clock, without macros and
+# without cells that drive a clock. The mean of all of them must match the procedure's own figure.
 set scopes [expr {[llength $copies] > 0 ? $copies : {{}}}]
 set sums {}
 set total 0.0
@@ -144,9 +144,9 @@ foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
 if {$count == 0} {
     fail "no register of $clock"
 }
-set helper [mean_clock_arrival $clock]
-if {abs($total / $count - $helper) > 0.5} {
-    fail [format "the registers average %.1f ps where the helper gives %.1f ps" [expr {$total / $count}] $helper]
+set procedure_mean [mean_clock_arrival $clock]
+if {abs($total / $count - $procedure_mean) > 0.5} {
+    fail [format "the registers average %.1f ps where the procedure gives %.1f ps" [expr {$total / $count}] $procedure_mean]
 }
 set means {}
 foreach scope $scopes {
