@@ -176,12 +176,16 @@ What was not run
   has been completed.
 * ``make -j2 handoff-views port-groups`` did not finish: its first try
   failed the hand-off constraints' check, because the constraints' new
-  period variable was copied into the written files, and the writer,
-  mended in a later commit, was run again but stopped before the views'
-  check and the port groups ended.
-  The hand-off views, their budgets at each corner and every port
-  group's slack against sign-off's register and with an ideal edge are
-  therefore not yet given for release 2.0.
+  period variable was copied into the written files.
+  With the writer mended (commit ``310ca34``) the second try wrote the
+  views, passed the views' check at SS, TT and FF (the operand group
+  meets hold through the views with an ideal edge by 2.8 ps at FF and
+  7.8 ps at TT, against 6.6 and 10.5 ps in release 1.3) and the
+  constraints' check of every lane file and of the top's files at SS and
+  TT, and was stopped at the end of the session before the top's files
+  at FF, the copy into ``build/handoff/`` and ``make port-groups``.
+  Every port group's slack against sign-off's register and with an
+  ideal edge is therefore not yet given for release 2.0.
 * CI has not run the changed steps of ``make test`` on a clean clone.
 * The gate-level runs of ``control`` are judged only at 1.000 ns, where
   they can't pass; the drift configurations run no gate-level
