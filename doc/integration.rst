@@ -370,10 +370,12 @@ Against release 1.3 the chip sees these changes:
 * The scan chains keep their ports and clocks, with 6,730, 6,738, 6,730 and 6,739 flops in chains 0
   to 3 and 79 in chain 4.
 * The spare cells keep their groups and places at both levels.
-* The hand-off views of release 2.0 and its port groups, against
-  sign-off's reference register and with an ideal edge at each corner,
-  are not yet written: ``make handoff-views`` and ``make port-groups``
-  give them (``runs/release_2_0.rst``).
+* The top's views of release 2.0 pass the views' check at SS, TT and FF,
+  and the operand group meets hold through them with an ideal edge by
+  2.8 ps at FF and 7.8 ps at TT (release 1.3: 6.6 and 10.5 ps).
+  Its port groups, against sign-off's reference register and with an
+  ideal edge at each corner, are not yet written: ``make port-groups``
+  gives them (``runs/release_2_0.rst``).
 
 Release 1.3
 -----------
