@@ -23,7 +23,7 @@ define stamp
 endef
 
 .PHONY: all synth synth-lane synth-cluster synth-loop equiv-lane prove-mutants equiv-mutants prove-queue test signoff \
-	signoff-lane signoff-cluster signoff-drift handoff clean FORCE
+	signoff-lane signoff-cluster signoff-drift handoff unit-lane clean FORCE
 
 all: synth
 
@@ -184,12 +184,20 @@ $(QUEUE_PROOF)/ready_without_stall/refuted: $(QUEUE_FILES) tests/formal/ready_wi
 	done
 	@touch $@
 
+# lane unit bench against the reference model, on the RTL of this checkout or of the checkout LANE_UNIT_ROOT
+
+LANE_UNIT_OUT ?= build/unit/lane
+LANE_UNIT_ROOT ?= .
+
+unit-lane:
+	SIM_RUN="$(SIM_RUN)" SIM_FLAGS="$(SIM_FLAGS)" scripts/unit_lane.sh $(LANE_UNIT_OUT) $(LANE_UNIT_ROOT)
+
 # continuous integration
 
 # The benches and the layout steps run side by side, each group on its own share of the threads, and every sign-off
 # run writes into a folder of its own. The cluster's mutants take longest, so its group gets the most threads.
 TEST_GROUPS := bench-lane bench-cluster bench-top layout
-TEST_STEPS_bench-lane := bench-lane bench-lane-drift
+TEST_STEPS_bench-lane := unit-lane bench-lane bench-lane-drift
 TEST_STEPS_bench-cluster := bench-cluster-drift
 TEST_STEPS_bench-top := bench-cluster bench-depth2
 TEST_STEPS_layout := place-lane equiv-lane early-lane floorplan early-cluster control-drift
@@ -251,6 +259,9 @@ test-bench-depth2:
 test-control-drift:
 	$(MAKE) --no-print-directory check-control-drift
 
+test-unit-lane:
+	$(MAKE) --no-print-directory unit-lane LANE_UNIT_OUT=build/test/unit-lane
+
 test-place-lane: $(LANE_PLACED_DEF)
 	mkdir -p $(LANE)/gate
 	IN=$(LANE_PLACED_ODB) SDC=constraints/vfma_lane.sdc FLOW_DIR=flow PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
@@ -303,6 +314,6 @@ handoff: signoff handoff-views port-groups
 
 clean:
 	rm -rf $(LANE) $(CLUSTER) $(LOOP) $(MUTANTS) $(QUEUE_PROOF) build/test build/handoff build/handoff_sdc \
-		build/port_groups build/checks
+		build/port_groups build/checks build/unit
 
 FORCE:

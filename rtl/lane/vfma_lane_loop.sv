@@ -179,7 +179,10 @@ module vfma_lane_loop (
   );
 
   assign product_sticky = !l5_none & product_below_sticky;
-  assign order_unknown = l5_tiny & addend_subnormal;
+  // Only a difference of a product below the minimum exponent and a subnormal addend lies below twice the smallest
+  // normal number, so its order alone waits for the sign. A sum reaches the next binade and takes the far path's
+  // own one-place normalization.
+  assign order_unknown = l5_tiny & addend_subnormal & subtract;
 
   // far path: full alignment, one-place normalization
   logic        [52:0] far_sig;

@@ -388,6 +388,75 @@ def leading_zeros_cases(lane):
                     lane.op(a, b, c, rm=rm, neg_add=neg_add)
 
 
+def tiny_product_operands(rng, exponent):
+    """Magnitudes of A and B whose product has the exponent given, below the minimum one, from two
+    normal factors or with B subnormal, whose exponent counts its leading zeros."""
+    if rng.random() < 0.5:
+        first = rng.randint(-700, -330)
+        second = exponent - first
+        a = (first + 1023) << 52 | rng.getrandbits(52)
+        b = (second + 1023) << 52 | rng.getrandbits(52)
+        return a, b
+    place = rng.randint(0, 51)
+    b = 1 << place | rng.getrandbits(place)
+    first = exponent - (place - 1074)
+    return (first + 1023) << 52 | rng.getrandbits(52), b
+
+
+def tiny_sum_operands(rng, count):
+    """Operand sets of a product and a subnormal addend whose sum lies in [2^-1022, 2^-1020). After
+    the four fixed sets, two in three have a product below the minimum exponent and a sum of at least
+    2^-1021, and the rest lie below 2^-1021 or have a product at -1022."""
+    sets = [(0x3FF8000000000000, 0x000FFFFFFFFFFFFF, 0x000FFFFFFFFFFFFF),
+            (0x202F643265933480, 0x1FD722DE8AA378FE, 0x0009F9D00F256455),
+            (0x3FF8000000000000, 0x0008000000000000, 0x000C000000000000),
+            (0x3FFFFFFFFFFFFFFF, 0x000FFFFFFFFFFFFF, 0x000FFFFFFFFFFFFF)]
+    while len(sets) < count:
+        pick = rng.random()
+        if pick < 0.55:
+            exponent = -1023
+        elif pick < 0.7:
+            exponent = -1024
+        elif pick < 0.85:
+            exponent = rng.randint(-1070, -1025)
+        else:
+            exponent = -1022
+        if exponent == -1022:
+            a = 1023 << 52 | rng.getrandbits(52)
+            b = 1 << 52 | rng.getrandbits(52)
+        else:
+            a, b = tiny_product_operands(rng, exponent)
+        place = 51 if rng.random() < 0.5 else rng.randint(0, 50)
+        c = 1 << place | rng.getrandbits(place)
+        total = model.fma64(a, b, c, model.RTZ)[0]
+        upper = exponent < -1022 and total >= 0x0020000000000000
+        if 0x0010000000000000 <= total < 0x0030000000000000 and upper == (len(sets) % 3 != 0):
+            sets.append((a, b, c))
+    return sets
+
+
+def tiny_sums(lane, rng, count):
+    """Effective additions of a product below the minimum exponent and a subnormal addend from
+    operand C, acc_word and the previous result at distances 1 to 4, with both signs and every rounding
+    mode, and the effective subtractions of the same operands."""
+    lane.op(0x3FF8000000000000, 0x000FFFFFFFFFFFFF, 0x000FFFFFFFFFFFFF, rm=model.RTZ)
+    lane.op(0x202F643265933480, 0x9FD722DE8AA378FE, 0x0009F9D00F256455, rm=model.RNE, neg_add=1)
+    for a, b, c in tiny_sum_operands(rng, count):
+        for sign in (0, 1):
+            for rm in range(8):
+                neg_prod = rng.getrandbits(1)
+                addend_flip = rng.getrandbits(1)
+                signed_a = a | (sign ^ neg_prod) << 63
+                signed_c = c | (sign ^ addend_flip) << 63
+                for neg_add in (addend_flip, 1 - addend_flip):
+                    lane.op(signed_a, b, signed_c, rm=rm, neg_prod=neg_prod, neg_add=neg_add)
+                    lane.op(signed_a, b, 0, rm=rm, neg_prod=neg_prod, neg_add=neg_add, src=1, acc=signed_c)
+                    for distance in (1, 2, 3, 4):
+                        lane.op(0, 0, signed_c, rm=rm)
+                        lane.idle(distance - 1)
+                        lane.op(signed_a, b, 0, rm=rm, neg_prod=neg_prod, neg_add=neg_add, src=2)
+
+
 def dot_carry_chains(lane):
     """A DOT16 result that carries out of its rounding, which moves the next window up."""
     first_a = fp16(2.0 ** -13)
@@ -557,6 +626,7 @@ def main():
     window_sweep(lane, rng, args.count // 4)
     forwarded_carry(lane)
     leading_zeros_cases(lane)
+    tiny_sums(lane, random.Random(args.seed + 1), 24)
     singles(lane, rng, args.count)
     special_chains(lane, rng)
     near_cancellation(lane, rng)
