@@ -199,7 +199,7 @@ unit-lane:
 TEST_GROUPS := bench-lane bench-cluster bench-top layout
 TEST_STEPS_bench-lane := unit-lane bench-lane bench-lane-drift
 TEST_STEPS_bench-cluster := bench-cluster-drift
-TEST_STEPS_bench-top := bench-cluster bench-depth2
+TEST_STEPS_bench-top := write-path-reset write-path-reset-fail-case bench-cluster bench-depth2
 TEST_STEPS_layout := place-lane equiv-lane early-lane floorplan early-cluster control-drift
 TEST_STEPS := $(foreach group,$(TEST_GROUPS),$(TEST_STEPS_$(group)))
 TEST_THREADS ?= 4
@@ -261,6 +261,12 @@ test-control-drift:
 
 test-unit-lane:
 	$(MAKE) --no-print-directory unit-lane LANE_UNIT_OUT=build/test/unit-lane
+
+test-write-path-reset:
+	$(MAKE) --no-print-directory check-write-path-reset CHECKS=build/test/checks
+
+test-write-path-reset-fail-case:
+	$(MAKE) --no-print-directory check-write-path-reset-fail-case CHECKS=build/test/checks
 
 test-place-lane: $(LANE_PLACED_DEF)
 	mkdir -p $(LANE)/gate

@@ -46,11 +46,11 @@ CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
 .PHONY: checks checks-lane checks-fail-cases check-reset-xprop check-reset-xprop-netlist check-gating-share \
 	check-gating-share-lane check-vt-mix check-vt-mix-lane check-scan-shift check-scan-shift-lane \
 	check-power-ratios check-power-ratios-ss check-cell-budget check-cell-budget-fail-case check-loadless \
-	check-loadless-fail-case check-control-drift
+	check-loadless-fail-case check-control-drift check-write-path-reset check-write-path-reset-fail-case
 
 checks: check-reset-xprop check-reset-xprop-netlist check-gating-share check-vt-mix check-scan-shift \
 	check-power-ratios check-power-ratios-ss check-flat-timing lane-budgets check-cell-budget check-loadless \
-	check-floorplan check-control-drift prove-mutants prove-queue
+	check-floorplan check-control-drift check-write-path-reset prove-mutants prove-queue
 
 checks-lane: check-gating-share-lane check-vt-mix-lane check-scan-shift-lane
 
@@ -187,10 +187,28 @@ check-control-drift:
 	SIM_RUN="$(SIM_RUN)" SIM_FLAGS="$(SIM_FLAGS)" scripts/control_drift.sh $(CHECKS)/control_drift \
 		"$(CONTROL_DRIFT_PERIODS)" $(CONTROL_DRIFT_SOURCES)
 
+# accumulator write path against the core reset, on the elaborated RTL of this checkout or of WRITE_PATH_ROOT
+WRITE_PATH_ROOT ?= .
+WRITE_PATH_FILES = $(CLUSTER_RTL) tb/models/ICGx2_ASAP7_75t_L.sv $(MACRO_MODELS)
+WRITE_PATH_RESET = python3 scripts/write_path_reset.py --top vfma_cluster --reset u_core_reset --out $(1) \
+	$(addprefix $(2)/,$(WRITE_PATH_FILES))
+
+check-write-path-reset:
+	@$(call WRITE_PATH_RESET,$(CHECKS)/write_path_reset,$(WRITE_PATH_ROOT))
+
+# the columns on the synchronized core reset, without the register between
+WRITE_PATH_CASE := $(CHECKS)/cases/write_path_reset
+
+check-write-path-reset-fail-case:
+	@rm -rf $(WRITE_PATH_CASE) && mkdir -p $(WRITE_PATH_CASE)/design
+	@cp --parents $(WRITE_PATH_FILES) $(WRITE_PATH_CASE)/design
+	@patch -s -p1 -d $(WRITE_PATH_CASE)/design < $(CHECK_CASES)/column_reset_removed.patch
+	@$(call expect_fail,$(call WRITE_PATH_RESET,$(WRITE_PATH_CASE),$(WRITE_PATH_CASE)/design),$(WRITE_PATH_CASE).log)
+
 # each check once on a bad input
 
 checks-fail-cases: $(CELL_MODELS) check-flat-timing-fail-case check-view-budgets-fail-case check-cell-budget-fail-case \
-	check-loadless-fail-case
+	check-loadless-fail-case check-write-path-reset-fail-case
 	@$(call expect_fail,SIM_RUN="$(SIM_RUN)" SIM_FLAGS="$(SIM_FLAGS)" scripts/control_drift.sh \
 		$(CHECKS)/cases/control_drift "$(lastword $(CONTROL_DRIFT_PERIODS))" +fault=freeze_late \
 		$(CONTROL_DRIFT_SOURCES),$(CHECKS)/cases/control_drift.log)

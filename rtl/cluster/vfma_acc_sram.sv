@@ -1,5 +1,6 @@
 module vfma_acc_sram (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        stall,
   input  logic        scan_en,
   input  logic        read_enable,
@@ -13,10 +14,11 @@ module vfma_acc_sram (
 
   logic sram_clk;
 
-  // the clock stops while stalled, so a read taken before the stall keeps its word
+  // The clock stops while stalled, so a read taken before the stall keeps its word. It also stops from the first
+  // edge of the column's reset, so that a word that enters the write path at that edge is never written.
   vfma_clock_gate u_sram_gate (
     .clk         (clk),
-    .enable      (!stall & (read_enable | write_enable)),
+    .enable      (!stall & rst_n & (read_enable | write_enable)),
     .test_enable (scan_en),
     .gated_clk   (sram_clk)
   );

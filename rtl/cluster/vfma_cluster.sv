@@ -34,6 +34,7 @@ module vfma_cluster #(
 );
 
   logic             core_reset_n;
+  logic             column_reset_n;
   logic             ctrl_reset_n;
   logic             stall;
   logic [3:0]       column_stall;
@@ -59,7 +60,7 @@ module vfma_cluster #(
   logic [7:0][1:0]  bypass_held;
   logic [5:0]       read_address;
   logic [7:0][1:0]  write_next;
-  logic [5:0]       write_address;
+  logic [5:0]       write_address_next;
   logic             request;
   logic             request_write;
   logic [7:0]       request_address;
@@ -106,6 +107,13 @@ module vfma_cluster #(
     .test_mode   (test_mode),
     .rst_n       (ctrl_reset_n)
   );
+
+  // The columns take the core reset through one more register, as each lane does at its pin, so that its
+  // asynchronous assertion reaches every flop of the accumulator write path at the same edge, one edge after the
+  // queue, the hazard and the control registers.
+  always_ff @(posedge core_clk) begin
+    column_reset_n <= core_reset_n;
+  end
 
   // stall register for the queue, the hazard history and the counters
   always_ff @(posedge core_clk) begin
@@ -174,7 +182,7 @@ module vfma_cluster #(
     .bypass_held   (bypass_held),
     .read_address  (read_address),
     .write_next    (write_next),
-    .write_address (write_address),
+    .write_address_next (write_address_next),
     .result_valid  (res_valid)
   );
 
@@ -182,7 +190,7 @@ module vfma_cluster #(
   for (genvar column = 0; column < 4; column++) begin : g_column
     vfma_column u_column (
       .clk              (core_clk),
-      .rst_n            (core_reset_n),
+      .rst_n            (column_reset_n),
       .res_stall        (res_stall),
       .scan_en          (scan_en),
       .stall            (column_stall[column]),
@@ -213,7 +221,7 @@ module vfma_cluster #(
       .bypass_held      (bypass_held[2*column+1:2*column]),
       .read_address     (read_address),
       .write_next       (write_next[2*column+1:2*column]),
-      .write_address    (write_address),
+      .write_address_next (write_address_next),
       .acc_word         (acc_word[2*column+1:2*column]),
       .out_valid        (out_valid[2*column+1:2*column]),
       .out_result       (out_result[2*column+1:2*column]),

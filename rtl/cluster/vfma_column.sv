@@ -31,7 +31,7 @@ module vfma_column (
   input  logic [1:0][1:0]    bypass_held,
   input  logic [5:0]         read_address,
   input  logic [1:0][1:0]    write_next,
-  input  logic [5:0]         write_address,
+  input  logic [5:0]         write_address_next,
   output logic [1:0][63:0]   acc_word,
   input  logic [1:0]         out_valid,
   input  logic [1:0][63:0]   out_result,
@@ -63,6 +63,13 @@ module vfma_column (
     .test_enable (scan_en),
     .gated_clk   (select_clk)
   );
+
+  // The write address moves with the write enables, under the same reset, for both lanes' macros.
+  logic [5:0] write_address;
+
+  always_ff @(posedge select_clk) begin
+    write_address <= write_address_next;
+  end
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic                feeder_clk;
@@ -158,6 +165,7 @@ module vfma_column (
     // accumulator
     vfma_acc_sram u_acc_sram (
       .clk           (clk),
+      .rst_n         (rst_n),
       .stall         (stall),
       .scan_en       (scan_en),
       .read_enable   (read_enable),

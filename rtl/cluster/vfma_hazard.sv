@@ -24,7 +24,7 @@ module vfma_hazard (
   output logic [7:0][1:0] bypass_held,
   output logic [5:0]      read_address,
   output logic [7:0][1:0] write_next,
-  output logic [5:0]      write_address,
+  output logic [5:0]      write_address_next,
   output logic            result_valid
 );
 
@@ -250,12 +250,13 @@ module vfma_hazard (
   end
 
   // SRAM addresses, read in L2 and written from RR
-  // The addresses have flops of their own, so that the load of eight macro pins stays off the distance rule's
-  // compares.
+  // The read address has flops of its own, so that the load of eight macro pins stays off the distance rule's
+  // compares. The write address is registered in each column, under the column's reset, beside the write enables.
   always_ff @(posedge history_clk) begin
     read_address <= address_q[2];
-    write_address <= address_q[FIELD_STAGES];
   end
+
+  assign write_address_next = address_q[FIELD_STAGES];
 
   assign result_valid = valid_q[STAGES];
 
