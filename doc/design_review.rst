@@ -24,6 +24,8 @@ SG-1 to SG-5 are the findings on the plan of the 1000 MHz grade
 (release 2.0), DR-35 was found when the top-level bench first ran at
 that grade's period, and DR-36 comes from the loop's synthesis at that
 grade.
+DR-37 and DR-38 are faults in the RTL of that grade's first layout
+(commit ``50e3247``), each shown with a failing case.
 
 .. list-table::
    :header-rows: 1
@@ -434,3 +436,34 @@ grade.
      - ``runs/loop_2_0.rst`` (the loop and the lane synthesized, the lane
        placed); ``chains``, ``interlock`` and ``random``; the equivalence
        of the placed lane
+   * - DR-37
+     - An FMA64 whose product lies below the minimum exponent and whose
+       addend is subnormal took the far path's fixed place at the frame
+       for an effective addition too, which holds only for a difference.
+       A sum in [2^-1021, 2^-1020) lost its top bit and came back
+       subnormal with a false underflow, from every addend source: 1.5
+       times ``0x000FFFFFFFFFFFFF`` plus ``0x000FFFFFFFFFFFFF`` in RTZ
+       gave ``0x0007FFFFFFFFFFFD`` with flags ``0x3`` for
+       ``0x0023FFFFFFFFFFFE`` with inexact alone.
+     - serious
+     - The fixed place is taken for an effective subtraction alone, so
+       that a sum takes the far path's one-place normalization, for
+       operand C, an accumulator and the forwarded result alike.
+     - the lane's unit bench (``make unit-lane``), which fails on the
+       earlier RTL; every bench run
+   * - DR-38
+     - The columns took the synchronized core reset, which falls
+       asynchronously, as a synchronous reset on the result register,
+       the write enables and the half enables. Its arrival spread
+       between these flops could load a zeroed or partly zeroed result
+       at the same edge as a live write enable, which the SRAM then
+       wrote into the accumulator, and an enable caught in its aperture
+       could go metastable into the SRAM's gate.
+     - serious
+     - The columns take the reset through one more register, as each
+       lane does at its pin, the write address moves into each column
+       under that reset, and each SRAM's clock stops from the columns'
+       first reset edge. Only a result that is in the result register
+       when the reset is asserted can still be written.
+     - ``make check-write-path-reset``, with its fail case on the
+       earlier RTL; ``core_reset``

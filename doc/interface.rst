@@ -135,8 +135,8 @@ gets one operation a cycle.
 A stall of ``n`` cycles, or a wait of ``n`` cycles in IR, therefore costs
 such a sender exactly ``n`` cycles in which it may not send, at either
 queue depth.
-``op_ready`` is low while the core is in reset and in the first cycle
-after the synchronized reset ends.
+``op_ready`` is low from the first ``core_clk`` edge after ``core_rst_n``
+falls through the first cycle after the synchronized reset ends.
 An operation sent in a cycle in which the core is in reset is not
 accepted, whatever ``op_ready`` showed before, and is not counted in
 ``OP_COUNT``.
@@ -206,15 +206,19 @@ cycle in which it lowers ``ctl_req``, and the next request may use new
 values from its first cycle.
 All four inputs are sampled by ``ctrl_clk`` registers at the pins, and
 ``ctl_ack`` and ``ctl_rdata`` come from ``ctrl_clk`` registers.
-The core performs each access exactly once, a few core cycles after the
-registered request has passed its synchronizer.
+The core performs each access exactly once, in the core cycle that
+begins at the third ``core_clk`` edge after the ``ctrl_clk`` edge that
+registers the request (the fourth when the synchronizer's first stage
+resolves late), well before ``ctl_ack`` rises.
 At rest (at least 8 ``ctrl_clk`` cycles after the last access ended and
 after each reset was released) ``ctl_ack`` rises exactly 4 ``ctrl_clk``
 cycles after the first cycle in which ``ctl_req`` is high: the pin
 register, two synchronizer stages and the ``ctl_ack`` register.
 A request raised in the first cycle in which ``ctl_ack`` is low sees 5
-cycles, because the core's acknowledge of the previous access is still
-crossing, and a request raised a cycle later sees 4.
+cycles when the previous ``ctl_req`` fell in the first cycle of its
+``ctl_ack``, because the core's acknowledge is then still crossing.
+Every other request that no reset delays sees 4.
+These figures hold with ``core_clk`` at its ``func`` rate.
 A requester may hold ``ctl_req`` high after ``ctl_ack`` for any time;
 ``ctl_ack`` then stays high, ``ctl_rdata`` holds, and the access is not
 repeated.
@@ -232,9 +236,12 @@ Address  Register          Access  Function
 0x01     ``LANE_DISABLE``  RW      bits 7:0: a set bit disables that lane; bit 8:
                                    ``COUNT_FREEZE`` (release 1.3); bits 31:9 read 0
 0x02     ``FLAGS``         W1C     sticky ``res_flags``: each taken result ORs its flags in
-0x03     ``OP_COUNT``      RO      operations accepted, modulo 2^32
-0x04     ``STALL_COUNT``   RO      cycles in which the stall register was set, modulo 2^32
-0x05     ``RESULT_COUNT``  RO      results taken by writeback, modulo 2^32 (release 1.1)
+0x03     ``OP_COUNT``      RO      operations accepted in cycles in which ``COUNT_FREEZE``
+                                   is clear, modulo 2^32
+0x04     ``STALL_COUNT``   RO      cycles in which the stall register is set and
+                                   ``COUNT_FREEZE`` is clear, modulo 2^32
+0x05     ``RESULT_COUNT``  RO      results taken by writeback in cycles in which
+                                   ``COUNT_FREEZE`` is clear, modulo 2^32 (release 1.1)
 other    --                --      read as 0, writes ignored
 =======  ================  ======  ========================================================
 
@@ -250,19 +257,20 @@ same cycle, the bit is set.
 ``LANE_DISABLE`` applies to every operation that leaves IR from the
 cycle after the core performs the write.
 ``OP_COUNT`` counts an operation in the cycle in which it is accepted at
-the pins, and ``STALL_COUNT`` counts every cycle in which the stall
-register is set.
+the pins, and ``STALL_COUNT`` counts a cycle in which the stall register
+is set.
 ``RESULT_COUNT`` counts a result in the cycle in which writeback takes it
 (``res_valid`` high and ``res_stall`` low in the cycle before), as
 ``FLAGS`` does, so a result that a stall holds on the bus is counted once.
 The core reset clears all three counters, and writes to them are ignored.
 A read of a counter during traffic returns a value that the counter held
 at one cycle of the access, never a mix of two.
+The cluster is empty when no operation is in the queue, in IR or in a
+pipeline rank up to the result register, and no result is held on the bus.
 Every accepted operation returns exactly one result, also when
 ``op_lane_en`` or ``LANE_DISABLE`` leaves it no lane, so ``RESULT_COUNT``
-equals ``OP_COUNT`` whenever the cluster is empty: no operation is in the
-queue, in IR or in a pipeline rank up to the result register, and no result
-is held on the bus.
+equals ``OP_COUNT`` whenever the cluster is empty, unless a
+``COUNT_FREEZE`` window began or ended while it was not.
 
 ``COUNT_FREEZE`` (bit 8 of ``LANE_DISABLE``, from release 1.3) stops the
 three counters, so that software reads them as one consistent set during
@@ -285,29 +293,45 @@ traffic: it sets the bit, reads ``OP_COUNT``, ``STALL_COUNT`` and
   while the bit is set.
 * The bit changes nothing else: ``FLAGS``, the lane disables, every other
   register and every port behave as with the bit clear.
-* After frozen windows that began and ended with the cluster empty,
-  ``RESULT_COUNT`` still equals ``OP_COUNT`` whenever the cluster is
-  empty. A window that begins or ends during traffic can leave them apart,
-  since an operation and its result may fall on either side of its edge.
+* Where a window begins or ends during traffic, an operation and its
+  result can fall on either side of its edge, and only one of them is
+  counted.
 
 Resets
 ------
 
 ``core_rst_n`` and ``ctrl_rst_n`` are asserted asynchronously and
 released through two-flop synchronizers in their own domains.
+A synchronized reset ends at the second edge of its own clock after its
+pin rises, and the first cycle after the reset begins at that edge.
 The core reset clears every pipeline valid bit, the queue, the stall
 register, the control registers and the previous results.
 It does not clear the accumulator SRAMs, which hold their words.
 Operations in flight are lost, and no result is shown for them.
+
+The queue, the hazard logic, the stall register and the control registers
+take the core reset at the first ``core_clk`` edge after ``core_rst_n``
+falls.
+The columns, which hold the accumulator write path, take it through one
+more register, as each lane does at its ``rst_n`` pin, so that its
+asynchronous assertion reaches every flop of the write path at the same
+edge.
+The columns and the lanes therefore enter and leave the reset one core
+edge after the rest of the core, and each SRAM's clock stops from the
+columns' first reset edge.
 A result that is in the result register when the reset is asserted may
-still write its accumulator at the first reset edge, because the SRAM
-clocks are not gated by the reset.
+still write its accumulator at the first core edge of the reset, because
+the columns take the reset one edge later.
+A result that enters the result register at that edge is never written.
 
 ====================================  ============================================================
 Case                                  Outcome
 ====================================  ============================================================
-core reset alone                      ``op_ready`` and ``res_valid`` are low from the first core
-                                      cycle of the reset until the first cycle after it ends.
+core reset alone                      ``op_ready`` and ``res_valid`` keep their values in the core
+                                      cycle in which ``core_rst_n`` falls, and a result shown then
+                                      is complete and may be taken. They are low from the next
+                                      ``core_clk`` edge through the first cycle after the
+                                      synchronized reset ends.
                                       An access not yet acknowledged waits, with ``ctl_ack`` low,
                                       unless its acknowledge was already crossing when the
                                       reset began (up to 2.5 ``ctrl_clk`` cycles before): it was
@@ -323,13 +347,18 @@ core reset alone                      ``op_ready`` and ``res_valid`` are low fro
                                       values. An access whose acknowledge was already high keeps
                                       ``ctl_ack`` high until ``ctl_req`` falls, and is not
                                       performed again.
-control reset alone                   the request and acknowledge registers clear, and ``ctl_ack``
-                                      is low. An access cut short by the reset has been
-                                      performed once or not at all, depending on whether the
-                                      core had taken the request. Core traffic goes on.
+control reset alone                   the request and acknowledge registers clear at the next
+                                      ``ctrl_clk`` edge, and ``ctl_ack`` is low from that edge.
+                                      No request is taken during the reset. An access cut short
+                                      by the reset has been performed once or not at all,
+                                      depending on whether the core had taken the request, which
+                                      it can still do until one ``ctrl_clk`` cycle and four core
+                                      cycles after the reset is asserted. Core traffic goes on.
 first cycle after the core reset      an operation may be sent in any cycle in which ``op_ready``
                                       was high ``QUEUE_DEPTH`` cycles before
-first cycle after the control reset   a request raised in that cycle is taken
+first cycle after the control reset   a request raised in that cycle, or high when the reset ends,
+                                      is taken. A ``ctl_req`` held through the reset from an
+                                      access acknowledged before it is therefore performed again.
 ====================================  ============================================================
 
 Lane ports

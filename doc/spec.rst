@@ -18,8 +18,8 @@ Release 1.1 adds one read-only control register, ``RESULT_COUNT`` at
 address 0x05, which counts the results taken by writeback modulo 2^32.
 It is made as an ECO on the signed-off top, and the lane is that of
 release 1.0.
-Every accepted operation returns exactly one result, so ``RESULT_COUNT``
-equals ``OP_COUNT`` whenever the cluster is empty.
+Every accepted operation returns exactly one result, and the interface
+document (Control port) states when ``RESULT_COUNT`` equals ``OP_COUNT``.
 Release 1.3 adds ``COUNT_FREEZE``, bit 8 of ``LANE_DISABLE``, which holds
 the three counters so that software can read them as one set during
 traffic.
@@ -305,7 +305,15 @@ Both resets are asserted asynchronously and released through two-flop
 synchronizers in their own domains, whose flops have asynchronous
 resets and take no part in scan.
 Every other flop has a synchronous reset or none.
-The lane takes the synchronized core reset on ``rst_n``.
+The lane takes the synchronized core reset on ``rst_n`` and registers it
+at the pin.
+The spine registers it once more for the columns, so that its
+assertion reaches every flop of the accumulator write path at the same
+edge.
+The columns and the lanes enter and leave the reset together, one core
+edge after the queue, the hazard logic, the global stall register and
+the control registers.
+Each column's reset also closes the clock gates of its SRAMs.
 In ``test_mode`` the synchronizers are bypassed.
 
 Scan
