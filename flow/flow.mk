@@ -61,7 +61,7 @@ $(LANE)/views/vfma_lane_%.lib: $(LANE_VIEW_SOURCE) flow/lane/views.tcl
 CLUSTER_SDC := constraints/vfma_cluster.sdc
 CLUSTER_BLOCKS := BLOCK_LEFS=$(LANE)/views/vfma_lane.lef BLOCK_LIBS_SS=$(LANE)/views/vfma_lane_SS.lib \
 	BLOCK_LIBS_TT=$(LANE)/views/vfma_lane_TT.lib BLOCK_LIBS_FF=$(LANE)/views/vfma_lane_FF.lib \
-	BLOCK_ARRIVAL_SS=$(LANE)/views/vfma_lane_SS.arrival
+	BLOCK_ARRIVAL_SS=$(LANE)/views/vfma_lane_SS.arrival BLOCK_SDC=$(LANE_SDC)
 CLUSTER_COMMON := flow/common/platform.tcl flow/common/load.tcl flow/common/save.tcl $(CLUSTER_SDC) \
 	$(LANE)/views/vfma_lane.lef $(LANE)/views/vfma_lane_SS.lib
 

@@ -80,7 +80,7 @@ final-cluster: $(CLUSTER)/final/vfma_cluster.def $(CLUSTER)/final/vfma_cluster.g
 
 $(CLUSTER)/cts/vfma_cluster.odb: $(CLUSTER)/place/vfma_cluster.odb $(LANE)/views/vfma_lane_FF.lib \
 		$(LANE)/views/vfma_lane_SS.arrival flow/cluster/cts.tcl flow/cluster/operand_delay.tcl flow/common/spares.tcl \
-		$(TREE_COMMON)
+		flow/cluster/lane_budgets.tcl flow/common/port_delays.tcl $(LANE_SDC) $(TREE_COMMON)
 	$(call layout_stage,flow/cluster/cts.tcl,$(@D),IN=$< SDC=$(CLUSTER_SDC) $(CLUSTER_BLOCKS) $(TREE_CORNERS))
 
 $(CLUSTER)/route/vfma_cluster.odb: $(CLUSTER)/cts/vfma_cluster.odb flow/cluster/route.tcl flow/cluster/operand_delay.tcl \

@@ -45,6 +45,8 @@ proc read_lines {path} {
     return $lines
 }
 
+source [file dirname [info script]]/../flow/common/port_delays.tcl
+
 set level [setting CHECK_LEVEL]
 set corner [setting CHECK_CORNER]
 set out [setting CHECK_OUT]
@@ -163,47 +165,11 @@ set figure_names {arrival_max_rise arrival_max_fall slack_max_rise slack_max_fal
 switch $level {
     lane {
         # budgets of the lane constraints, a group for each delay command
-        # The constraints are read again in an interpreter whose commands only record the delays, so that each group
-        # keeps the port names and values that the file gives.
-        set handle [open $sdc]
-        set text [read $handle]
-        close $handle
-        set parser [interp create]
-        $parser eval {
-            set delays {}
-            proc unknown {args} {}
-            proc source {args} {}
-            proc at_mean_arrival {clock} {
-                return [list -clock $clock]
-            }
-            proc get_ports {patterns} {
-                return $patterns
-            }
-            proc record {direction args} {
-                set values {}
-                for {set i 0} {$i < [llength $args] - 1} {incr i} {
-                    set word [lindex $args $i]
-                    if {$word in {-max -min}} {
-                        incr i
-                        dict set values [string range $word 1 end] [lindex $args $i]
-                    } elseif {$word in {-clock -reference_pin}} {
-                        incr i
-                    }
-                }
-                lappend ::delays [list $direction [lindex $args end] $values]
-            }
-            proc set_input_delay {args} {
-                record input {*}$args
-            }
-            proc set_output_delay {args} {
-                record output {*}$args
-            }
-        }
-        if {[catch {$parser eval $text} message]} {
-            fail "cannot read the delays of $sdc: $message"
+        if {[catch {read_port_delays $sdc} delays]} {
+            fail $delays
         }
         set groups {}
-        foreach delay [$parser eval {set delays}] {
+        foreach delay $delays {
             lassign $delay direction patterns values
             dict for {side value} $values {
                 if {![string is double -strict $value]} {
@@ -212,7 +178,6 @@ switch $level {
                 dict set groups [list $direction $patterns] $side $value
             }
         }
-        interp delete $parser
         if {[dict size $groups] == 0} {
             fail "no port delays in $sdc"
         }

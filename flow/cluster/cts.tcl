@@ -181,6 +181,7 @@ repair_design
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/cluster/operand_delay.tcl
 repair_timing -setup
+source $::env(FLOW_DIR)/cluster/lane_budgets.tcl
 
 # spare groups for metal-only ECOs at the control registers and port, at the queue and at each column's results,
 # placed once the tree and its repair stand
