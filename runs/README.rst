@@ -282,6 +282,51 @@ None of these is a sign-off figure.
      - 9 gcells, resolved
      - 0
      - 25,228 top cells
+   * - `design_faults_2_0`_ (lane, default price)
+     - vfma_lane
+     - final, at 1.000 ns
+     - -14.07
+     - -418
+     - +10.11
+     - 1 gcell edge, resolved
+     - 0
+     - 4,536 um2, 62%, 33,941 cells
+   * - `design_faults_2_0`_ (lane, price 8)
+     - vfma_lane
+     - final, at 1.000 ns
+     - -23.17
+     - -1,614
+     - +10.26
+     - 4 gcell edges, resolved
+     - 0
+     - 4,614 um2, 63%, 34,841 cells
+   * - `design_faults_2_0`_ (lane, and the clean run of ``0a285fb``)
+     - vfma_lane
+     - final, at 1.000 ns
+     - +7.05
+     - 0
+     - +10.24
+     - 1 gcell edge, resolved
+     - 0
+     - 4,840 um2, 66%, 36,901 cells
+   * - `design_faults_2_0`_ (top, before the lane budgets' repair)
+     - vfma_cluster
+     - final, at 1.000 ns
+     - +42.17
+     - 0
+     - +6.01
+     - 5 gcell edges, resolved
+     - 0
+     - 25,205 top cells
+   * - `release_2_0`_ (top, clean run of ``0a285fb``)
+     - vfma_cluster
+     - final, at 1.000 ns
+     - +49.37
+     - 0
+     - +6.08
+     - 5 gcell edges, resolved
+     - 0
+     - 25,104 top cells
 
 The whole sign-off runs are recorded in `lane_signoff_1`_,
 `lane_signoff_2`_ and `top_signoff_1`_, the top's first partial run in
@@ -308,7 +353,9 @@ the run of record of release 1.3, the metal-only ECO of ``COUNT_FREEZE``.
 places the lane once with it, `lane_flow_2_0`_ closes the paths outside
 the loop with threshold-voltage steps in the flow, `lane_budgets_2_0`_
 measures the lane's port budgets on a 1000 MHz top, and `release_2_0`_
-is the first whole run of release 2.0.
+holds the whole runs of release 2.0.
+`design_faults_2_0`_ records the mends of two design faults of release
+2.0 with their tests, and the lane's layout again with them.
 
 The cell counts of the first synthesis against the estimates, and the
 choice of the queue depth, are in `first_synthesis`_.
@@ -332,7 +379,7 @@ in the flow's report, alone on the die with the blocks.
 ``make pictures`` writes the same four pictures of HEAD's layouts
 without the suffix: ``vfma_lane.png``, ``vfma_cluster.png``,
 ``vfma_lane_path.png`` and ``vfma_cluster_path.png`` show the final
-levels of release 2.0 from the run of `release_2_0`_.
+levels of release 2.0 from its clean run of ``0a285fb`` in `release_2_0`_.
 
 .. _lane_first_placement: lane_first_placement.rst
 .. _first_synthesis: first_synthesis.rst
@@ -360,3 +407,4 @@ levels of release 2.0 from the run of `release_2_0`_.
 .. _lane_flow_2_0: lane_flow_2_0.rst
 .. _lane_budgets_2_0: lane_budgets_2_0.rst
 .. _release_2_0: release_2_0.rst
+.. _design_faults_2_0: design_faults_2_0.rst
