@@ -354,28 +354,61 @@ Against release 1.3 the chip sees these changes:
   those of release 1.3: the final DEF files of both releases give the
   same die and the same place, layer and orientation for every one of the
   top's 2,204 pins and the lane's 356.
-* The mean clock arrival at the top's registers is 438.7 ps after the
-  ``core_clk`` pin at SS, 326.9 ps at TT and 263.7 ps at FF (release 1.3: 364.7,
-  275.9 and 226.3 ps).
-* Full-load standard-cell power is 161.42 mW at TT and 139.59 mW at SS, which
-  at one operation a cycle is 161.4 pJ and 139.6 pJ an operation (release
-  1.3: 169.3 and 144.4 pJ at 933 MHz), with leakage of 0.765 and 5.280 mW
-  (0.619 and 4.406 mW), since more of the cells are SLVT.
-  The idle and partial-load ratios are 1.55% and 22.38% at TT and
-  5.14% and 25.21% at SS.
+* The mean clock arrival at the top's registers is 375.4 ps after the
+  ``core_clk`` pin at SS, 279.2 ps at TT and 225.6 ps at FF (release 1.3:
+  364.7, 275.9 and 226.3 ps).
+* Full-load standard-cell power is 166.77 mW at TT and 143.37 mW at SS,
+  which at one operation a cycle is 166.8 pJ and 143.4 pJ an operation
+  (release 1.3: 169.3 and 144.4 pJ at 933 MHz), with leakage of 0.815 and
+  5.568 mW (0.619 and 4.406 mW), since more of the cells are SLVT.
+  The idle and partial-load ratios are 1.46% and 22.30% at TT and
+  5.01% and 25.13% at SS.
 * ``ctl_ack`` no longer rises for an access whose acknowledge had not
   begun to cross when the core reset was asserted: the core's
   acknowledge is cleared as the reset pin falls, as the interface
   document states (DR-35).
-* The scan chains keep their ports and clocks, with 6,730, 6,738, 6,730 and 6,739 flops in chains 0
-  to 3 and 79 in chain 4.
+* An FMA64 whose product lies below the minimum exponent and whose
+  subnormal addend sums with it into [2^-1021, 2^-1020) returns the
+  correctly rounded normal result, where release 1.3 returned a
+  subnormal with a false underflow (DR-37).
+* The columns and the lanes take the core reset one core edge after the
+  queue, the hazard logic and the control registers, and each SRAM's
+  clock stops from the columns' first reset edge, so a core reset
+  asserted at any moment leaves each accumulator word as it was, or
+  holding the result that was in the result register at the assertion
+  (DR-38). ``op_ready`` and ``res_valid`` fall at the same edge as in
+  release 1.3.
+* The scan chains keep their ports and clocks, with 6,735, 6,743, 6,735
+  and 6,743 flops in chains 0 to 3 and 79 in chain 4.
 * The spare cells keep their groups and places at both levels.
 * The top's views of release 2.0 pass the views' check at SS, TT and FF,
   and the operand group meets hold through them with an ideal edge by
-  2.8 ps at FF and 7.8 ps at TT (release 1.3: 6.6 and 10.5 ps).
-  Its port groups, against sign-off's reference register and with an
-  ideal edge at each corner, are not yet written: ``make port-groups``
-  gives them (``runs/release_2_0.rst``).
+  7.3 ps at FF and 14.7 ps at TT (release 1.3: 6.6 and 10.5 ps).
+  ``make port-groups`` gives each port group's worst slack at each
+  corner against sign-off's reference register with the constraints'
+  driving cells, and with an ideal edge (``runs/release_2_0.rst``):
+
+  ================  ======  ========  ========  ========  ========
+  Group             Corner  Setup     Setup,    Hold      Hold,
+                                      ideal               ideal
+  ================  ======  ========  ========  ========  ========
+  operand           SS      49.0      73.9      42.0      20.6
+  operand           TT      184.7     200.2     26.4      14.7
+  operand           FF      257.5     268.1     14.7      7.3
+  result            SS      251.7     251.7     78.3      78.3
+  result            TT      345.3     345.3     56.1      56.1
+  result            FF      403.5     403.5     42.2      42.2
+  control request   SS      4,752.7   4,765.0   33.6      27.7
+  control request   TT      4,823.1   4,831.0   15.0      11.0
+  control request   FF      4,859.3   4,864.7   6.1       2.9
+  control response  SS      4,767.2   4,767.2   125.0     125.0
+  control response  TT      4,834.1   4,834.1   82.5      82.4
+  control response  FF      4,867.5   4,867.6   53.9      53.9
+  ================  ======  ========  ========  ========  ========
+
+  Slack is in ps, and an ideal edge takes the constraints' driving cell
+  off the inputs, which gives the operand group 24.9 ps more setup at SS
+  and 7.4 ps less hold at FF.
 
 Release 1.3
 -----------
@@ -488,13 +521,13 @@ Release 2.0 is not signed off: both levels give SIGNOFF OPEN, because
 the bench's ``control`` run can't pass at exactly ten core cycles a
 control cycle, and ``README.rst`` lists its figures with their runs
 (``doc/release_notes.rst`` those of releases 1.0 to 1.3).
-Setup is +9.5 ps at the lane's sign-off and +27.2 ps at the top's, and
-+3.7 ps when the cluster is timed flat across both levels, inside a
+Setup is +13.4 ps at the lane's sign-off and +53.5 ps at the top's, and
++7.0 ps when the cluster is timed flat across both levels, inside a
 lane, so the block has little room at SS at 1000 MHz.
-Hold is +6.0 ps at the top's sign-off and +6.2 ps flat at FF, so the
+Hold is +4.9 ps at the top's sign-off and +6.1 ps flat at FF, so the
 chip's tree has little room to skew ``core_clk`` against the port
 budgets.
-The mean clock arrival at the top's registers is 74 ps later at SS than
+The mean clock arrival at the top's registers is 10.7 ps later at SS than
 in release 1.3, and the chip's tree must deliver ``core_clk`` that much
 earlier for the same budgets.
 Through the top's timing view, outputs lose the credit for the clock

@@ -283,7 +283,8 @@ flops, as in the gated D-driver of "Development of an embedded processor
 core SH-X2" (Okada and others), section 4.3 and its figure 4.
 The valid bits are behind the lane gate alone, so that an empty stage
 clears its successor's valid bit.
-The synchronized reset is ORed into every gate enable.
+The synchronized reset is ORed into every gate enable but those of the
+SRAMs, which it closes.
 The spine's feeder and result slices are gated by the operation's valid
 bit and their lane's enable.
 
