@@ -164,15 +164,15 @@ further from the clock than the default, so only the price of 20 is
 kept.
 Most of the added cells are the repair's rebuilt logic (13,666 cells
 against 6,872 at the default price).
+At the price of 20 the lane costs 2,960 cells more than at the default price, and the
+cluster's 320,312 standard cells in the clean run of ``0a285fb``
+(``release_2_0.rst``) miss the budget of 300,000, which stays open in
+``tb/pending`` (row ``cluster_cells``).
 A run at the price of 20 that rebuilt each cone from its own leaves
 alone (``-keep_cones 1``), to add fewer cells, left the tree stage
 40.9 ps short and stopped at the ECO stage, whose threshold swaps took
 SLVT to 32.18% of the lane's cells against the cap of 32%, so it was
-not kept either.
-The lane then costs 2,960 cells more than at the default price, and the
-cluster's 320,312 standard cells in the clean run of ``0a285fb``
-(``release_2_0.rst``) miss the budget of 300,000, which stays open in
-``tb/pending`` (row ``cluster_cells``).
+not kept.
 
 Lane budgets at the top
 -----------------------
