@@ -322,7 +322,13 @@ columns' first reset edge.
 A result that is in the result register when the reset is asserted may
 still write its accumulator at the first core edge of the reset, because
 the columns take the reset one edge later.
-A result that enters the result register at that edge is never written.
+A result that enters the result register at that edge is neither shown
+nor written.
+Each SRAM writes only at the end of a cycle in which ``res_valid`` shows
+the result, because its write waits for the register that drives
+``res_valid``.
+A result that is never shown is therefore never written, whichever of
+that register and the columns' register takes the falling reset first.
 
 ====================================  ============================================================
 Case                                  Outcome

@@ -315,6 +315,9 @@ The columns and the lanes enter and leave the reset together, one core
 edge after the queue, the hazard logic, the global stall register and
 the control registers.
 Each column's reset also closes the clock gates of its SRAMs.
+Each SRAM's write also waits for the hazard logic's valid bit that
+drives ``res_valid``, so that a result is written only while it is
+shown, whichever of the two registers takes the falling reset first.
 In ``test_mode`` the synchronizers are bypassed.
 
 Scan

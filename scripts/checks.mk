@@ -46,11 +46,12 @@ CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
 .PHONY: checks checks-lane checks-fail-cases check-reset-xprop check-reset-xprop-netlist check-gating-share \
 	check-gating-share-lane check-vt-mix check-vt-mix-lane check-scan-shift check-scan-shift-lane \
 	check-power-ratios check-power-ratios-ss check-cell-budget check-cell-budget-fail-case check-loadless \
-	check-loadless-fail-case check-control-drift check-write-path-reset check-write-path-reset-fail-case
+	check-loadless-fail-case check-control-drift check-write-path-reset check-write-path-reset-fail-case \
+	check-write-path-reset-netlist
 
 checks: check-reset-xprop check-reset-xprop-netlist check-gating-share check-vt-mix check-scan-shift \
 	check-power-ratios check-power-ratios-ss check-flat-timing lane-budgets check-cell-budget check-loadless \
-	check-floorplan check-control-drift check-write-path-reset prove-mutants prove-queue
+	check-floorplan check-control-drift check-write-path-reset check-write-path-reset-netlist prove-mutants prove-queue
 
 checks-lane: check-gating-share-lane check-vt-mix-lane check-scan-shift-lane
 
@@ -190,20 +191,36 @@ check-control-drift:
 # accumulator write path against the core reset, on the elaborated RTL of this checkout or of WRITE_PATH_ROOT
 WRITE_PATH_ROOT ?= .
 WRITE_PATH_FILES = $(CLUSTER_RTL) tb/models/ICGx2_ASAP7_75t_L.sv $(MACRO_MODELS)
-WRITE_PATH_RESET = python3 scripts/write_path_reset.py --top vfma_cluster --reset u_core_reset --out $(1) \
-	$(addprefix $(2)/,$(WRITE_PATH_FILES))
+WRITE_PATH_ARGS := --top vfma_cluster --reset u_core_reset --reset-port core_rst_n --static test_mode --shown res_valid
+WRITE_PATH_RESET = python3 scripts/write_path_reset.py $(WRITE_PATH_ARGS) --out $(1) $(addprefix $(2)/,$(WRITE_PATH_FILES))
 
 check-write-path-reset:
 	@$(call WRITE_PATH_RESET,$(CHECKS)/write_path_reset,$(WRITE_PATH_ROOT))
 
-# the columns on the synchronized core reset, without the register between
-WRITE_PATH_CASE := $(CHECKS)/cases/write_path_reset
+# the same on the top's final netlist, with the logic cells' functions and the rest as black boxes, so that no copy
+# of a deciding register made by synthesis or layout goes unseen
+WRITE_PATH_LOGIC_LIBS = $(foreach group,AO OA INVBUF SIMPLE,$(foreach vt,LVT RVT SLVT, \
+	$(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+WRITE_PATH_CELL_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib)) \
+	$(ASAP7)/lib/NLDM/fakeregfile_64x64.lib $(LANE)/views/vfma_lane_SS.lib
+WRITE_PATH_NETLIST ?= $(CLUSTER_FINAL_NETLIST)
+
+check-write-path-reset-netlist:
+	@python3 scripts/write_path_reset.py $(WRITE_PATH_ARGS) --out $(CHECKS)/write_path_reset_netlist \
+		--netlist $(WRITE_PATH_NETLIST) $(addprefix --liberty ,$(WRITE_PATH_LOGIC_LIBS)) \
+		$(addprefix --cell-liberty ,$(WRITE_PATH_CELL_LIBS))
+
+# the columns on the synchronized core reset without the register between, and a write that does not wait for
+# res_valid's register
+WRITE_PATH_CASES := column_reset_removed write_before_shown
 
 check-write-path-reset-fail-case:
-	@rm -rf $(WRITE_PATH_CASE) && mkdir -p $(WRITE_PATH_CASE)/design
-	@cp --parents $(WRITE_PATH_FILES) $(WRITE_PATH_CASE)/design
-	@patch -s -p1 -d $(WRITE_PATH_CASE)/design < $(CHECK_CASES)/column_reset_removed.patch
-	@$(call expect_fail,$(call WRITE_PATH_RESET,$(WRITE_PATH_CASE),$(WRITE_PATH_CASE)/design),$(WRITE_PATH_CASE).log)
+	@for case in $(WRITE_PATH_CASES); do \
+		folder=$(CHECKS)/cases/write_path_reset/$$case; \
+		rm -rf $$folder && mkdir -p $$folder/design && cp --parents $(WRITE_PATH_FILES) $$folder/design && \
+		patch -s -p1 -d $$folder/design < $(CHECK_CASES)/$$case.patch || exit 1; \
+		$(call expect_fail,$(call WRITE_PATH_RESET,$$folder,$$folder/design),$$folder.log) || exit 1; \
+	done
 
 # each check once on a bad input
 

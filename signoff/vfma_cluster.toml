@@ -64,7 +64,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 scheme = "reset"
 from = ["core_rst_n", "ctrl_rst_n"]
 modes = ["func"]
-reason = "outside pins, asserted at once and released through the two-flop reset synchronizers of their own domains. The core reset reaches the queue, the hazard logic and the control registers at the first core edge after its assertion, and the lanes and the columns, which hold the accumulator write path, through one more register each at the next edge, so that every flop of that path takes it at the same edge"
+reason = "outside pins, asserted at once and released through the two-flop reset synchronizers of their own domains. The core reset reaches the queue, the hazard logic and the control registers at the first core edge after its assertion, and the lanes and the columns, which hold the accumulator write path, through one more register each at the next edge, so that every flop of that path takes it at the same edge. Each accumulator SRAM writes only while res_valid shows the result, from the hazard logic's valid bit that drives res_valid, so a result that the reset hides is never written, whichever of that bit and the columns' register takes the falling reset first"
 
 [[crossing]]
 scheme = "other"

@@ -222,6 +222,7 @@ module vfma_cluster #(
       .read_address     (read_address),
       .write_next       (write_next[2*column+1:2*column]),
       .write_address_next (write_address_next),
+      .result_valid     (res_valid),
       .acc_word         (acc_word[2*column+1:2*column]),
       .out_valid        (out_valid[2*column+1:2*column]),
       .out_result       (out_result[2*column+1:2*column]),

@@ -32,6 +32,7 @@ module vfma_column (
   input  logic [5:0]         read_address,
   input  logic [1:0][1:0]    write_next,
   input  logic [5:0]         write_address_next,
+  input  logic               result_valid,
   output logic [1:0][63:0]   acc_word,
   input  logic [1:0]         out_valid,
   input  logic [1:0][63:0]   out_result,
@@ -172,6 +173,7 @@ module vfma_column (
       .read_address  (read_address),
       .read_data     (sram_word),
       .write_enable  (write_enable),
+      .result_valid  (result_valid),
       .write_halves  (write_halves),
       .write_address (write_address),
       .write_data    (result_data)
