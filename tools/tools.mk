@@ -14,6 +14,10 @@ synth_summary = awk '/^(cells|registers|worst slack)/' $(1)/results.txt; \
 	awk '$$3 ~ /_ASAP7_75t_/ { n = $$1; if ($$3 ~ /_SL$$/) s += n; else if ($$3 ~ /_L$$/) l += n; else r += n } \
 	END { t = s + l + r; printf "LVT %.1f%%, SLVT %.1f%%, RVT %.1f%% of %d cells\n", 100*l/t, 100*s/t, 100*r/t, t }' $(1)/cells.txt
 
+# synthesis's estimate of the layout, whose latest path gives the slack that the loop alone is judged by
+# $(call synth_estimate,DIR)
+synth_estimate = awk '/^Path from/ { paths++ } paths == 1' $(1)/estimate.txt
+
 # router, and its own options for the layout scripts' repair steps
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 PNR_OPTIONS := tools/pnr_options.tcl
