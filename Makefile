@@ -23,7 +23,7 @@ define stamp
 endef
 
 .PHONY: all synth synth-lane synth-cluster synth-loop equiv-lane prove-mutants equiv-mutants prove-queue test signoff \
-	signoff-lane signoff-cluster signoff-drift handoff unit-lane clean FORCE
+	signoff-lane signoff-cluster signoff-drift handoff unit-lane reset-order reset-order-fail-case clean FORCE
 
 all: synth
 
@@ -34,7 +34,7 @@ synth: synth-lane synth-cluster
 synth-lane: $(LANE)/synth/vfma_lane.v
 synth-cluster: $(CLUSTER)/synth/vfma_cluster.v
 synth-loop: $(LOOP)/synth/vfma_lane_loop.v
-	@head -40 $(LOOP)/synth/paths.txt
+	@$(call synth_estimate,$(LOOP)/synth)
 
 $(LANE)/synth/inputs.sha256: FORCE
 	$(call stamp,$@,$(LANE_RTL) constraints/vfma_lane.sdc tools/synth.tcl)
@@ -192,6 +192,30 @@ LANE_UNIT_ROOT ?= .
 unit-lane:
 	SIM_RUN="$(SIM_RUN)" SIM_FLAGS="$(SIM_FLAGS)" scripts/unit_lane.sh $(LANE_UNIT_OUT) $(LANE_UNIT_ROOT)
 
+# core resets whose fall reaches the hazard logic's valid bits and the columns' reset register in either order, on
+# the RTL of this checkout or of the checkout RESET_ORDER_ROOT
+RESET_ORDER_OUT ?= build/unit/reset_order
+RESET_ORDER_ROOT ?= .
+RESET_ORDERS := as_built columns_late columns_early
+RESET_ORDER_FILES = $(CLUSTER_RTL) tb/models/fakeregfile_64x64.sv tb/models/ICGx2_ASAP7_75t_L.sv
+
+reset-order:
+	@for order in $(RESET_ORDERS); do \
+		SIM_RUN="$(SIM_RUN)" SIM_FLAGS="$(SIM_FLAGS)" scripts/reset_order.sh $(RESET_ORDER_OUT) $$order \
+			$(RESET_ORDER_ROOT) || exit 1; \
+	done
+
+# the late order on a copy whose SRAM write does not wait for res_valid's register, which must fail
+reset-order-fail-case:
+	@rm -rf $(RESET_ORDER_OUT)/case && mkdir -p $(RESET_ORDER_OUT)/case/design
+	@cp --parents $(RESET_ORDER_FILES) $(RESET_ORDER_OUT)/case/design
+	@patch -s -p1 -d $(RESET_ORDER_OUT)/case/design < tests/cases/checks/write_before_shown.patch
+	@if SIM_RUN="$(SIM_RUN)" SIM_FLAGS="$(SIM_FLAGS)" scripts/reset_order.sh $(RESET_ORDER_OUT)/case columns_late \
+		$(RESET_ORDER_OUT)/case/design > $(RESET_ORDER_OUT)/case.log 2>&1; then \
+		cat $(RESET_ORDER_OUT)/case.log; echo "FAIL reset-order-fail-case: a write before res_valid passed"; exit 1; \
+	fi; grep -E '^reset_order |^FAIL ' $(RESET_ORDER_OUT)/case.log && grep -qE '^reset_order .* [1-9][0-9]* faults$$' \
+		$(RESET_ORDER_OUT)/case.log && echo "PASS reset-order-fail-case: failed as it must"
+
 # continuous integration
 
 # The benches and the layout steps run side by side, each group on its own share of the threads, and every sign-off
@@ -199,7 +223,8 @@ unit-lane:
 TEST_GROUPS := bench-lane bench-cluster bench-top layout
 TEST_STEPS_bench-lane := unit-lane bench-lane bench-lane-drift
 TEST_STEPS_bench-cluster := bench-cluster-drift
-TEST_STEPS_bench-top := write-path-reset write-path-reset-fail-case bench-cluster bench-depth2
+TEST_STEPS_bench-top := write-path-reset write-path-reset-fail-case reset-order reset-order-fail-case bench-cluster \
+	bench-depth2
 TEST_STEPS_layout := place-lane equiv-lane early-lane floorplan early-cluster control-drift
 TEST_STEPS := $(foreach group,$(TEST_GROUPS),$(TEST_STEPS_$(group)))
 TEST_THREADS ?= 4
@@ -267,6 +292,12 @@ test-write-path-reset:
 
 test-write-path-reset-fail-case:
 	$(MAKE) --no-print-directory check-write-path-reset-fail-case CHECKS=build/test/checks
+
+test-reset-order:
+	$(MAKE) --no-print-directory reset-order RESET_ORDER_OUT=build/test/reset-order
+
+test-reset-order-fail-case:
+	$(MAKE) --no-print-directory reset-order-fail-case RESET_ORDER_OUT=build/test/reset-order
 
 test-place-lane: $(LANE_PLACED_DEF)
 	mkdir -p $(LANE)/gate

@@ -25,7 +25,9 @@ SG-1 to SG-5 are the findings on the plan of the 1000 MHz grade
 that grade's period, and DR-36 comes from the loop's synthesis at that
 grade.
 DR-37 and DR-38 are faults in the RTL of that grade's first layout
-(commit ``50e3247``), each shown with a failing case.
+(commit ``50e3247``), each shown with a failing case, and DR-39 is a
+fault left by the mend of DR-38 (commit ``0dae4af``), shown the same
+way.
 
 .. list-table::
    :header-rows: 1
@@ -467,3 +469,25 @@ DR-37 and DR-38 are faults in the RTL of that grade's first layout
        when the reset is asserted can still be written.
      - ``make check-write-path-reset``, with its fail case on the
        earlier RTL; ``core_reset``
+   * - DR-39
+     - Each SRAM's write followed the columns' own register of the core
+       reset, and ``res_valid`` the hazard logic's valid bits, which
+       take the falling reset directly. Nothing ordered the two
+       samples, so a result that entered the result register at the
+       edge that cleared the valid bits could still be written one edge
+       later. An operation that was lost and never shown then changed
+       its accumulator word, and a sender that sends the lost
+       operations again adds it twice.
+     - serious
+     - Each SRAM's write waits for the valid bit that drives
+       ``res_valid``, so that a result is written only in a cycle in
+       which it is shown, whichever register takes the reset first.
+       No other state that survives a core reset is decided by a
+       sample of its own: the counters, flags and previous results are
+       cleared, and the control port keeps the behaviour that the
+       interface gives for an access cut short by a reset.
+     - ``make reset-order``, which fails on the earlier RTL with the
+       columns' register one edge late; ``make
+       check-write-path-reset`` and ``make
+       check-write-path-reset-netlist``, each seen to fail on the
+       earlier design

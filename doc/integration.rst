@@ -373,11 +373,13 @@ Against release 1.3 the chip sees these changes:
   subnormal with a false underflow (DR-37).
 * The columns and the lanes take the core reset one core edge after the
   queue, the hazard logic and the control registers, and each SRAM's
-  clock stops from the columns' first reset edge, so a core reset
-  asserted at any moment leaves each accumulator word as it was, or
-  holding the result that was in the result register at the assertion
-  (DR-38). ``op_ready`` and ``res_valid`` fall at the same edge as in
-  release 1.3.
+  clock stops from the columns' first reset edge (DR-38).
+  Each SRAM writes only while ``res_valid`` shows the result, from the
+  one register that drives it (DR-39), so a core reset asserted at any
+  moment leaves each accumulator word as it was, or holding the result
+  that was in the result register at the assertion.
+  ``op_ready`` and ``res_valid`` fall at the same edge as in release
+  1.3.
 * The scan chains keep their ports and clocks, with 6,735, 6,743, 6,735
   and 6,743 flops in chains 0 to 3 and 79 in chain 4.
 * The spare cells keep their groups and places at both levels.
