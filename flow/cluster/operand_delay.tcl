@@ -4,8 +4,8 @@
 # registers. Each port that misses takes one of the kit's hold cells on the net into its two registers, the
 # smallest that covers its own miss, where buffer repair put two to four buffers on each end. The aim lies 12 ps past
 # the margin, for the driving cell that the views leave out and for what the extracted wires take, so that hold is
-# met with an ideal edge as the views see it. Setup keeps a floor well inside the port's budget. The cells are
-# dont_touch, so that setup repair does not size them back into buffers.
+# met with an ideal edge as the views see it. Setup keeps a floor well inside the port's budget. A new cell is left
+# free, so that a second one can follow it in series, and the route stage checks hold again on the extracted wires.
 set delay_cells {HB1xp67_ASAP7_75t_L 12 HB1xp67_ASAP7_75t_R 14 HB2xp67_ASAP7_75t_L 18 HB2xp67_ASAP7_75t_R 21
     HB3xp67_ASAP7_75t_L 24 HB3xp67_ASAP7_75t_R 28 HB4xp67_ASAP7_75t_L 31 HB4xp67_ASAP7_75t_R 37}
 set delay_aim [expr {$hold_margin + 12}]
@@ -88,10 +88,16 @@ foreach port [get_ports $operand_ports] {
 
     # a cell from an earlier round grows, so that a port keeps one where one is enough
     if {$grow} {
+        set smaller [[$earlier getMaster] getName]
         $earlier setDoNotTouch 0
         replace_cell [get_cells [$earlier getName]] [lindex [get_lib_cells */$chosen] 0]
+        if {[port_slack $port max] < $delay_setup_floor} {
+            replace_cell [get_cells [$earlier getName]] [lindex [get_lib_cells */$smaller] 0]
+            incr left
+        } else {
+            incr padded
+        }
         $earlier setDoNotTouch 1
-        incr padded
         continue
     }
     set x 0
@@ -108,10 +114,37 @@ foreach port [get_ports $operand_ports] {
     insert_buffer -buffer_cell $chosen -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] \
         -buffer_name operand_delay -net_name operand_delayed \
         -location [list [expr {double($x) / $loads / $dbu}] [expr {double($y) / $loads / $dbu}]]
+    # The new cell drives the loads on the old net, and the port's side moves to the new net.
+    set inserted ""
     foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal] && [string match operand_delay* [[$iterm getInst] getName]]} {
-            [$iterm getInst] setDoNotTouch 1
+        if {[$iterm isOutputSignal] && [string match operand_delay* [[$iterm getInst] getName]]} {
+            set inserted [$iterm getInst]
         }
+    }
+    if {$inserted eq ""} {
+        error "operand delay: no delay cell drives [$net getName] after its insertion"
+    }
+
+    # The setup estimate above counts a hold cell at twice its FF delay, but an HB1 cell on op_lane_en[5] took 93 ps
+    # at SS and left the IR gate's enable 0.3 ps. A cell that breaks the port's setup floor is taken out again, and
+    # the port's side goes back onto the old net, for hold repair.
+    if {[port_slack $port max] < $delay_setup_floor} {
+        set driving [[$inserted findITerm A] getNet]
+        set name [$inserted getName]
+        foreach iterm [$driving getITerms] {
+            if {[[$iterm getInst] getName] ne $name} {
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        foreach bterm [$driving getBTerms] {
+            $bterm disconnect
+            $bterm connect $net
+        }
+        odb::dbInst_destroy $inserted
+        odb::dbNet_destroy $driving
+        incr left
+        continue
     }
     incr padded
 }
