@@ -3,6 +3,8 @@ source $::env(FLOW_DIR)/common/loadless.tcl
 set block [ord::get_db_block]
 
 # flops behind a pin, through a few levels of logic
+# Buffers count no level: timing-driven global placement buffers nets before the chains are stitched, and one such
+# buffer between a synchronizer's stages hid the pair, so that a chain ended on the first stage.
 proc driving_flops {iterm depth} {
     set net [$iterm getNet]
     if {$net eq "NULL" || $depth == 0} {
@@ -19,10 +21,11 @@ proc driving_flops {iterm depth} {
     if {[[$inst getMaster] isSequential] && [$inst findITerm CLK] ne "NULL"} {
         return [list $inst]
     }
+    set level [expr {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] ? 0 : 1}]
     set found {}
     foreach term [$inst getITerms] {
         if {[$term isInputSignal]} {
-            lappend found {*}[driving_flops $term [expr {$depth - 1}]]
+            lappend found {*}[driving_flops $term [expr {$depth - $level}]]
         }
     }
     return $found
@@ -166,6 +169,9 @@ dict for {clock flops} $domains {
 }
 
 puts "scan stitch: [dict size $second_stage] synchronizer first stages, each followed by its second stage"
+dict for {first_stage next} $second_stage {
+    puts "scan stitch: [$first_stage getName] followed by [$next getName]"
+}
 
 # hardened blocks that chains of their clock pass through, ordered down and up the columns
 set blocks {}
