@@ -68,8 +68,8 @@ source $::env(FLOW_DIR)/common/clocked_sdc.tcl
 # slack than the advance.
 # The gate hangs on that net through a buffer of its own beside the net's driver. Its long wire on the net itself
 # slowed every register below the net, by up to 44 ps at SS in the end columns.
-proc clock_arrival {pin} {
-    with_output_to_variable text {report_arrival -scene SS -digits 3 $pin}
+proc clock_arrival {pin {scene SS}} {
+    with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
     if {![regexp {\(core_clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
         error "cts: no rising core_clk arrival at [get_full_name $pin]"
     }
@@ -114,6 +114,71 @@ dict for {gate iterm} $memory_gates {
     hang_tap $tap $chosen
     puts [format "cts: %s %.1f ps from the aim at register level, %.1f ps through %s on %s" [$gate getName] $start \
         $best [$tap getName] [$chosen getName]]
+}
+estimate_parasitics -placement
+
+# feeders ahead of their instruction registers
+# Each column lane's feeder rank loads its operation from its queue lane's instruction registers over wires alone,
+# and the two gates' branches part near the root, so the hold of these 208 transfers a lane rests on a few
+# picoseconds between the branches. Each feeder gate therefore takes its clock from the net of its branch that brings
+# the feeders' mean arrival at FF nearest to 10 ps ahead of the registers', through a buffer of its own as the SRAM
+# gates do, or stays on its own net if that is nearer. The feeders' enables keep over 170 ps of setup and the lanes'
+# inputs over 30 ps of hold at FF, so the advance costs no repair there (runs/reset_write_2_0.rst).
+set feeder_advance 10
+proc mean_arrival {pins scene} {
+    set total 0
+    foreach pin $pins {
+        set total [expr {$total + [clock_arrival $pin $scene]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+for {set lane 0} {$lane < 8} {incr lane} {
+    set column_lane "g_column\\\[[expr {$lane / 2}]\\\].u_column.g_lane\\\[[expr {$lane % 2}]\\\]"
+    set gate [$block findInst "[string map {\\ {}} $column_lane].u_feeder_gate.u_icg"]
+    set feeders [get_pins "$column_lane.feeder_*/CLK"]
+    set registers [get_pins "u_queue.g_lane\\\[$lane\\\].lane_*/CLK"]
+    if {$gate eq "NULL" || [llength $feeders] == 0 || [llength $registers] == 0} {
+        error "cts: no feeder gate, feeders or instruction registers for lane $lane"
+    }
+    set clock_pin [$gate findITerm CLK]
+    set target [expr {[mean_arrival $registers FF] - $feeder_advance}]
+    # the feeders' mean follows the gate's clock pin, since the tree below the gate stays as it is
+    set offset [expr {[mean_arrival $feeders FF] - [clock_arrival [timing_pin $clock_pin] FF]}]
+    set start [expr {[clock_arrival [timing_pin $clock_pin] FF] + $offset - $target}]
+    set net [$clock_pin getNet]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [timing_pin $clock_pin] -buffer_name feeder_tap \
+        -net_name feeder_tap
+    set tap [[[$clock_pin getNet] getFirstOutput] getInst]
+    set chosen ""
+    set best $start
+    while {1} {
+        hang_tap $tap $net
+        set miss [expr {[clock_arrival [timing_pin $clock_pin] FF] + $offset - $target}]
+        if {abs($miss) < abs($best)} {
+            set chosen $net
+            set best $miss
+        }
+        set driver [$net getFirstOutput]
+        if {$miss < 0 || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$chosen eq ""} {
+        # no net is nearer than the gate's own: the tap goes again
+        set tapped [$clock_pin getNet]
+        set input [[$tap findITerm A] getNet]
+        $clock_pin disconnect
+        $clock_pin connect $input
+        odb::dbInst_destroy $tap
+        odb::dbNet_destroy $tapped
+        estimate_parasitics -placement
+        puts [format "cts: lane %d feeders %.1f ps from the aim at FF, left on their net" $lane $start]
+        continue
+    }
+    hang_tap $tap $chosen
+    puts [format "cts: lane %d feeders %.1f ps from the aim at FF, %.1f ps through %s on %s" $lane $start $best \
+        [$tap getName] [$chosen getName]]
 }
 estimate_parasitics -placement
 
