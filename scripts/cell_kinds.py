@@ -8,7 +8,7 @@ KINDS = [
     ("spare cells", "name", r"spare_"),
     ("hold buffers", "name", r"hold\d|hold_end\d"),
     ("operand hold delay cells", "name", r"operand_delay\d"),
-    ("clock tree", "name", r"clkbuf_|clkload|sram_clock\d|sram_tap\d|.*_group\d+$"),
+    ("clock tree", "name", r"clkbuf_|clkload|sram_clock\d|sram_tap\d|feeder_tap\d|.*_group\d+$"),
     ("clock delay buffers", "name", r"late_capture\d|lane_clock_delay\d"),
     ("repair buffers", "name", r"rebuffer\d|max_length\d|max_cap\d|load_slew\d|split\d|wire\d"),
     ("repair logic", "name", r"remap\d|clone\d"),
