@@ -354,15 +354,15 @@ Against release 1.3 the chip sees these changes:
   those of release 1.3: the final DEF files of both releases give the
   same die and the same place, layer and orientation for every one of the
   top's 2,204 pins and the lane's 356.
-* The mean clock arrival at the top's registers is 375.4 ps after the
-  ``core_clk`` pin at SS, 279.2 ps at TT and 225.6 ps at FF (release 1.3:
+* The mean clock arrival at the top's registers is 356.1 ps after the
+  ``core_clk`` pin at SS, 270.1 ps at TT and 221.4 ps at FF (release 1.3:
   364.7, 275.9 and 226.3 ps).
-* Full-load standard-cell power is 166.77 mW at TT and 143.37 mW at SS,
+* Full-load standard-cell power is 166.81 mW at TT and 143.39 mW at SS,
   which at one operation a cycle is 166.8 pJ and 143.4 pJ an operation
-  (release 1.3: 169.3 and 144.4 pJ at 933 MHz), with leakage of 0.815 and
-  5.568 mW (0.619 and 4.406 mW), since more of the cells are SLVT.
-  The idle and partial-load ratios are 1.46% and 22.30% at TT and
-  5.01% and 25.13% at SS.
+  (release 1.3: 169.3 and 144.4 pJ at 933 MHz), with leakage of 0.814 and
+  5.558 mW (0.619 and 4.406 mW), since more of the cells are SLVT.
+  The idle and partial-load ratios are 1.50% and 22.34% at TT and
+  5.03% and 25.17% at SS.
 * ``ctl_ack`` no longer rises for an access whose acknowledge had not
   begun to cross when the core reset was asserted: the core's
   acknowledge is cleared as the reset pin falls, as the interface
@@ -385,32 +385,32 @@ Against release 1.3 the chip sees these changes:
 * The spare cells keep their groups and places at both levels.
 * The top's views of release 2.0 pass the views' check at SS, TT and FF,
   and the operand group meets hold through them with an ideal edge by
-  7.3 ps at FF and 14.7 ps at TT (release 1.3: 6.6 and 10.5 ps).
+  only 3.6 ps at FF and 9.0 ps at TT (release 1.3: 6.6 and 10.5 ps).
   ``make port-groups`` gives each port group's worst slack at each
   corner against sign-off's reference register with the constraints'
-  driving cells, and with an ideal edge (``runs/release_2_0.rst``):
+  driving cells, and with an ideal edge (``runs/reset_write_2_0.rst``):
 
   ================  ======  ========  ========  ========  ========
   Group             Corner  Setup     Setup,    Hold      Hold,
                                       ideal               ideal
   ================  ======  ========  ========  ========  ========
-  operand           SS      49.0      73.9      42.0      20.6
-  operand           TT      184.7     200.2     26.4      14.7
-  operand           FF      257.5     268.1     14.7      7.3
-  result            SS      251.7     251.7     78.3      78.3
-  result            TT      345.3     345.3     56.1      56.1
-  result            FF      403.5     403.5     42.2      42.2
-  control request   SS      4,752.7   4,765.0   33.6      27.7
-  control request   TT      4,823.1   4,831.0   15.0      11.0
-  control request   FF      4,859.3   4,864.7   6.1       2.9
-  control response  SS      4,767.2   4,767.2   125.0     125.0
-  control response  TT      4,834.1   4,834.1   82.5      82.4
-  control response  FF      4,867.5   4,867.6   53.9      53.9
+  operand           SS      55.9      85.2      38.4      20.4
+  operand           TT      188.6     206.4     20.6      9.0
+  operand           FF      255.5     266.7     11.5      3.6
+  result            SS      240.7     240.7     81.2      81.2
+  result            TT      344.4     344.4     55.6      55.6
+  result            FF      399.3     399.3     41.5      41.5
+  control request   SS      4,732.8   4,745.3   33.5      28.0
+  control request   TT      4,808.4   4,816.4   17.5      13.7
+  control request   FF      4,849.0   4,854.5   5.8       2.8
+  control response  SS      4,742.8   4,742.9   118.1     118.2
+  control response  TT      4,818.3   4,818.3   77.7      77.7
+  control response  FF      4,860.1   4,860.2   54.2      54.2
   ================  ======  ========  ========  ========  ========
 
   Slack is in ps, and an ideal edge takes the constraints' driving cell
-  off the inputs, which gives the operand group 24.9 ps more setup at SS
-  and 7.4 ps less hold at FF.
+  off the inputs, which gives the operand group 29.3 ps more setup at SS
+  and 7.9 ps less hold at FF.
 
 Release 1.3
 -----------
@@ -523,15 +523,18 @@ Release 2.0 is not signed off: both levels give SIGNOFF OPEN, because
 the bench's ``control`` run can't pass at exactly ten core cycles a
 control cycle, and ``README.rst`` lists its figures with their runs
 (``doc/release_notes.rst`` those of releases 1.0 to 1.3).
-Setup is +13.4 ps at the lane's sign-off and +53.5 ps at the top's, and
+Setup is +13.4 ps at the lane's sign-off and +59.6 ps at the top's, and
 +7.0 ps when the cluster is timed flat across both levels, inside a
 lane, so the block has little room at SS at 1000 MHz.
-Hold is +4.9 ps at the top's sign-off and +6.1 ps flat at FF, so the
+Hold is +5.5 ps at the top's sign-off and +5.9 ps flat at FF, so the
 chip's tree has little room to skew ``core_clk`` against the port
 budgets.
-The mean clock arrival at the top's registers is 10.7 ps later at SS than
-in release 1.3, and the chip's tree must deliver ``core_clk`` that much
-earlier for the same budgets.
+The mean clock arrival at the top's registers is 8.6 ps earlier at SS
+than in release 1.3.
+The operand group meets hold with an ideal edge by only 3.6 ps at FF,
+so with drivers of ``op_*`` and ``res_stall`` as fast as an ideal edge,
+the chip's tree may deliver ``core_clk`` no more than that late against
+them (release 1.3: 6.6 ps).
 Through the top's timing view, outputs lose the credit for the clock
 path that they share with the reference register.
 The SRAM has only a typical timing view, so every figure of its paths at

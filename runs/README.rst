@@ -327,6 +327,24 @@ None of these is a sign-off figure.
      - 5 gcell edges, resolved
      - 0
      - 25,104 top cells
+   * - `reset_write_2_0`_ (top, clean run of ``2460589``)
+     - vfma_cluster
+     - final, at 1.000 ns
+     - +56.76
+     - 0
+     - +6.35
+     - 0, and 8 after repair, resolved
+     - 0
+     - 25,089 top cells
+   * - `reset_write_2_0`_ (top, clean run of ``746c008``)
+     - vfma_cluster
+     - final, at 1.000 ns
+     - +57.27
+     - 0
+     - +6.03
+     - 0, and 3 after repair, resolved
+     - 0
+     - 25,076 top cells
 
 The whole sign-off runs are recorded in `lane_signoff_1`_,
 `lane_signoff_2`_ and `top_signoff_1`_, the top's first partial run in
@@ -355,7 +373,10 @@ the loop with threshold-voltage steps in the flow, `lane_budgets_2_0`_
 measures the lane's port budgets on a 1000 MHz top, and `release_2_0`_
 holds the whole runs of release 2.0.
 `design_faults_2_0`_ records the mends of two design faults of release
-2.0 with their tests, and the lane's layout again with them.
+2.0 with their tests, and the lane's layout again with them, and
+`reset_write_2_0`_ the mend of a result written though never shown, the
+loop synthesized alone, the feeders' clocks, and the clean run of
+``746c008``, the run of record of release 2.0.
 
 The cell counts of the first synthesis against the estimates, and the
 choice of the queue depth, are in `first_synthesis`_.
@@ -379,7 +400,8 @@ in the flow's report, alone on the die with the blocks.
 ``make pictures`` writes the same four pictures of HEAD's layouts
 without the suffix: ``vfma_lane.png``, ``vfma_cluster.png``,
 ``vfma_lane_path.png`` and ``vfma_cluster_path.png`` show the final
-levels of release 2.0 from its clean run of ``0a285fb`` in `release_2_0`_.
+levels of release 2.0 from its clean run of ``746c008`` in
+`reset_write_2_0`_.
 
 .. _lane_first_placement: lane_first_placement.rst
 .. _first_synthesis: first_synthesis.rst
@@ -408,3 +430,4 @@ levels of release 2.0 from its clean run of ``0a285fb`` in `release_2_0`_.
 .. _lane_budgets_2_0: lane_budgets_2_0.rst
 .. _release_2_0: release_2_0.rst
 .. _design_faults_2_0: design_faults_2_0.rst
+.. _reset_write_2_0: reset_write_2_0.rst

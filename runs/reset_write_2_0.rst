@@ -4,9 +4,10 @@ Result written though never shown, and the loop alone (release 2.0)
 The mend of DR-38 left one case in which a core reset lets an
 accumulator word take the result of an operation that the ports never
 show (DR-39).
-Its mend is commit ``f5b48cb``, the reset-order bench ``f57bef6``, and
-the new layout of the top ``24df2ba`` and the commit that this record
-ends with.
+Its mend is commit ``f5b48cb`` and the reset-order bench ``f57bef6``.
+The top was laid out again at ``24df2ba``, ``2460589`` and ``746c008``,
+whose clean run closes this record and is the run of record of release
+2.0.
 The lane's RTL is unchanged, and so is its layout.
 
 The fault
@@ -59,12 +60,13 @@ Design                          Registers  Direct   Split    Unshown
 ==============================  =========  =======  =======  =========
 RTL of ``0dae4af``              49         0        0        8 (FAIL)
 RTL of ``24df2ba``              49         0        0        0
+Final netlist, ``2460589`` run  597        0        0        0
 ==============================  =========  =======  =======  =========
 
 The netlist form reported the same 8 unshown writes on the final netlist
-of the ``0a285fb`` run of record, in the session that wrote it; that
-netlist is no longer on this machine.
-Its figures on the new top are in the clean run below.
+of the ``0a285fb`` run, in the session that wrote it; that netlist is no
+longer on this machine.
+The figures of the run of record are in its section below.
 Two fail cases must fail, and do: ``column_reset_removed`` (the columns'
 register taken out) and ``write_before_shown`` (the mend's term taken
 out).
@@ -166,10 +168,161 @@ sign-off failed:
   451 of them on the feeder registers of columns 0 and 3, whose gated
   clocks arrive about 30 ps after the operand queue's. The top holds
   2,120 hold cells against 1,645 in the ``0a285fb`` run, and 25,576
-  cells of its own against the budget of 25,500. No mend was tried.
+  cells of its own against the budget of 25,500. The mend is in the
+  section on the feeders below.
 
 Own checks of the run: the write path passes on the RTL and on the final
 netlist (597 registers), the reset X, gating share, SLVT share (20.33%),
 scan shift, power ratios, flat timing, lane budgets and the drift
 configurations pass as in the ``0a285fb`` run, and the cell budget fails
 (top 25,576, cluster 320,784, top hold cells 2,120).
+
+Clean run of ``2460589``
+------------------------
+
+Commit ``2460589``, with the stitch that looks through buffers, was
+cloned into an empty folder and built from 19:08 UTC on 2026-12-22 by
+the same steps.
+The lane's layout is again that of the ``0a285fb`` run.
+The stitch found all three synchronizer pairs, and the top ended the
+flow at +56.76 ps setup and +6.35 ps hold.
+Its sign-off:
+
+.. code-block:: text
+
+   PASS  crossings    11 of 11 items passed, 52 s
+   PASS  goals        4 of 4 items passed, 0 s
+   figures: ... power_mw=215.87 period_ns=1 setup_slack_ns=0.062818 hold_slack_ns=0.005961 ...
+   SIGNOFF OPEN vfma_cluster (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every open item is the ``control`` run, as in the ``0a285fb`` run.
+The top placed 25,249 cells, 25,089 of its own, and its route stage's
+hold repair took 295 buffers (16 and 279 in its two rounds); 172 of the
+ends that they serve are feeder data pins, 153 of them in column 1.
+The own checks passed as in the ``24df2ba`` run, the write path on the
+final netlist included (597 registers); the cell budget listed the
+cluster's 320,297 cells and the top's 1,796 hold cells.
+
+Feeders ahead of their instruction registers
+--------------------------------------------
+
+Each feeder register loads the queue's instruction register of its lane
+over a wire alone, and the branches of the two gates part near the
+tree's root.
+The two runs above buffered different columns' feeders, so the ends
+under the flow's hold margin were counted lane by lane on the global
+routes of each run's tree stage, with the mean arrival at FF of each
+lane's 192 instruction registers (IR) and of its feeders' ``feeder_a``
+registers (a script outside the repository, reading the flow's
+databases):
+
+====  ==============================  ==============================
+Lane  ``24df2ba``: IR, feeders (ps),  ``2460589``: IR, feeders (ps),
+      ends under 6 ps                 ends under 6 ps
+====  ==============================  ==============================
+0     280.1, 272.9, 35                268.2, 267.5, 24
+1     280.5, 271.3, 12                267.5, 264.1, 0
+2     279.8, 280.1, 4                 267.5, 269.8, 130
+3     277.6, 274.2, 0                 268.8, 266.8, 0
+4     273.1, 272.3, 0                 265.1, 264.0, 1
+5     274.4, 274.2, 0                 264.0, 260.7, 0
+6     270.1, 272.7, 73                266.6, 266.2, 0
+7     268.5, 273.9, 179               265.0, 264.7, 4
+====  ==============================  ==============================
+
+A feeder rank a few picoseconds behind its registers gives a hundred or
+more such ends, and one 3 ps or more ahead of them gives none or
+almost none; the lanes whose feeders lead but still have ends (lanes 0
+and 1 of ``24df2ba``) have registers whose own leaves arrive late.
+The route stage pads every such end with a buffer, so the top's cell
+count followed these few picoseconds.
+At sign-off the feeders' enables have over 170 ps of setup, their
+outputs over 500 ps of setup, and the lanes' inputs that they drive
+over 30 ps of hold at FF.
+
+Commit ``746c008`` moves each feeder gate after the tree: it takes its
+clock through a buffer of its own from the net of its branch that
+brings the feeders' mean arrival at FF nearest to 10 ps ahead of the
+registers', or stays on its own net if that is nearer, as the SRAM gates
+are hung.
+On the placement of ``24df2ba`` every lane's feeders came within 8.3 ps
+of that aim, and the feeder ends under the margin on the global routes
+fell from 303 to none.
+On the placement of ``2460589`` the route stage's hold repair took 148
+buffers in three rounds (9, 91 and 48) in place of 295, and a
+development sign-off of ``slack``, ``electrical``, ``crossings``,
+``clocks``, ``size`` and ``placement`` passed, with +59.6 ps of setup,
++5.5 ps of hold and 25,236 placed cells.
+
+Clean run of ``746c008``
+------------------------
+
+This is the run of record of release 2.0.
+Commit ``746c008`` was cloned into an empty folder and built from 20:13
+UTC on 2026-12-22 by the steps of ``release_2_0.rst``, with
+``--record``; ``runs/signoff.csv`` and the pictures in ``runs/`` come
+from it.
+Its top's tree stage put every lane's feeders within 7.7 ps of their aim
+of 10 ps ahead of the instruction registers, and the layout is that of
+the development run above: the route stage's hold repair took 148
+buffers, and the top ended the flow at +57.27 ps setup and +6.03 ps
+hold.
+The lane's layout is again that of the ``0a285fb`` run.
+
+.. code-block:: text
+
+   SIGNOFF OPEN vfma_lane (not signed off): 23 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   PASS  crossings    11 of 11 items passed, 69 s
+   PASS  slack        45 of 45 items passed, 205 s
+   PASS  goals        4 of 4 items passed, 0 s
+   figures: ... power_mw=215.96 period_ns=1 setup_slack_ns=0.059578 hold_slack_ns=0.005467 timed_endpoints=33942 ...
+   SIGNOFF OPEN vfma_cluster (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every open item of both levels is the ``control`` run (``tb/pending``).
+
+======================================  ===========  ===========  ===========
+Figure                                  ``0a285fb``  ``2460589``  ``746c008``
+======================================  ===========  ===========  ===========
+top setup at sign-off                   +53.5 ps     +62.8 ps     +59.6 ps
+top hold at sign-off (FF)               +4.9 ps      +6.0 ps      +5.5 ps
+setup flat across both levels           +7.0 ps      +7.0 ps      +7.0 ps
+hold flat at FF                         +6.1 ps      +6.3 ps      +5.9 ps
+top placed cells (budget 25,660)        25,264       25,249       25,236
+top hold cells                          1,645        1,796        1,748
+route stage's hold buffers              --           295          148
+full load at TT                         166.77 mW    166.72 mW    166.81 mW
+======================================  ===========  ===========  ===========
+
+The ``0a285fb`` figures are those of ``release_2_0.rst``; its route
+stage's hold buffers were not counted there.
+The own checks of ``make checks`` pass: the reset X on the RTL and the
+netlists, the gating share (99.54% of 27,111 flops), the SLVT share
+(20.37% of 321,724 cells), scan shift on five chains, the power ratios,
+flat timing in both modes, the lane budgets, the cells without a load,
+the floorplan check of both levels, the control drift, and the write
+path on the RTL (49 registers) and on the final netlist (597 registers),
+with no unshown write in either.
+The cell budget check stopped on the 8 new clock taps, whose kind it did
+not know; with commit ``32afee0``, which adds them to the clock tree's
+kind, it ran on this run's build and listed its two misses, the cluster's
+320,284 cells and the top's 1,748 hold cells, and gave the top 25,076
+cells of its own against 25,500.
+The drift configurations gave the same verdicts as in the ``0a285fb``
+run: the lane's draw catches 26 of 30 and the top's 25 of 30, which
+misses its bar and is listed.
+A second clean clone of ``746c008`` passed ``.ci/run`` with an empty
+``HOME`` (16 steps, 12 minutes).
+
+The price of the feeders' lead is in the operand ports' hold.
+``make port-groups`` gives the operand group's hold at FF with an ideal
+edge as 6.9 ps in the run of ``2460589`` and 3.6 ps in this one (9.0 ps
+at TT, against 11.2).
+Timed on the final netlists with their extracted wires at FF (the same
+script outside the repository), the mean clock arrival of the queue's
+instruction registers went from 214.7 to 217.2 ps, of its entries from
+215.1 to 218.0 ps, and of the feeders from 213.4 to 208.0 ps, while the
+mean over the top's registers, from which the port budgets count, went
+from 220.3 to 221.4 ps.
+The operand inputs land in the instruction registers and the entries,
+which now see the clock later against that mean; no step yet holds them
+to it.

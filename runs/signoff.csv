@@ -5,19 +5,19 @@ vfma_cluster,bench_load_end_ns,2054.54
 vfma_cluster,bench_load_start_ns,64.536
 vfma_cluster,bench_ops_per_cycle,1
 vfma_cluster,bench_stall_slots_per_cycle,1
-vfma_cluster,cell_area_um2,3978.04
+vfma_cluster,cell_area_um2,4006.86
 vfma_cluster,core_area_um2,14397.2
 vfma_cluster,die_area_um2,87360.5
 vfma_cluster,excepted_endpoints,317
 vfma_cluster,exceptions,23
-vfma_cluster,hold_slack_ns,0.004889
+vfma_cluster,hold_slack_ns,0.005467
 vfma_cluster,max_delays_ns,1
 vfma_cluster,period_ns,1
-vfma_cluster,power_mw,215.911
-vfma_cluster,setup_slack_ns,0.053466
-vfma_cluster,synth_cells,16798
+vfma_cluster,power_mw,215.957
+vfma_cluster,setup_slack_ns,0.059578
+vfma_cluster,synth_cells,16816
 vfma_cluster,timed_endpoints,33942
-vfma_cluster,wire_length_um,426186
+vfma_cluster,wire_length_um,426069
 vfma_cluster_eco,bench_cycles,2011
 vfma_cluster_eco,bench_fp8_products_per_cycle,64
 vfma_cluster_eco,bench_load_end_ns,2198.17
