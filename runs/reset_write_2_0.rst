@@ -230,15 +230,16 @@ Lane  ``24df2ba``: IR, feeders (ps),  ``2460589``: IR, feeders (ps),
 7     268.5, 273.9, 179               265.0, 264.7, 4
 ====  ==============================  ==============================
 
-A feeder rank a few picoseconds behind its registers gives a hundred or
-more such ends, and one 3 ps or more ahead of them gives none or
-almost none; the lanes whose feeders lead but still have ends (lanes 0
-and 1 of ``24df2ba``) have registers whose own leaves arrive late.
+The feeder ranks that lag their registers by 2 to 6 ps (lane 2 of
+``2460589``, lanes 6 and 7 of ``24df2ba``) have 73 to 179 such ends
+each, and of the ten that lead by up to 3.4 ps, nine have 4 or fewer;
+but lanes 0 and 1 of ``24df2ba`` lead by 7 and 9 ps and still have 35
+and 12, so the mean alone does not decide every end.
 The route stage pads every such end with a buffer, so the top's cell
 count followed these few picoseconds.
-At sign-off the feeders' enables have over 170 ps of setup, their
-outputs over 500 ps of setup, and the lanes' inputs that they drive
-over 30 ps of hold at FF.
+In the final layout of ``2460589``, timed at sign-off's corners, the
+feeders' enables have over 170 ps of setup, their outputs over 500 ps of
+setup, and the lanes' inputs that they drive over 30 ps of hold at FF.
 
 Commit ``746c008`` moves each feeder gate after the tree: it takes its
 clock through a buffer of its own from the net of its branch that
